@@ -1,0 +1,183 @@
+// =============================================================================
+// band_ctrl.sv : band enable, hold handshake, windows and status
+// =============================================================================
+
+module band_ctrl (
+  input  logic       clk_core,
+
+  // Configuration pins
+  input  logic       core_rst_n,
+  input  logic       cfg_enable,
+  input  logic       cfg_hold,
+  input  logic [1:0] cfg_window,
+
+  output logic       core_reset,
+  output logic       enable,
+
+  // FIFO control
+  output logic       hold,
+  output logic       read_run,
+  output logic       read_flush,
+  input  logic       read_start,
+  input  logic       hold_ack,
+  input  logic       adc_in_reset,
+  input  logic       overflow,
+  input  logic       underflow,
+  input  logic       delay_limit,
+
+  // Correlation windows
+  output logic       window_start,
+  output logic       window_end,
+  output logic       coarse,
+  output logic       next_coarse,
+
+  // Status pins
+  output logic       stat_hold_ack,
+  output logic       stat_adc_reset,
+  output logic       stat_overflow,
+  output logic       stat_underflow,
+  output logic       stat_coarse,
+  output logic       stat_delay_limit
+);
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  logic       hold_request_q;
+  logic [1:0] window_size_q;
+
+  always_ff @(posedge clk_core) begin
+    core_reset <= !core_rst_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      enable         <= 1'b0;
+      hold_request_q <= 1'b0;
+      window_size_q  <= '0;
+    end else begin
+      enable         <= cfg_enable;
+      hold_request_q <= cfg_hold;
+      window_size_q  <= cfg_window;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hold handshake
+  // ---------------------------------------------------------------------------
+
+  // Bit 1 of the state code is the hold level sent to the adc side, so the
+  // crossing starts at a flip-flop.
+  typedef enum logic [1:0] {
+    RUN       = 2'b00,
+    RELEASING = 2'b01,
+    STOPPING  = 2'b10,
+    STOPPED   = 2'b11
+  } hold_state_t;
+
+  hold_state_t state_q;
+  logic        request;
+  logic        writer_stopped;
+
+  assign request        = hold_request_q || !enable;
+  assign writer_stopped = hold_ack || adc_in_reset;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      state_q <= STOPPING;
+    end else begin
+      case (state_q)
+        RUN: begin
+          if (request) begin
+            state_q <= STOPPING;
+          end
+        end
+        STOPPING: begin
+          if (writer_stopped) begin
+            state_q <= STOPPED;
+          end
+        end
+        STOPPED: begin
+          if (!request) begin
+            state_q <= RELEASING;
+          end
+        end
+        RELEASING: begin
+          if (!hold_ack) begin
+            state_q <= RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign hold       = state_q[1];
+  assign read_flush = (state_q == STOPPING && writer_stopped) || adc_in_reset;
+  assign read_run   = (state_q == RUN) && !adc_in_reset;
+
+  // ---------------------------------------------------------------------------
+  // Correlation windows
+  // ---------------------------------------------------------------------------
+
+  logic [10:0] window_count;
+  logic [1:0]  size_q;
+  logic [2:0]  size_mask;
+  logic        coarse_pending;
+
+  assign size_mask    = (3'b001 << size_q) - 3'b001;
+  assign window_start = (window_count == '0);
+  assign window_end   = (window_count[7:0] == 8'hFF) && (window_count[10:8] == size_mask);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !enable || window_end) begin
+      window_count <= '0;
+    end else begin
+      window_count <= window_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (window_start) begin
+      size_q <= window_size_q;
+    end
+  end
+
+  // The window after a FIFO start is a coarse acquisition window. The
+  // correlators choose their terms a cycle ahead, so they read next_coarse.
+  always_comb begin
+    if (core_reset || !enable) begin
+      next_coarse = 1'b0;
+    end else if (window_end) begin
+      next_coarse = coarse_pending || read_start;
+    end else begin
+      next_coarse = coarse;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    coarse <= next_coarse;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !enable || window_end) begin
+      coarse_pending <= 1'b0;
+    end else if (read_start) begin
+      coarse_pending <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status pin registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    stat_hold_ack    <= hold_ack;
+    stat_adc_reset   <= adc_in_reset;
+    stat_overflow    <= overflow;
+    stat_underflow   <= underflow;
+    stat_coarse      <= coarse;
+    stat_delay_limit <= delay_limit;
+  end
+
+endmodule
