@@ -1,0 +1,334 @@
+// =============================================================================
+// axi_regs.sv : AXI4-Lite slave and register map
+// =============================================================================
+
+module axi_regs
+  import langur_pkg::*;
+(
+  input  logic                        aclk,
+  input  logic                        rst_n,
+  input  logic                        power_rst_n,
+  input  logic                        clk_core,
+  input  logic [AXI_ADDR-1:0]         s_axi_awaddr,
+  input  logic                        s_axi_awvalid,
+  output logic                        s_axi_awready,
+  input  logic [31:0]                 s_axi_wdata,
+  input  logic [3:0]                  s_axi_wstrb,
+  input  logic                        s_axi_wvalid,
+  output logic                        s_axi_wready,
+  output logic [1:0]                  s_axi_bresp,
+  output logic                        s_axi_bvalid,
+  input  logic                        s_axi_bready,
+  input  logic [AXI_ADDR-1:0]         s_axi_araddr,
+  input  logic                        s_axi_arvalid,
+  output logic                        s_axi_arready,
+  output logic [31:0]                 s_axi_rdata,
+  output logic [1:0]                  s_axi_rresp,
+  output logic                        s_axi_rvalid,
+  input  logic                        s_axi_rready,
+  output logic [3:0]                  band_enable,
+  output logic                        filter_enable,
+  output logic                        manual,
+  output logic [1:0]                  window,
+  output logic                        rate_request,
+  output logic [7:0]                  settle,
+  output logic                        coef_write,
+  output logic [3:0][GAIN_BITS-1:0]   manual_gain,
+  output logic [3:0][DELAY_BITS-1:0]  manual_delay,
+  output logic [3:0][DRIFT_BITS-1:0]  manual_drift,
+  input  logic                        rate_current,
+  input  logic                        rate_switching,
+  input  logic [3:0]                  acquired,
+  input  logic [3:0]                  overflow,
+  input  logic [3:0]                  adc_reset,
+  input  logic [3:0]                  coarse,
+  input  logic [3:0]                  underflow,
+  input  logic [3:0]                  delay_limit,
+  input  logic                        filter_busy,
+  input  logic [31:0]                 updates,
+  input  logic [15:0]                 update_cycles_last,
+  input  logic [15:0]                 update_cycles_max,
+  input  logic [3:0][GAIN_BITS-1:0]   applied_gain,
+  input  logic [3:0][DELAY_BITS-1:0]  applied_delay,
+  input  logic [3:0][DRIFT_BITS-1:0]  applied_drift
+);
+
+  // ---------------------------------------------------------------------------
+  // Address decode
+  // ---------------------------------------------------------------------------
+  // Register groups by address bits 7:6, byte offset bits 1:0 ignored
+  localparam logic [1:0] GROUP_MAIN    = 2'd0;
+  localparam logic [1:0] GROUP_BAND    = 2'd1;
+  localparam logic [1:0] GROUP_APPLIED = 2'd2;
+  localparam logic [1:0] GROUP_NONE    = 2'd3;
+
+  localparam logic [1:0] FIELD_GAIN  = 2'd0;
+  localparam logic [1:0] FIELD_DELAY = 2'd1;
+  localparam logic [1:0] FIELD_DRIFT = 2'd2;
+
+  function automatic logic is_mapped(input logic [AXI_ADDR-1:0] address);
+    if (address[11:8] != 4'd0) begin
+      return 1'b0;
+    end
+    if (address[7:6] == GROUP_MAIN) begin
+      return address[5] == 1'b0;
+    end
+    return (address[7:6] != GROUP_NONE) && (address[3:2] != 2'd3);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write channel
+  // ---------------------------------------------------------------------------
+  logic                aw_held;
+  logic [AXI_ADDR-1:0] aw_address;
+  logic                w_held;
+  logic [31:0]         w_data;
+  logic [3:0]          w_strobe;
+  logic                aw_take;
+  logic                w_take;
+  logic                write_fire;
+  logic                aw_held_next;
+  logic                w_held_next;
+  logic                bvalid_next;
+  logic                write_ok;
+
+  assign aw_take      = s_axi_awvalid & s_axi_awready;
+  assign w_take       = s_axi_wvalid & s_axi_wready;
+  assign write_fire   = aw_held & w_held;
+  assign aw_held_next = ~write_fire & (aw_held | aw_take);
+  assign w_held_next  = ~write_fire & (w_held | w_take);
+  assign bvalid_next  = write_fire | (s_axi_bvalid & ~s_axi_bready);
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      aw_held       <= 1'b0;
+      w_held        <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
+      s_axi_bresp   <= RESP_OKAY;
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+    end else begin
+      aw_held       <= aw_held_next;
+      w_held        <= w_held_next;
+      s_axi_bvalid  <= bvalid_next;
+      s_axi_awready <= ~aw_held_next & ~bvalid_next;
+      s_axi_wready  <= ~w_held_next & ~bvalid_next;
+      if (write_fire) begin
+        s_axi_bresp <= is_mapped(aw_address) ? RESP_OKAY : RESP_DECERR;
+      end
+    end
+    if (aw_take) begin
+      aw_address <= s_axi_awaddr;
+    end
+    if (w_take) begin
+      w_data   <= s_axi_wdata;
+      w_strobe <= s_axi_wstrb;
+    end
+  end
+
+  assign write_ok = write_fire & is_mapped(aw_address);
+
+  // ---------------------------------------------------------------------------
+  // Read-write registers
+  // ---------------------------------------------------------------------------
+  logic       write_main;
+  logic       write_band;
+  logic [5:0] main_word;
+  logic [1:0] band_select;
+  logic [1:0] field_select;
+  logic [3:0] gain_write;
+  logic [3:0] delay_write;
+  logic [3:0] drift_write;
+
+  assign main_word    = aw_address[7:2];
+  assign band_select  = aw_address[5:4];
+  assign field_select = aw_address[3:2];
+  assign write_main   = write_ok & (aw_address[7:6] == GROUP_MAIN);
+  assign write_band   = write_ok & (aw_address[7:6] == GROUP_BAND);
+
+  always_comb begin
+    for (int band = 0; band < 4; band++) begin
+      gain_write[band]  = write_band & (band_select == 2'(band)) & (field_select == FIELD_GAIN);
+      delay_write[band] = write_band & (band_select == 2'(band)) & (field_select == FIELD_DELAY);
+      drift_write[band] = write_band & (band_select == 2'(band)) & (field_select == FIELD_DRIFT);
+    end
+  end
+
+  // Fields by byte lane under wstrb
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      band_enable   <= '0;
+      filter_enable <= 1'b0;
+      manual        <= 1'b0;
+      window        <= '0;
+      settle        <= 8'd16;
+      coef_write    <= 1'b0;
+      manual_gain   <= {4{GAIN_RESET}};
+      manual_delay  <= {4{DELAY_RESET}};
+      manual_drift  <= '0;
+    end else begin
+      coef_write <= write_main & (main_word == REG_COEF_STROBE[7:2]) & w_strobe[0] & w_data[0];
+      if (write_main && main_word == REG_CTRL[7:2] && w_strobe[0]) begin
+        band_enable   <= w_data[3:0];
+        filter_enable <= w_data[4];
+        manual        <= w_data[5];
+      end
+      if (write_main && main_word == REG_CTRL[7:2] && w_strobe[1]) begin
+        window <= w_data[9:8];
+      end
+      if (write_main && main_word == REG_SETTLE[7:2] && w_strobe[0]) begin
+        settle <= w_data[7:0];
+      end
+      for (int band = 0; band < 4; band++) begin
+        if (gain_write[band] && w_strobe[0]) begin
+          manual_gain[band][7:0] <= w_data[7:0];
+        end
+        if (gain_write[band] && w_strobe[1]) begin
+          manual_gain[band][15:8] <= w_data[15:8];
+        end
+        if (delay_write[band] && w_strobe[0]) begin
+          manual_delay[band][7:0] <= w_data[7:0];
+        end
+        if (delay_write[band] && w_strobe[1]) begin
+          manual_delay[band][15:8] <= w_data[15:8];
+        end
+        if (delay_write[band] && w_strobe[2]) begin
+          manual_delay[band][23:16] <= w_data[23:16];
+        end
+        if (delay_write[band] && w_strobe[3]) begin
+          manual_delay[band][28:24] <= w_data[28:24];
+        end
+        if (drift_write[band] && w_strobe[0]) begin
+          manual_drift[band][7:0] <= w_data[7:0];
+        end
+        if (drift_write[band] && w_strobe[1]) begin
+          manual_drift[band][15:8] <= w_data[15:8];
+        end
+      end
+    end
+  end
+
+  // The requested rate survives an AXI reset
+  always_ff @(posedge aclk) begin
+    if (!power_rst_n) begin
+      rate_request <= 1'b1;
+    end else if (write_main && main_word == REG_RATE[7:2] && w_strobe[0]) begin
+      rate_request <= w_data[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sticky status flags
+  // ---------------------------------------------------------------------------
+  // The delay limit can be a single core cycle long. It is stretched over two
+  // core cycles here so that the next aclk edge always samples it.
+  logic [3:0]  limit_last;
+  logic [3:0]  limit_stretched;
+  logic [3:0]  overflow_seen;
+  logic [3:0]  underflow_seen;
+  logic [3:0]  limit_seen;
+  logic [3:0]  overflow_sticky;
+  logic [3:0]  underflow_sticky;
+  logic [3:0]  limit_sticky;
+  logic        clear_status;
+  logic [3:0]  clear_overflow;
+  logic [3:0]  clear_underflow;
+  logic [3:0]  clear_limit;
+
+  always_ff @(posedge clk_core) begin
+    limit_last <= delay_limit;
+  end
+
+  assign limit_stretched = delay_limit | limit_last;
+  assign clear_status    = write_main & (main_word == REG_STATUS[7:2]);
+  assign clear_overflow  = w_data[7:4] & {4{clear_status & w_strobe[0]}};
+  assign clear_underflow = w_data[19:16] & {4{clear_status & w_strobe[2]}};
+  assign clear_limit     = w_data[23:20] & {4{clear_status & w_strobe[2]}};
+
+  // Flags are set on a new event, and setting wins over clearing
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      overflow_seen    <= '0;
+      underflow_seen   <= '0;
+      limit_seen       <= '0;
+      overflow_sticky  <= '0;
+      underflow_sticky <= '0;
+      limit_sticky     <= '0;
+    end else begin
+      overflow_seen    <= overflow;
+      underflow_seen   <= underflow;
+      limit_seen       <= limit_stretched;
+      overflow_sticky  <= (overflow_sticky & ~clear_overflow) | (overflow & ~overflow_seen);
+      underflow_sticky <= (underflow_sticky & ~clear_underflow) | (underflow & ~underflow_seen);
+      limit_sticky     <= (limit_sticky & ~clear_limit) | (limit_stretched & ~limit_seen);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read channel
+  // ---------------------------------------------------------------------------
+  logic                ar_held;
+  logic [AXI_ADDR-1:0] ar_address;
+  logic                ar_take;
+  logic                rvalid_next;
+  logic [31:0]         read_value;
+  logic [31:0]         status_value;
+  logic [1:0]          read_band;
+
+  assign ar_take     = s_axi_arvalid & s_axi_arready;
+  assign rvalid_next = ar_held | (s_axi_rvalid & ~s_axi_rready);
+  assign read_band   = ar_address[5:4];
+
+  assign status_value = {7'd0, filter_busy, limit_sticky, underflow_sticky, coarse,
+                         adc_reset, overflow_sticky, acquired};
+
+  always_comb begin
+    read_value = 32'd0;
+    if (ar_address[7:6] == GROUP_MAIN) begin
+      case (ar_address[5:2])
+        4'(REG_ID[5:2]):            read_value = ID_VALUE;
+        4'(REG_CTRL[5:2]):          read_value = {22'd0, window, 2'd0, manual, filter_enable, band_enable};
+        4'(REG_RATE[5:2]):          read_value = {22'd0, rate_switching, rate_current, 7'd0, rate_request};
+        4'(REG_SETTLE[5:2]):        read_value = {24'd0, settle};
+        4'(REG_STATUS[5:2]):        read_value = status_value;
+        4'(REG_UPDATES[5:2]):       read_value = updates;
+        4'(REG_UPDATE_CYCLES[5:2]): read_value = {update_cycles_max, update_cycles_last};
+        default:                    read_value = 32'd0;
+      endcase
+    end else if (ar_address[7:6] == GROUP_BAND) begin
+      case (ar_address[3:2])
+        FIELD_GAIN:  read_value = {16'd0, manual_gain[read_band]};
+        FIELD_DELAY: read_value = {3'd0, manual_delay[read_band]};
+        default:     read_value = {16'd0, manual_drift[read_band]};
+      endcase
+    end else if (ar_address[7:6] == GROUP_APPLIED) begin
+      case (ar_address[3:2])
+        FIELD_GAIN:  read_value = {16'd0, applied_gain[read_band]};
+        FIELD_DELAY: read_value = {3'd0, applied_delay[read_band]};
+        default:     read_value = {16'd0, applied_drift[read_band]};
+      endcase
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      ar_held       <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_rresp   <= RESP_OKAY;
+      s_axi_rdata   <= 32'd0;
+    end else begin
+      ar_held       <= ar_take;
+      s_axi_rvalid  <= rvalid_next;
+      s_axi_arready <= ~ar_take & ~rvalid_next;
+      if (ar_held) begin
+        s_axi_rresp <= is_mapped(ar_address) ? RESP_OKAY : RESP_DECERR;
+        s_axi_rdata <= is_mapped(ar_address) ? read_value : 32'd0;
+      end
+    end
+    if (ar_take) begin
+      ar_address <= s_axi_araddr;
+    end
+  end
+
+endmodule

@@ -1,0 +1,241 @@
+// =============================================================================
+// corr_accum.sv : double-banked accumulator of one band's partial sums
+// =============================================================================
+
+module corr_accum
+  import langur_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                sum_valid,
+  input  logic                sum_first,
+  input  logic                sum_coarse,
+  input  logic [SUM_BITS-1:0] sum_data,
+  input  logic                swap,
+  output logic                ready,
+  output logic                coarse,
+  output logic [7:0]          windows,
+  input  logic                rd_en,
+  input  logic [3:0]          rd_index,
+  output logic                rd_valid,
+  output logic [63:0]         rd_data
+);
+
+  localparam logic [3:0] LAST_INDEX = 4'(SUMS - 1);
+
+  logic                in_valid;
+  logic                in_first;
+  logic                in_coarse;
+  logic [SUM_BITS-1:0] in_data;
+
+  logic                fill_bank;
+  logic [7:0]          fill_windows;
+  logic                fill_coarse;
+  logic [7:0]          filter_windows;
+  logic                fill_bank_now;
+  logic                filter_bank_now;
+  logic [7:0]          fill_windows_now;
+  logic                fill_coarse_now;
+
+  logic                start;
+  logic                start_drop;
+  logic                start_write;
+  logic                win_open;
+  logic                win_bank;
+  logic                win_drop;
+  logic                win_write;
+  logic [3:0]          win_index;
+  logic                cur_bank;
+  logic                cur_drop;
+  logic                cur_write;
+  logic [3:0]          cur_index;
+  logic                acc_read;
+
+  logic                b_valid;
+  logic                b_write;
+  logic                b_bank;
+  logic [3:0]          b_index;
+  logic [SUM_BITS-1:0] b_data;
+  logic                c_valid;
+  logic                c_bank;
+  logic [3:0]          c_index;
+  logic [SUM_BITS-1:0] c_data;
+  logic [63:0]         rdata_q;
+
+  logic                rd_pending;
+  logic [3:0]          pending_index;
+  logic                request;
+  logic [3:0]          request_index;
+  logic                filter_busy;
+  logic                serve;
+  logic                served;
+
+  logic                sram_ren;
+  logic [5:0]          sram_raddr;
+  logic [63:0]         sram_rdata;
+  logic                sram_wen;
+  logic [5:0]          sram_waddr;
+  logic [63:0]         sram_wdata;
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= sum_valid;
+    end
+    in_first  <= sum_first;
+    in_coarse <= sum_coarse;
+    in_data   <= sum_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank state
+  // ---------------------------------------------------------------------------
+  // A window whose first sum arrives in the swap cycle already belongs to
+  // the new fill bank.
+  assign fill_bank_now    = fill_bank ^ swap;
+  assign filter_bank_now  = ~fill_bank_now;
+  assign fill_windows_now = swap ? 8'd0 : fill_windows;
+  assign fill_coarse_now  = swap ? 1'b0 : fill_coarse;
+
+  assign start       = in_valid & in_first;
+  assign start_drop  = ~in_coarse & fill_coarse_now;
+  assign start_write = in_coarse | (fill_windows_now == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_bank      <= 1'b0;
+      fill_windows   <= 8'd0;
+      fill_coarse    <= 1'b0;
+      filter_windows <= 8'd0;
+    end else begin
+      fill_bank <= fill_bank_now;
+      if (swap) begin
+        filter_windows <= fill_windows;
+      end
+      if (start && in_coarse) begin
+        fill_windows <= 8'd1;
+        fill_coarse  <= 1'b1;
+      end else if (start && !start_drop) begin
+        fill_windows <= (fill_windows_now == 8'hFF) ? 8'hFF : fill_windows_now + 8'd1;
+        fill_coarse  <= fill_coarse_now;
+      end else begin
+        fill_windows <= fill_windows_now;
+        fill_coarse  <= fill_coarse_now;
+      end
+    end
+  end
+
+  assign ready   = fill_windows != 8'd0;
+  assign coarse  = fill_coarse;
+  assign windows = filter_windows;
+
+  // ---------------------------------------------------------------------------
+  // Window in progress
+  // ---------------------------------------------------------------------------
+  assign cur_bank  = start ? fill_bank_now : win_bank;
+  assign cur_drop  = start ? start_drop : win_drop;
+  assign cur_write = start ? start_write : win_write;
+  assign cur_index = start ? 4'd0 : win_index;
+  assign acc_read  = in_valid & ~cur_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_open  <= 1'b0;
+      win_bank  <= 1'b0;
+      win_drop  <= 1'b0;
+      win_write <= 1'b0;
+      win_index <= 4'd0;
+    end else if (in_valid) begin
+      win_open  <= ~cur_drop & (cur_index != LAST_INDEX);
+      win_bank  <= cur_bank;
+      win_drop  <= cur_drop;
+      win_write <= cur_write;
+      win_index <= cur_index + 4'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read-modify-write pipeline
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+    end else begin
+      b_valid <= acc_read;
+      c_valid <= b_valid;
+    end
+    b_write <= cur_write;
+    b_bank  <= cur_bank;
+    b_index <= cur_index;
+    b_data  <= in_data;
+    c_bank  <= b_bank;
+    c_index <= b_index;
+    c_data  <= b_data;
+  end
+
+  // The old word is cleared as it is captured when the window writes
+  // instead of adding, which keeps the select out of the adder path.
+  always_ff @(posedge clk) begin
+    rdata_q <= sram_rdata & {64{~(b_valid & b_write)}};
+  end
+
+  assign sram_wen   = c_valid;
+  assign sram_waddr = {c_bank, 1'b0, c_index};
+  assign sram_wdata = rdata_q + {{(64 - SUM_BITS){c_data[SUM_BITS-1]}}, c_data};
+
+  // ---------------------------------------------------------------------------
+  // Filter reads
+  // ---------------------------------------------------------------------------
+  // After a swap the window in flight still completes into the new filter
+  // bank, so reads of that bank wait until its last write is done.
+  assign filter_busy = (b_valid & (b_bank == filter_bank_now))
+                     | (c_valid & (c_bank == filter_bank_now))
+                     | (win_open & (win_bank == filter_bank_now));
+
+  // A read waits while a sum is in the input stage, dropped or not, so that
+  // the port select is a register.
+  assign request       = rd_en | rd_pending;
+  assign request_index = rd_pending ? pending_index : rd_index;
+  assign serve         = request & ~in_valid & ~filter_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_pending <= 1'b0;
+      served     <= 1'b0;
+      rd_valid   <= 1'b0;
+    end else begin
+      rd_pending <= request & ~serve;
+      served     <= serve;
+      rd_valid   <= served;
+    end
+    if (!rd_pending) begin
+      pending_index <= rd_index;
+    end
+  end
+
+  assign rd_data = rdata_q;
+
+  // ---------------------------------------------------------------------------
+  // Two-port SRAM
+  // ---------------------------------------------------------------------------
+  // Word address: bank, a spare bit and the sum index
+  assign sram_ren   = in_valid | request;
+  assign sram_raddr = in_valid ? {cur_bank, 1'b0, cur_index}
+                               : {filter_bank_now, 1'b0, request_index};
+
+  sram_2p_64x64 u_sram (
+    .clk   (clk),
+    .ren   (sram_ren),
+    .raddr (sram_raddr),
+    .rdata (sram_rdata),
+    .wen   (sram_wen),
+    .waddr (sram_waddr),
+    .wdata (sram_wdata)
+  );
+
+endmodule
