@@ -107,7 +107,7 @@ being the lowest frequency band.
      - 1
      - async
      - south
-     - pilot sequence start, shared with the pilot source
+     - pilot sequence start, wired also to the pilot source
    * - ``aclk_out``
      - out
      - 1
@@ -122,7 +122,7 @@ being the lowest frequency band.
      - AXI4-Lite reset
    * - ``s_axi_*``
      - in/out
-     - see 5
+     - see 2.1
      - aclk
      - south
      - AXI4-Lite slave
@@ -174,6 +174,30 @@ being the lowest frequency band.
      - scan_clk
      - south
      - chains 4b to 4b+3 run through band b, 16 and 17 through the top
+
+2.1 AXI4-Lite ports
+-------------------
+
+The AXI4-Lite slave has the ports below, all on aclk, which the fabric
+receives as ``aclk_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Ports (width)
+   * - write address
+     - ``s_axi_awaddr`` (12) and ``s_axi_awvalid`` in, ``s_axi_awready`` out
+   * - write data
+     - ``s_axi_wdata`` (32), ``s_axi_wstrb`` (4) and ``s_axi_wvalid`` in,
+       ``s_axi_wready`` out
+   * - write response
+     - ``s_axi_bresp`` (2) and ``s_axi_bvalid`` out, ``s_axi_bready`` in
+   * - read address
+     - ``s_axi_araddr`` (12) and ``s_axi_arvalid`` in, ``s_axi_arready`` out
+   * - read data
+     - ``s_axi_rdata`` (32), ``s_axi_rresp`` (2) and ``s_axi_rvalid`` out,
+       ``s_axi_rready`` in
 
 3 Band partition ports
 ======================
@@ -348,8 +372,9 @@ is disabled and while the adc side is in reset. After release it starts when
 its synchronized copy of the write pointer shows at least 4 words (the start
 offset), and then pops one word every core cycle. If its view shows an empty
 FIFO it produces an invalid word, keeps its pointer and sets the sticky
-underflow flag. Both flags clear at the next FIFO start. Before a start every
-pointer returns to 0 and the stored valid bits are cleared.
+underflow flag. Both flags clear at the next FIFO start. Before a start both
+pointers return to 0. The reader never reads past the write pointer, so words
+left from before a start are never read.
 
 ``hold`` in the adc domain is the synchronized OR of ``cfg_hold``, not
 ``cfg_enable``, and the core side's own reset. ``stat_hold_ack`` is the
@@ -426,8 +451,10 @@ a coarse acquisition window.
 
 The pilot is a PRBS of degree 15 (``x^15 + x^14 + 1``), one chip per core word.
 Each band has its own generator, which advances every core cycle, whatever the
-band is doing. ``cfg_pilot_start`` loads all ones into it. The chip is ``+1``
-for an output bit of 0 and ``-1`` for 1. The top restarts all four generators
+band is doing. Its bit sequence is ``b(n) = b(n-14) xor b(n-15)``, and
+``cfg_pilot_start`` restarts it at ``b(0) .. b(14) = 1``, so the first 15 chips
+after a restart are ``-1``. The chip is ``+1`` for a bit of 0 and ``-1`` for
+1. The top restarts all four generators
 in the same core cycle, at a fixed number of cycles after the synchronized
 rising edge of ``pilot_start``.
 
@@ -440,7 +467,7 @@ signed sums:
 
 - pilot early, on time and late: ``x(t) * c(t - P + 1)``, ``x(t) * c(t - P)``
   and ``x(t) * c(t - P - 1)``, with ``c`` the local chip and ``P`` the fixed
-  pipeline offset given in the specification;
+  pipeline offset given in the specification.
 - neighbour lags ``k = 0 .. CORR_LAGS - 1``: ``x(t) * n(t - k + CORR_LAGS/2)``,
   with ``n`` lane 0 of the band above as received on ``nbr_in``, counted only
   while ``nbr_in_valid`` is 1.
@@ -456,8 +483,8 @@ of a coarse window.
 6 Registers
 ===========
 
-The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32-bit;
-``wstrb`` is honoured per byte on read-write fields. An address that is not in
+The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32-bit,
+and ``wstrb`` is honoured per byte on read-write fields. An address that is not in
 the table returns ``DECERR`` and writes nothing. Read-only fields ignore writes.
 
 .. list-table::
@@ -640,7 +667,8 @@ is given below.
    * - AXI write and read of the same register in the same aclk cycle
      - the read returns the value from before the write
    * - AXI write address and write data in different cycles
-     - either order is accepted; the write takes effect when both are held
+     - either order is accepted, and the write takes effect when both are
+       held
    * - a new write or read while a response is still outstanding
      - not accepted (``awready``, ``wready`` or ``arready`` low) until the
        response is taken
@@ -650,7 +678,7 @@ is given below.
      - cannot meet: with CTRL bit 5 set the filter broadcasts nothing, and
        with it clear COEF_STROBE writes are ignored
    * - RATE write during a rate switch
-     - the requested rate is stored; the switch in progress completes, and a
+     - the requested rate is stored. The switch in progress completes, and a
        new one starts at once if the requested rate then differs
    * - corr_accum accumulation and the filter's read of the same band's sums
      - cannot meet: the accumulator writes one bank while the filter reads the
@@ -664,8 +692,9 @@ is given below.
 Each reset is asserted asynchronously and released through a synchronizer of
 its own domain. Behind each synchronizer two more flip-flops without an
 asynchronous clear delay the reset, so that assertion too reaches functional
-registers on a clock edge. A port accepts no transfer while the logic behind it
-is in reset.
+registers on a clock edge. A domain is therefore in reset from the second edge
+of its clock after its reset input falls until the fourth edge after it rises,
+and a port accepts no transfer in that time.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +716,9 @@ is in reset.
        is held, ``aln_valid_b`` falls, and after release the FIFO restarts with
        its start offset and a coarse window follows.
    * - ``pt_rst_n``
-     - both pass-through stages clear their valid bits; ``pt_out_valid`` is
-       low while it lasts and for two pt_clk cycles after release.
+     - both pass-through stages clear their valid bits. ``pt_out_valid`` is
+       low while the pass-through domain is in reset and until the first word
+       taken after it has passed both stages.
    * - power-up (``core_rst_n`` and ``aresetn``)
      - everything above, and also the requested rate (full), ``adc_rate``
        (full), the clock mux (clk_fast) and the aclk divider phase.

@@ -1,0 +1,281 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Langur-ALN design review
+=========================
+
+The plan of Langur-ALN was reviewed against the requirements before any design
+work, and a second review of the plan followed. Each finding works a concrete
+case through the plan. The tables give the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Tests are the
+testbench runs of the Langur-ALN specification, section 6.1, and the project's
+checks of section 6.3.
+
+1 First review
+==============
+
+1.1 Ordinary operation
+----------------------
+
+The findings in ordinary operation are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - A band FIFO of depth 8 with 5 to 6 words of latency, read pointer seen
+       2 to 3 reads late, shows the writer 8 or more words in steady state
+       and flags a false overflow. The read pointer crossing was not listed.
+     - serious
+     - Depth 16 with 5-bit Gray pointers, start offset 4, read pointer
+       synchronized into each adc domain and listed as a crossing.
+     - phases, workload, reduced
+   * - O2
+     - A coefficient load kept only the lane offset and fraction, so a delay
+       of 4.01 after 3.99 was applied as 0.01, a jump of 4 samples.
+     - serious
+     - The delay coefficient carries the word offset, and a load sets the
+       window base.
+     - coef_update
+   * - O3
+     - The FIFO latency is known only to within a word at each start, so two
+       bands can end 8 samples apart after a rate switch, beyond the pilot's
+       one lag either side.
+     - serious
+     - Window of 6 words, coarse acquisition over 2 words either side after
+       every FIFO start, acquired bit in STATUS.
+     - rate_switch, reset_adc
+   * - O4
+     - Core to aclk paths planned as two-cycle paths. A status bit that
+       changes on core edge 1 is captured on aclk edge 2, one core period
+       later.
+     - serious
+     - One core period by default. Two cycles only for named registers that
+       load on the aclk-aligned enable, each with its reason.
+     - sign-off timing with the listed exceptions
+   * - O5
+     - The filter cannot start one FMA per cycle from two single-port SRAMs.
+       About 440 work-memory accesses per band and a dependent wait of
+       8 cycles give 1,680 to 1,760 cycles before extraction.
+     - serious
+     - Result forwarding, working values in registers or the two-port SRAM,
+       at most one read per single-port SRAM per operation, and a port-cycle
+       count in the specification.
+     - workload (``update_cycles``)
+   * - O6
+     - The gain was applied at the window while the delay acts 6 to 8 cycles
+       later, so 24 to 32 samples carry the new gain with the old delay.
+     - minor
+     - The gain change is delayed by the window and Farrow latency.
+     - coef_update
+   * - O7
+     - With cell delays a clean full-rate pulse of 444.4 ps comes out a few
+       picoseconds short, and the pulse check fails in steady state.
+     - minor
+     - The pulse check runs on the netlist without delays. Duty-cycle
+       distortion is left to the minimum pulse width check of static timing.
+     - rate_switch, sign-off timing
+
+1.2 Limits, errors and mode changes
+-----------------------------------
+
+The findings at limits, on errors and in mode changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The false overflow of O1, seen in a cycle model at every adc phase.
+     - serious
+     - As O1.
+     - phases
+   * - L2
+     - A one-cycle gap in ``adc_valid`` skipped a write while the reader
+       popped every cycle, and the band moved 4 samples ahead with
+       ``aln_valid`` high.
+     - serious
+     - The FIFO word carries valid and is written every adc cycle after
+       release.
+     - valid_gaps
+   * - L3
+     - The deserializers were never told to change rate, and the order of
+       the adc_clk change against the flush was open. Reduced to full rate
+       with adc_clk changing first overflows in 2 to 4 slow cycles.
+     - serious
+     - Output ``adc_rate``, changed only after every band acknowledges hold.
+       Hold is released after the mux reports the new clock and SETTLE
+       cycles.
+     - rate_switch, with the deserializer model switching at the edges of
+       the settling time
+   * - L4
+     - An adc reset of one band alone moves the Gray write pointer by several
+       bits on one edge, and the reader runs through stale words.
+     - serious
+     - The adc reset state is synchronized into the core, the reader is held
+       while it is set, and both pointers restart with the offset.
+     - reset_adc
+   * - L5
+     - A core reset alone stops aclk or runs it at the core rate, which
+       freezes the fabric or breaks AXI4-Lite timing.
+     - serious
+     - The aclk divider's phase is reset only at power-up, so aclk runs
+       through a core reset.
+     - reset_core
+   * - L6
+     - ``aresetn`` alone restores the rate register and switches the core
+       rate unasked.
+     - minor
+     - rate_ctrl acts only on a write, and a reset of one domain alone never
+       changes the rate.
+     - reset_axi
+   * - L7
+     - A switch to a clock that does not run hangs the core clock, aclk and
+       the synchronous resets.
+     - minor
+     - The mux control resets asynchronously at power-up to clk_fast, and
+       only a power-up reset leaves this state. Stated in the specification,
+       section 2.3.
+     - none, a stated limit of the design
+
+1.3 Budgets
+-----------
+
+The findings on the budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The stack did not fit the outline. Partitions at 58% need 47 um of
+       height each, more than the outline left beside the 44 um strip and
+       the channels.
+     - serious
+     - The die is sized from the stack. The top's utilization is measured
+       and listed as a miss if short of 52%. Turning the SRAMs is withdrawn
+       (section 2, case 6).
+     - first placement, floorplan figures
+   * - B2
+     - Four RVT cells from pin to root take about 170 ps at SS, giving
+       620 ps of insertion and 650 ps with derate. Skew had no allowance for
+       OCV on about 450 ps of path that is not common.
+     - serious
+     - SLVT root cells (about 110 ps), trunk 220 ps and partition 180 ps,
+       510 ps in all. Skew divided into 45 ps for the derate and 55 ps as
+       built.
+     - flat timing, insertion and skew
+   * - B3
+     - The filter of O5 counted by ports needs about 1,960 work-memory
+       cycles of 2,048.
+     - serious
+     - As O5.
+     - workload (``update_cycles``)
+   * - B4
+     - The planned size is twice the estimate and synthesis may hold 1.5
+       times that, so three times the estimate passes.
+     - serious
+     - No change. Synthesis settings alone move the count by half, so the
+       ceiling stays at twice each estimate. ``CORR_LAGS`` takes the count
+       toward the estimate, and the outline goal at RTL freeze bounds the
+       area.
+     - size check at first synthesis
+   * - B5
+     - A clock named after clk_slow or pt_clk with a suffix fell to the
+       catch-all setup uncertainty of 26.7 ps.
+     - minor
+     - The limits name clk_fast*, clk_slow* and pt_clk*.
+     - sign-off constraint check
+   * - B6
+     - The partition's IR run fed all of its M6 pins, so the drop along M6
+       between the top's M7 crossings fell in neither level's share.
+     - minor
+     - The partition's IR sources are placed where the top's M7 straps cross
+       its M6 pins.
+     - first placement, floorplan figures, then the partition's IR run
+
+2 Second review
+===============
+
+A second review of the plan worked six more cases, listed below with their
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - No port carried the pilot's phase, so each band's generator ran at an
+       arbitrary offset. With the local sequence 40 words from the received
+       one, the search over 2 words either side sees only noise and reports a
+       wrong delay as acquired.
+     - serious
+     - Fixed. Port ``pilot_start`` restarts all four generators in one core
+       cycle, and they keep running through a band restart.
+     - phases
+   * - 2
+     - ``aln_valid`` had a fixed latency while the samples are delayed by a
+       variable number of words. With a word offset of 2, an invalid input
+       word leaves marked valid and a good word is marked invalid, and one
+       bad word spoils two or three output words.
+     - serious
+     - Fixed. Each valid bit is carried through the window, and an output
+       word is valid only when every input word that feeds its taps was.
+     - valid_gaps
+   * - 3
+     - A core reset during a rate switch, after ``adc_rate`` changed but
+       before the mux did, left the deserializers at full rate and the core
+       at reduced rate. The FIFO then filled in about 24 cycles and
+       overflowed continuously.
+     - serious
+     - Fixed. The requested rate is held from power-up, and after a core
+       reset rate_ctrl completes an interrupted switch.
+     - rate_switch
+   * - 4
+     - An asynchronous ``aresetn`` just before an aclk edge reset the data
+       register of a RATE write but not its strobe, so rate_ctrl saw a legal
+       write of full rate and switched.
+     - serious
+     - Fixed. Two flip-flops without asynchronous clear follow every reset
+       synchronizer, so assertion is also synchronous and timed.
+     - reset_axi, static timing of the assertion path
+   * - 5
+     - Scan capture between domains was timed in no mode. With the adc tree
+       at 250 ps and the core tree at 510 ps, a write pointer bit reaches its
+       core synchronizer about 180 ps before hold allows.
+     - serious
+     - Not built yet. The rule is in the specification (section 5) and the
+       test plan (section 6.3), and it is timed in the layout stage.
+     - scan capture timing
+   * - 6
+     - The top's 52% depended on turning the SRAMs by 90 degrees, which a
+       FinFET process with one gate direction cannot manufacture. With
+       upright SRAMs the top reaches at most 42%.
+     - serious
+     - Fixed in the plan. SRAMs are upright only (R0, R180, MX, MY), and the
+       die is sized with upright SRAMs. The top utilization is measured at
+       the first placement and listed if short.
+     - first placement, floorplan figures

@@ -1,0 +1,221 @@
+.. ============================================================================
+.. integration.rst : what the surrounding blocks must guarantee
+.. ============================================================================
+
+============================
+Langur-ALN integration notes
+============================
+
+Langur-ALN is placed once per channel in the channel's slot on the die. The four
+deserializers of the channel feed it from the west, the reconstruction block
+takes the aligned bands on the east, and the acquisition memory's raw-sample bus
+passes through it from north to south on its way to the trigger engine. The
+PLLs, the AXI4-Lite fabric, the pilot source and test control reach it from the
+south. These notes state what the surrounding blocks must guarantee. Ports and
+registers are specified in the Langur-ALN interface document, and budgets are
+derived in the Langur-ALN specification.
+
+1 Neighbours
+============
+
+The neighbours and the ports that connect them are listed below.
+
+====================  =====  =================================================
+Neighbour             Edge   Ports
+====================  =====  =================================================
+deserializer, band b  west   ``adc_clk_b``, ``adc_rst_n_b``, ``adc_valid_b``,
+                             ``adc_data_b``, ``adc_rate`` (to all four)
+reconstruction block  east   ``aln_valid_b``, ``aln_data_b``, ``clk_core_out``
+acquisition memory    north  ``pt_in_valid``, ``pt_in_data``
+trigger engine        south  ``pt_out_valid``, ``pt_out_data``
+PLL A and PLL B       south  ``clk_fast``, ``clk_slow``
+AXI4-Lite fabric      south  ``s_axi_*``, ``aclk_out``, ``aresetn``
+pilot source          south  ``pilot_start``
+pass-through clock    south  ``pt_clk``
+reset control         south  ``core_rst_n``, ``pt_rst_n``
+test controller       south  ``scan_clk``, ``test_mode``, ``scan_en``,
+                             ``scan_in``, ``scan_out``
+====================  =====  =================================================
+
+2 Clocks
+========
+
+2.1 Core clocks
+---------------
+
+``clk_fast`` (1.125 GHz from PLL A) must run from power-up, because the clock
+mux selects it at power-up and every reset acts on a clock edge. ``clk_slow``
+(750 MHz from PLL B) must run before software requests the reduced rate. A
+switch to a clock that does not run is left only by a power-up reset. The two
+PLLs may be asynchronous to each other.
+
+2.2 Band clocks
+---------------
+
+Each ``adc_clk_b`` is forwarded with its band's data. Its frequency must equal
+that of the core clock of the mode, 1.125 GHz at full rate and 750 MHz at
+reduced rate, and it must be derived from the same reference so that no
+frequency offset builds up in the FIFO. Its phase against the core clock is
+free. After each FIFO start the phase may wander by less than two words (1.78 ns
+at full rate), which is the FIFO's margin before the reader's view runs empty. A
+band whose clock has lost lock must be restarted with ``adc_rst_n_b``.
+
+Data and valid must arrive at the pins no later than 40% of the period after the
+``adc_clk_b`` edge at the pin (0.356 ns at full rate, 0.533 ns at reduced rate)
+and must not change before that edge.
+
+2.3 Rate change and settling time
+---------------------------------
+
+``adc_rate`` is a level, 1 for full rate and 0 for reduced rate, and reads full
+rate after power-up. It is driven from the core clock, which changes at the same
+time, so the deserializers must synchronize it. It changes only while every band
+is held or has its adc side in reset, so no word is stored while the
+deserializers change over.
+
+After ``adc_rate`` changes, the block asks the clock mux for the other clock,
+waits until the mux reports it, and then waits SETTLE further cycles of the new
+core clock before it releases hold. Each deserializer must therefore deliver
+``adc_clk_b`` at the new rate, with data and valid within the budget of section
+2.2, no later than SETTLE cycles of the new core clock after ``adc_rate``
+changes at the pin. The mux change itself only adds time. SETTLE resets to 16
+cycles (14.2 ns at full rate, 21.3 ns at reduced rate) and can be set to 255.
+The output resumes within the specification's 64 cycles only while SETTLE is at
+most 36.
+
+While it changes rate, ``adc_clk_b`` must give no pulse shorter than 0.444 ns,
+because the band's adc side keeps its state through the switch. A deserializer
+that cannot keep its clock clean must hold ``adc_rst_n_b`` low from before the
+change until its clock runs at the new rate. The block accepts a band in adc
+reset in place of its acknowledge, and the band restarts when its reset ends.
+
+2.4 clk_core_out
+----------------
+
+``clk_core_out`` is tapped at the root of the core tree. It carries clk_fast or
+clk_slow as the mux selects, stops briefly while the mux changes over, never
+gives a pulse shorter than 0.444 ns, and keeps running through a reset of the
+core domain. In scan_shift it carries scan_clk.
+
+The reconstruction block balances its own tree so that its registers that
+capture ``aln_data_b`` and ``aln_valid_b`` are clocked at the same insertion as
+this block's east port registers, measured from the clk_fast and clk_slow pins.
+That insertion is budgeted at 510 ps, with a limit of 600 ps and a skew of at
+most 100 ps over the core registers. The figure measured from flat timing is
+delivered with each layout. The reconstruction block then has 45% of the core
+period (0.400 ns at full rate, 0.600 ns at reduced rate) for its wires and setup
+and for the skew between the two trees.
+
+2.5 aclk_out
+------------
+
+The AXI4-Lite fabric is clocked by ``aclk_out``, the core clock divided by two
+(1.778 ns at full rate, 2.667 ns at reduced rate). It is a leaf of the aclk tree
+and is balanced with the AXI4-Lite port registers. Note that aclk is made by
+passing every second core pulse, so it is high for only one core high phase
+(0.444 ns at full rate), a duty cycle of 25%. The fabric must use its rising
+edge alone.
+
+The fabric has 55% of the aclk period in each direction, which is 0.978 ns at
+full rate and 1.467 ns at reduced rate. Inputs to ``s_axi_*`` must arrive within
+that time after the edge of ``aclk_out`` at the pin and must not change before
+it. Outputs leave this block within the remaining 45%, and the fabric captures
+them with 55% of the period left for its wires and setup.
+
+aclk keeps running through a reset of the core domain alone. During a rate
+switch it stops while the mux changes over and restarts at the new rate, with no
+pulse shorter than 0.444 ns. The slave keeps any transfer in progress across the
+pause.
+
+2.6 pt_clk
+----------
+
+``pt_clk`` runs at 1.0 GHz and may be asynchronous to every other clock. The
+acquisition memory and the trigger engine each have 0.5 ns of the 1.0 ns period
+on the pass-through ports, counted from the mean clock arrival at this block's
+pass-through registers.
+
+3 Pass-through bus
+==================
+
+The pass-through bus carries ``pt_in_valid`` and 256 data bits from the north
+edge to the south edge in two ``pt_clk`` cycles, with no flow control. Data is
+ignored while valid is low. Each ``pt_out_data`` bit leaves under its
+``pt_in_data`` pin, so the neighbours' pins should lie at the same positions
+along the edge, in the pin order delivered with the layout. While ``pt_rst_n``
+is low, and for two ``pt_clk`` cycles after its release, ``pt_out_valid`` is
+low.
+
+4 Pilot start
+=============
+
+The ``pilot_start`` net also reaches the pilot source. It is asynchronous to
+this block and is synchronized in the core domain. The pilot generators of all
+four bands reload their seed together on the fifth core edge after the first
+edge that samples ``pilot_start`` high, 5 to 6 core cycles after its rising edge
+at the pin (Langur-ALN specification, section 1.4).
+
+The pilot source must keep a fixed latency such that chip k of its sequence
+arrives in lane 0 of ``adc_data_b`` in the adc cycle in which the generators
+give chip k, to within one word (four samples) in every band. This latency
+includes the pilot source, the analog path, the converter and the deserializer.
+The rest of the acquisition search, which spans 2 words either way, covers the
+block's own one-cycle synchronizer uncertainty and the one-word FIFO
+uncertainty.
+
+The pilot chip lasts one core word (four samples) at the rate in use.
+``pilot_start`` must stay high for at least 4 ns and low for at least 4 ns
+before it rises again, which covers three core cycles at either rate.
+
+The generators and the pilot source cannot keep a common count while the core
+domain is in reset or while the clocks change over. ``pilot_start`` must
+therefore be raised again after power-up, after every reset of the core domain
+and after every rate switch, once RATE bit 9 reads 0.
+
+5 Resets and power-up
+=====================
+
+Every reset is active low and asserted asynchronously. It reaches the functional
+registers through a synchronizer and two further stages on its domain's clock,
+so it acts only while that clock runs. Hold each reset low for at least 8 cycles
+of its domain's clock. While a reset is low the ports behind it accept no
+transfer.
+
+The power-up sequence is as follows.
+
+#. Hold ``core_rst_n``, ``aresetn``, every ``adc_rst_n_b`` and ``pt_rst_n`` low
+   while the supplies come up.
+#. Start clk_fast, pt_clk and the four adc_clk at full rate, since ``adc_rate``
+   reads full rate during the reset.
+#. Keep ``core_rst_n`` and ``aresetn`` low together for at least 16 clk_fast
+   cycles. This is the power-up reset, which also sets the requested rate, the
+   clock mux, ``adc_rate`` and the aclk divider.
+#. Release ``core_rst_n`` and ``aresetn``. aclk starts after the release, and
+   the AXI4-Lite domain completes its reset on the first aclk edges.
+#. Release each ``adc_rst_n_b`` once its deserializer delivers data, and
+   ``pt_rst_n`` at any time.
+#. Enable the bands and the filter through CTRL, and raise ``pilot_start``.
+
+After power-up each reset may be asserted alone. What each does is specified in
+the Langur-ALN interface, section 8. A reset of one domain alone never changes
+the requested rate.
+
+6 Scan
+======
+
+The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]`` at the
+south edge. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through
+the top. Chain lengths are delivered with the stitched netlist.
+
+``test_mode`` is static. It is 1 for the whole test, which gives every register
+``scan_clk`` (200 MHz), and 0 in function. ``scan_en`` is 1 during shift and 0
+for capture, and it is timed on scan_clk. The reset inputs are held high in
+test, so that the unscanned first stages of the reset synchronizers hold a known
+value. clk_fast and clk_slow may be stopped in test.
+
+7 Delivered views
+=================
+
+Each layout is delivered with the partition and top GDS and LEF, Liberty for
+each corner, the netlist, the SPEF, the constraints for full_rate, reduced_rate
+and scan_shift, the pin order, and the table of runs.

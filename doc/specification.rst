@@ -1,0 +1,729 @@
+.. ============================================================================
+.. specification.rst : architecture, budgets, floorplan and test plan
+.. ============================================================================
+
+=========================
+Langur-ALN specification
+=========================
+
+Langur-ALN aligns the four frequency bands of one oscilloscope channel. Each
+band arrives from its deserializer as four 10-bit samples per cycle with a valid
+bit, on a clock forwarded with the data. The block moves each band into the core
+clock, corrects its gain and fractional delay with cubic Farrow interpolators,
+and sends four aligned 12-bit samples per band and core cycle to the
+reconstruction block, which forms the crossover sum. Calibration runs beside the
+data path. Each band correlates its decimated output against a calibration pilot
+and against its upper neighbour, the top accumulates the sums, and an extended
+Kalman filter per band estimates gain, delay and their drifts and broadcasts new
+coefficients.
+
+The ports, registers and bit-exact arithmetic are specified in the Langur-ALN
+interface document. This document gives the architecture, the budgets derived
+from the requirements, the floorplan, the clocking and the test plan.
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The design has two levels. The band partition ``aln_band`` is hardened once and
+placed four times as ``u_band_0`` to ``u_band_3``, band 0 being the lowest
+frequency band. The top ``langur_aln`` contains the correlation accumulators,
+the filter, the AXI4-Lite registers, the clock control and the pass-through bus.
+A band learns nothing of its position except through its ports, so the four
+copies are identical.
+
+The main figures of the design are listed below.
+
+=============  =========================================================
+Item           Value
+=============  =========================================================
+Core clock     1.125 GHz (0.8889 ns) at full rate,
+               750 MHz (1.3333 ns) at reduced rate
+Throughput     4 samples per band and core cycle (section 3.1)
+Filter update  all four bands in at most 2,048 core cycles (section 3.3)
+Partition      about 26,000 instances with ``CORR_LAGS`` = 8
+Top            about 15,000 instances and six SRAMs
+Process        ASAP7, corners SS (0.63 V, 100 C), TT and FF
+SRAM views     typical only, so SRAM timing figures are estimates
+=============  =========================================================
+
+1.2 Band partition
+------------------
+
+Data flows west to east through the units below. Latencies are in core cycles
+unless stated.
+
+=============  ===========================================================  ===========
+Unit           Function                                                     Latency
+=============  ===========================================================  ===========
+band_capture   registers ``adc_data`` and ``adc_valid`` at the west pins    1 adc cycle
+band_fifo      asynchronous FIFO of 41-bit words, depth 16, start offset 4  6 to 8
+delay_acc      adds the drift to the delay each cycle                       loop of 1
+sample_window  6 words of history, selects 4 taps per lane                  1
+farrow         cubic Lagrange interpolator, one per lane                    9
+band_gain      Q2.14 gain, rounding and saturation to 12 bits               2
+band_out       registers ``aln_data`` and ``aln_valid`` at the east pins    1
+coef_regs      shadow coefficients, loaded on the broadcast
+pilot_corr     lane 0 against the pilot at early, on-time and late lags     pipelined
+nbr_corr       lane 0 against the band above over ``CORR_LAGS`` lags        pipelined
+sum_ship       sends ``CORR_LAGS`` + 3 sums per window, one per cycle       pipelined
+band_ctrl      enable, hold, status and reset sequencing
+=============  ===========================================================  ===========
+
+The delay accumulator is the only one-cycle loop in the design. A carry or
+borrow out of the lane offset moves the window base by one word, so a slow drift
+is absorbed by the window and not by the FIFO. A coefficient load sets the whole
+delay, word offset included, and the window base follows each estimate.
+
+Each FIFO word carries its ``adc_valid`` bit, and the window keeps that bit
+beside its samples. An output word is marked valid only when every input word
+that feeds one of its taps was valid. A gap in the input therefore invalidates
+the two or three output words that use it, and the band keeps its place against
+the others.
+
+The FIFO latency is known only to within one word at each start, because the
+phase of the forwarded clock is unknown. After each FIFO start the band runs one
+coarse acquisition window, in which the first five lag sums correlate lane 0
+against the pilot at offsets of -2 to +2 words. The filter then sets the whole
+word delay from the peak, and the band reports itself acquired. Because coarse
+acquisition needs five lag sums, ``CORR_LAGS`` can range from 5 to 10.
+
+Each partition input and output is registered inside the partition next to its
+pin. No combinational path crosses the partition boundary.
+
+1.4 Latency
+-----------
+
+A word popped from the FIFO reaches ``aln_data`` 14 core cycles later, counting
+the pop, tap selection, 9 Farrow stages, 2 gain stages and the pin register. The
+pilot offset P of the correlation sums is 24 core cycles, from the cycle in
+which a generator gives a chip to the cycle in which the aligned word paired
+with it on time leaves on ``aln_data``. The generators reload their seed on the
+fifth core edge after the first edge that samples ``pilot_start`` high (two
+synchronizer stages, the edge detector, the broadcast register and the
+partition's pin register). The FIFO's own latency varies by one word from start
+to start (section 3.2), and the testbench finds each band's total latency from
+the data.
+
+1.3 Top
+-------
+
+The top contains the units listed below.
+
+==============  ================================================================
+Unit            Function
+==============  ================================================================
+clk_ctrl        glitch-free clock mux, test muxes, aclk divider, drivers of
+                ``clk_core_out`` and ``aclk_out``, reset synchronizers
+rate_ctrl       rate switch sequence (section 2.3)
+axi_regs        AXI4-Lite slave on aclk with the register map
+corr_accum (4)  read-modify-write of each band's sums into its
+                ``sram_2p_64x64`` (fakeregfile_64x64)
+ekf             microcoded filter sequencer, measurement extraction,
+                reciprocal seed table
+fp32_fma        one pipelined FP32 fused multiply-add, round to nearest even
+ekf memories    two ``sram_1p_256x32`` (fakeram7_256x32), covariance in one,
+                state and constants in the other
+coef_bcast      FP32 to fixed point, equal-latency broadcast of coefficients and
+                pilot restart to the bands
+pt_pipe         two register stages on the 257-bit pass-through bus
+==============  ================================================================
+
+A coefficient update must reach all four bands on the same sample within four
+core cycles of the filter's strobe. coef_bcast registers the strobe and the
+coefficients once and drives the same number of register stages to each band,
+with pipeline registers placed in the channels where a route is long. Each band
+applies its shadow coefficients a fixed number of cycles after the strobe, and
+gain and delay change on the same output word.
+
+The rising edge of ``pilot_start`` is synchronized into the core domain, and the
+top then restarts the pilot generators of all four bands in one core cycle
+through ``cfg_pilot_start``. The generators keep running through a band restart.
+A core reset clears them, and a rate switch breaks their common count with the
+pilot source, so ``pilot_start`` is raised again after either. Section 4 of the
+Langur-ALN integration notes gives the latency that the pilot source must keep.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks carry the SDC names below in the three modes. A generated clock that
+is not listed takes its master's name with a suffix and does not divide.
+
+==============  ==============  ===============  ===============  ==========
+SDC clock       Source          full_rate        reduced_rate     scan_shift
+==============  ==============  ===============  ===============  ==========
+clk_fast        port, PLL A     0.8889 ns, core  0.8889 ns, mux   none
+clk_slow        port, PLL B     1.3333 ns, mux   1.3333 ns, core  none
+adc_clk_0 to 3  deserializers   0.8889 ns        1.3333 ns        none
+aclk            core clock / 2  1.7778 ns        2.6667 ns        none
+aclk_out        output port     1.7778 ns        2.6667 ns        5.0 ns
+clk_core_out    output port     0.8889 ns        1.3333 ns        5.0 ns
+pt_clk          port            1.0 ns           1.0 ns           none
+scan_clk        port            none             none             5.0 ns
+==============  ==============  ===============  ===============  ==========
+
+In the partition the clocks are ``clk_core`` and ``adc_clk`` on its ports, with
+the core and adc periods of the mode and 5.0 ns in scan_shift.
+
+The core clock passes one glitch-free mux (``u_clk_mux``, built from library
+cells behind a wrapper) and then a test mux, which selects ``scan_clk`` when
+``test_mode`` is 1. The mux select comes from the rate register through
+rate_ctrl. In each functional mode the SDC holds the select by case analysis, so
+that one of clk_fast and clk_slow reaches the core registers under its name and
+the other clocks only the mux's control registers. One core tree is built below
+the test mux and serves both functional modes.
+
+aclk is made by a clock gate on the core tree that passes every second core
+pulse. Every aclk edge is therefore a core edge, and paths from core to aclk are
+timed at one core period, as the generated clock gives by default. Two cycles
+are allowed only for named registers that load on the enable aligned with aclk,
+each with its reason in the constraints. Note that aclk is high for one core
+high phase out of two core periods, a duty cycle of 25%. The divider's phase
+register is reset only at power-up, so aclk keeps running through a reset of the
+core domain alone. ``aclk_out`` is a leaf of the aclk tree, balanced with the
+AXI4-Lite port registers, and clocks the fabric. ``clk_core_out`` is tapped at
+the root of the core tree and feeds the reconstruction block, which balances its
+tree to the insertion of this block.
+
+Each adc_clk and pt_clk has a test mux to scan_clk beside its input pin. In
+scan_shift all registers are clocked by scan_clk, ``test_mode`` and ``scan_en``
+are 1, and the functional ports are not timed.
+
+2.2 Crossings
+-------------
+
+The clock-domain crossings are listed below. No other signal crosses a clock
+boundary.
+
+==================  ===========  ==============================================
+From                To           Signal and scheme
+==================  ===========  ==============================================
+adc_clk_b           core         FIFO write pointer, 5-bit Gray, two-stage
+                                 synchronizer
+core                adc_clk_b    FIFO read pointer, 5-bit Gray, two-stage
+                                 synchronizer, for the writer's overflow check
+adc_clk_b           core         FIFO words, read only where the synchronized
+                                 write pointer shows them written
+core                adc_clk_b    hold (``cfg_hold``, band disabled or core
+                                 reset), level, two-stage synchronizer
+adc_clk_b           core         hold acknowledge and adc reset state, levels,
+                                 two-stage synchronizers
+adc_clk_b           core         sticky overflow flag, two-stage synchronizer
+core                aclk         synchronous, because aclk edges are core edges
+clk_fast, clk_slow  mux control  synchronizers inside the mux
+``pilot_start``     core         asynchronous input, two-stage synchronizer
+reset inputs        its domain   asynchronous assertion, release through the
+                                 domain's reset synchronizer (section 2.4)
+pt_clk              none         the pass-through pipe talks to no other domain
+==================  ===========  ==============================================
+
+2.3 Rate switch
+---------------
+
+A rate switch runs in the order below. The rules seen at the ports are in the
+Langur-ALN interface, section 9.
+
+#. A write of RATE makes the requested rate differ from the current one.
+#. rate_ctrl sets ``cfg_hold`` in all bands and waits until each band
+   acknowledges from its adc domain or reports its adc side in reset.
+#. ``adc_rate`` changes, telling the deserializers the new rate, and the clock
+   mux is asked for the other clock.
+#. The mux reports the new clock. After SETTLE further core cycles, in which the
+   deserializers must reach the new rate, hold is released.
+#. Each band restarts its FIFO and runs a coarse acquisition window.
+
+The requested rate is held in a register that only a power-up reset clears.
+After a core reset, rate_ctrl checks whether a switch was left half-way or the
+requested rate differs from the rate that the mux reports, and if so it
+completes the switch before it releases hold. A core reset in the middle of a
+switch therefore cannot leave the deserializers and the core at different rates.
+A reset of one domain alone never changes the requested rate.
+
+The mux control is reset asynchronously at power-up to select clk_fast. A switch
+to a clock that does not run is left only by a power-up reset, because the mux
+waits for an edge of the new clock.
+
+Aligned output must resume within 64 core cycles of the new clock's first edge
+at the mux output. The steps after that edge are estimated below in core cycles.
+
+=================================================  ===========
+Step                                               Core cycles
+=================================================  ===========
+mux status through its synchronizer                3
+settling time (SETTLE at its reset value)          16
+hold release through the adc-side synchronizer     3
+FIFO fill to the start offset, seen by the reader  8
+FIFO read to ``aln_valid`` (section 1.4)           14
+Total                                              44
+=================================================  ===========
+
+The 20 cycles left allow SETTLE up to 36 before the 64-cycle bound is missed. A
+larger SETTLE delays the output by the excess.
+
+2.4 Resets
+----------
+
+Each domain has a reset of its own, asserted asynchronously and released through
+a synchronizer (``rst_sync``) clocked by that domain's clock. Behind each
+synchronizer two flip-flops without asynchronous clear delay the reset, so that
+assertion too reaches the functional registers on a clock edge and is covered by
+static timing. Functional registers use synchronous resets, because ASAP7 has no
+scan flip-flop with asynchronous reset. A reset therefore acts only while its
+domain's clock runs.
+
+The resets and their synchronizers are listed below. What each reset does alone
+is specified in the Langur-ALN interface, section 8.
+
+===============  ====================================  =========================
+Reset            Domain                                Synchronizer clock
+===============  ====================================  =========================
+``core_rst_n``   core logic of the top and the bands'  core clock below the test
+                 core sides                            mux, in the top
+``aresetn``      AXI4-Lite slave and registers         aclk, in the top
+``adc_rst_n_b``  adc side of band b                    adc_clk, in the partition
+``pt_rst_n``     pass-through pipe                     pt_clk, in the top
+power-up         requested rate, ``adc_rate``, clock   core clock, in the top,
+                 mux control, aclk divider phase,      with the mux control
+                 while ``core_rst_n`` and ``aresetn``  cleared asynchronously
+                 are both low
+===============  ====================================  =========================
+
+The partitions receive the core reset already synchronized on their
+``core_rst_n`` pins, with the same number of stages to each band.
+
+3 Sizes and margins
+===================
+
+3.1 Throughput
+--------------
+
+Each band delivers one word of four samples per core cycle. At full rate this
+gives 4 x 1.125 GHz = 4.5 GS/s per band and 18 GS/s over the four bands. At
+reduced rate it gives 3.0 GS/s per band and 12 GS/s in all. The FIFO's writer
+and reader move one word per cycle on clocks of the same frequency, so the rate
+holds without flow control. The workload run reports the lowest band's rate over
+its measured window as ``samples_per_cycle``, which must be 4.0.
+
+3.2 Band FIFO depth and start offset
+------------------------------------
+
+The depth and start offset follow the analysis of ring buffers between clocks of
+bounded phase offset in the doctoral thesis on HEX and TRIX clock distribution
+and multi-synchronous communication, Chapter 6 (Point-to-Point Communication in
+Multi-Synchronous Architectures), Sections 6.3 and 6.4. In that analysis the
+writer starts ahead of the reader by more than the reader can gain on it, and
+the ring holds that offset plus what the writer can gain on the reader. In this
+FIFO the two clocks have the same frequency in each mode and an unknown phase,
+so either side can gain at most one word from the phase. Each side also sees the
+other's pointer late, through the pointer register and two synchronizer stages,
+and these 3 cycles are added to the phase bound on that side.
+
+The reader starts when its synchronized copy of the write pointer shows the
+start offset of 4 words. The bounds that follow are summed below in words.
+
+================================================  ======  ===========
+Term                                              Reader  Writer view
+================================================  ======  ===========
+start offset                                      4       4
+write pointer crossing (register and two stages)  3       3
+phase between the two clocks                      1       1
+read pointer crossing, seen by the writer         0       3
+Bound                                             8       11
+================================================  ======  ===========
+
+The reader's occupancy stays at or below 4 + 3 + 1 = 8 words. The writer sees
+the read pointer up to 3 adc cycles late, so its view of the occupancy stays at
+or below 8 + 3 = 11 words, and it flags overflow only at 16. The reader's view
+cannot fall below 3 words once it has started, because it pops one word per
+cycle while the writer stores one, so it does not underflow in steady state.
+
+A Gray-coded ring needs a power-of-two depth for the wrap to change one bit, and
+16 is the smallest such depth above 11. It leaves 5 words for what the bound
+does not contain, which is the jitter and duty-cycle error of the forwarded
+clock, an extra cycle of metastability resolution in either synchronizer, and
+phase wander of the forwarded clock after a start. With a depth of 8 the writer
+would see 8 or more words in steady state and flag overflow without a real one.
+
+3.3 Filter update
+-----------------
+
+One filter update of all four bands must finish within 2,048 core cycles. The
+filter interleaves the bands through the single FMA pipeline, one operation per
+band in turn, and forwards each result to the next dependent operation.
+
+The update is counted in port cycles, not only in FMA operations. Each
+single-port SRAM serves one read or one write per cycle, so the update lasts at
+least as long as the busiest SRAM's reads and writes over all four bands, and at
+least as long as the longest dependent chain of one band. Each operation
+therefore reads at most one word from each single-port SRAM, and the working
+values of a band stay in a register file of its own, which the FMA writes
+directly.
+
+The count is given in the Langur-ALN filter document, section 7. An update
+consists of the extraction of each band's sums, a program of 92 steps that
+starts one operation per band in turn, and the broadcast. The worst case is four
+bands in coarse acquisition with the longest sum-read latency, which takes 732
+cycles and leaves 1,316 cycles (64%) of the limit. With four bands in fine
+tracking the covariance memory is busy in 248 of the 377 cycles of the program
+phase and the state memory in 92, so the memories do not limit the update. The
+workload run reports the longest update as ``update_cycles``, and UPDATE_CYCLES
+shows it in the registers.
+
+3.4 Port budgets
+----------------
+
+The port budgets are derived below. The internal budget is the clock period less
+the external delay and the setup uncertainty of 3% of the period. Budgets count
+from the mean clock arrival at the port registers, except on the band inputs,
+whose clock is forwarded with the data and whose budget counts from the clock
+edge at the pin. Hold is checked with a minimum external delay of 0 and an
+uncertainty of 8 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
+drive 5 fF.
+
+=======================  =========  ========  ===============  ===============
+Ports                    Clock      External  Full rate (ns)   Reduced (ns)
+                                              ext. / internal  ext. / internal
+=======================  =========  ========  ===============  ===============
+adc_data_b, adc_valid_b  adc_clk_b  40% in    0.356 / 0.507    0.533 / 0.760
+aln_data_b, aln_valid_b  core       45% out   0.400 / 0.462    0.600 / 0.693
+s_axi_*                  aclk       55% each  0.978 / 0.747    1.467 / 1.120
+pt_in_*, pt_out_*        pt_clk     0.5 ns    0.500 / 0.470    0.500 / 0.470
+=======================  =========  ========  ===============  ===============
+
+On the band inputs the adc_clk insertion to the capture registers adds to the
+setup budget, but the data path must also exceed that insertion plus 8 ps for
+hold. The capture registers and the FIFO's write side are therefore placed next
+to the west edge, and the adc tree is kept short.
+
+3.5 Clock insertion and skew
+----------------------------
+
+The core tree runs from the test mux output to the top's registers and to the
+four partitions' ``clk_core`` pins, and each partition's tree continues from its
+pin. Insertion from the clk_fast and clk_slow pins must be at most 600 ps, and
+skew at most 100 ps over all core registers of the flat design, in both
+functional modes with OCV. The insertion budget is divided as below, at SS.
+
+=======================================  ======  ===========
+Segment                                  Cells   Budget (ps)
+=======================================  ======  ===========
+pin to tree root                         4 SLVT  110
+top trunk to the farthest partition pin          220
+partition tree                                   180
+Total, of 600                                    510
+=======================================  ======  ===========
+
+The root cells are the port buffer, the mux's gate and OR, and the test mux.
+They take about 170 ps in RVT and leave no margin for the derate, which is why
+they are SLVT. The 90 ps left above 510 ps covers the late derate of 5% on the
+whole path (26 ps) with 64 ps to spare. Below the root the paths to two distant
+registers have nothing in common, about 400 ps each by the budget and up to 450
+ps with its margin. A derate of 5%, late on one path and early on the other,
+opens 10% of that length, so 45 ps of the 100 ps of skew is kept for the derate
+and 55 ps for the trees as built. The insertion is measured from the clk_fast
+pin in full_rate and from the clk_slow pin in reduced_rate, and the two differ
+only in the mux input.
+
+Each adc_clk tree runs from its west pin through its test mux into its
+partition, with insertion at most 550 ps and skew at most 80 ps per band.
+Insertion and skew are measured from flat timing (section 6.3).
+
+3.6 Area and die
+----------------
+
+The first sizing uses about 0.16 um2 per cell, and the figures in this section
+are estimates until the first synthesis replaces them. The die is derived from
+the partition stack with all SRAMs upright.
+
+=================  ==============================================  =============
+Item               Derivation                                      Estimate
+=================  ==============================================  =============
+Partition cells    26,000 x 0.16 um2                               4,200 um2
+Partition core     4,200 / 0.58                                    7,250 um2
+Partition outline  width of the die less 2 um                      158 x 45.9 um
+Top cells          15,000 x 0.16 um2                               2,400 um2
+SRAMs              4 x (8.36 x 28) + 2 x (8.36 x 42)               1,638 um2
+South strip        42 um SRAM height and 2 um                      44 um tall
+Channels           3 um for pass-through stage 1 and four of 2 um  11 um
+Stack              4 x 45.9 + 11 + 44                              238.6 um
+Die                1.5 W tall, W from the stack                    160 x 240 um
+Top area           160 x 240 - 4 x 158 x 45.9                      9,391 um2
+Top utilization    (2,400 + 1,638) / 9,391                         43%
+=================  ==============================================  =============
+
+The die width W follows from 1.5 W = 4 x 7,250 / (W - 2) + 11 + 44, which gives
+W = 159.5 um, rounded up to 160 um. The 1.4 um of height left over goes to the
+north edge channel.
+
+With upright SRAMs the top's utilization cannot reach the target of 52%. That
+would need a top area of 4,038 / 0.52 = 7,765 um2. The strip alone takes 160 x
+44 = 7,040 um2 and the side margins 2 x 196 = 392 um2, which leaves 333 um2 for
+five channels, about 0.4 um each and less than two rows. The top utilization is
+measured at the first placement, and if it is below 52% it is listed as a miss
+with its figure. Turning the SRAMs is not a remedy (section 4.2).
+
+Top utilization is the top's cell and SRAM area over the core less the partition
+footprints. Partition utilization is cell area over the partition's core.
+
+The size check allows the synthesized netlist 1.5 times the planned cells. The
+planned size is set at twice each level's estimate (52,000 cells for the
+partition and 30,000 for the top), because synthesis settings alone move the
+count by half. The count is brought toward the estimate with ``CORR_LAGS``, and
+the outline goal added at RTL freeze bounds the area.
+
+3.7 Static IR drop
+------------------
+
+The static IR drop limit of 3% per rail is divided between the levels because
+their drops add. A partition may drop 1% (7 mV at the typical 0.7 V) and the top
+2% (14 mV). The partition's drop is computed with its sources where the top's M7
+straps cross its M6 supply pins, so that the M6 stretch between crossings is
+counted in the partition's share and not left out of both. The top counts each
+partition at the power of its workload run, each 64x64 SRAM at 3 mW and each
+256x32 SRAM at 2 mW.
+
+4 Floorplan
+===========
+
+4.1 Outline and partitions
+--------------------------
+
+The die is a rectangle 1.5 times as tall as wide, estimated at 160 x 240 um
+(section 3.6). The four partitions stand in a column, band 0 at the bottom, and
+each copy is placed R0. Each spans the die's width less a margin of about 1 um
+on each side for the port buffers. The top's logic and the six SRAMs lie in a
+strip along the south edge.
+
+The regions from south to north are listed below, with their estimated heights.
+
+=============  ===========  =================================================
+Region         Height (um)  Contents
+=============  ===========  =================================================
+South strip    44.0         SRAMs, top logic, clock mux, pass-through stage 2
+Channel        2.0          coefficient and sum routes into band 0
+Band 0         45.9
+Channel        2.0          repeaters, coefficient pipeline registers
+Band 1         45.9
+Channel        2.0          repeaters, coefficient pipeline registers
+Band 2         45.9
+Channel        3.0          pass-through stage 1
+Band 3         45.9
+North channel  3.4          pass-through input buffers
+=============  ===========  =================================================
+
+4.2 South strip and SRAMs
+-------------------------
+
+The six SRAMs sit in one row along the south core edge, upright, with their M4
+pins facing the logic they serve and room beside the pins for hold buffers. The
+EKF memories and the FMA lie near the middle of the strip, the four accumulators
+west of them and the AXI4-Lite logic east, under its pins. The clock mux sits
+beside the clk_fast and clk_slow pins near the middle of the south edge, so that
+the tree root is central.
+
+Only the orientations R0, R180, MX and MY are allowed for an SRAM. ASAP7 is a
+FinFET process with one gate and fin direction, so an SRAM turned by 90 degrees
+cannot be manufactured, although its LEF allows R90. A route check on the
+abstract would not show this, because the abstract contains no transistors. The
+orientation is checked like any other floorplan rule.
+
+4.3 Pins
+--------
+
+Pins are placed by edge. The partition's pins are listed below.
+
+=====  ==========================================================================
+Edge   Pins
+=====  ==========================================================================
+West   ``adc_clk``, ``adc_rst_n``, ``adc_valid``, ``adc_data[39:0]``
+East   ``aln_valid``, ``aln_data[47:0]``
+North  ``nbr_in_valid``, ``nbr_in_data[11:0]``, from the band above
+South  ``nbr_out_valid``, ``nbr_out_data[11:0]`` to the band below, ``clk_core``,
+       ``core_rst_n``, ``coef_*``, ``cfg_*``, ``sum_*``, ``stat_*``,
+       ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+=====  ==========================================================================
+
+The top's ports are listed below. On the west and east edges band 0 is
+southmost, and each band's ports lie level with its partition, so that the band
+data runs straight from west to east.
+
+=====  ===========================================================================
+Edge   Ports
+=====  ===========================================================================
+West   ``adc_clk_b``, ``adc_rst_n_b``, ``adc_valid_b``, ``adc_data_b[39:0]`` for
+       b = 0 to 3, ``adc_rate``
+East   ``aln_valid_b``, ``aln_data_b[47:0]`` for b = 0 to 3, ``clk_core_out``
+North  ``pt_in_valid``, ``pt_in_data[255:0]``
+South  ``pt_out_valid``, ``pt_out_data[255:0]`` with each bit under its north pin,
+       ``clk_fast``, ``clk_slow``, ``pt_clk``, ``scan_clk``, ``core_rst_n``,
+       ``pt_rst_n``, ``aresetn``, ``pilot_start``, ``aclk_out``, ``s_axi_*``,
+       ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+=====  ===========================================================================
+
+4.4 Channels and the pass-through bus
+-------------------------------------
+
+Channels between partitions and at the die's edges are at most 12 um wide, and 2
+to 4 um is planned. The pass-through bus runs straight from north to south on M7
+over the partitions. Stage 1 lies in the 3 um channel between bands 3 and 2,
+where its 257 scan flip-flops (1.35 um each) fill three rows of 158 um at full
+density and about four at 60%. Stage 2 lies in the south strip, which has room
+beside the SRAMs, so the channel between bands 1 and 0 carries no stage and
+stays at 2 um. Repeaters on the long wires from stage 1 to stage 2, if the
+router needs them, go in the channels between bands 2 and 1 and between bands 1
+and 0. Routes from the strip to bands 1 to 3 also climb on M7 and drop into the
+channel under their band.
+
+``nbr_in_valid`` and ``nbr_in_data`` of band 3 have no band above. The top ties
+them to 0.
+
+4.5 Routing layers
+------------------
+
+Partitions route signals on M1 to M6. The top routes signals on M1 to M7, and M8
+and M9 carry only power.
+
+4.6 Power grid
+--------------
+
+Each partition has M1 and M2 rails, M5 vertical and M6 horizontal straps, and
+its supply pins on M6. The top has rails and straps of its own, M7 vertical
+straps at a fixed pitch that join M8 to the partitions' M6 pins, and an M8 and
+M9 mesh fed by bump points on M9.
+
+5 Scan and test
+===============
+
+Every functional register is a scan flip-flop, and every clock gate is an ICG
+whose test enable is driven by ``scan_en``. Each partition has four chains and
+the top two, so the top has 18 scan inputs and 18 scan outputs, declared in the
+RTL. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through the
+top. They are stitched by location after the first global placement.
+
+In scan_shift all domains run on scan_clk, but each through its test mux and
+tree, and the trees of different domains are not balanced against each other. A
+chain therefore stays within one clock domain or crosses to another through a
+lockup latch. A chain never ends on a synchronizer's first stage, so that a
+value captured from another domain settles in a following stage before it
+reaches a scan output.
+
+The registers below are not scanned.
+
+==============================  ============================================
+Registers                       Reason
+==============================  ============================================
+first two stages of each reset  they clear asynchronously, and ASAP7 has no
+synchronizer                    scan flip-flop with asynchronous clear
+clock mux control registers     they run on clk_fast and clk_slow, which are
+                                not defined in test, and shifting them would
+                                switch the functional clock
+==============================  ============================================
+
+The scan_shift constraints hold ``scan_en`` at 1, which blocks the functional
+paths between domains, and the functional modes treat those paths as
+asynchronous. Scan capture is therefore also timed, with ``scan_en`` at 0 and
+all domains synchronous to scan_clk. In capture the unbalanced trees can give,
+for example, 250 ps of insertion at the adc registers and 510 ps at the core
+registers, and a write pointer bit would then reach its core synchronizer before
+the capturing edge. Hold is repaired on these crossing paths in the same layout
+that signs off the three modes.
+
+6 Test plan
+===========
+
+6.1 Testbench runs
+------------------
+
+The self-checking testbench drives ``langur_aln`` and compares each aligned
+word, sum and register read with the reference model. Each run is selected with
+``+test=NAME``, and the runs below cover the design.
+
+===========  ================================================================
+Run          What it covers
+===========  ================================================================
+workload     sustained full rate on all bands with several filter updates,
+             reports ``samples_per_cycle`` and ``update_cycles``, and gives
+             the activity for power
+reduced      the same traffic at reduced rate
+axi          every register and field, reset values, ``wstrb``, DECERR, W1C,
+             and each case of the Langur-ALN interface, section 7
+reset_core   ``core_rst_n`` alone in mid-traffic, with an access in the first
+             cycle after release
+reset_axi    ``aresetn`` alone in mid-traffic, including just before an aclk
+             edge that loads a RATE write, with the rate unchanged and an
+             access in the first cycle after release
+reset_adc    ``adc_rst_n_b`` of one band alone in mid-traffic, with a word in
+             the first adc cycle after release and alignment recovered
+reset_pt     ``pt_rst_n`` alone in mid-traffic, with a word in the first
+             pt_clk cycle after release
+valid_gaps   gaps in ``adc_valid`` of one band while the others stream, with
+             ``aln_valid`` low on exactly the words whose taps hold a gap
+coef_update  delay updates that cross word boundaries in both directions,
+             with the assertion that gain and delay change on the same word
+             in all bands within 4 cycles of the strobe
+rate_switch  eight switches under traffic and a core reset in the middle of
+             a switch, with no mux output pulse under 0.444 ns on
+             ``clk_core_out``, output resumed within 64 cycles, no FIFO
+             overflow, and the deserializer model switching at the edges of
+             the settling time
+passthrough  the 257-bit bus with gaps and a latency of two pt_clk cycles
+phases       several adc_clk phases against the core clock with the overflow
+             flag read back clear, and a pilot offset by whole words from the
+             start of the local generators, which acquisition must find
+===========  ================================================================
+
+The rate_switch run is also the netlist test of the rate switch. The sign-off
+command repeats it on the synthesized and final netlists without delays, where a
+clean 0.444 ns pulse is seen as such. Duty-cycle distortion of the mux output is
+left to the minimum pulse width check of static timing.
+
+6.2 Coverage and mutants
+------------------------
+
+All runs together must reach 90% of the RTL's lines and of its branches. Of the
+mutants drawn by the sign-off command the testbench must catch 26 of 30 over all
+modules and 14 of 20 in control logic (state machines, counters, enables, resets
+and one-bit outputs). Mutants count from the first landing whose testbench
+passes and coverage from RTL freeze. A survivor is answered with a better test.
+The twelve runs must finish within 40 seconds together.
+
+6.3 Checks of the project
+-------------------------
+
+The sign-off command judges the testbench, gate simulation, coverage, mutants,
+equivalence, crossings, timing with 5% OCV at each corner, port budgets,
+electrical rules, layout, IR drop, DRC and LVS. Scripts of the project cover the
+rest, as listed below.
+
+=====================  =======================================================
+Check                  Passes when
+=====================  =======================================================
+scan shift             a pattern shifted through each of the 18 chains of the
+                       netlist returns unchanged after the chain's length
+four-state simulation  no control output (``adc_rate``, ``aln_valid_b``, the
+                       AXI4-Lite ready and valid outputs, ``pt_out_valid``) is
+                       unknown after reset, from an unknown start
+flat timing            the hierarchy timed flat with each level's parasitics
+                       has no negative slack in any mode at SS and FF
+insertion and skew     from flat timing, core insertion at most 600 ps and
+                       skew at most 100 ps, adc insertion at most 550 ps and
+                       skew at most 80 ps per band
+scan capture timing    the scan constraints with ``scan_en`` at 0 have no
+                       negative hold slack at SS and FF
+utilization, channels  partition and top utilization against 58% and 52%,
+                       each channel at most 12 um wide
+SLVT fraction          at most 32% of the cells are SLVT
+floorplan and scan     SRAM orientations, keep-outs, pin sides, routing
+rules                  layers, chain count per level, lockup latches at
+                       domain changes, no chain ending on a synchronizer
+=====================  =======================================================
+
+Each check must be seen to fail once on a bad input. A check that cannot run
+fails, whether a tool, file or report section is missing, a line is not parsed,
+or the tool crashes or times out. A miss stands with its figure under a key of
+its own in the pending list until it is mended.
