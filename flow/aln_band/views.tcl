@@ -1,0 +1,29 @@
+# =============================================================================
+# views.tcl : band partition abstract and timing view of one corner
+# =============================================================================
+
+source flow/settings.tcl
+source flow/checks.tcl
+
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
+set corner $::env(CORNER)
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $::env(OUT)/5_place.odb
+
+# The constraints leave the input driver out while views are written, since
+# the view writer would add its delay to every arc.
+set writing_views 1
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock  -layer $clock_wire_layer
+estimate_parasitics -placement
+
+file mkdir $::env(OUT)/views
+write_timing_model -library_name aln_band_$corner $::env(OUT)/views/aln_band_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/views/aln_band.lef
+}

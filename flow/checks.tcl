@@ -1,0 +1,118 @@
+# =============================================================================
+# checks.tcl : stage checks that stop the flow
+# =============================================================================
+
+# Constraints that match nothing are only warnings to the timer, so the
+# reader's output is captured and any such warning ends the stage.
+proc read_constraints {path} {
+  utl::teeStringBegin
+  read_sdc $path
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^.*(not found|matches nothing|no objects).*$} $messages]
+  if {[llength $misses]} {
+    error "constraints in $path match nothing:\n[join $misses \n]"
+  }
+
+  # The constraints run in the global namespace and may reuse a settings
+  # name, so the settings are read again.
+  uplevel #0 {source flow/settings.tcl}
+}
+
+# An output port that carries a forwarded clock is that clock's source, not
+# an open endpoint, so it is taken off the timer's list.
+proc check_constrained {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set messages [utl::teeStringEnd]
+  set open {}
+  foreach line [split $messages \n] {
+    set item [string trim $line]
+    if {$item eq "" || $item in $clock_ports
+        || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $item]} {
+      continue
+    }
+
+    # An endpoint that a delay bound reaches still has a timed path.
+    set pins [get_pins -quiet $item]
+    if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+      continue
+    }
+    lappend open $item
+  }
+  if {[llength $open]} {
+    error "timing setup is incomplete:\n[join $open \n]"
+  }
+}
+
+# Before legal placement the cells are off their rails, so only the grid
+# itself is traced then.
+proc check_supplies {{stage placed}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {$stage eq "placed"} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}
+
+# Every macro and partition lies inside the core, on the manufacturing grid,
+# in an allowed orientation and clear of every other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid  [[[ord::get_db] getTech] getManufacturingGrid]
+  set core  [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+      lappend faults "$name stands in [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+}

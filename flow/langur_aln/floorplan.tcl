@@ -1,0 +1,248 @@
+# =============================================================================
+# floorplan.tcl : top outline from the partition stack
+# =============================================================================
+
+source flow/load.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [split [string trim $::env(EXTRA_LEFS)]]] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design langur_aln
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc dbu {value} {
+  expr {round($value * $::dbu)}
+}
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# -----------------------------------------------------------------------------
+# Partitions and SRAMs by query
+# -----------------------------------------------------------------------------
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "aln_band"} {
+    lappend partitions $inst
+  } elseif {[$master getName] in $sram_masters} {
+    lappend srams $inst
+  }
+}
+if {[llength $partitions] != 4 || [llength $srams] != 6} {
+  error "expected 4 partitions and 6 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+
+# -----------------------------------------------------------------------------
+# Outline from the stack
+# -----------------------------------------------------------------------------
+# The partitions span the die less a margin for the port buffers, and the die
+# is 1.5 times as tall as wide. Whatever the four partitions and five channels
+# leave below them is the SRAM strip.
+set band_master  [[lindex $partitions 0] getMaster]
+set band_width   [um [$band_master getWidth]]
+set band_height  [um [$band_master getHeight]]
+set sram_width   0.0
+set sram_height  0.0
+foreach sram $srams {
+  set sram_width  [expr {max($sram_width, [um [[$sram getMaster] getWidth]])}]
+  set sram_height [expr {max($sram_height, [um [[$sram getMaster] getHeight]])}]
+}
+set die_width  [expr {ceil(($band_width + 2 * $partition_margin + 2 * $core_margin) / $site_width) * $site_width}]
+set die_height [expr {ceil($aspect * $die_width / $row_height) * $row_height}]
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$die_width - $core_margin}]
+set core_top    [expr {$die_height - $core_margin}]
+
+# Channels keep their planned width, and the strip takes the rest of the
+# height. The partition's width was chosen so that it holds the SRAM row and
+# the top's cells.
+set channel [expr {round($channel_width / $row_height) * $row_height}]
+set strip_height [expr {$core_top - $core_bottom - 4 * $band_height - 5 * $channel}]
+if {$channel > $channel_max} {
+  error [format "channel of %.3f um is over %.1f um" $channel $channel_max]
+}
+if {$strip_height < $sram_height + 2 * $strip_margin} {
+  error [format "strip of %.3f um cannot hold the SRAM row" $strip_height]
+}
+puts [format "die %.3f x %.3f um, channels %.3f um, strip %.3f um" $die_width $die_height $channel $strip_height]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $top_signal_layers -clock $clock_layers_min-[lindex [split $top_signal_layers -] 1]
+
+# -----------------------------------------------------------------------------
+# Partition stack
+# -----------------------------------------------------------------------------
+# Band 0 stands lowest, every copy in R0, centred across the die.
+set band_x [expr {round(($die_width - $band_width) / 2 / $site_width) * $site_width}]
+set band_box {}
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> band
+  set y [expr {$core_bottom + $strip_height + $channel + $band * ($band_height + $channel)}]
+  $inst setOrient R0
+  $inst setOrigin [dbu $band_x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  dict set band_box $band [list $y [expr {$y + $band_height}]]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM row
+# -----------------------------------------------------------------------------
+# Six SRAMs stand upright on the south core edge, pins on the west edge, so
+# each faces the logic that serves it. The accumulators' memories come first
+# from the west, in band order, then the filter's two near the middle. Gaps
+# are wide enough for tapped rows.
+set ordered [concat \
+  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap sram $srams {
+     if {[[$sram getMaster] getName] ne [lindex $sram_masters 0]} continue
+     set sram}]] \
+  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap sram $srams {
+     if {[[$sram getMaster] getName] ne [lindex $sram_masters 1]} continue
+     set sram}]]]
+set pitch [expr {$sram_width + $sram_gap}]
+set x [expr {$core_left + $sram_gap}]
+foreach sram $ordered {
+  set x [expr {round($x / $site_width) * $site_width}]
+  $sram setOrient R0
+  $sram setOrigin [dbu $x] [dbu $core_bottom]
+  $sram setPlacementStatus FIRM
+  set x [expr {$x + $pitch}]
+}
+if {$x - $sram_gap > $core_right} {
+  error "the SRAM row does not fit the strip"
+}
+
+# Keep-outs on the pin edge hold room for hold buffers.
+foreach sram $ordered {
+  set box [$sram getBBox]
+  set keepout [odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $sram_keepout]}] [$box yMin] [$box xMin] [$box yMax]]
+  $keepout setSoft
+}
+
+# -----------------------------------------------------------------------------
+# Regions for the pass-through stages and the clock mux
+# -----------------------------------------------------------------------------
+proc region {name patterns x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name: no instance matches $patterns"
+  }
+  puts "region $name: $members instances"
+}
+
+# Regions are closed to every other cell, so each is kept to its job. Stage 1
+# of the pass-through bus fills the channel between bands 3 and 2, stage 2
+# the rows between the SRAM row and band 0.
+lassign [dict get $band_box 0] band0_bottom band0_top
+lassign [dict get $band_box 2] band2_bottom band2_top
+lassign [dict get $band_box 3] band3_bottom band3_top
+region pt_stage1 $pt_stage1 $core_left $band2_top $core_right $band3_bottom
+region pt_stage2 $pt_stage2 $core_left [expr {$core_bottom + $sram_height + $sram_halo}] $core_right $band0_bottom
+
+# The clock mux stands at the foot of the SRAM gap nearest the die's centre
+# line, over the clk_fast and clk_slow pins, so the tree's root is central.
+lassign $clock_mux_box mux_width mux_height
+set edges [list $core_left]
+foreach sram $ordered {
+  set box [$sram getBBox]
+  lappend edges [expr {[um [$box xMin]] - $sram_keepout}] [expr {[um [$box xMax]] + $sram_halo}]
+}
+lappend edges $core_right
+set mux_centre ""
+foreach {left right} $edges {
+  set middle [expr {($left + $right) / 2}]
+  if {$right - $left >= $mux_width
+      && ($mux_centre eq "" || abs($middle - $die_width / 2) < abs($mux_centre - $die_width / 2))} {
+    set mux_centre $middle
+  }
+}
+if {$mux_centre eq ""} {
+  error "no SRAM gap holds the clock mux"
+}
+set mux_left [expr {$mux_centre - $mux_width / 2}]
+region clock_mux $clock_mux $mux_left $core_bottom [expr {$mux_left + $mux_width}] [expr {$core_bottom + $mux_height}]
+
+# -----------------------------------------------------------------------------
+# Pins by edge
+# -----------------------------------------------------------------------------
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_full_name $port}
+}
+
+# Each pass-through output bit stands under its input bit, on M7 over the
+# partitions, spread across the die.
+set track_pitch 0.064
+set bits [concat [lmap bit [lsort -integer [lmap port [get_ports pt_in_data*] {
+            regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {set bit "data\[$bit\]"}] valid]
+set spacing [expr {floor(($core_right - $core_left - 4.0) / [llength $bits] / $track_pitch) * $track_pitch}]
+set index 0
+foreach suffix $bits {
+  set x [expr {$core_left + 2.0 + $index * $spacing + 0.016}]
+  place_pin -pin_name pt_in_$suffix  -layer $pt_layer -location [list $x $die_height] -pin_size {0.032 0.256} -force_to_die_boundary
+  place_pin -pin_name pt_out_$suffix -layer $pt_layer -location [list $x 0]           -pin_size {0.032 0.256} -force_to_die_boundary
+  incr index
+}
+
+# The clock pins stand under the mux.
+set index 0
+foreach name {clk_fast clk_slow} {
+  set x [expr {round(($mux_centre - 0.5 + $index) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+  incr index
+}
+
+# Band inputs enter beside their band on the west edge, outputs leave beside
+# it on the east edge.
+dict for {band span} $band_box {
+  lassign $span low high
+  set range [format "%.3f-%.3f" $low $high]
+  set_io_pin_constraint -region left:$range  -pin_names [port_names [list adc_clk_$band adc_rst_n_$band adc_valid_$band adc_data_$band*]]
+  set_io_pin_constraint -region right:$range -pin_names [port_names [list aln_valid_$band aln_data_$band*]]
+  set_io_pin_constraint -group -order -pin_names [port_names adc_data_$band*]
+  set_io_pin_constraint -group -order -pin_names [port_names aln_data_$band*]
+}
+set_io_pin_constraint -region left:*  -pin_names [port_names adc_rate]
+set_io_pin_constraint -region right:* -pin_names [port_names clk_core_out]
+set fixed [port_names {pt_in_* pt_out_* clk_fast clk_slow adc_* aln_* clk_core_out}]
+set south {}
+foreach name [port_names *] {
+  if {$name ni $fixed} {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -region bottom:* -pin_names $south
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 1.0 -min_distance 0.192
+
+# -----------------------------------------------------------------------------
+# Taps and scan cells
+# -----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+source flow/scan/swap.tcl
+
+check_macros
+write_db $::env(OUT)/2_floorplan.odb
