@@ -1,0 +1,108 @@
+# =============================================================================
+# langur_aln.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/langur_aln.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/langur_aln/synth.v"
+def   = "build/langur_aln/final.def"
+gds   = "build/langur_aln/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "full_rate"
+sdc  = ["constraints/langur_aln_full_rate.sdc"]
+
+[[mode]]
+name = "reduced_rate"
+sdc  = ["constraints/langur_aln_reduced_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/langur_aln_scan_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan port budgets
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "aln_band"
+lef  = "build/aln_band/views/aln_band.lef"
+gds  = "build/aln_band/final.gds"
+lib  = { slow = "build/aln_band/views/aln_band_SS.lib", typical = "build/aln_band/views/aln_band_TT.lib", fast = "build/aln_band/views/aln_band_FF.lib" }
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "aresetn", "pt_rst_n"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer of its own domain, and core_rst_n with aresetn also clears the clock mux's control flops at power-up"
+
+[[crossing]]
+scheme = "other"
+from   = ["adc_rst_n_*"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "each band's adc reset goes straight to the partition's pin, and the partition's own reset synchronizer, checked at that level, takes it there"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pilot_start"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "the pilot start is a level from outside, taken through a two-stage synchronizer in the core domain"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clk_ctrl.u_clk_mux.u_fast_enable", "u_clk_ctrl.u_clk_mux.u_slow_enable"]
+gated_by = ["u_rate_ctrl.select_fast"]
+modes    = ["full_rate", "reduced_rate"]
+reason   = "each branch enable of the clock mux reaches the other branch's synchronizer, gated by the mux select, and the rate controller's copy in the core domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rate_ctrl.select_fast"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "the mux select reaches the idle branch's synchronizer through an OR with the other branch's enable, changes once a rate switch while every band is on hold, and the OR passes a single edge of the two"
+
+# -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is 32 bits wide, so the byte offset within a word is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field reaches bits 31 to 29, as the widest, BAND_DELAY, ends at bit 28"
+
+# -----------------------------------------------------------------------------
+# Inserted logic
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
