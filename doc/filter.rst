@@ -25,9 +25,10 @@ never waits for a memory round trip.
 An update has three phases. The extraction phase reads the band's sums from
 ``corr_accum``, forms the measurements in integer arithmetic and converts them
 to FP32. The program phase runs a fixed microcode of 92 steps, in which every
-step issues one operation for each band. The broadcast phase loads the new
-coefficients and pulses ``coef_strobe``. A whole update of all four bands takes
-at most 737 core cycles.
+step issues one operation for each band. Every result written to a band's
+gain, delay or delay drift register is passed to ``coef_bcast`` as it is
+written, and the broadcast phase ends the update with ``coef_strobe``. A whole
+update of all four bands takes at most 737 core cycles.
 
 2 Ports
 =======
@@ -81,22 +82,22 @@ The ports of ``ekf`` are listed below. All are synchronous to the core clock.
      - in
      - 1, 64
      - signed sum of the filter bank, 2 to 14 cycles after the request
+   * - ``coef_write``
+     - out
+     - 1
+     - one cycle: ``coef_value`` is a new value for one band and kind
+   * - ``coef_band``, ``coef_kind``
+     - out
+     - 2, 2
+     - band of the value, and its kind: 0 gain, 1 delay, 2 delay drift
+   * - ``coef_value``
+     - out
+     - 32
+     - FP32 value, valid with ``coef_write``
    * - ``coef_strobe``
      - out
      - 1
-     - one cycle: ``coef_*`` of all four bands are new
-   * - ``coef_gain``
-     - out
-     - 4 x 32
-     - FP32 linear gain, 1.0 nominal
-   * - ``coef_delay``
-     - out
-     - 4 x 32
-     - FP32 delay in samples
-   * - ``coef_drift``
-     - out
-     - 4 x 32
-     - FP32 delay drift in samples per core cycle
+     - one cycle: the last values of all bands and kinds are to be broadcast
    * - ``acquired``
      - out
      - 4
@@ -228,18 +229,51 @@ executing the steps one after the other in order.
 3.4 Broadcast
 -------------
 
-Nine cycles after the last issue the filter loads ``coef_gain[b]``,
-``coef_delay[b]`` and ``coef_drift[b]`` from the working registers ``XG``,
-``XD`` and ``XDD`` of every band, and asserts ``coef_strobe`` in the next cycle
-(the last cycle of the update). In the same cycle ``updates`` increments,
-``update_cycles_last`` takes the length of the update in cycles from cycle 0 to
-this cycle, both included, and ``update_cycles_max`` takes the larger of itself
-and that length. Both saturate at 0xFFFF. ``acquired[b]`` is set in this cycle
-for every band with ``coarse[b]`` = 1. ``busy`` falls in the next cycle.
+Every write-back of the program to the working register ``XG``, ``XD`` or
+``XDD`` of a band (registers 9, 4 and 5) also raises ``coef_write`` for one
+cycle with the band, the kind and the result. Register 4 holds ``XGD`` for the
+first steps, and the write of ``XD`` in step 6 replaces it, so the last value
+of each band and kind is the register's content at the end of the program. The
+last such write is issued in step 73, more than 70 cycles ahead of the strobe.
+
+Nine cycles after the last issue ``updates`` increments, ``update_cycles_last``
+takes the length of the update in cycles from cycle 0 to the strobe, both
+included, and ``update_cycles_max`` takes the larger of itself and that length.
+Both saturate at 0xFFFF. ``acquired[b]`` is set in the same cycle for every
+band with ``coarse[b]`` = 1. ``coef_strobe`` is asserted in the next cycle, the
+last cycle of the update, and ``busy`` falls in the cycle after it.
 
 ``acquired[b]`` is cleared in the cycle after ``band_coarse[b]`` rises, and by
-reset. If both happen in one cycle, the clear wins. The coefficient outputs
-hold their values between strobes and are 1.0, 8.0 and 0.0 after reset.
+reset. If both happen in one cycle, the clear wins.
+
+``coef_bcast`` converts each value once, in one shared converter, into a
+fixed-point shadow register of its band and kind six cycles after
+``coef_write``. With CTRL bit 5 clear, the strobe copies the shadows of all
+four bands into the band registers two cycles later, in the cycle in which
+every band's ``coef_load`` rises. The band registers hold their values between strobes and reset to
+0x4000, 0x0800_0000 and 0 (1.0, 8.0 and 0.0). The conversion rounds to nearest
+with ties to even and saturates as listed below. A NaN converts to 0, and an
+infinity saturates like any other value out of range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Fixed-point format
+     - Negative values
+     - Range
+   * - 0 gain
+     - unsigned Q2.14, 16 bits
+     - 0
+     - 0 to 0xFFFF
+   * - 1 delay
+     - samples with 24 fraction bits, 29 bits
+     - 0
+     - 0 to 0x1000_0000 (16.0)
+   * - 2 delay drift
+     - two's complement, 2^-24 samples per core cycle, 16 bits
+     - kept
+     - 0x8000 to 0x7FFF
 
 4 Number formats
 ================
@@ -700,12 +734,15 @@ Step  Class   Operation                     Result
 6.5 Pipeline
 ------------
 
-An operation issued in cycle ``n`` presents its memory addresses in cycle
-``n``, selects its operands in cycle ``n + 1`` and enters the FMA at the end of
-that cycle. The FMA has seven register stages. The result is written to the
-working register and, if the word asks for it, to memory in cycle ``n + 8``,
-so an operation of the same band two steps later (cycle ``n + 8``) reads the
-new register value, and a memory read sees the new word three steps later.
+An operation issued in cycle ``n`` presents its memory addresses and reads its
+working registers in cycle ``n``, selects its operands in cycle ``n + 1`` and
+enters the FMA at the end of that cycle. The band and register number of each
+operand are decoded in cycle ``n - 1``. The FMA has seven register stages. The
+result is written to the working register and, if the word asks for it, to
+memory in cycle ``n + 8``. An operation of the same band two steps later is
+issued in that cycle and takes the result from the FMA output instead of the
+register, so it sees the new value, and a memory read sees the new word three
+steps later.
 
 7 Cycle count
 =============
@@ -768,11 +805,12 @@ its drain) holds every access of both memories without a conflict.
 8 Reset and initialization
 ==========================
 
-Reset returns the filter to its initialization, clears ``acquired``,
-``updates``, ``update_cycles_last`` and ``update_cycles_max``, and sets the
-coefficient outputs to gain 1.0 (0x3F80_0000), delay 8.0 (0x4100_0000) and
-drift 0.0. After reset the filter writes offsets 0 to 15 of all four bands in
-both memories with the values of section 5.5, one address of each memory per
-cycle, which takes 64 cycles with ``busy`` at 1. It then becomes idle. Neither
+Reset returns the filter to its initialization and clears ``acquired``,
+``updates``, ``update_cycles_last``, ``update_cycles_max`` and ``coef_write``.
+The band registers of ``coef_bcast`` take the values of section 3.4, and its
+shadows are written again by the next update before its strobe. After reset
+the filter writes offsets 0 to 15 of all four bands in both memories with the
+values of section 5.5, one address of each memory per cycle, which takes 64
+cycles with ``busy`` at 1. It then becomes idle. Neither
 ``enable`` nor ``cfg_window`` changes the memory contents, so a filter that is
 disabled and enabled again continues from its last estimate.

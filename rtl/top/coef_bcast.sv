@@ -4,13 +4,15 @@
 
 module coef_bcast
   import langur_pkg::*;
+  import ekf_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             filter_write,
+  input  logic [1:0]                       filter_band,
+  input  logic [1:0]                       filter_kind,
+  input  logic [31:0]                      filter_value,
   input  logic                             filter_strobe,
-  input  logic [3:0][31:0]                 filter_gain,
-  input  logic [3:0][31:0]                 filter_delay,
-  input  logic [3:0][31:0]                 filter_drift,
   input  logic                             manual,
   input  logic                             manual_write,
   input  logic [3:0][GAIN_BITS-1:0]        manual_gain,
@@ -25,94 +27,217 @@ module coef_bcast
 );
 
   // ---------------------------------------------------------------------------
-  // FP32 to fixed point
+  // Converter input
   // ---------------------------------------------------------------------------
-  // Returns the magnitude times 2^frac_bits, rounded to nearest even, with
-  // bit 30 set when it needs more than width bits (infinity included).
-  function automatic logic [30:0] scaled_magnitude(input logic [30:0] value,
-                                                   input int          frac_bits,
-                                                   input int          width);
-    logic [7:0]        exponent;
-    logic [23:0]       mantissa;
-    logic signed [9:0] shift;
-    logic [54:0]       wide;
-    logic [29:0]       whole;
-    logic              round_up;
+  logic        input_valid;
+  logic [1:0]  input_band;
+  logic [1:0]  input_kind;
+  logic [31:0] input_value;
 
-    exponent = value[30:23];
-    mantissa = {exponent != 8'd0, value[22:0]};
-    shift    = $signed({2'b00, (exponent == 8'd0) ? 8'd1 : exponent}) - 10'(150 - frac_bits);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= filter_write;
+    end
+    input_band  <= filter_band;
+    input_kind  <= filter_kind;
+    input_value <= filter_value;
+  end
 
-    if (shift > 10'(width - 24)) begin
-      return {1'b1, 30'd0};
-    end
-    if (shift < -10'sd25) begin
-      return 31'd0;
-    end
+  // ---------------------------------------------------------------------------
+  // Converter stage 1: exponent decode
+  // ---------------------------------------------------------------------------
+  // Every kind is shifted into one 29-bit integer frame. The right shift of
+  // the significand, with 30 bits below it, is 155 - fraction bits - exponent
+  // (14 fraction bits for the gain, 24 for delay and drift). A negative shift
+  // saturates every kind, and one above 29 leaves less than half an LSB.
+  logic [7:0]        exponent_field;
+  logic [8:0]        exponent;
+  logic signed [9:0] right_shift;
+  logic              too_large;
+  logic              too_small;
 
-    // The mask keeps the shifter no wider than the format needs
-    wide     = {31'd0, mantissa} << (shift + 10'sd25);
-    whole    = wide[54:25] & 30'((64'd1 << width) - 64'd1);
-    round_up = wide[24] & ((|wide[23:0]) | whole[0]);
-    return {1'b0, whole} + {30'd0, round_up};
-  endfunction
+  assign exponent_field = input_value[30:23];
+  assign exponent       = {1'b0, exponent_field[7:1], exponent_field[0] | ~|exponent_field};
+  assign right_shift    = ((input_kind == KIND_GAIN) ? 10'sd141 : 10'sd131) - $signed({1'b0, exponent});
+  assign too_large      = right_shift[9];
+  assign too_small      = ~right_shift[9] & (right_shift > 10'sd29);
 
-  function automatic logic is_nan(input logic [30:0] value);
-    return (value[30:23] == 8'hFF) && (value[22:0] != 23'd0);
-  endfunction
+  logic        decode_valid;
+  logic [1:0]  decode_band;
+  logic [1:0]  decode_kind;
+  logic        decode_sign;
+  logic        decode_nan;
+  logic        decode_large;
+  logic [23:0] decode_significand;
+  logic [4:0]  decode_shift;
 
-  // Unsigned Q2.14
-  function automatic logic [GAIN_BITS-1:0] to_gain(input logic [31:0] value);
-    logic [30:0] magnitude;
-    magnitude = scaled_magnitude(value[30:0], 14, GAIN_BITS);
-    if (is_nan(value[30:0]) || value[31]) begin
-      return '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= input_valid;
     end
-    if (magnitude > 31'h0000_FFFF) begin
-      return 16'hFFFF;
-    end
-    return magnitude[GAIN_BITS-1:0];
-  endfunction
+    decode_band        <= input_band;
+    decode_kind        <= input_kind;
+    decode_sign        <= input_value[31];
+    decode_nan         <= (&exponent_field) & (|input_value[22:0]);
+    decode_large       <= too_large;
+    decode_significand <= {|exponent_field, input_value[22:0]} & {24{~too_small}};
+    decode_shift       <= right_shift[4:0];
+  end
 
-  // Samples with 24 fraction bits, 0 to 16.0
-  function automatic logic [DELAY_BITS-1:0] to_delay(input logic [31:0] value);
-    logic [30:0] magnitude;
-    magnitude = scaled_magnitude(value[30:0], FRAC_BITS, DELAY_BITS);
-    if (is_nan(value[30:0]) || value[31]) begin
-      return '0;
+  // ---------------------------------------------------------------------------
+  // Converter stage 2: align
+  // ---------------------------------------------------------------------------
+  logic [53:0] aligned;
+
+  assign aligned = {decode_significand, 30'd0} >> decode_shift;
+
+  logic        align_valid;
+  logic [1:0]  align_band;
+  logic [1:0]  align_kind;
+  logic        align_sign;
+  logic        align_nan;
+  logic        align_large;
+  logic [28:0] align_whole;
+  logic        align_guard;
+  logic        align_sticky;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_valid <= 1'b0;
+    end else begin
+      align_valid <= decode_valid;
     end
-    if (magnitude > 31'(DELAY_MAX)) begin
-      return DELAY_MAX;
+    align_band   <= decode_band;
+    align_kind   <= decode_kind;
+    align_sign   <= decode_sign;
+    align_nan    <= decode_nan;
+    align_large  <= decode_large;
+    align_whole  <= aligned[53:25];
+    align_guard  <= aligned[24];
+    align_sticky <= |aligned[23:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Converter stage 3: round to nearest even
+  // ---------------------------------------------------------------------------
+  logic        round_valid;
+  logic [1:0]  round_band;
+  logic [1:0]  round_kind;
+  logic        round_sign;
+  logic        round_nan;
+  logic        round_large;
+  logic [29:0] magnitude;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= align_valid;
     end
-    return magnitude[DELAY_BITS-1:0];
-  endfunction
+    round_band  <= align_band;
+    round_kind  <= align_kind;
+    round_sign  <= align_sign;
+    round_nan   <= align_nan;
+    round_large <= align_large;
+    magnitude   <= {1'b0, align_whole} + {29'd0, align_guard & (align_sticky | align_whole[0])};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Converter stage 4: saturate
+  // ---------------------------------------------------------------------------
+  logic [GAIN_BITS-1:0]   gain_value;
+  logic [DELAY_BITS-1:0]  delay_value;
+  logic [DRIFT_BITS-1:0]  drift_value;
+
+  // Unsigned Q2.14, negative to 0
+  always_comb begin
+    if (round_nan | round_sign) begin
+      gain_value = '0;
+    end else if (round_large | (|magnitude[29:16])) begin
+      gain_value = 16'hFFFF;
+    end else begin
+      gain_value = magnitude[15:0];
+    end
+  end
+
+  // Samples with 24 fraction bits, clamped to 0 .. 16.0
+  always_comb begin
+    if (round_nan | round_sign) begin
+      delay_value = '0;
+    end else if (round_large | (magnitude > 30'(DELAY_MAX))) begin
+      delay_value = DELAY_MAX;
+    end else begin
+      delay_value = magnitude[28:0];
+    end
+  end
 
   // Signed, 2^-24 samples per core cycle
-  function automatic logic [DRIFT_BITS-1:0] to_drift(input logic [31:0] value);
-    logic [30:0] magnitude;
-    magnitude = scaled_magnitude(value[30:0], FRAC_BITS, DRIFT_BITS);
-    if (is_nan(value[30:0])) begin
-      return '0;
+  always_comb begin
+    if (round_nan) begin
+      drift_value = '0;
+    end else if (round_sign) begin
+      drift_value = (round_large | (magnitude > 30'h0000_8000)) ? 16'h8000 : 16'(-magnitude[15:0]);
+    end else begin
+      drift_value = (round_large | (magnitude > 30'h0000_7FFF)) ? 16'h7FFF : magnitude[15:0];
     end
-    if (value[31]) begin
-      return (magnitude > 31'h0000_8000) ? 16'h8000 : 16'(-magnitude[DRIFT_BITS-1:0]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Converter stage 5: shadow write
+  // ---------------------------------------------------------------------------
+  // The value and a one-hot write select are registered first, because the
+  // shadows sit next to the band registers, away from the converter.
+  logic [3:0][2:0]            shadow_select;
+  logic [GAIN_BITS-1:0]       gain_q;
+  logic [DELAY_BITS-1:0]      delay_q;
+  logic [DRIFT_BITS-1:0]      drift_q;
+  logic [3:0][GAIN_BITS-1:0]  shadow_gain;
+  logic [3:0][DELAY_BITS-1:0] shadow_delay;
+  logic [3:0][DRIFT_BITS-1:0] shadow_drift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_select <= '0;
+    end else begin
+      for (int band = 0; band < 4; band++) begin
+        shadow_select[band] <= {3{round_valid & (round_band == 2'(band))}}
+                             & {round_kind == KIND_DRIFT, round_kind == KIND_DELAY, round_kind == KIND_GAIN};
+      end
     end
-    return (magnitude > 31'h0000_7FFF) ? 16'h7FFF : magnitude[DRIFT_BITS-1:0];
-  endfunction
+    gain_q  <= gain_value;
+    delay_q <= delay_value;
+    drift_q <= drift_value;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < 4; band++) begin
+      if (shadow_select[band][0]) begin
+        shadow_gain[band] <= gain_q;
+      end
+      if (shadow_select[band][1]) begin
+        shadow_delay[band] <= delay_q;
+      end
+      if (shadow_select[band][2]) begin
+        shadow_drift[band] <= drift_q;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Strobes
   // ---------------------------------------------------------------------------
-  logic                      write_seen;
-  logic                      manual_strobe;
-  logic                      pilot_level;
-  logic                      pilot_seen;
-  logic                      pilot_pulse;
-  logic                      load_q;
-  logic                      pilot_q;
-  logic [3:0][GAIN_BITS-1:0]  gain_q;
-  logic [3:0][DELAY_BITS-1:0] delay_q;
-  logic [3:0][DRIFT_BITS-1:0] drift_q;
+  logic       write_seen;
+  logic       manual_strobe;
+  logic       pilot_level;
+  logic       pilot_seen;
+  logic       pilot_pulse;
+  logic [3:0] take_manual;
+  logic [3:0] take_filter;
+  logic       pilot_q;
 
   // A COEF_STROBE write is one aclk cycle long, two core cycles
   always_ff @(posedge clk) begin
@@ -139,20 +264,18 @@ module coef_bcast
   assign pilot_pulse = pilot_level & ~pilot_seen;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: select and convert
+  // Stage 1: select the strobe and its source
   // ---------------------------------------------------------------------------
+  // One copy per band, so that each select drives one band's register set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_q  <= 1'b0;
-      pilot_q <= 1'b0;
+      take_manual <= '0;
+      take_filter <= '0;
+      pilot_q     <= 1'b0;
     end else begin
-      load_q  <= manual ? manual_strobe : filter_strobe;
-      pilot_q <= pilot_pulse;
-    end
-    for (int band = 0; band < 4; band++) begin
-      gain_q[band]  <= manual ? manual_gain[band]  : to_gain(filter_gain[band]);
-      delay_q[band] <= manual ? manual_delay[band] : to_delay(filter_delay[band]);
-      drift_q[band] <= manual ? manual_drift[band] : to_drift(filter_drift[band]);
+      take_manual <= {4{manual & manual_strobe}};
+      take_filter <= {4{~manual & filter_strobe}};
+      pilot_q     <= pilot_pulse;
     end
   end
 
@@ -160,7 +283,8 @@ module coef_bcast
   // Stage 2: one register set per band
   // ---------------------------------------------------------------------------
   // These registers hold the last broadcast values, which the APPLIED
-  // registers read back.
+  // registers read back. The manual values are taken a cycle after the
+  // strobe, when no AXI write can have changed them yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_load        <= '0;
@@ -169,12 +293,18 @@ module coef_bcast
       band_delay       <= {4{DELAY_RESET}};
       band_drift       <= '0;
     end else begin
-      band_load        <= {4{load_q}};
+      band_load        <= take_manual | take_filter;
       band_pilot_start <= {4{pilot_q}};
-      if (load_q) begin
-        band_gain  <= gain_q;
-        band_delay <= delay_q;
-        band_drift <= drift_q;
+      for (int band = 0; band < 4; band++) begin
+        if (take_manual[band]) begin
+          band_gain[band]  <= manual_gain[band];
+          band_delay[band] <= manual_delay[band];
+          band_drift[band] <= manual_drift[band];
+        end else if (take_filter[band]) begin
+          band_gain[band]  <= shadow_gain[band];
+          band_delay[band] <= shadow_delay[band];
+          band_drift[band] <= shadow_drift[band];
+        end
       end
     end
   end

@@ -18,10 +18,11 @@ module ekf
   output logic [3:0]        acc_rd_index,
   input  logic              acc_rd_valid,
   input  logic [63:0]       acc_rd_data,
+  output logic              coef_write,
+  output logic [1:0]        coef_band,
+  output logic [1:0]        coef_kind,
+  output logic [31:0]       coef_value,
   output logic              coef_strobe,
-  output logic [3:0][31:0]  coef_gain,
-  output logic [3:0][31:0]  coef_delay,
-  output logic [3:0][31:0]  coef_drift,
   output logic [3:0]        acquired,
   input  logic [3:0]        band_coarse,
   output logic              busy,
@@ -144,14 +145,22 @@ module ekf
     end
 
     // Bank contents as corr_accum swaps them
-    if (state == S_SWAP) begin
+    if (acc_swap) begin
       coarse <= acc_coarse & acc_ready;
       window <= cfg_window;
     end
   end
 
-  assign acc_swap = (state == S_SWAP);
-  assign busy     = (state != S_IDLE);
+  // Registered copy of state S_SWAP, so that corr_accum sees a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_swap <= 1'b0;
+    end else begin
+      acc_swap <= (state == S_IDLE) & enable & (|acc_ready);
+    end
+  end
+
+  assign busy = (state != S_IDLE);
 
   // ---------------------------------------------------------------------------
   // Extraction
@@ -164,7 +173,7 @@ module ekf
   ekf_extract u_extract (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (state == S_SWAP),
+    .start        (acc_swap),
     .window       (window),
     .coarse       (coarse),
     .acc_windows  (acc_windows),
@@ -210,9 +219,8 @@ module ekf
                   | ((fetched_q.op_class == CLASS_FINE) & fine[fetch_band_q])
                   | ((fetched_q.op_class == CLASS_COARSE) & coarse[fetch_band_q]));
 
-  operand_t    issue_a;
-  operand_t    issue_b;
-  operand_t    issue_c;
+  source_t     issue_source [3];
+  logic [2:0]  issue_negate;
   logic [3:0]  issue_cov_addr;
   logic [3:0]  issue_state_addr;
   logic        issue_cov_read;
@@ -238,9 +246,8 @@ module ekf
                                    | (fetched_q.b.source == SRC_STATE)
                                    | (fetched_q.c.source == SRC_STATE));
     end
-    issue_a          <= fetched_q.a;
-    issue_b          <= fetched_q.b;
-    issue_c          <= fetched_q.c;
+    issue_source     <= '{fetched_q.a.source, fetched_q.b.source, fetched_q.c.source};
+    issue_negate     <= {fetched_q.c.negate, fetched_q.b.negate, fetched_q.a.negate};
     issue_cov_addr   <= fetched_q.cov_addr;
     issue_state_addr <= fetched_q.state_addr;
     issue_reg_write  <= fetched_q.reg_write;
@@ -261,9 +268,8 @@ module ekf
   logic [WRITEBACK:1][4:0] tag_reg_addr;
   memory_t                 tag_mem_write [WRITEBACK:1];
   logic [WRITEBACK:1][3:0] tag_mem_addr;
-  operand_t                operand_a;
-  operand_t                operand_b;
-  operand_t                operand_c;
+  source_t                 operand_source [3];
+  logic [2:0]              operand_negate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,9 +285,8 @@ module ekf
     for (int i = 2; i <= WRITEBACK; i++) begin
       tag_mem_write[i] <= tag_mem_write[i-1];
     end
-    operand_a <= issue_a;
-    operand_b <= issue_b;
-    operand_c <= issue_c;
+    operand_source <= issue_source;
+    operand_negate <= issue_negate;
   end
 
   logic        writeback;
@@ -358,69 +363,106 @@ module ekf
   // ---------------------------------------------------------------------------
   // Working registers
   // ---------------------------------------------------------------------------
-  logic [31:0] registers [4][REGISTERS];
+  logic [31:0]          registers [4][REGISTERS];
+  logic                 write_result;
+  logic [3:0]           write_band;
+  logic [REGISTERS-1:0] write_row;
+
+  // Write-back row, decoded a cycle ahead from the tag pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_result <= 1'b0;
+    end else begin
+      write_result <= tag_valid[WRITEBACK-1] & tag_reg_write[WRITEBACK-1];
+    end
+    write_band <= 4'b0001 << tag_band[WRITEBACK-1];
+    write_row  <= REGISTERS'(1) << tag_reg_addr[WRITEBACK-1];
+  end
 
   always_ff @(posedge clk) begin
-    if (writeback & tag_reg_write[WRITEBACK]) begin
-      registers[writeback_band][tag_reg_addr[WRITEBACK]] <= result;
-    end else if (extract_write) begin
-      registers[extract_band][extract_addr] <= extract_data;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < REGISTERS; i++) begin
+        if (write_result & write_band[b] & write_row[i]) begin
+          registers[b][i] <= result;
+        end else if (extract_write & (extract_band == 2'(b)) & (extract_addr == 5'(i))) begin
+          registers[b][i] <= extract_data;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register read in the issue cycle
+  // ---------------------------------------------------------------------------
+  // The band and the register number of each operand are decoded while the
+  // class is checked, so the read is a plain AND-OR of 68 words. A result
+  // written back in the issue cycle is taken from the FMA output instead,
+  // which keeps the rule that an operation two steps later sees it.
+  logic [3:0]                read_band;
+  logic [2:0][REGISTERS-1:0] read_row;
+  logic [2:0]                read_bypass;
+  logic [2:0][4:0]           fetched_index;
+  logic [2:0][31:0]          register_read;
+  logic [2:0][31:0]          register_q;
+
+  assign fetched_index = {fetched_q.c.index, fetched_q.b.index, fetched_q.a.index};
+
+  always_ff @(posedge clk) begin
+    read_band <= 4'b0001 << fetch_band_q;
+    for (int k = 0; k < 3; k++) begin
+      read_row[k]    <= REGISTERS'(1) << fetched_index[k];
+      read_bypass[k] <= tag_valid[WRITEBACK-1] & tag_reg_write[WRITEBACK-1]
+                      & (tag_band[WRITEBACK-1] == fetch_band_q)
+                      & (tag_reg_addr[WRITEBACK-1] == fetched_index[k]);
+    end
+  end
+
+  always_comb begin
+    register_read = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < REGISTERS; i++) begin
+          register_read[k] = register_read[k] | (registers[b][i] & {32{read_band[b] & read_row[k][i]}});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      register_q[k] <= read_bypass[k] ? result : register_read[k];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Operand select and FMA
   // ---------------------------------------------------------------------------
-  logic [1:0]  operand_band;
   logic        operand_valid;
   logic [31:0] fma_a;
   logic [31:0] fma_b;
   logic [31:0] fma_c;
 
-  assign operand_band  = tag_band[1];
   assign operand_valid = tag_valid[1];
 
   function automatic logic [31:0] select(input source_t source, input logic negate,
-                                         input logic [31:0] register_word,
+                                         input logic [31:0] register_value,
                                          input logic [31:0] cov_word,
                                          input logic [31:0] state_word);
     logic [31:0] value;
     case (source)
-      SRC_REG:   value = register_word;
+      SRC_REG:   value = register_value;
       SRC_COV:   value = cov_word;
       SRC_STATE: value = state_word;
       SRC_ONE:   value = FP_ONE;
-      SRC_SEED:  value = seed(register_word[31:17]);
+      SRC_SEED:  value = seed(register_value[31:17]);
       default:   value = 32'h0;
     endcase
     return {value[31] ^ negate, value[30:0]};
   endfunction
 
-  // Register read as an AND-OR mux over the 17 entries of the band
-  logic [31:0] register_a;
-  logic [31:0] register_b;
-  logic [31:0] register_c;
-
-  always_comb begin
-    register_a = 32'h0;
-    register_b = 32'h0;
-    register_c = 32'h0;
-    for (int i = 0; i < REGISTERS; i++) begin
-      if (operand_a.index == 5'(i)) begin
-        register_a = registers[operand_band][i];
-      end
-      if (operand_b.index == 5'(i)) begin
-        register_b = registers[operand_band][i];
-      end
-      if (operand_c.index == 5'(i)) begin
-        register_c = registers[operand_band][i];
-      end
-    end
-  end
-
-  assign fma_a = select(operand_a.source, operand_a.negate, register_a, cov_rdata, state_rdata);
-  assign fma_b = select(operand_b.source, operand_b.negate, register_b, cov_rdata, state_rdata);
-  assign fma_c = select(operand_c.source, operand_c.negate, register_c, cov_rdata, state_rdata);
+  assign fma_a = select(operand_source[0], operand_negate[0], register_q[0], cov_rdata, state_rdata);
+  assign fma_b = select(operand_source[1], operand_negate[1], register_q[1], cov_rdata, state_rdata);
+  assign fma_c = select(operand_source[2], operand_negate[2], register_q[2], cov_rdata, state_rdata);
 
   fp32_fma u_fma (
     .clk      (clk),
@@ -432,7 +474,35 @@ module ekf
   );
 
   // ---------------------------------------------------------------------------
-  // Broadcast and status
+  // Coefficients to the broadcast
+  // ---------------------------------------------------------------------------
+  // Every write-back to XG, XD or XDD is passed on with the result, so the
+  // broadcast converts each value as it is written and holds the last one.
+  // Register XD holds XGD for a few steps first, which the later write of XD
+  // replaces long before the strobe.
+  logic [4:0] next_reg_addr;
+
+  assign next_reg_addr = tag_reg_addr[WRITEBACK-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_write <= 1'b0;
+    end else begin
+      coef_write <= tag_valid[WRITEBACK-1] & tag_reg_write[WRITEBACK-1]
+                  & ((next_reg_addr == REG_XG) | (next_reg_addr == REG_XD) | (next_reg_addr == REG_XDD));
+    end
+    coef_band <= tag_band[WRITEBACK-1];
+    case (next_reg_addr)
+      REG_XG:  coef_kind <= KIND_GAIN;
+      REG_XD:  coef_kind <= KIND_DELAY;
+      default: coef_kind <= KIND_DRIFT;
+    endcase
+  end
+
+  assign coef_value = result;
+
+  // ---------------------------------------------------------------------------
+  // Strobe and status
   // ---------------------------------------------------------------------------
   logic        load_outputs;
   logic [15:0] cycle_count;
@@ -445,18 +515,14 @@ module ekf
   assign coarse_start = band_coarse & ~band_coarse_q;
   assign coef_strobe  = (state == S_STROBE);
 
+  // The comparison with the maximum is registered a cycle ahead. In the
+  // cycle before the load the count is still running, so the flag holds
+  // whether the load's count is at or above the maximum, which is the same
+  // test as the load's cycles_done above it, also when the count saturates.
+  logic new_maximum;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      coef_gain  <= {4{FP_ONE}};
-      coef_delay <= {4{FP_EIGHT}};
-      coef_drift <= '0;
-    end else if (load_outputs) begin
-      for (int b = 0; b < 4; b++) begin
-        coef_gain[b]  <= registers[b][REG_XG];
-        coef_delay[b] <= registers[b][REG_XD];
-        coef_drift[b] <= registers[b][REG_XDD];
-      end
-    end
+    new_maximum <= (cycles_done >= update_cycles_max);
   end
 
   always_ff @(posedge clk) begin
@@ -474,7 +540,7 @@ module ekf
       if (load_outputs) begin
         updates            <= updates + 32'd1;
         update_cycles_last <= cycles_done;
-        if (cycles_done > update_cycles_max) begin
+        if (new_maximum) begin
           update_cycles_max <= cycles_done;
         end
       end

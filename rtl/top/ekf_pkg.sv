@@ -63,9 +63,15 @@ package ekf_pkg;
   localparam logic [4:0] REG_XG  = 5'd9;
 
   // ---------------------------------------------------------------------------
+  // Coefficient kinds presented to the broadcast
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] KIND_GAIN  = 2'd0;
+  localparam logic [1:0] KIND_DELAY = 2'd1;
+  localparam logic [1:0] KIND_DRIFT = 2'd2;
+
+  // ---------------------------------------------------------------------------
   // FP32 constants
   // ---------------------------------------------------------------------------
-  localparam logic [31:0] FP_ONE   = 32'h3F80_0000;
-  localparam logic [31:0] FP_EIGHT = 32'h4100_0000;
+  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
 
 endpackage

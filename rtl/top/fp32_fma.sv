@@ -110,6 +110,7 @@ module fp32_fma (
   logic [31:0] partial_high_q;
   logic [78:0] c_window_q1;
   logic        collapse_q1;
+  logic        product_nonzero_q1;
   logic [8:0]  top_exp_q1;
   logic        product_sign_q1;
   logic        c_sign_q1;
@@ -118,17 +119,18 @@ module fp32_fma (
   logic        inf_sign_q1;
 
   always_ff @(posedge clk) begin
-    partial_low_q   <= partial_low;
-    partial_mid_q   <= partial_mid;
-    partial_high_q  <= partial_high;
-    c_window_q1     <= c_window;
-    collapse_q1     <= collapse;
-    top_exp_q1      <= top_exp;
-    product_sign_q1 <= product_sign;
-    c_sign_q1       <= c_q[31];
-    invalid_q1      <= invalid;
-    inf_q1          <= (product_inf | c_max) & ~invalid;
-    inf_sign_q1     <= (product_inf & product_sign) | (~product_inf & c_q[31]);
+    partial_low_q      <= partial_low;
+    partial_mid_q      <= partial_mid;
+    partial_high_q     <= partial_high;
+    c_window_q1        <= c_window;
+    collapse_q1        <= collapse;
+    product_nonzero_q1 <= ~a_zero & ~b_zero;
+    top_exp_q1         <= top_exp;
+    product_sign_q1    <= product_sign;
+    c_sign_q1          <= c_q[31];
+    invalid_q1         <= invalid;
+    inf_q1             <= (product_inf | c_max) & ~invalid;
+    inf_sign_q1        <= (product_inf & product_sign) | (~product_inf & c_q[31]);
   end
 
   // ---------------------------------------------------------------------------
@@ -139,7 +141,7 @@ module fp32_fma (
   logic        subtract;
 
   assign product  = {16'd0, partial_low_q} + {8'd0, partial_mid_q, 8'd0} + {partial_high_q, 16'd0};
-  assign p_window = collapse_q1 ? {78'd0, |product} : {27'd0, product, 4'd0};
+  assign p_window = collapse_q1 ? {78'd0, product_nonzero_q1} : {27'd0, product, 4'd0};
   assign subtract = product_sign_q1 ^ c_sign_q1;
 
   logic [78:0] c_window_q;
@@ -225,6 +227,7 @@ module fp32_fma (
   logic [78:0] magnitude_q;
   logic [6:0]  leading_zeros_q;
   logic [8:0]  top_exp_q4;
+  logic [8:0]  shift_limit_q4;
   logic        sign_q4;
   logic        invalid_q4;
   logic        inf_q4;
@@ -234,6 +237,7 @@ module fp32_fma (
     magnitude_q     <= magnitude;
     leading_zeros_q <= leading_zeros;
     top_exp_q4      <= top_exp_q3;
+    shift_limit_q4  <= top_exp_q3 - 9'd1;
     sign_q4         <= sign;
     invalid_q4      <= invalid_q3;
     inf_q4          <= inf_q3;
@@ -243,15 +247,17 @@ module fp32_fma (
   // ---------------------------------------------------------------------------
   // Stage 5: normalize, stopping at the subnormal exponent
   // ---------------------------------------------------------------------------
-  logic [8:0]  shift_limit;
+  logic        at_limit;
   logic [6:0]  norm_shift;
   logic [78:0] normalized;
   logic [8:0]  exponent;
 
-  assign shift_limit = top_exp_q4 - 9'd1;
-  assign norm_shift  = ({2'b00, leading_zeros_q} > shift_limit) ? shift_limit[6:0] : leading_zeros_q;
-  assign normalized  = magnitude_q << norm_shift;
-  assign exponent    = top_exp_q4 - {2'b00, norm_shift};
+  // The limit is top_exp - 1, taken a stage early. Stopping there always
+  // leaves exponent 1.
+  assign at_limit   = {2'b00, leading_zeros_q} > shift_limit_q4;
+  assign norm_shift = at_limit ? shift_limit_q4[6:0] : leading_zeros_q;
+  assign normalized = magnitude_q << norm_shift;
+  assign exponent   = at_limit ? 9'd1 : top_exp_q4 - {2'b00, leading_zeros_q};
 
   logic [23:0] significand_q;
   logic        guard_q;

@@ -478,10 +478,11 @@ module langur_aln
   // ---------------------------------------------------------------------------
   // Filter
   // ---------------------------------------------------------------------------
+  logic                        filter_coef_write;
+  logic [1:0]                  filter_coef_band;
+  logic [1:0]                  filter_coef_kind;
+  logic [31:0]                 filter_coef_value;
   logic                        coef_strobe;
-  logic [3:0][31:0]            coef_gain;
-  logic [3:0][31:0]            coef_delay;
-  logic [3:0][31:0]            coef_drift;
 
   ekf u_ekf (
     .clk                (clk_core),
@@ -497,10 +498,11 @@ module langur_aln
     .acc_rd_index       (acc_rd_index),
     .acc_rd_valid       (acc_rd_valid),
     .acc_rd_data        (acc_rd_data),
+    .coef_write         (filter_coef_write),
+    .coef_band          (filter_coef_band),
+    .coef_kind          (filter_coef_kind),
+    .coef_value         (filter_coef_value),
     .coef_strobe        (coef_strobe),
-    .coef_gain          (coef_gain),
-    .coef_delay         (coef_delay),
-    .coef_drift         (coef_drift),
     .acquired           (acquired),
     .band_coarse        (band_coarse),
     .busy               (filter_busy),
@@ -515,10 +517,11 @@ module langur_aln
   coef_bcast u_coef_bcast (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .filter_write     (filter_coef_write),
+    .filter_band      (filter_coef_band),
+    .filter_kind      (filter_coef_kind),
+    .filter_value     (filter_coef_value),
     .filter_strobe    (coef_strobe),
-    .filter_gain      (coef_gain),
-    .filter_delay     (coef_delay),
-    .filter_drift     (coef_drift),
     .manual           (manual),
     .manual_write     (coef_write),
     .manual_gain      (manual_gain),
