@@ -25,7 +25,7 @@ never waits for a memory round trip.
 An update has three phases. The extraction phase reads the band's sums from
 ``corr_accum``, forms the measurements in integer arithmetic and converts them
 to FP32. The program phase runs a fixed microcode of 92 steps, in which every
-step issues one operation for each band. Every result written to a band's
+step dispatches one operation for each band. Every result written to a band's
 gain, delay or delay drift register is passed to ``coef_bcast`` as it is
 written, and the broadcast phase ends the update with ``coef_strobe``. A whole
 update of all four bands takes at most 737 core cycles.
@@ -213,9 +213,9 @@ conversion cycles.
 3.3 Program
 -----------
 
-The program of section 6.4 then runs once. Step ``s`` issues its operation for
+The program of section 6.4 then runs once. Step ``s`` dispatches its operation for
 band 0, 1, 2 and 3 in four consecutive cycles, and a step marked as having no
-issue leaves its four cycles empty. The first step issues two cycles after
+dispatch leaves its four cycles empty. The first step dispatches two cycles after
 extraction ends. Each operation has a class:
 
 - ``all``: executed for every band;
@@ -234,9 +234,9 @@ Every write-back of the program to the working register ``XG``, ``XD`` or
 cycle with the band, the kind and the result. Register 4 holds ``XGD`` for the
 first steps, and the write of ``XD`` in step 6 replaces it, so the last value
 of each band and kind is the register's content at the end of the program. The
-last such write is issued in step 73, more than 70 cycles ahead of the strobe.
+last such write is dispatched in step 73, more than 70 cycles ahead of the strobe.
 
-Nine cycles after the last issue ``updates`` increments, ``update_cycles_last``
+Nine cycles after the last dispatch ``updates`` increments, ``update_cycles_last``
 takes the length of the update in cycles from cycle 0 to the strobe, both
 included, and ``update_cycles_max`` takes the larger of itself and that length.
 Both saturate at 0xFFFF. ``acquired[b]`` is set in the same cycle for every
@@ -495,7 +495,7 @@ are listed below.
      - Function
    * - class
      - 2
-     - 0 all, 1 fine, 2 coarse, 3 no issue
+     - 0 all, 1 fine, 2 coarse, 3 no dispatch
    * - a, b, c source
      - 3 each
      - 0 register, 1 covariance read, 2 state read, 3 constant 1, 4 constant 0,
@@ -632,7 +632,7 @@ are the constants. The result column gives the register written and the memory
 word written, if any. Every step reads at most one covariance word and one
 state word, and a step that writes a memory is never followed two steps later
 by a step that reads the same memory, because that write uses the read port in
-that step's issue cycles.
+that step's dispatch cycles.
 
 ====  ======  ============================  ====================
 Step  Class   Operation                     Result
@@ -676,7 +676,7 @@ Step  Class   Operation                     Result
 36    fine    -VG * R1G + 1                 E2G
 37    fine    XG * W + -0                   YG
 38    fine    R1G * E2G + R1G               RVG
-39    --      (no issue)
+39    --      (no dispatch)
 40    fine    C00 * RVG + -0                KG0
 41    fine    C01 * RVG + -0                KG1
 42    fine    C02 * RVG + -0                KG2
@@ -691,19 +691,19 @@ Step  Class   Operation                     Result
 51    fine    -KG1 * C03 + c.P13            C13, c.P13
 52    fine    -KG2 * C02 + c.P22            c.P22
 53    fine    -VD * seed(VD) + 1            E1D
-54    --      (no issue)
+54    --      (no dispatch)
 55    fine    -KG2 * C03 + c.P23            c.P23
 56    fine    -KG3 * C03 + c.P33            c.P33
 57    fine    seed(VD) * E1D + seed(VD)     R1D
-58    --      (no issue)
+58    --      (no dispatch)
 59    fine    -KG0 * C00 + c.P00            c.P00
 60    fine    -KG0 * C01 + c.P01            C01, c.P01
 61    fine    -VD * R1D + 1                 E2D
-62    --      (no issue)
+62    --      (no dispatch)
 63    fine    -KG0 * C02 + c.P02            c.P02
 64    fine    -KG0 * C03 + c.P03            c.P03
 65    fine    R1D * E2D + R1D               RVD
-66    --      (no issue)
+66    --      (no dispatch)
 67    fine    C01 * RVD + -0                KD0
 68    fine    C11 * RVD + -0                KD1
 69    fine    C12 * RVD + -0                KD2
@@ -714,19 +714,19 @@ Step  Class   Operation                     Result
 74    fine    -KD0 * C01 + c.P00            c.P00
 75    fine    -KD0 * C12 + c.P02            c.P02
 76    fine    KD2 * YD + s.XGD              s.XGD
-77    --      (no issue)
+77    --      (no dispatch)
 78    fine    -KD0 * C13 + c.P03            c.P03
 79    fine    -KD2 * C12 + c.P22            c.P22
-80    --      (no issue)
-81    --      (no issue)
+80    --      (no dispatch)
+81    --      (no dispatch)
 82    fine    -KD2 * C13 + c.P23            c.P23
 83    fine    -KD3 * C13 + c.P33            c.P33
-84    --      (no issue)
-85    --      (no issue)
+84    --      (no dispatch)
+85    --      (no dispatch)
 86    fine    -KD1 * C01 + c.P01            c.P01
 87    fine    -KD1 * C11 + c.P11            c.P11
-88    --      (no issue)
-89    --      (no issue)
+88    --      (no dispatch)
+89    --      (no dispatch)
 90    fine    -KD1 * C12 + c.P12            c.P12
 91    fine    -KD1 * C13 + c.P13            c.P13
 ====  ======  ============================  ====================
@@ -734,13 +734,13 @@ Step  Class   Operation                     Result
 6.5 Pipeline
 ------------
 
-An operation issued in cycle ``n`` presents its memory addresses and reads its
+An operation dispatched in cycle ``n`` presents its memory addresses and reads its
 working registers in cycle ``n``, selects its operands in cycle ``n + 1`` and
 enters the FMA at the end of that cycle. The band and register number of each
 operand are decoded in cycle ``n - 1``. The FMA has seven register stages. The
 result is written to the working register and, if the word asks for it, to
 memory in cycle ``n + 8``. An operation of the same band two steps later is
-issued in that cycle and takes the result from the FMA output instead of the
+dispatched in that cycle and takes the result from the FMA output instead of the
 register, so it sees the new value, and a memory read sees the new word three
 steps later.
 
@@ -776,7 +776,7 @@ four coarse bands.
      - 89
      - 228
      - 356
-   * - FMA issues
+   * - FMA dispatches
      - 75
      - 26
      - 300 of 368 slots
