@@ -1,0 +1,1737 @@
+// =============================================================================
+// langur_tb.sv : self-checking testbench of langur_aln
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module langur_tb;
+
+  import langur_pkg::*;
+  import langur_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Figures chosen by the design
+  // ---------------------------------------------------------------------------
+  localparam int      COEF_STROBE_CYCLES  = 2;       // COEF_STROBE write edge to the broadcast strobe
+  localparam int      PILOT_OFFSET_WORDS  = 0;       // pilot source lateness beyond the integration notes
+
+  // ---------------------------------------------------------------------------
+  // Fixed figures
+  // ---------------------------------------------------------------------------
+  localparam int      RESUME_CYCLES       = 64;
+  localparam int      PILOT_RESTART_EDGES = 5;       // first edge sampling pilot_start to the reload
+  localparam int      PILOT_PAIRING       = 24;      // P, chip given to its aligned word at aln_data
+  localparam int      APPLY_CYCLES        = 4;       // broadcast strobe to the bands' load, at most
+  localparam int      TAP_TO_OUTPUT       = 13;      // tap selection to aln_data
+  localparam int      SETTLE_RESET        = 16;
+  localparam realtime SLOW_PERIOD         = 1.3333;
+  localparam realtime PT_PERIOD           = 1.0;
+  localparam realtime PILOT_PULSE         = 5.0;     // at least 4 ns high and low
+  localparam int      MIN_PULSE_PS        = 444;
+  localparam longint  ALIGN_TOLERANCE     = longint'(2) << FRAC_BITS;   // half a word
+  localparam longint  PILOT_TOLERANCE     = longint'(3) << FRAC_BITS;   // under the word a wrong peak moves
+
+  // ---------------------------------------------------------------------------
+  // Bench settings
+  // ---------------------------------------------------------------------------
+  localparam int      HISTORY             = 4096;
+  localparam realtime SAMPLE_DELAY        = 0.05;
+  localparam realtime SETTLE_DELAY        = 0.001;
+  localparam realtime RUN_LIMIT           = 120000.0;  // ns of simulated time per run
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+  bit                   clk_fast;
+  bit                   clk_slow;
+  logic                 core_rst_n;
+  bit   [3:0]           adc_clk;
+  logic [3:0]           adc_rst_n;
+  logic [3:0]           adc_valid;
+  logic [ADC_WORD-1:0]  adc_data  [4];
+  logic                 adc_rate;
+  logic [3:0]           aln_valid;
+  aln_word_t            aln_data  [4];
+  logic                 clk_core_out;
+  logic                 pilot_start;
+  logic                 aclk_out;
+  logic                 aresetn;
+  logic [11:0]          s_axi_awaddr;
+  logic                 s_axi_awvalid;
+  logic                 s_axi_awready;
+  logic [31:0]          s_axi_wdata;
+  logic [3:0]           s_axi_wstrb;
+  logic                 s_axi_wvalid;
+  logic                 s_axi_wready;
+  logic [1:0]           s_axi_bresp;
+  logic                 s_axi_bvalid;
+  logic                 s_axi_bready;
+  logic [11:0]          s_axi_araddr;
+  logic                 s_axi_arvalid;
+  logic                 s_axi_arready;
+  logic [31:0]          s_axi_rdata;
+  logic [1:0]           s_axi_rresp;
+  logic                 s_axi_rvalid;
+  logic                 s_axi_rready;
+  bit                   pt_clk;
+  logic                 pt_rst_n;
+  logic                 pt_in_valid;
+  logic [255:0]         pt_in_data;
+  logic                 pt_out_valid;
+  logic [255:0]         pt_out_data;
+  bit                   scan_clk;
+  logic                 test_mode;
+  logic                 scan_en;
+  logic [17:0]          scan_in;
+  logic [17:0]          scan_out;
+
+  langur_aln dut (
+    .clk_fast      (clk_fast),
+    .clk_slow      (clk_slow),
+    .core_rst_n    (core_rst_n),
+    .adc_clk_0     (adc_clk[0]),
+    .adc_clk_1     (adc_clk[1]),
+    .adc_clk_2     (adc_clk[2]),
+    .adc_clk_3     (adc_clk[3]),
+    .adc_rst_n_0   (adc_rst_n[0]),
+    .adc_rst_n_1   (adc_rst_n[1]),
+    .adc_rst_n_2   (adc_rst_n[2]),
+    .adc_rst_n_3   (adc_rst_n[3]),
+    .adc_valid_0   (adc_valid[0]),
+    .adc_valid_1   (adc_valid[1]),
+    .adc_valid_2   (adc_valid[2]),
+    .adc_valid_3   (adc_valid[3]),
+    .adc_data_0    (adc_data[0]),
+    .adc_data_1    (adc_data[1]),
+    .adc_data_2    (adc_data[2]),
+    .adc_data_3    (adc_data[3]),
+    .adc_rate      (adc_rate),
+    .aln_valid_0   (aln_valid[0]),
+    .aln_valid_1   (aln_valid[1]),
+    .aln_valid_2   (aln_valid[2]),
+    .aln_valid_3   (aln_valid[3]),
+    .aln_data_0    (aln_data[0]),
+    .aln_data_1    (aln_data[1]),
+    .aln_data_2    (aln_data[2]),
+    .aln_data_3    (aln_data[3]),
+    .clk_core_out  (clk_core_out),
+    .pilot_start   (pilot_start),
+    .aclk_out      (aclk_out),
+    .aresetn       (aresetn),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .pt_clk        (pt_clk),
+    .pt_rst_n      (pt_rst_n),
+    .pt_in_valid   (pt_in_valid),
+    .pt_in_data    (pt_in_data),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_data   (pt_out_data),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failure count
+  // ---------------------------------------------------------------------------
+  bit  known_watch;
+  int  failures;
+  int  checker_errors [4];
+  int  pt_errors;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL: %.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%.3f ns: %s", $realtime, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  realtime fast_period;
+  realtime fast_high;
+  realtime slow_high;
+
+  function automatic realtime high_part(input realtime period);
+    return $floor(period * 1000.0 / 2.0) / 1000.0;
+  endfunction
+
+  function automatic realtime whole_ps(input realtime period);
+    return $floor(period * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    clk_fast = 1'b0;
+    if (!$value$plusargs("period_ns=%f", fast_period)) fast_period = 0.8889;
+    fast_period = whole_ps(fast_period);
+    fast_high   = high_part(fast_period);
+    #0.3;
+    forever begin
+      clk_fast = 1'b1;
+      #(fast_high);
+      clk_fast = 1'b0;
+      #(fast_period - fast_high);
+    end
+  end
+
+  initial begin
+    clk_slow  = 1'b0;
+    slow_high = high_part(SLOW_PERIOD);
+    #0.7;
+    forever begin
+      clk_slow = 1'b1;
+      #(slow_high);
+      clk_slow = 1'b0;
+      #(whole_ps(SLOW_PERIOD) - slow_high);
+    end
+  end
+
+  initial begin
+    pt_clk = 1'b0;
+    #0.2;
+    forever begin
+      #(PT_PERIOD / 2.0);
+      pt_clk = ~pt_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word reference of the deserializers
+  // ---------------------------------------------------------------------------
+  // Every band clock is this reference delayed by the band's phase. A rate
+  // change takes effect at ref_change_at and restarts the reference at
+  // ref_offset behind an edge of the matching PLL clock.
+  bit      adc_ref;
+  int      ref_count;
+  realtime ref_period;
+  realtime ref_high;
+  realtime ref_offset;
+  bit      ref_change_pending;
+  realtime ref_change_at;
+  logic    ref_rate;
+  realtime band_phase [4];
+  realtime next_phase [4];
+  logic    band_gaps  [4];
+  int      pilot_index;
+  int      pilot_cycle;
+  realtime ref_rise;
+
+  initial begin
+    adc_ref            = 1'b0;
+    ref_count          = 0;
+    ref_change_pending = 1'b0;
+    ref_rate           = 1'b1;
+    ref_offset         = 0.1;
+    #0.001;
+    ref_period = fast_period;
+    ref_high   = fast_high;
+    @(posedge clk_fast);
+    #(ref_offset);
+    forever begin
+      if (ref_change_pending && $realtime >= ref_change_at) begin
+        ref_change_pending = 1'b0;
+        ref_period = ref_rate ? fast_period : whole_ps(SLOW_PERIOD);
+        ref_high   = ref_rate ? fast_high : slow_high;
+        band_phase = next_phase;
+        if (ref_rate) @(posedge clk_fast);
+        else @(posedge clk_slow);
+        #(ref_offset);
+      end
+      ref_count++;
+      ref_rise = $realtime;
+      adc_ref = 1'b1;
+      #(ref_high);
+      adc_ref = 1'b0;
+      #(ref_period - ref_high);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bands: deserializer model and checker
+  // ---------------------------------------------------------------------------
+  fifo_word_t last_word    [4];
+  int         word_count   [4];
+  logic       restart_open [4];
+  coef_t      candidate    [4];
+  int         candidate_count [4];
+  logic       locked       [4];
+  longint     latency      [4];
+  int         switch_low   [4];
+  int         switch_high  [4];
+  int         switches     [4];
+  int         relocks      [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_band
+    adc_source #(.BAND(b)) u_source (
+      .adc_ref     (adc_ref),
+      .ref_count   (ref_count),
+      .phase       (band_phase[b]),
+      .high_time   (ref_high),
+      .gaps        (band_gaps[b]),
+      .pilot_index (pilot_index),
+      .adc_clk     (adc_clk[b]),
+      .adc_valid   (adc_valid[b]),
+      .adc_data    (adc_data[b]),
+      .last_word   (last_word[b]),
+      .word_count  (word_count[b])
+    );
+
+    band_checker #(.BAND(b), .HISTORY(HISTORY)) u_checker (
+      .sample_clk      (clk_core_out),
+      .sample_on       (known_watch),
+      .aln_valid       (aln_valid[b]),
+      .aln_data        (aln_data[b]),
+      .last_word       (last_word[b]),
+      .word_count      (word_count[b]),
+      .restart_open    (restart_open[b]),
+      .candidate       (candidate[b]),
+      .candidate_count (candidate_count[b]),
+      .locked          (locked[b]),
+      .latency         (latency[b]),
+      .switch_low      (switch_low[b]),
+      .switch_high     (switch_high[b]),
+      .switches        (switches[b]),
+      .relocks         (relocks[b]),
+      .errors          (checker_errors[b])
+    );
+  end
+
+  function automatic void offer_coef(input int band, input coef_t coef);
+    candidate[band] = coef;
+    candidate_count[band]++;
+  endfunction
+
+  function automatic void open_restart(input logic [3:0] bands);
+    for (int b = 0; b < 4; b++)
+      if (bands[b]) restart_open[b] = 1'b1;
+  endfunction
+
+  function automatic void close_restart();
+    for (int b = 0; b < 4; b++) restart_open[b] = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock monitor
+  // ---------------------------------------------------------------------------
+  int      core_cycle;
+  realtime core_rise;
+  realtime core_fall;
+  int      shortest_pulse_ps;
+  bit      switch_watch;
+  logic    switch_rate;
+  int      new_clock_cycle;
+  int      new_clock_count;
+  bit      late_deserializer;
+  int      valid_count [4];
+  logic    dropped     [4];
+
+  initial begin
+    core_cycle        = 0;
+    core_high         = 1'b0;
+    core_rise         = 0.0;
+    core_fall         = 0.0;
+    shortest_pulse_ps = 1000000;
+    switch_watch      = 1'b0;
+    new_clock_count   = 0;
+    late_deserializer = 1'b0;
+  end
+
+  function automatic int pulse_ps(input realtime width);
+    return int'($floor(width * 1000.0 + 0.5));
+  endfunction
+
+  // Only a fall from 1 after power-up counts a cycle, so that a start from X
+  // counts none
+  bit core_high;
+
+  always @(posedge clk_core_out) begin
+    core_high = 1'b1;
+    core_rise = $realtime;
+    if (known_watch && pulse_ps(core_rise - core_fall) < MIN_PULSE_PS)
+      fail($sformatf("clk_core_out low pulse of %0d ps", pulse_ps(core_rise - core_fall)));
+    if (known_watch && pulse_ps(core_rise - core_fall) < shortest_pulse_ps)
+      shortest_pulse_ps = pulse_ps(core_rise - core_fall);
+  end
+
+  // The new clock's first edge is the rise of the first pulse of its width
+  always @(negedge clk_core_out) begin
+    realtime new_high;
+    if (core_high && known_watch) core_cycle++;
+    core_high = 1'b0;
+    core_fall = $realtime;
+    for (int b = 0; b < 4; b++) begin
+      valid_count[b] += int'(aln_valid[b]);
+      if (!aln_valid[b]) dropped[b] = 1'b1;
+    end
+    if (known_watch && pulse_ps(core_fall - core_rise) < MIN_PULSE_PS)
+      fail($sformatf("clk_core_out high pulse of %0d ps", pulse_ps(core_fall - core_rise)));
+    if (known_watch && pulse_ps(core_fall - core_rise) < shortest_pulse_ps)
+      shortest_pulse_ps = pulse_ps(core_fall - core_rise);
+
+    new_high = switch_rate ? fast_high : slow_high;
+    if (switch_watch && pulse_ps(core_fall - core_rise) == pulse_ps(new_high)) begin
+      switch_watch    = 1'b0;
+      new_clock_cycle = core_cycle;
+      new_clock_count++;
+    end
+  end
+
+  // The deserializers follow adc_rate either at once or close to the end of
+  // the SETTLE cycles that the integration notes allow them.
+  always @(adc_rate) begin
+    if (known_watch && !$isunknown(adc_rate)) begin
+      switch_rate        = adc_rate;
+      switch_watch       = 1'b1;
+      for (int b = 0; b < 4; b++) dropped[b] = 1'b0;
+      ref_rate           = adc_rate;
+      ref_change_pending = 1'b1;
+      if (late_deserializer)
+        ref_change_at = $realtime + (SETTLE_RESET - 3) * (adc_rate ? fast_period : SLOW_PERIOD);
+      else
+        ref_change_at = $realtime + 1.0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // aclk monitor
+  // ---------------------------------------------------------------------------
+  bit aclk_watch;
+  bit aclk_primed;
+  int aclk_last_cycle;
+
+  always @(posedge aclk_out) begin
+    if (aclk_watch && aclk_primed && core_cycle - aclk_last_cycle != 2)
+      fail($sformatf("aclk_out rose %0d core cycles after its last edge", core_cycle - aclk_last_cycle));
+    aclk_primed     = aclk_watch;
+    aclk_last_cycle = core_cycle;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI reset as the slave's registers see it
+  // ---------------------------------------------------------------------------
+  logic [1:0] axi_sync;
+  logic [1:0] axi_delay;
+  logic       axi_in_reset;
+
+  always @(posedge aclk_out or negedge aresetn) begin
+    if (!aresetn) axi_sync <= 2'b00;
+    else axi_sync <= {axi_sync[0], 1'b1};
+  end
+
+  always @(posedge aclk_out) begin
+    axi_delay    <= {axi_delay[0], axi_sync[1]};
+    axi_in_reset <= !axi_delay[1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control outputs known after reset
+  // ---------------------------------------------------------------------------
+  always @(negedge clk_core_out) begin
+    if (known_watch && $isunknown({adc_rate, aln_valid, s_axi_awready, s_axi_wready,
+                                  s_axi_arready, s_axi_bvalid, s_axi_rvalid, pt_out_valid}))
+      fail("a control output is unknown after reset");
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+  // Inputs change and outputs are read shortly after the falling edge of
+  // aclk_out. A handshake seen then completes on the next rising edge.
+  logic        s_axi_awready_seen;
+  logic        s_axi_wready_seen;
+  logic        s_axi_bvalid_seen;
+  logic [1:0]  s_axi_bresp_seen;
+  logic        s_axi_arready_seen;
+  logic        s_axi_rvalid_seen;
+  logic [31:0] s_axi_rdata_seen;
+  logic [1:0]  s_axi_rresp_seen;
+  int          axi_timeout;
+  int          last_write_cycle;
+
+  task automatic axi_cycle();
+    @(negedge aclk_out);
+    #(SAMPLE_DELAY);
+  endtask
+
+  // Tickets keep the poller from starving the run's own accesses
+  int axi_ticket;
+  int axi_serving;
+
+  task automatic axi_lock();
+    int ticket;
+    ticket = axi_ticket;
+    axi_ticket++;
+    while (axi_serving != ticket) axi_cycle();
+  endtask
+
+  task automatic axi_unlock();
+    axi_serving++;
+  endtask
+
+  function automatic void clear_seen();
+    s_axi_awready_seen = 1'b0;
+    s_axi_wready_seen  = 1'b0;
+    s_axi_bvalid_seen  = 1'b0;
+    s_axi_arready_seen = 1'b0;
+    s_axi_rvalid_seen  = 1'b0;
+  endfunction
+
+  task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe, output logic [1:0] response,
+                               input int address_delay = 0, input int data_delay = 0);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int cycles;
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    response_done = 1'b0;
+    response      = 2'bxx;
+    cycles        = 0;
+    clear_seen();
+    while (!response_done) begin
+      axi_cycle();
+      if (s_axi_awvalid && s_axi_awready_seen) begin
+        s_axi_awvalid = 1'b0;
+        address_done  = 1'b1;
+        if (axi_in_reset) fail("write address accepted while the AXI slave was in reset");
+      end
+      if (s_axi_wvalid && s_axi_wready_seen) begin
+        s_axi_wvalid = 1'b0;
+        data_done    = 1'b1;
+        last_write_cycle = core_cycle;
+      end
+      if (s_axi_bvalid_seen) begin
+        response      = s_axi_bresp_seen;
+        response_done = 1'b1;
+        break;
+      end
+      if (!address_done && cycles >= address_delay) begin
+        s_axi_awaddr  = address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (!data_done && cycles >= data_delay) begin
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+        s_axi_wvalid = 1'b1;
+      end
+      #(SETTLE_DELAY);
+      s_axi_awready_seen = s_axi_awready;
+      s_axi_wready_seen  = s_axi_wready;
+      s_axi_bvalid_seen  = s_axi_bvalid && s_axi_bready;
+      s_axi_bresp_seen   = s_axi_bresp;
+      cycles++;
+      if (cycles > axi_timeout) begin
+        fail($sformatf("write of 0x%03h not answered in %0d aclk cycles", address, axi_timeout));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data,
+                              output logic [1:0] response);
+    bit address_done;
+    int cycles;
+    address_done = 1'b0;
+    cycles       = 0;
+    data         = 'x;
+    response     = 2'bxx;
+    clear_seen();
+    forever begin
+      axi_cycle();
+      if (s_axi_arvalid && s_axi_arready_seen) begin
+        s_axi_arvalid   = 1'b0;
+        address_done    = 1'b1;
+        if (axi_in_reset) fail("read address accepted while the AXI slave was in reset");
+      end
+      if (s_axi_rvalid_seen) begin
+        data     = s_axi_rdata_seen;
+        response = s_axi_rresp_seen;
+        break;
+      end
+      if (!address_done) begin
+        s_axi_araddr  = address;
+        s_axi_arvalid = 1'b1;
+      end
+      #(SETTLE_DELAY);
+      s_axi_arready_seen = s_axi_arready;
+      s_axi_rvalid_seen  = s_axi_rvalid && s_axi_rready;
+      s_axi_rdata_seen   = s_axi_rdata;
+      s_axi_rresp_seen   = s_axi_rresp;
+      cycles++;
+      if (cycles > axi_timeout) begin
+        fail($sformatf("read of 0x%03h not answered in %0d aclk cycles", address, axi_timeout));
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_lock();
+    axi_write_raw(address, data, strobe, response);
+    axi_unlock();
+    if (response !== RESP_OKAY)
+      fail($sformatf("write of 0x%03h answered %b", address, response));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_lock();
+    axi_read_raw(address, data, response);
+    axi_unlock();
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of 0x%03h answered %b", address, response));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03h reads %h, expected %h under mask %h",
+                     what, address, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Applied coefficients, polled while the filter runs
+  // ---------------------------------------------------------------------------
+  bit    polling;
+  coef_t polled [4];
+
+  initial begin
+    polling = 1'b0;
+    forever begin
+      coef_t       seen;
+      logic [31:0] value;
+      wait (polling);
+      for (int b = 0; b < 4 && polling; b++) begin
+        read_reg(REG_APPLIED_BASE + 12'(16 * b), value);
+        seen.gain = value[15:0];
+        read_reg(REG_APPLIED_BASE + 12'(16 * b + 4), value);
+        seen.delay = value[28:0];
+        read_reg(REG_APPLIED_BASE + 12'(16 * b + 8), value);
+        seen.drift = value[15:0];
+        if (polling && seen != polled[b]) begin
+          polled[b] = seen;
+          offer_coef(b, seen);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass-through bus
+  // ---------------------------------------------------------------------------
+  // The pipe is modelled with its domain's reset synchronizer, so a word
+  // presented while the stages still see the reset is dropped.
+  bit           pt_traffic;
+  bit           pt_gaps;
+  int           pt_words;
+  logic         pt_model_valid [3];
+  logic [255:0] pt_model_data  [3];
+  logic [1:0]   pt_sync;
+  logic [1:0]   pt_delay;
+
+  initial begin
+    pt_in_valid = 1'b0;
+    pt_in_data  = '0;
+    pt_traffic  = 1'b0;
+    pt_gaps     = 1'b0;
+    pt_words    = 0;
+    pt_errors   = 0;
+    foreach (pt_model_valid[i]) pt_model_valid[i] = 1'b0;
+  end
+
+  always @(posedge pt_clk or negedge pt_rst_n) begin
+    if (!pt_rst_n) pt_sync <= 2'b00;
+    else pt_sync <= {pt_sync[0], 1'b1};
+  end
+
+  always @(posedge pt_clk) begin
+    pt_delay          <= {pt_delay[0], pt_sync[1]};
+    pt_model_valid[2] <= pt_delay[1] && pt_model_valid[1];
+    pt_model_data[2]  <= pt_model_data[1];
+    pt_model_valid[1] <= pt_delay[1] && pt_model_valid[0];
+    pt_model_data[1]  <= pt_model_data[0];
+  end
+
+  always @(negedge pt_clk) begin
+    #(SAMPLE_DELAY);
+    if (known_watch && pt_out_valid !== pt_model_valid[2]
+        || known_watch && pt_model_valid[2] && pt_out_data !== pt_model_data[2]) begin
+      pt_errors++;
+      if (pt_errors <= 5)
+        fail($sformatf("pt_out valid %b data %h, expected valid %b data %h",
+                       pt_out_valid, pt_out_data[31:0], pt_model_valid[2], pt_model_data[2][31:0]));
+    end
+    if (pt_out_valid) pt_words++;
+
+    pt_in_valid = pt_traffic && !(pt_gaps && $urandom_range(3) == 0);
+    for (int i = 0; i < 8; i++) pt_in_data[32 * i +: 32] = $urandom;
+    pt_model_valid[0] = pt_in_valid;
+    pt_model_data[0]  = pt_in_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------------------
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core_out);
+  endtask
+
+  // The generators give chip 0 after the fifth core edge behind the first
+  // edge that samples the rise, and the pilot source puts chip 0 in the word
+  // that the band clocks capture in that cycle.
+  task automatic pulse_pilot(input int offset_words);
+    @(negedge clk_core_out);
+    #(SAMPLE_DELAY);
+    pilot_start   = 1'b1;
+    pilot_cycle   = core_cycle + 1 + PILOT_RESTART_EDGES;
+    pilot_index   = ref_count + 1 + PILOT_RESTART_EDGES + int'(ref_rise < core_rise) + offset_words;
+    #(PILOT_PULSE);
+    pilot_start = 1'b0;
+    #(PILOT_PULSE);
+  endtask
+
+  task automatic power_up();
+    core_rst_n  = 1'b0;
+    aresetn     = 1'b0;
+    adc_rst_n   = '0;
+    pt_rst_n    = 1'b0;
+    #30.0;
+    core_rst_n  = 1'b1;
+    aresetn     = 1'b1;
+    #2.0;
+    adc_rst_n   = '1;
+    pt_rst_n    = 1'b1;
+    core_cycles(12);
+    #(SAMPLE_DELAY);
+    aclk_watch  = 1'b1;
+    known_watch = 1'b1;
+  endtask
+
+  task automatic wait_all_locked(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(locked[0] && locked[1] && locked[2] && locked[3]) && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: output not explained after %0d core cycles (locked %b%b%b%b)",
+                     what, limit, locked[3], locked[2], locked[1], locked[0]));
+  endtask
+
+  // Acquired on every band, with no coarse window pending. A band that was
+  // restarted must first show its coarse window or lose its acquired bit.
+  task automatic wait_acquired(input int limit, input string what, input logic [3:0] restarted = 4'h0);
+    logic [31:0] status;
+    logic [3:0]  waiting;
+    int start;
+    start   = core_cycle;
+    waiting = restarted;
+    while (waiting != 0) begin
+      read_reg(REG_STATUS, status);
+      waiting &= ~(status[15:12] | ~status[3:0]);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: no coarse window after the restart (STATUS %h)", what, status));
+        break;
+      end
+    end
+    forever begin
+      read_reg(REG_STATUS, status);
+      if (status[3:0] == 4'hF && status[15:12] == 4'h0) break;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: not acquired after %0d core cycles (STATUS %h)", what, limit, status));
+        break;
+      end
+      core_cycles(16);
+    end
+  endtask
+
+  task automatic check_aligned(input string what);
+    longint lowest;
+    longint highest;
+    longint expected;
+    wait_all_locked(3000, what);
+    core_cycles(4);
+    lowest  = latency[0];
+    highest = latency[0];
+    for (int b = 1; b < 4; b++) begin
+      if (latency[b] < lowest) lowest = latency[b];
+      if (latency[b] > highest) highest = latency[b];
+    end
+    expected = (longint'(4 * (PILOT_PAIRING + pilot_cycle - pilot_index)) << FRAC_BITS)
+             - (longint'(3) << (FRAC_BITS - 1));
+    note($sformatf("%s: latency against the pilot %.3f %.3f %.3f %.3f samples", what,
+                   real'(latency[0] - expected) / 16777216.0, real'(latency[1] - expected) / 16777216.0,
+                   real'(latency[2] - expected) / 16777216.0, real'(latency[3] - expected) / 16777216.0));
+    if (highest - lowest >= ALIGN_TOLERANCE)
+      fail($sformatf("%s: bands not aligned, latencies differ by %.3f samples", what,
+                     real'(highest - lowest) / 16777216.0));
+
+    // Lane 0 sits in the middle of the word whose chip the generators gave
+    // P cycles earlier
+    for (int b = 0; b < 4; b++)
+      if (latency[b] - expected >= PILOT_TOLERANCE || expected - latency[b] >= PILOT_TOLERANCE)
+        fail($sformatf("%s: band %0d latency %.3f samples from where the pilot places it", what, b,
+                       real'(latency[b] - expected) / 16777216.0));
+  endtask
+
+  task automatic check_fifo_flags(input string what);
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    if (status[7:4] != 0) fail($sformatf("%s: FIFO overflow flags %b", what, status[7:4]));
+    if (status[19:16] != 0) fail($sformatf("%s: FIFO underflow flags %b", what, status[19:16]));
+  endtask
+
+  task automatic start_traffic(input bit filter);
+    pulse_pilot(PILOT_OFFSET_WORDS);
+    write_reg(REG_CTRL, {27'd0, !filter, filter, 4'hF});
+    if (filter) polling = 1'b1;
+  endtask
+
+  task automatic settle_traffic(input string what, input bit filter, input logic [3:0] restarted = 4'h0);
+    if (filter) wait_acquired(8000, what, restarted);
+    wait_all_locked(4000, what);
+    core_cycles(64);
+    close_restart();
+  endtask
+
+  // Requests a rate and waits for the switch; returns the core cycles from
+  // the new clock's first edge until every band is valid again
+  task automatic switch_rate_to(input logic rate, input string what, output int resume);
+    int          count;
+    int          waited;
+    logic [31:0] value;
+    open_restart(4'hF);
+    count = new_clock_count;
+    write_reg(REG_RATE, {31'd0, rate});
+    waited = 0;
+    while (new_clock_count == count && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (new_clock_count == count) begin
+      fail($sformatf("%s: no clock of the new rate at clk_core_out", what));
+      resume = -1;
+      return;
+    end
+    // Output counts as resumed once every band has dropped and is valid again
+    resume = 0;
+    while (!(aln_valid == 4'hF && dropped[0] && dropped[1] && dropped[2] && dropped[3])
+           && resume <= 4 * RESUME_CYCLES) begin
+      core_cycles(1);
+      resume = core_cycle - new_clock_cycle;
+    end
+    if (adc_rate !== rate) fail($sformatf("%s: adc_rate is %b", what, adc_rate));
+    waited = 0;
+    do begin
+      read_reg(REG_RATE, value);
+      waited++;
+    end while (value[9] && waited < 200);
+    if (value[0] !== rate || value[9:8] !== {1'b0, rate})
+      fail($sformatf("%s: RATE reads %h after the switch", what, value));
+    pulse_pilot(PILOT_OFFSET_WORDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+  task automatic wait_updates(input int count, input string what);
+    logic [31:0] first;
+    logic [31:0] now;
+    int          start;
+    read_reg(REG_UPDATES, first);
+    start = core_cycle;
+    do begin
+      core_cycles(64);
+      read_reg(REG_UPDATES, now);
+    end while (now - first < count && core_cycle - start < (count + 1) * 2 * 2048);
+    if (now - first < count)
+      fail($sformatf("%s: %0d filter updates in %0d core cycles", what, now - first, core_cycle - start));
+  endtask
+
+  function automatic real lowest_rate(input int cycles);
+    int lowest;
+    lowest = valid_count[0];
+    for (int b = 1; b < 4; b++)
+      if (valid_count[b] < lowest) lowest = valid_count[b];
+    return 4.0 * real'(lowest) / real'(cycles);
+  endfunction
+
+  task automatic measure_rate(input int cycles, output real rate);
+    for (int b = 0; b < 4; b++) valid_count[b] = 0;
+    core_cycles(cycles);
+    rate = lowest_rate(cycles);
+  endtask
+
+  task automatic run_workload();
+    real         rate;
+    logic [31:0] cycles;
+    power_up();
+    pt_traffic = 1'b1;
+    start_traffic(1'b1);
+    settle_traffic("workload", 1'b1);
+    check_aligned("workload");
+
+    measure_rate(2048, rate);
+    wait_updates(3, "workload");
+    check_aligned("workload after updates");
+    check_fifo_flags("workload");
+
+    read_reg(REG_UPDATE_CYCLES, cycles);
+    if (cycles[15:0] == 0 || cycles[15:0] > cycles[31:16])
+      fail($sformatf("UPDATE_CYCLES reads %h", cycles));
+    $display("FIGURE samples_per_cycle %.3f", rate);
+    $display("FIGURE update_cycles %0d", cycles[31:16]);
+    if (rate < 4.0) fail($sformatf("samples per cycle %.3f", rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reduced
+  // ---------------------------------------------------------------------------
+  task automatic run_reduced();
+    real rate;
+    int  resume;
+    power_up();
+    pt_traffic = 1'b1;
+    start_traffic(1'b1);
+    core_cycles(300);
+    switch_rate_to(1'b0, "reduced", resume);
+    if (resume > RESUME_CYCLES) fail($sformatf("output resumed %0d cycles after the new clock", resume));
+    settle_traffic("reduced", 1'b1, 4'hF);
+    check_aligned("reduced");
+
+    measure_rate(2048, rate);
+    note($sformatf("reduced rate: %.3f samples per cycle", rate));
+    if (rate < 4.0) fail($sformatf("samples per cycle %.3f at reduced rate", rate));
+    wait_updates(3, "reduced");
+    check_aligned("reduced after updates");
+    check_fifo_flags("reduced");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: axi
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] rw_mask;
+    logic [31:0] known_mask;
+  } register_t;
+
+  function automatic void register_map(output register_t map[$]);
+    map.push_back('{REG_ID,            ID_VALUE,   32'h0,         32'hFFFF_FFFF});
+    map.push_back('{REG_CTRL,          32'h0,      32'h0000_033F, 32'h0000_033F});
+    map.push_back('{REG_RATE,          32'h101,    32'h0,         32'h0000_0301});
+    map.push_back('{REG_SETTLE,        32'd16,     32'h0000_00FF, 32'h0000_00FF});
+    map.push_back('{REG_STATUS,        32'h0,      32'h0,         32'h01FF_F0FF});
+    map.push_back('{REG_UPDATES,       32'h0,      32'h0,         32'hFFFF_FFFF});
+    map.push_back('{REG_UPDATE_CYCLES, 32'h0,      32'h0,         32'hFFFF_FFFF});
+    for (int b = 0; b < 4; b++) begin
+      map.push_back('{REG_BAND_BASE + 12'(16 * b),        32'h4000,      32'h0000_FFFF, 32'h0000_FFFF});
+      map.push_back('{REG_BAND_BASE + 12'(16 * b + 4),    32'h0800_0000, 32'h1FFF_FFFF, 32'h1FFF_FFFF});
+      map.push_back('{REG_BAND_BASE + 12'(16 * b + 8),    32'h0,         32'h0000_FFFF, 32'h0000_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b),     32'h4000,      32'h0,         32'h0000_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 4), 32'h0800_0000, 32'h0,         32'h1FFF_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 8), 32'h0,         32'h0,         32'h0000_FFFF});
+    end
+  endfunction
+
+  function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // After an AXI reset alone only the stored fields are checked: read-only
+  // fields show the state of the core, which that reset leaves alone
+  task automatic check_reset_values(input string what, input bit axi_alone);
+    register_t map[$];
+    register_map(map);
+    foreach (map[i]) begin
+      if (!axi_alone)
+        expect_reg(map[i].address, map[i].known_mask, map[i].reset_value, what);
+      else if (map[i].address == REG_STATUS)
+        expect_reg(REG_STATUS, 32'h00FF_00F0, 32'h0, what);
+      else if (map[i].rw_mask != 0)
+        expect_reg(map[i].address, map[i].rw_mask, map[i].reset_value, what);
+    end
+  endtask
+
+  task automatic expect_decerr(input logic [11:0] address);
+    logic [1:0]  response;
+    logic [31:0] data;
+    axi_lock();
+    axi_write_raw(address, 32'hFFFF_FFFF, 4'hF, response);
+    axi_unlock();
+    if (response !== RESP_DECERR) fail($sformatf("write of unmapped 0x%03h answered %b", address, response));
+    axi_lock();
+    axi_read_raw(address, data, response);
+    axi_unlock();
+    if (response !== RESP_DECERR) fail($sformatf("read of unmapped 0x%03h answered %b", address, response));
+  endtask
+
+  // Write and read of one address presented together
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output int write_cycle,
+                                output int read_cycle);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    int cycles;
+    axi_lock();
+    clear_seen();
+    aw_done = 0;
+    w_done  = 0;
+    ar_done = 0;
+    b_done  = 0;
+    r_done  = 0;
+    cycles  = 0;
+    while (!(b_done && r_done) && cycles < axi_timeout) begin
+      axi_cycle();
+      if (s_axi_awvalid && s_axi_awready_seen) begin s_axi_awvalid = 0; aw_done = 1; end
+      if (s_axi_wvalid && s_axi_wready_seen) begin s_axi_wvalid = 0; w_done = 1; write_cycle = cycles; end
+      if (s_axi_arvalid && s_axi_arready_seen) begin s_axi_arvalid = 0; ar_done = 1; read_cycle = cycles; end
+      if (s_axi_bvalid_seen) b_done = 1;
+      if (s_axi_rvalid_seen) begin r_done = 1; read_data = s_axi_rdata_seen; end
+      if (cycles == 0) begin
+        s_axi_awaddr  = address;
+        s_axi_awvalid = 1;
+        s_axi_wdata   = data;
+        s_axi_wstrb   = 4'hF;
+        s_axi_wvalid  = 1;
+        s_axi_araddr  = address;
+        s_axi_arvalid = 1;
+      end
+      #(SETTLE_DELAY);
+      s_axi_awready_seen = s_axi_awready;
+      s_axi_wready_seen  = s_axi_wready;
+      s_axi_arready_seen = s_axi_arready;
+      s_axi_bvalid_seen  = s_axi_bvalid && s_axi_bready;
+      s_axi_rvalid_seen  = s_axi_rvalid && s_axi_rready;
+      s_axi_rdata_seen   = s_axi_rdata;
+      cycles++;
+    end
+    axi_unlock();
+    if (!(b_done && r_done)) fail("write and read of one address not both answered");
+  endtask
+
+  task automatic run_axi();
+    register_t   map[$];
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [1:0]  response;
+    int          write_cycle;
+    int          read_cycle;
+    int          count;
+    logic [11:0] unmapped [9] = '{12'h020, 12'h03C, 12'h04C, 12'h07C, 12'h08C, 12'h0C0, 12'h100,
+                                  12'hFFC, 12'h006};
+
+    power_up();
+    register_map(map);
+
+    // Reset values
+    check_reset_values("reset value", 1'b0);
+
+    // Read-write fields, byte by byte
+    foreach (map[i]) begin
+      if (map[i].rw_mask == 0 || map[i].address == REG_CTRL) continue;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_reg(map[i].address, previous);
+        write_reg(map[i].address, ~previous, 4'(1 << lane));
+        expect_reg(map[i].address, map[i].known_mask,
+                   (previous & ~(map[i].rw_mask & byte_mask(4'(1 << lane))))
+                   | (~previous & map[i].rw_mask & byte_mask(4'(1 << lane))),
+                   $sformatf("wstrb %0d", lane));
+      end
+      write_reg(map[i].address, map[i].reset_value);
+    end
+
+    // CTRL is written with the bands off, so nothing starts
+    write_reg(REG_CTRL, 32'h0000_0300, 4'h2);
+    expect_reg(REG_CTRL, 32'h33F, 32'h300, "CTRL window byte");
+    write_reg(REG_CTRL, 32'h0000_0020, 4'h1);
+    expect_reg(REG_CTRL, 32'h33F, 32'h320, "CTRL low byte");
+    write_reg(REG_CTRL, 32'h0000_0000);
+    expect_reg(REG_CTRL, 32'h33F, 32'h0, "CTRL cleared");
+
+    // Read-only fields ignore writes
+    foreach (map[i]) begin
+      if (map[i].rw_mask != 0 || map[i].address == REG_STATUS || map[i].address == REG_RATE) continue;
+      read_reg(map[i].address, previous);
+      write_reg(map[i].address, ~previous);
+      expect_reg(map[i].address, map[i].known_mask, previous, "read-only field written");
+    end
+    write_reg(REG_RATE, 32'h0000_0001);
+    core_cycles(40);
+    expect_reg(REG_RATE, 32'h301, 32'h101, "RATE read-only bits written");
+    if (new_clock_count != 0) fail("a RATE write of the current rate switched the clock");
+
+    // Unmapped addresses answer DECERR and write nothing
+    foreach (unmapped[i]) expect_decerr(unmapped[i]);
+    check_reset_values("after DECERR writes", 1'b0);
+
+    // Address and data in different cycles, both orders
+    axi_lock();
+    axi_write_raw(REG_SETTLE, 32'd21, 4'hF, response, 0, 3);
+    axi_unlock();
+    expect_reg(REG_SETTLE, 32'hFF, 32'd21, "address before data");
+    axi_lock();
+    axi_write_raw(REG_SETTLE, 32'd22, 4'hF, response, 4, 0);
+    axi_unlock();
+    expect_reg(REG_SETTLE, 32'hFF, 32'd22, "data before address");
+
+    // Write and read of one register in one cycle
+    write_and_read(REG_SETTLE, 32'd23, value, write_cycle, read_cycle);
+    if (write_cycle == read_cycle && value[7:0] !== 8'd22)
+      fail($sformatf("read in the write's cycle returned %0d, expected the old 22", value[7:0]));
+    if (read_cycle < write_cycle && value[7:0] !== 8'd22)
+      fail($sformatf("read before the write returned %0d", value[7:0]));
+    if (read_cycle > write_cycle && value[7:0] !== 8'd23)
+      fail($sformatf("read after the write returned %0d", value[7:0]));
+    note($sformatf("write and read accepted in aclk cycles %0d and %0d", write_cycle, read_cycle));
+    expect_reg(REG_SETTLE, 32'hFF, 32'd23, "after write and read");
+
+    // No new write while a write response waits
+    check_outstanding();
+
+    // COEF_STROBE is ignored while CTRL bit 5 is clear
+    write_reg(REG_BAND_BASE + 4, 32'h0900_0000);
+    write_reg(REG_COEF_STROBE, 32'h1);
+    core_cycles(20);
+    expect_reg(REG_APPLIED_BASE + 4, 32'h1FFF_FFFF, 32'h0800_0000, "strobe without manual mode");
+
+    // Sticky flag written in a cycle in which it is set again: the delay of
+    // band 0 is held at its lower limit by a negative drift
+    write_reg(REG_CTRL, 32'h0000_0021);
+    write_reg(REG_BAND_BASE + 4, 32'h0);
+    write_reg(REG_BAND_BASE + 8, 32'h0000_FF00);
+    write_reg(REG_COEF_STROBE, 32'h1);
+    core_cycles(40);
+    expect_reg(REG_STATUS, 32'h0010_0000, 32'h0010_0000, "delay limit flag at the limit");
+    write_reg(REG_STATUS, 32'h00F0_0000);
+    expect_reg(REG_STATUS, 32'h0010_0000, 32'h0010_0000, "W1C while the flag is set again");
+    write_reg(REG_BAND_BASE + 4, 32'h0800_0000);
+    write_reg(REG_BAND_BASE + 8, 32'h0);
+    write_reg(REG_COEF_STROBE, 32'h1);
+    core_cycles(40);
+    write_reg(REG_STATUS, 32'h00F0_0000);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "W1C after the limit is left");
+    write_reg(REG_CTRL, 32'h0);
+
+    // RATE write during a switch: the switch completes and another follows
+    count = new_clock_count;
+    write_reg(REG_RATE, 32'h0);
+    do read_reg(REG_RATE, value); while (!value[9] && new_clock_count == count);
+    write_reg(REG_RATE, 32'h1);
+    expect_reg(REG_RATE, 32'h1, 32'h1, "requested rate stored during a switch");
+    repeat (400) begin
+      core_cycles(8);
+      read_reg(REG_RATE, value);
+      if (new_clock_count >= count + 2 && !value[9]) break;
+    end
+    if (new_clock_count != count + 2)
+      fail($sformatf("RATE write during a switch gave %0d clock changes, expected 2", new_clock_count - count));
+    if (value[9:8] !== 2'b01 || adc_rate !== 1'b1)
+      fail($sformatf("RATE reads %h after the second switch", value));
+  endtask
+
+  // Offers address and data until both are taken
+  task automatic offer_write(input logic [11:0] address, input logic [31:0] data, inout int waited);
+    bit address_taken;
+    bit data_taken;
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    do begin
+      #(SETTLE_DELAY);
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken    = s_axi_wvalid && s_axi_wready;
+      axi_cycle();
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      waited++;
+    end while ((s_axi_awvalid || s_axi_wvalid) && waited < axi_timeout);
+  endtask
+
+  task automatic check_outstanding();
+    int waited;
+    axi_lock();
+    s_axi_bready = 1'b0;
+    axi_cycle();
+    waited = 0;
+    offer_write(REG_SETTLE, 32'd30, waited);
+    while (!s_axi_bvalid && waited < axi_timeout) begin
+      axi_cycle();
+      waited++;
+    end
+    if (!s_axi_bvalid) fail("no response to the first write");
+
+    // Second write offered while the response waits
+    s_axi_awaddr  = REG_SETTLE;
+    s_axi_wdata   = 32'd31;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    repeat (6) begin
+      #(SETTLE_DELAY);
+      if (s_axi_awready || s_axi_wready)
+        fail("a write was accepted while a write response was outstanding");
+      axi_cycle();
+    end
+
+    // The response is taken, then the second write goes through
+    s_axi_bready = 1'b1;
+    axi_cycle();
+    waited = 0;
+    offer_write(REG_SETTLE, 32'd31, waited);
+    while (!s_axi_bvalid && waited < axi_timeout) begin
+      axi_cycle();
+      waited++;
+    end
+    axi_cycle();
+    axi_unlock();
+    expect_reg(REG_SETTLE, 32'hFF, 32'd31, "write after an outstanding response");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_core
+  // ---------------------------------------------------------------------------
+  task automatic assert_core_reset(input int cycles, input string what);
+    logic rate;
+    rate = adc_rate;
+    open_restart(4'hF);
+    @(negedge clk_core_out);
+    core_rst_n = 1'b0;
+    core_cycles(8);
+    repeat (cycles) begin
+      @(negedge clk_core_out);
+      if (aln_valid !== 4'h0) fail($sformatf("%s: aln_valid %b during the core reset", what, aln_valid));
+      if (adc_rate !== rate) fail($sformatf("%s: adc_rate changed during the core reset", what));
+    end
+    for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0]  response;
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("reset_core", 1'b1);
+    check_aligned("before the core reset");
+    write_reg(REG_SETTLE, 32'd20);
+    write_reg(REG_BAND_BASE + 12'h10, 32'h4321);
+
+    polling = 1'b0;
+    axi_lock();
+    assert_core_reset(40, "reset_core");
+
+    // Release just after an aclk fall, then an access in that cycle
+    axi_cycle();
+    core_rst_n = 1'b1;
+    axi_read_raw(REG_SETTLE, value, response);
+    if (response !== RESP_OKAY || value[7:0] !== 8'd20)
+      fail($sformatf("first read after the core reset: %b %h", response, value));
+    axi_write_raw(REG_BAND_BASE + 12'h14, 32'h0812_3456, 4'hF, response);
+    if (response !== RESP_OKAY) fail("first write after the core reset not OKAY");
+    axi_unlock();
+
+    expect_reg(REG_CTRL, 32'h33F, 32'h01F, "CTRL through the core reset");
+    expect_reg(REG_BAND_BASE + 12'h10, 32'hFFFF, 32'h4321, "BAND_GAIN through the core reset");
+    expect_reg(REG_BAND_BASE + 12'h14, 32'h1FFF_FFFF, 32'h0812_3456, "BAND_DELAY after the core reset");
+    expect_reg(REG_RATE, 32'h301, 32'h101, "RATE through the core reset");
+    core_cycles(8);
+    pulse_pilot(PILOT_OFFSET_WORDS);
+    polling = 1'b1;
+    settle_traffic("after the core reset", 1'b1, 4'hF);
+    check_aligned("after the core reset");
+    check_fifo_flags("reset_core");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_axi
+  // ---------------------------------------------------------------------------
+  // A RATE write whose accepting edge follows the fall of aresetn
+  task automatic rate_write_into_reset(input logic rate);
+    bit accepted;
+    int cycles;
+    polling = 1'b0;
+    axi_lock();
+    clear_seen();
+    axi_cycle();
+    s_axi_awaddr  = REG_RATE;
+    s_axi_wdata   = {31'd0, rate};
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    accepted = 1'b0;
+    cycles   = 0;
+    while (!accepted && cycles < axi_timeout) begin
+      #(SETTLE_DELAY);
+      if (s_axi_awready && s_axi_wready) begin
+        accepted = 1'b1;
+        aresetn  = 1'b0;
+      end
+      axi_cycle();
+      if (s_axi_awvalid && s_axi_awready_seen) s_axi_awvalid = 1'b0;
+      if (s_axi_wvalid && s_axi_wready_seen) s_axi_wvalid = 1'b0;
+      s_axi_awready_seen = s_axi_awready;
+      s_axi_wready_seen  = s_axi_wready;
+      cycles++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    if (!accepted) fail("RATE write not accepted before the AXI reset");
+    aresetn = 1'b0;
+  endtask
+
+  // Releases aresetn and offers a read in the first aclk cycle after it
+  task automatic release_axi_reset(input string what);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_cycle();
+    aresetn = 1'b1;
+    axi_read_raw(REG_SETTLE, value, response);
+    if (response !== RESP_OKAY || value !== 32'd16)
+      fail($sformatf("%s: first read after the AXI reset answered %b %h", what, response, value));
+    axi_unlock();
+  endtask
+
+  task automatic hold_axi_reset(input int cycles, input logic rate, input string what);
+    open_restart(4'hF);
+    repeat (cycles) begin
+      axi_cycle();
+      if (axi_in_reset && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("%s: AXI ready or valid high during the AXI reset", what));
+      if (adc_rate !== rate) fail($sformatf("%s: adc_rate changed during the AXI reset", what));
+    end
+  endtask
+
+  task automatic restart_after_axi_reset(input string what);
+    write_reg(REG_CTRL, 32'h0000_001F);
+    polling = 1'b1;
+    settle_traffic(what, 1'b1, 4'hF);
+    check_aligned(what);
+  endtask
+
+  task automatic run_reset_axi();
+    int count;
+    int resume;
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("reset_axi", 1'b1);
+    write_reg(REG_SETTLE, 32'd24);
+
+    // Alone in mid-traffic
+    polling = 1'b0;
+    axi_lock();
+    axi_cycle();
+    aresetn = 1'b0;
+    hold_axi_reset(30, 1'b1, "reset_axi");
+    release_axi_reset("reset_axi");
+    check_reset_values("after the AXI reset", 1'b1);
+    expect_reg(REG_RATE, 32'h301, 32'h101, "RATE through the AXI reset");
+    restart_after_axi_reset("after the AXI reset");
+
+    // Falling in the cycle of an accepted RATE write, at full rate
+    count = new_clock_count;
+    rate_write_into_reset(1'b1);
+    hold_axi_reset(30, 1'b1, "RATE write at full rate");
+    release_axi_reset("RATE write at full rate");
+    core_cycles(200);
+    expect_reg(REG_RATE, 32'h301, 32'h101, "RATE after the write into the AXI reset");
+    if (new_clock_count != count || adc_rate !== 1'b1) fail("the rate changed after the AXI reset");
+    restart_after_axi_reset("after the full-rate RATE write");
+
+    // The same at reduced rate, where a reset RATE would switch to full
+    switch_rate_to(1'b0, "reset_axi", resume);
+    settle_traffic("reset_axi at reduced rate", 1'b1, 4'hF);
+    count = new_clock_count;
+    rate_write_into_reset(1'b0);
+    hold_axi_reset(30, 1'b0, "RATE write at reduced rate");
+    release_axi_reset("RATE write at reduced rate");
+    core_cycles(200);
+    expect_reg(REG_RATE, 32'h301, 32'h000, "RATE after the write into the AXI reset");
+    if (new_clock_count != count || adc_rate !== 1'b0) fail("the rate changed after the AXI reset");
+    restart_after_axi_reset("after the reduced-rate RATE write");
+    check_fifo_flags("reset_axi");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_adc
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_adc();
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("reset_adc", 1'b1);
+    check_aligned("before the adc resets");
+    for (int b = 0; b < 4; b++) begin
+      open_restart(4'(1 << b));
+      @(negedge adc_clk[b]);
+      adc_rst_n[b] = 1'b0;
+      core_cycles(40);
+      repeat (20) begin
+        @(negedge clk_core_out);
+        if (aln_valid[b] !== 1'b0) fail($sformatf("aln_valid_%0d high during its adc reset", b));
+        if (aln_valid !== (4'hF & ~(4'(1 << b)))) fail($sformatf("aln_valid %b during the adc reset of band %0d", aln_valid, b));
+      end
+      @(negedge adc_clk[b]);
+      adc_rst_n[b] = 1'b1;
+      settle_traffic($sformatf("after the adc reset of band %0d", b), 1'b1, 4'(1 << b));
+      check_aligned($sformatf("after the adc reset of band %0d", b));
+    end
+    check_fifo_flags("reset_adc");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_pt
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_pt();
+    int words;
+    power_up();
+    pt_traffic = 1'b1;
+    start_traffic(1'b0);
+    settle_traffic("reset_pt", 1'b0);
+    repeat (100) @(posedge pt_clk);
+    words = pt_words;
+    @(negedge pt_clk);
+    pt_rst_n = 1'b0;
+    repeat (12) @(posedge pt_clk);
+    @(negedge pt_clk);
+    pt_rst_n = 1'b1;
+    repeat (100) @(posedge pt_clk);
+    if (pt_words < words + 50) fail("pass-through traffic did not resume after its reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: valid_gaps
+  // ---------------------------------------------------------------------------
+  task automatic run_valid_gaps();
+    power_up();
+    start_traffic(1'b0);
+    settle_traffic("valid_gaps", 1'b0);
+    for (int b = 1; b <= 2; b++) begin
+      for (int i = 0; i < 4; i++) valid_count[i] = 0;
+      band_gaps[b] = 1'b1;
+      core_cycles(1000);
+      band_gaps[b] = 1'b0;
+      core_cycles(40);
+      if (valid_count[b] > 950) fail($sformatf("gaps in band %0d left only %0d invalid words", b, 1040 - valid_count[b]));
+      for (int i = 0; i < 4; i++)
+        if (i != b && valid_count[i] != 1040)
+          fail($sformatf("band %0d lost words while band %0d had gaps", i, b));
+    end
+    check_fifo_flags("valid_gaps");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: coef_update
+  // ---------------------------------------------------------------------------
+  int coef_latency = -1;
+
+  task automatic strobe_coefs(input coef_t coefs [4], input string what);
+    int earlier [4];
+    int strobe_cycle;
+    int low;
+    int high;
+    int waited;
+    for (int b = 0; b < 4; b++) begin
+      write_reg(REG_BAND_BASE + 12'(16 * b), 32'(coefs[b].gain));
+      write_reg(REG_BAND_BASE + 12'(16 * b + 4), 32'(coefs[b].delay));
+      write_reg(REG_BAND_BASE + 12'(16 * b + 8), 32'(unsigned'(coefs[b].drift)));
+      offer_coef(b, coefs[b]);
+      earlier[b] = switches[b];
+    end
+    write_reg(REG_COEF_STROBE, 32'h1);
+    strobe_cycle = last_write_cycle;
+
+    waited = 0;
+    while (waited < 200 && !(switches[0] != earlier[0] && switches[1] != earlier[1]
+                             && switches[2] != earlier[2] && switches[3] != earlier[3])) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("%s: not every band took the new coefficients", what));
+      return;
+    end
+
+    low  = switch_low[0];
+    high = switch_high[0];
+    for (int b = 1; b < 4; b++) begin
+      if (switch_low[b] > low) low = switch_low[b];
+      if (switch_high[b] < high) high = switch_high[b];
+    end
+    note($sformatf("%s: new coefficients %0d core cycles after the strobe", what, low - strobe_cycle));
+    if (low > high)
+      fail($sformatf("%s: bands changed on different words (%0d %0d %0d %0d)", what,
+                     switch_low[0], switch_low[1], switch_low[2], switch_low[3]));
+    else if (low - strobe_cycle > COEF_STROBE_CYCLES + APPLY_CYCLES + TAP_TO_OUTPUT
+             || high - strobe_cycle < COEF_STROBE_CYCLES + 1 + TAP_TO_OUTPUT)
+      fail($sformatf("%s: output changed %0d core cycles after the strobe, expected %0d to %0d",
+                     what, low - strobe_cycle, COEF_STROBE_CYCLES + 1 + TAP_TO_OUTPUT,
+                     COEF_STROBE_CYCLES + APPLY_CYCLES + TAP_TO_OUTPUT));
+    else if (coef_latency >= 0 && (coef_latency < low - strobe_cycle || coef_latency > high - strobe_cycle))
+      fail($sformatf("%s: output changed %0d core cycles after the strobe, %0d after the last one",
+                     what, low - strobe_cycle, coef_latency));
+    if (low <= high) coef_latency = low - strobe_cycle;
+
+    for (int b = 0; b < 4; b++) begin
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b), 32'hFFFF, 32'(coefs[b].gain), what);
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b + 4), 32'h1FFF_FFFF, 32'(coefs[b].delay), what);
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b + 8), 32'hFFFF, 32'(unsigned'(coefs[b].drift)), what);
+    end
+  endtask
+
+  task automatic run_coef_update();
+    coef_t coefs [4];
+    delay_t below;
+    delay_t above;
+    below = 29'h03FD_70A3;    // 3.99 samples
+    above = 29'h0402_8F5C;    // 4.01 samples
+    power_up();
+    start_traffic(1'b0);
+    settle_traffic("coef_update", 1'b0);
+
+    for (int step = 0; step < 6; step++) begin
+      for (int b = 0; b < 4; b++) begin
+        coefs[b].gain  = 16'(32'h3000 + 32'h1800 * ((b + step) % 4));
+        coefs[b].delay = (step % 2 == 0 ? below : above) + 29'(b * 32'h1_0000) - 29'(step == 4 ? 29'h0100_0000 : 0);
+        coefs[b].drift = 16'(step == 5 ? 0 : (b % 2 == 0 ? 32'h3000 : -32'sh2800));
+      end
+      if (step == 3) coefs[2].gain = 16'hFFFF;
+      strobe_coefs(coefs, $sformatf("update %0d", step));
+      core_cycles(60);
+    end
+    check_fifo_flags("coef_update");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: rate_switch
+  // ---------------------------------------------------------------------------
+  task automatic run_rate_switch();
+    int          resume;
+    logic        rate;
+    logic [31:0] value;
+    int          waited;
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("rate_switch", 1'b1);
+    rate = 1'b1;
+
+    for (int i = 0; i < 8; i++) begin
+      late_deserializer = i % 2;
+      rate = !rate;
+      switch_rate_to(rate, $sformatf("switch %0d", i), resume);
+      note($sformatf("switch %0d to rate %0b: output resumed %0d core cycles after the new clock", i, rate, resume));
+      if (resume < 0 || resume > RESUME_CYCLES)
+        fail($sformatf("switch %0d: output resumed %0d core cycles after the new clock", i, resume));
+      settle_traffic($sformatf("switch %0d", i), 1'b1, 4'hF);
+      check_aligned($sformatf("after switch %0d", i));
+      check_fifo_flags($sformatf("switch %0d", i));
+    end
+
+    // Core reset after adc_rate has changed and before the switch ends
+    late_deserializer = 1'b1;
+    open_restart(4'hF);
+    write_reg(REG_RATE, 32'h0);
+    waited = 0;
+    while (adc_rate !== 1'b0 && waited < 2000) begin
+      @(negedge clk_core_out);
+      waited++;
+    end
+    polling = 1'b0;
+    axi_lock();
+    core_rst_n = 1'b0;
+    core_cycles(30);
+    for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+    core_rst_n = 1'b1;
+    axi_unlock();
+    waited = 0;
+    do begin
+      core_cycles(16);
+      read_reg(REG_RATE, value);
+      waited += 16;
+    end while ((value[9] || value[8] !== 1'b0) && waited < 4000);
+    if (value[9:8] !== 2'b00 || adc_rate !== 1'b0)
+      fail($sformatf("switch interrupted by a core reset did not complete (RATE %h)", value));
+    pulse_pilot(PILOT_OFFSET_WORDS);
+    polling = 1'b1;
+    settle_traffic("after the interrupted switch", 1'b1, 4'hF);
+    check_aligned("after the interrupted switch");
+    check_fifo_flags("after the interrupted switch");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: passthrough
+  // ---------------------------------------------------------------------------
+  task automatic run_passthrough();
+    power_up();
+    pt_traffic = 1'b1;
+    pt_gaps    = 1'b1;
+    repeat (2000) @(posedge pt_clk);
+    if (pt_words < 1000) fail($sformatf("only %0d pass-through words seen", pt_words));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: phases
+  // ---------------------------------------------------------------------------
+  task automatic run_phases();
+    longint first [4];
+    longint moved;
+    int     resume;
+    realtime offsets [4] = '{0.1, 0.55, 0.3, 0.8};
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("phases", 1'b1);
+    check_aligned("phases, first pilot offset");
+    check_fifo_flags("phases, first segment");
+    for (int b = 0; b < 4; b++) first[b] = latency[b];
+
+    // Pilot one word later, then every FIFO restarts
+    pulse_pilot(PILOT_OFFSET_WORDS + 1);
+    open_restart(4'hF);
+    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b0;
+    core_cycles(20);
+    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b1;
+    settle_traffic("phases, second pilot offset", 1'b1, 4'hF);
+    check_aligned("phases, second pilot offset");
+    for (int b = 0; b < 4; b++) begin
+      moved = latency[b] - first[b];
+      if (moved + (longint'(4) << FRAC_BITS) >= PILOT_TOLERANCE
+          || moved + (longint'(4) << FRAC_BITS) <= -PILOT_TOLERANCE)
+        fail($sformatf("band %0d: a pilot one word later moved the latency by %.3f samples, expected -4",
+                       b, real'(moved) / 16777216.0));
+    end
+
+    // Other phases at both rates
+    for (int k = 1; k < 4; k++) begin
+      ref_offset = offsets[k];
+      for (int b = 0; b < 4; b++) next_phase[b] = 0.02 + 0.09 * ((b + k) % 4);
+      switch_rate_to(k % 2 == 0, $sformatf("phase set %0d", k), resume);
+      settle_traffic($sformatf("phase set %0d", k), 1'b1, 4'hF);
+      check_aligned($sformatf("phase set %0d", k));
+      core_cycles(1000);
+      check_fifo_flags($sformatf("phase set %0d", k));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start, watchdog and verdict
+  // ---------------------------------------------------------------------------
+  string test;
+
+  initial begin
+    failures        = 0;
+    axi_ticket      = 0;
+    axi_serving     = 0;
+    axi_timeout     = 64;
+    aclk_watch      = 1'b0;
+    aclk_last_cycle = 0;
+    aclk_primed     = 1'b0;
+    known_watch     = 1'b0;
+    scan_clk        = 1'b0;
+    pilot_start     = 1'b0;
+    pilot_index     = 1 << 30;
+    pilot_cycle     = 0;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    core_rst_n      = 1'b0;
+    aresetn         = 1'b0;
+    adc_rst_n       = '0;
+    pt_rst_n        = 1'b0;
+    s_axi_awvalid   = 1'b0;
+    s_axi_awaddr    = '0;
+    s_axi_wvalid    = 1'b0;
+    s_axi_wdata     = '0;
+    s_axi_wstrb     = '0;
+    s_axi_bready    = 1'b1;
+    s_axi_arvalid   = 1'b0;
+    s_axi_araddr    = '0;
+    s_axi_rready    = 1'b1;
+    s_axi_awready_seen = 1'b0;
+    s_axi_wready_seen  = 1'b0;
+    s_axi_bvalid_seen  = 1'b0;
+    s_axi_arready_seen = 1'b0;
+    s_axi_rvalid_seen  = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      band_phase[b]      = 0.05 + 0.1 * b;
+      next_phase[b]      = band_phase[b];
+      band_gaps[b]       = 1'b0;
+      restart_open[b]    = 1'b1;
+      candidate[b]       = COEF_RESET;
+      candidate_count[b] = 0;
+      polled[b]          = COEF_RESET;
+      valid_count[b]     = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    note($sformatf("run %s, clk_fast period %.4f ns", test, fast_period));
+    case (test)
+      "workload":    run_workload();
+      "reduced":     run_reduced();
+      "axi":         run_axi();
+      "reset_core":  run_reset_core();
+      "reset_axi":   run_reset_axi();
+      "reset_adc":   run_reset_adc();
+      "reset_pt":    run_reset_pt();
+      "valid_gaps":  run_valid_gaps();
+      "coef_update": run_coef_update();
+      "rate_switch": run_rate_switch();
+      "passthrough": run_passthrough();
+      "phases":      run_phases();
+      default:       fail($sformatf("unknown run %s", test));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    polling = 1'b0;
+    total = failures + pt_errors;
+    for (int b = 0; b < 4; b++) total += checker_errors[b];
+    note($sformatf("shortest clk_core_out pulse %0d ps, checker relocks %0d %0d %0d %0d",
+                   shortest_pulse_ps, relocks[0], relocks[1], relocks[2], relocks[3]));
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #(RUN_LIMIT);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
