@@ -483,9 +483,13 @@ of a coarse window.
 6 Registers
 ===========
 
-The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32-bit,
-and ``wstrb`` is honoured per byte on read-write fields. An address that is not in
-the table returns ``DECERR`` and writes nothing. Read-only fields ignore writes.
+The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32-bit, and
+bits 1:0 of the address are ignored, so every access reaches its aligned word.
+``wstrb`` is honoured per byte on read-write fields. A word that is not in the
+table returns ``DECERR`` and writes nothing. Read-only fields ignore writes,
+and write-only and unused bits read as 0. A sticky STATUS flag is set when its
+band's condition rises, and a write of 1 clears it even while the condition
+lasts.
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +594,9 @@ the table returns ``DECERR`` and writes nothing. Read-only fields ignore writes.
      -
      - 24
      - RO
-     - 0
-     - filter update in progress
+     - 1
+     - filter busy: an update, or the 64-cycle memory initialization that
+       follows a core reset
    * - 0x014
      - UPDATES
      - 31:0
@@ -653,6 +658,15 @@ the table returns ``DECERR`` and writes nothing. Read-only fields ignore writes.
      - 0
      - drift last broadcast to band b
 
+6.1 Coefficient conversion
+--------------------------
+
+The filter's FP32 coefficients reach the bands through one converter, which
+rounds to nearest with ties to even and saturates. The gain becomes unsigned
+Q2.14 (0 to ``0xFFFF``), the delay is multiplied by 2^24 and clamped to 0 to
+``0x1000_0000``, and the drift is multiplied by 2^24 and saturated to a signed
+16-bit value. A NaN converts to 0. Manual coefficients are taken as written.
+
 7 Where requests meet
 =====================
 
@@ -669,10 +683,12 @@ is given below.
    * - AXI write address and write data in different cycles
      - either order is accepted, and the write takes effect when both are
        held
-   * - a new write or read while a response is still outstanding
-     - not accepted (``awready``, ``wready`` or ``arready`` low) until the
-       response is taken
-   * - W1C write to a sticky flag in the cycle in which it is set again
+   * - a new write while a write response is outstanding, or a new read while
+       read data is outstanding
+     - not accepted (``awready`` and ``wready``, or ``arready``, low) until the
+       response is taken. The write and read channels are independent, so a
+       read is served while a write response waits, and the other way round
+   * - W1C write to a sticky flag in the cycle in which its condition rises
      - the flag stays set
    * - filter broadcast and a COEF_STROBE write in the same cycle
      - cannot meet: with CTRL bit 5 set the filter broadcasts nothing, and
@@ -708,8 +724,10 @@ and a port accepts no transfer in that time.
        ``adc_rate``, the clock mux and the aclk divider are unchanged. If a
        rate switch was interrupted, rate_ctrl completes it after release.
    * - ``aresetn``
-     - the AXI4-Lite slave and every register except RATE return to reset
-       values. ``awready``, ``wready`` and ``arready`` are low and
+     - the AXI4-Lite slave, the sticky STATUS flags and every read-write
+       register except RATE return to reset values. The read-only fields that
+       show the state of the core domain (UPDATES, UPDATE_CYCLES, APPLIED_*
+       and the live STATUS bits) keep their values. ``awready``, ``wready`` and ``arready`` are low and
        ``bvalid`` and ``rvalid`` are low while it lasts. The rate is unchanged.
    * - ``adc_rst_n_b``
      - band b's capture registers and FIFO writer return to reset, the reader
