@@ -1,0 +1,182 @@
+# =============================================================================
+# checks.mk : the project's own sign-off checks
+# =============================================================================
+
+# The simulator's command lines stand in the tools folder.
+ifndef SCAN_SIM_BUILD
+include tools/sim.mk
+endif
+
+OWN_CHECK_THREADS := 4
+CHECKS            := $(BUILD)/checks
+OWN_CHECKS        := scan-shift reset-x flat-timing clock-tree floorplan-targets
+
+# -----------------------------------------------------------------------------
+# Layout stage
+# -----------------------------------------------------------------------------
+# The checks judge the routed layouts. Naming an earlier stage (such as
+# CHECK_STAGE=5_place, or TOP_STAGE=6_cts alone) runs them on that stage's
+# DEF instead, with a netlist written from it and parasitics estimated from
+# placement.
+CHECK_STAGE ?= final
+BAND_STAGE  ?= $(CHECK_STAGE)
+TOP_STAGE   ?= $(CHECK_STAGE)
+
+level_stage   = $(if $(filter aln_band,$(1)),$(BAND_STAGE),$(TOP_STAGE))
+level_routed  = $(filter final,$(call level_stage,$(1)))
+level_def     = $(BUILD)/$(1)/$(call level_stage,$(1)).def
+level_netlist = $(if $(call level_routed,$(1)),$(BUILD)/$(1)/final.v,$(CHECKS)/estimated/$(1).v)
+level_spef    = $(if $(call level_routed,$(1)),$(BUILD)/$(1)/final.spef,$(CHECKS)/estimated/$(1).spef)
+PARASITICS    = $(if $(filter-out final,$(BAND_STAGE) $(TOP_STAGE)),estimate-parasitics)
+
+# -----------------------------------------------------------------------------
+# Expected failure on a bad input
+# -----------------------------------------------------------------------------
+# $(1) check command, $(2) log, $(3) check name, $(4) text of the expected miss
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): the check passed its bad input"; exit 1; fi
+	@cat $(2)
+	@grep -q '$(4)' $(2) || { echo "$(3): the check failed, but not with '$(4)'"; exit 1; }
+	@echo "$(3): failed on its bad input, as it must"
+endef
+
+# -----------------------------------------------------------------------------
+# All checks
+# -----------------------------------------------------------------------------
+.PHONY: own-checks own-checks-bad
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
+	exit $$status
+
+own-checks-bad:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check-bad || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# 1 Scan shift through every chain
+# -----------------------------------------------------------------------------
+SCAN_LIBS  = $(call lib_files,TT)
+SCAN_SHIFT = python3 scripts/scan_shift.py --band-netlist $(call level_netlist,aln_band) \
+             --band-chains $(BAND)/scan_chains.txt --liberty $(SCAN_LIBS) \
+             --build "$(SCAN_SIM_BUILD)" --run "$(SCAN_SIM_RUN)"
+
+.PHONY: check-scan-shift check-scan-shift-band check-scan-shift-top check-scan-shift-bad
+check-scan-shift: check-scan-shift-band check-scan-shift-top
+
+check-scan-shift-band check-scan-shift-top check-scan-shift-bad: override THREADS = $(OWN_CHECK_THREADS)
+
+check-scan-shift-band: $(PARASITICS)
+	$(SCAN_SHIFT) --level aln_band --bench tb/scan/scan_shifter.sv tb/scan/scan_shift_band_tb.sv \
+	  --work $(CHECKS)/scan_shift/aln_band
+
+check-scan-shift-top: $(PARASITICS)
+	$(SCAN_SHIFT) --level langur_aln --top-netlist $(call level_netlist,langur_aln) \
+	  --top-chains $(TOP)/scan_chains.txt --model models/fakeram7_256x32.v models/fakeregfile_64x64.v \
+	  --bench tb/scan/scan_shifter.sv tb/scan/scan_shift_top_tb.sv --work $(CHECKS)/scan_shift/langur_aln
+
+SCAN_SHIFT_BAD = $(SCAN_SHIFT) --level aln_band --swap tests/cases/scan_shift_swapped_links.txt \
+                 --bench tb/scan/scan_shifter.sv tb/scan/scan_shift_band_tb.sv --work $(CHECKS)/scan_shift_bad
+
+check-scan-shift-bad: $(PARASITICS)
+	$(call expect_failure,$(SCAN_SHIFT_BAD),$(CHECKS)/scan_shift_bad.log,scan_shift,of 4 chains)
+
+# -----------------------------------------------------------------------------
+# 2 Four-state run through reset
+# -----------------------------------------------------------------------------
+RESET_X_RTL    = $(TOP_RTL) $(filter-out $(COMMON_RTL),$(BAND_RTL)) models/asap7_cells.v
+RESET_X_SRAMS  = models/fakeram7_256x32.v models/fakeregfile_64x64.v
+RESET_X_KIT    = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+RESET_X        = python3 scripts/reset_x.py --bench tests/reset_x_tb.sv
+
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-bad
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	$(RESET_X) --label rtl --source $(RESET_X_RTL) $(RESET_X_SRAMS) --simulator "$(RESET_X_SIM)" \
+	  --work $(CHECKS)/reset_x/rtl
+
+# The synthesized netlists run on the kit's cell models, without their
+# specify blocks.
+check-reset-x-netlist:
+	$(RESET_X) --label netlist --kit-models $(RESET_X_KIT) --source $(BAND)/synth.v $(TOP)/synth.v $(RESET_X_SRAMS) \
+	  --simulator "$(RESET_X_NETLIST_SIM)" --work $(CHECKS)/reset_x/netlist
+
+RESET_X_BAD = $(RESET_X) --label rtl --source $(RESET_X_RTL) $(RESET_X_SRAMS) --simulator "$(RESET_X_SIM)" \
+              --remove-reset tests/cases/reset_x_removed_reset.txt --work $(CHECKS)/reset_x_bad
+
+check-reset-x-bad:
+	$(call expect_failure,$(RESET_X_BAD),$(CHECKS)/reset_x_bad.log,reset_x,unknown after reset)
+
+# -----------------------------------------------------------------------------
+# Netlists and parasitics of unrouted stages
+# -----------------------------------------------------------------------------
+ESTIMATE = $(PNR) scripts/estimate_parasitics.tcl
+
+# $(1) level, $(2) LEF files besides the cells'
+define estimate_level
+	DEF=$(call level_def,$(1)) LEFS="$(CELL_LEFS) $(2)" NETLIST=$(call level_netlist,$(1)) \
+	  SPEF=$(call level_spef,$(1)) $(ESTIMATE) > $(CHECKS)/estimated/$(1).log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/estimated/$(1).log; exit 1; }
+endef
+
+.PHONY: estimate-parasitics
+estimate-parasitics: override THREADS = $(OWN_CHECK_THREADS)
+estimate-parasitics:
+	mkdir -p $(CHECKS)/estimated
+	$(if $(call level_routed,aln_band),,$(call estimate_level,aln_band,))
+	$(if $(call level_routed,langur_aln),,$(call estimate_level,langur_aln,$(SRAM_LEFS) $(BAND)/views/aln_band.lef))
+
+# -----------------------------------------------------------------------------
+# 3 Flat timing and 4 clock insertion and skew
+# -----------------------------------------------------------------------------
+FLAT_INPUTS = TOP_NETLIST=$(call level_netlist,langur_aln) BAND_NETLIST=$(call level_netlist,aln_band) \
+              TOP_SPEF=$(call level_spef,langur_aln) BAND_SPEF=$(call level_spef,aln_band)
+SCENES      = $(FLAT_INPUTS) python3 scripts/scenes.py --timer "$(PNR)" --sdc 'constraints/langur_aln_{mode}.sdc'
+FLAT_TIMING = $(SCENES) --check flat_timing --script scripts/flat_timing.tcl --corners SS TT FF
+CLOCK_TREE  = $(SCENES) --check clock_tree --script scripts/clock_tree.tcl --corners SS TT FF
+
+.PHONY: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad
+check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad: override THREADS = $(OWN_CHECK_THREADS)
+
+check-flat-timing: $(PARASITICS)
+	$(FLAT_TIMING) --modes full_rate reduced_rate scan_shift --out $(CHECKS)/flat_timing
+
+FLAT_TIMING_BAD = $(FLAT_TIMING) --modes full_rate --extra-sdc tests/cases/flat_timing_uncertainty.sdc \
+                  --out $(CHECKS)/flat_timing_bad
+
+check-flat-timing-bad: $(PARASITICS)
+	$(call expect_failure,$(FLAT_TIMING_BAD),$(CHECKS)/flat_timing_bad.log,flat_timing,negative slack)
+
+check-clock-tree: $(PARASITICS)
+	$(CLOCK_TREE) --modes full_rate reduced_rate --out $(CHECKS)/clock_tree
+
+CLOCK_TREE_BAD = $(CLOCK_TREE) --modes full_rate --extra-sdc tests/cases/clock_tree_slow_cells.sdc \
+                 --out $(CHECKS)/clock_tree_bad
+
+check-clock-tree-bad: $(PARASITICS)
+	$(call expect_failure,$(CLOCK_TREE_BAD),$(CHECKS)/clock_tree_bad.log,clock_tree,over limit)
+
+# -----------------------------------------------------------------------------
+# 5 SLVT share, utilization and channels
+# -----------------------------------------------------------------------------
+FLOORPLAN_TARGETS = python3 scripts/floorplan_targets.py $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
+
+.PHONY: check-floorplan-targets check-floorplan-targets-bad
+check-floorplan-targets:
+	$(FLOORPLAN_TARGETS) --lef $(BAND)/views/aln_band.lef \
+	  --def aln_band=$(call level_def,aln_band) --def langur_aln=$(call level_def,langur_aln) \
+	  --report $(CHECKS)/floorplan_targets.txt
+
+FLOORPLAN_TARGETS_BAD = $(FLOORPLAN_TARGETS) --lef tests/cases/floorplan_targets_band.lef \
+                        --def langur_aln=tests/cases/floorplan_targets_bad.def \
+                        --report $(CHECKS)/floorplan_targets_bad.txt
+
+check-floorplan-targets-bad:
+	$(call expect_failure,$(FLOORPLAN_TARGETS_BAD),$(CHECKS)/floorplan_targets_bad.log,floorplan_targets,misses)
