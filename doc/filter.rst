@@ -70,6 +70,10 @@ The ports of ``ekf`` are listed below. All are synchronous to the core clock.
      - out
      - 1
      - one cycle: every ``corr_accum`` swaps its banks
+   * - ``coarse_applied``
+     - out
+     - 4
+     - one cycle with ``coef_strobe``: band b's coarse step is broadcast
    * - ``acc_windows``
      - in
      - 4 x 8
@@ -134,7 +138,9 @@ the cycle after one in which it is idle, ``enable`` is 1 and at least one bit of
 Every band takes part in every update. A band whose filter bank holds no window
 (``acc_windows[b]`` is 0) is only predicted, over a time of zero, so its state
 and coefficients are broadcast unchanged. Clearing ``enable`` lets an update in
-progress finish and prevents the next one.
+progress finish and prevents the next one. Windows that the accumulators hold
+back (section 3.5) are neither counted in ``acc_windows`` nor make
+``acc_ready`` true.
 
 3.2 Extraction
 --------------
@@ -241,7 +247,8 @@ takes the length of the update in cycles from cycle 0 to the strobe, both
 included, and ``update_cycles_max`` takes the larger of itself and that length.
 Both saturate at 0xFFFF. ``acquired[b]`` is set in the same cycle for every
 band with ``coarse[b]`` = 1. ``coef_strobe`` is asserted in the next cycle, the
-last cycle of the update, and ``busy`` falls in the cycle after it.
+last cycle of the update, together with ``coarse_applied[b]`` for every band
+with ``coarse[b]`` = 1, and ``busy`` falls in the cycle after it.
 
 ``acquired[b]`` is cleared in the cycle after ``band_coarse[b]`` rises, and by
 reset. If both happen in one cycle, the clear wins.
@@ -274,6 +281,42 @@ infinity saturates like any other value out of range.
      - two's complement, 2^-24 samples per core cycle, 16 bits
      - kept
      - 0x8000 to 0x7FFF
+
+3.5 Windows held back
+---------------------
+
+The program takes every measurement as made at the predicted state. A window
+summed before a FIFO start, or before a coarse step reached the band, breaks
+that rule by a word or more and would undo the step, so each band's
+``corr_accum`` keeps such windows out of the filter bank. It registers the
+band's ``stat_coarse`` and its FIFO stop (``stat_hold_ack`` or
+``stat_adc_reset``) once, and three rules apply to every band:
+
+- A restart begins with a FIFO stop (and with reset) and lasts until the
+  registered ``stat_coarse`` falls. During a restart the fill bank counts as
+  empty, also for a swap in its first cycle, and is emptied, and every window
+  whose first sum arrives is discarded, coarse or fine. The registered
+  ``stat_coarse`` is still 1 when a coarse window arrives only if the band has
+  started another coarse window after a further FIFO start, and that later
+  window replaces it.
+- In the cycle of ``coarse_applied[b]`` and the ``N + 63`` cycles after it,
+  with ``N = 256 << cfg_window`` taken in that cycle, the fine windows in the
+  fill bank are discarded, and so is every fine window whose first sum arrives.
+  A coarse window is kept.
+- At other times a coarse window restarts the fill bank, and a fine window is
+  discarded while the fill bank holds a coarse window.
+
+The band's delay takes the new value 4 cycles after the strobe, its sums use it
+20 cycles later, and the first sum of a window reaches the accumulator 3 cycles
+after the window's last cycle. A fine window is therefore summed entirely at
+the new delay if its first sum arrives ``N + 26`` or more cycles after the
+strobe, which leaves 38 cycles of margin. A change of ``cfg_window`` while the
+filter runs makes ``T`` wrong for windows of the old length, and a longer
+window can then pass the hold-back.
+
+Holding windows back does not change the length of an update. The first fine
+window after a coarse step reaches the fill bank at most ``2N + 64`` cycles
+after the strobe. Reset ends the hold-back and begins a restart.
 
 4 Number formats
 ================
@@ -370,9 +413,15 @@ samples leading the pilot by ``tau`` words, ``E - L = A tau T`` and
 
 ``YD`` is the delay to add and ``YG`` the gain to add to the predicted gain
 ``XG`` so that the pilot reaches the amplitude ``A_REF`` at the output. The
-measurement functions are linearized at the predicted state, which the band
-applied during the windows, so each measurement observes one state component
-(``H = [1 0 0 0]`` for gain, ``H = [0 1 0 0]`` for delay).
+measurement functions are linearized at the predicted state, taken as the
+state that the band applied during the windows, so each measurement observes
+one state component (``H = [1 0 0 0]`` for gain, ``H = [0 1 0 0]`` for delay).
+
+This holds exactly for the first fine update after a coarse step (section
+3.5). When updates follow each other without a pause, the windows of an update
+were summed while the previous one ran, at the coefficients broadcast before
+it, so a measurement lags the state by one correction. The delay gain falls
+with ``P11`` after the first fine update, which damps that lag.
 
 5.3 Measurement update
 ----------------------

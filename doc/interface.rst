@@ -708,9 +708,11 @@ is given below.
 Each reset is asserted asynchronously and released through a synchronizer of
 its own domain. Behind each synchronizer two more flip-flops without an
 asynchronous clear delay the reset, so that assertion too reaches functional
-registers on a clock edge. A domain is therefore in reset from the second edge
-of its clock after its reset input falls until the fourth edge after it rises,
-and a port accepts no transfer in that time.
+registers on a clock edge. A domain's synchronized reset is therefore
+asserted from the second edge of its clock after its reset input falls until
+the fourth edge after it rises. Its registers take their reset values on the
+third edge, and its ports accept no transfer while the synchronized reset is
+asserted.
 
 .. list-table::
    :header-rows: 1

@@ -79,6 +79,9 @@ module axi_regs
   // ---------------------------------------------------------------------------
   // Write channel
   // ---------------------------------------------------------------------------
+  logic                awready_q;
+  logic                wready_q;
+  logic                bvalid_q;
   logic                aw_held;
   logic [AXI_ADDR-1:0] aw_address;
   logic                w_held;
@@ -92,6 +95,13 @@ module axi_regs
   logic                bvalid_next;
   logic                write_ok;
 
+  // The handshake outputs are gated by the reset itself, because their
+  // registers clear only on the edge after it arrives and no transfer may
+  // complete on that edge.
+  assign s_axi_awready = awready_q & rst_n;
+  assign s_axi_wready  = wready_q & rst_n;
+  assign s_axi_bvalid  = bvalid_q & rst_n;
+
   assign aw_take      = s_axi_awvalid & s_axi_awready;
   assign w_take       = s_axi_wvalid & s_axi_wready;
   assign write_fire   = aw_held & w_held;
@@ -103,16 +113,16 @@ module axi_regs
     if (!rst_n) begin
       aw_held       <= 1'b0;
       w_held        <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
+      bvalid_q      <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
+      awready_q     <= 1'b0;
+      wready_q      <= 1'b0;
     end else begin
       aw_held       <= aw_held_next;
       w_held        <= w_held_next;
-      s_axi_bvalid  <= bvalid_next;
-      s_axi_awready <= ~aw_held_next & ~bvalid_next;
-      s_axi_wready  <= ~w_held_next & ~bvalid_next;
+      bvalid_q      <= bvalid_next;
+      awready_q     <= ~aw_held_next & ~bvalid_next;
+      wready_q      <= ~w_held_next & ~bvalid_next;
       if (write_fire) begin
         s_axi_bresp <= is_mapped(aw_address) ? RESP_OKAY : RESP_DECERR;
       end
@@ -245,19 +255,21 @@ module axi_regs
   assign clear_underflow = w_data[19:16] & {4{clear_status & w_strobe[2]}};
   assign clear_limit     = w_data[23:20] & {4{clear_status & w_strobe[2]}};
 
-  // Flags are set on a new event, and setting wins over clearing
+  // Flags are set on a new event, and setting wins over clearing. The
+  // conditions are followed through an AXI reset, so that one which lasts
+  // across it sets nothing afterwards.
+  always_ff @(posedge aclk) begin
+    overflow_seen  <= overflow;
+    underflow_seen <= underflow;
+    limit_seen     <= limit_stretched;
+  end
+
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      overflow_seen    <= '0;
-      underflow_seen   <= '0;
-      limit_seen       <= '0;
       overflow_sticky  <= '0;
       underflow_sticky <= '0;
       limit_sticky     <= '0;
     end else begin
-      overflow_seen    <= overflow;
-      underflow_seen   <= underflow;
-      limit_seen       <= limit_stretched;
       overflow_sticky  <= (overflow_sticky & ~clear_overflow) | (overflow & ~overflow_seen);
       underflow_sticky <= (underflow_sticky & ~clear_underflow) | (underflow & ~underflow_seen);
       limit_sticky     <= (limit_sticky & ~clear_limit) | (limit_stretched & ~limit_seen);
@@ -267,6 +279,8 @@ module axi_regs
   // ---------------------------------------------------------------------------
   // Read channel
   // ---------------------------------------------------------------------------
+  logic                arready_q;
+  logic                rvalid_q;
   logic                ar_held;
   logic [AXI_ADDR-1:0] ar_address;
   logic                ar_take;
@@ -274,6 +288,9 @@ module axi_regs
   logic [31:0]         read_value;
   logic [31:0]         status_value;
   logic [1:0]          read_band;
+
+  assign s_axi_arready = arready_q & rst_n;
+  assign s_axi_rvalid  = rvalid_q & rst_n;
 
   assign ar_take     = s_axi_arvalid & s_axi_arready;
   assign rvalid_next = ar_held | (s_axi_rvalid & ~s_axi_rready);
@@ -313,14 +330,14 @@ module axi_regs
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       ar_held       <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
-      s_axi_arready <= 1'b0;
+      rvalid_q      <= 1'b0;
+      arready_q     <= 1'b0;
       s_axi_rresp   <= RESP_OKAY;
       s_axi_rdata   <= 32'd0;
     end else begin
       ar_held       <= ar_take;
-      s_axi_rvalid  <= rvalid_next;
-      s_axi_arready <= ~ar_take & ~rvalid_next;
+      rvalid_q      <= rvalid_next;
+      arready_q     <= ~ar_take & ~rvalid_next;
       if (ar_held) begin
         s_axi_rresp <= is_mapped(ar_address) ? RESP_OKAY : RESP_DECERR;
         s_axi_rdata <= is_mapped(ar_address) ? read_value : 32'd0;

@@ -12,6 +12,10 @@ module corr_accum
   input  logic                sum_coarse,
   input  logic [SUM_BITS-1:0] sum_data,
   input  logic                swap,
+  input  logic [1:0]          window,
+  input  logic                band_stopped,
+  input  logic                band_coarse,
+  input  logic                coarse_applied,
   output logic                ready,
   output logic                coarse,
   output logic [7:0]          windows,
@@ -62,6 +66,13 @@ module corr_accum
   logic [SUM_BITS-1:0] c_data;
   logic [63:0]         rdata_q;
 
+  logic                stopped_q;
+  logic                band_coarse_q;
+  logic                restart_pending;
+  logic                restart;
+  logic [11:0]         guard;
+  logic                guard_fine;
+
   logic                rd_pending;
   logic [3:0]          pending_index;
   logic                request;
@@ -92,17 +103,52 @@ module corr_accum
   end
 
   // ---------------------------------------------------------------------------
+  // Stale windows
+  // ---------------------------------------------------------------------------
+  // From a stop of the band's FIFO until its coarse window ends, the fill
+  // bank and every window that arrives belong to an old FIFO start and are
+  // dropped. A coarse window still sees the coarse level high only if the
+  // band has begun another one. After a coarse step is broadcast, fine
+  // windows are dropped for one window and 64 cycles, because one summed at
+  // the old delay would undo the step. The 64 cycles cover the load,
+  // correlator and shipping latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped_q       <= 1'b0;
+      band_coarse_q   <= 1'b0;
+      restart_pending <= 1'b1;
+      guard           <= 12'd0;
+    end else begin
+      stopped_q     <= band_stopped;
+      band_coarse_q <= band_coarse;
+      if (stopped_q) begin
+        restart_pending <= 1'b1;
+      end else if (band_coarse_q) begin
+        restart_pending <= 1'b0;
+      end
+      if (coarse_applied) begin
+        guard <= (12'd256 << window) + 12'd63;
+      end else if (guard != 12'd0) begin
+        guard <= guard - 12'd1;
+      end
+    end
+  end
+
+  assign restart    = restart_pending | band_coarse_q;
+  assign guard_fine = coarse_applied | (guard != 12'd0);
+
+  // ---------------------------------------------------------------------------
   // Bank state
   // ---------------------------------------------------------------------------
   // A window whose first sum arrives in the swap cycle already belongs to
   // the new fill bank.
   assign fill_bank_now    = fill_bank ^ swap;
   assign filter_bank_now  = ~fill_bank_now;
-  assign fill_windows_now = swap ? 8'd0 : fill_windows;
-  assign fill_coarse_now  = swap ? 1'b0 : fill_coarse;
+  assign fill_windows_now = (swap | restart | (guard_fine & ~fill_coarse)) ? 8'd0 : fill_windows;
+  assign fill_coarse_now  = (swap | restart) ? 1'b0 : fill_coarse;
 
   assign start       = in_valid & in_first;
-  assign start_drop  = ~in_coarse & fill_coarse_now;
+  assign start_drop  = restart | (~in_coarse & (fill_coarse_now | guard_fine));
   assign start_write = in_coarse | (fill_windows_now == 8'd0);
 
   always_ff @(posedge clk) begin
@@ -114,9 +160,9 @@ module corr_accum
     end else begin
       fill_bank <= fill_bank_now;
       if (swap) begin
-        filter_windows <= fill_windows;
+        filter_windows <= restart ? 8'd0 : fill_windows;
       end
-      if (start && in_coarse) begin
+      if (start && !start_drop && in_coarse) begin
         fill_windows <= 8'd1;
         fill_coarse  <= 1'b1;
       end else if (start && !start_drop) begin
@@ -129,8 +175,10 @@ module corr_accum
     end
   end
 
-  assign ready   = fill_windows != 8'd0;
-  assign coarse  = fill_coarse;
+  // The fill bank counts as empty already in the first cycle of a restart,
+  // so that a swap then takes nothing from an old FIFO start
+  assign ready   = (fill_windows != 8'd0) & ~restart;
+  assign coarse  = fill_coarse & ~restart;
   assign windows = filter_windows;
 
   // ---------------------------------------------------------------------------

@@ -12,6 +12,7 @@ module ekf
   input  logic [3:0]        acc_ready,
   input  logic [3:0]        acc_coarse,
   output logic              acc_swap,
+  output logic [3:0]        coarse_applied,
   input  logic [3:0][7:0]   acc_windows,
   output logic              acc_rd_en,
   output logic [1:0]        acc_rd_band,
@@ -515,14 +516,24 @@ module ekf
   assign coarse_start = band_coarse & ~band_coarse_q;
   assign coef_strobe  = (state == S_STROBE);
 
+  // The accumulators hold back fine windows after each applied coarse step
+  assign coarse_applied = coarse & {4{coef_strobe}};
+
   // The comparison with the maximum is registered a cycle ahead. In the
   // cycle before the load the count is still running, so the flag holds
   // whether the load's count is at or above the maximum, which is the same
   // test as the load's cycles_done above it, also when the count saturates.
-  logic new_maximum;
+  logic        new_maximum;
+  logic [31:0] updates_next;
 
   always_ff @(posedge clk) begin
     new_maximum <= (cycles_done >= update_cycles_max);
+  end
+
+  // The increment is made a cycle ahead, to keep the 32-bit carry off the
+  // load. Loads are hundreds of cycles apart, so it is always current.
+  always_ff @(posedge clk) begin
+    updates_next <= updates + 32'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -538,7 +549,7 @@ module ekf
         cycle_count <= cycles_done;
       end
       if (load_outputs) begin
-        updates            <= updates + 32'd1;
+        updates            <= updates_next;
         update_cycles_last <= cycles_done;
         if (new_maximum) begin
           update_cycles_max <= cycles_done;

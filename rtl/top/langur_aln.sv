@@ -382,6 +382,8 @@ module langur_aln
   logic                        acc_swap;
   logic [3:0]                  acc_ready;
   logic [3:0]                  acc_coarse;
+  logic [3:0]                  coarse_applied;
+  logic [3:0]                  band_stopped;
   logic [3:0][7:0]             acc_windows;
   logic                        acc_rd_en;
   logic [1:0]                  acc_rd_band;
@@ -392,77 +394,96 @@ module langur_aln
   logic [3:0]                  band_rd_valid;
   logic [3:0][63:0]            band_rd_data;
 
+  // A band's FIFO is stopped while its writer holds or its adc side is in reset
+  assign band_stopped = band_hold_ack | band_adc_reset;
+
   assign band_rd_en[0] = acc_rd_en & (acc_rd_band == 2'd0);
   assign band_rd_en[1] = acc_rd_en & (acc_rd_band == 2'd1);
   assign band_rd_en[2] = acc_rd_en & (acc_rd_band == 2'd2);
   assign band_rd_en[3] = acc_rd_en & (acc_rd_band == 2'd3);
 
   corr_accum u_corr_accum_0 (
-    .clk        (clk_core),
-    .rst_n      (core_reset_n),
-    .sum_valid  (sum_valid[0]),
-    .sum_first  (sum_first[0]),
-    .sum_coarse (sum_coarse[0]),
-    .sum_data   (sum_data[0]),
-    .swap       (acc_swap),
-    .ready      (acc_ready[0]),
-    .coarse     (acc_coarse[0]),
-    .windows    (acc_windows[0]),
-    .rd_en      (band_rd_en[0]),
-    .rd_index   (acc_rd_index),
-    .rd_valid   (band_rd_valid[0]),
-    .rd_data    (band_rd_data[0])
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .sum_valid      (sum_valid[0]),
+    .sum_first      (sum_first[0]),
+    .sum_coarse     (sum_coarse[0]),
+    .sum_data       (sum_data[0]),
+    .swap           (acc_swap),
+    .window         (window),
+    .band_stopped   (band_stopped[0]),
+    .band_coarse    (band_coarse[0]),
+    .coarse_applied (coarse_applied[0]),
+    .ready          (acc_ready[0]),
+    .coarse         (acc_coarse[0]),
+    .windows        (acc_windows[0]),
+    .rd_en          (band_rd_en[0]),
+    .rd_index       (acc_rd_index),
+    .rd_valid       (band_rd_valid[0]),
+    .rd_data        (band_rd_data[0])
   );
 
   corr_accum u_corr_accum_1 (
-    .clk        (clk_core),
-    .rst_n      (core_reset_n),
-    .sum_valid  (sum_valid[1]),
-    .sum_first  (sum_first[1]),
-    .sum_coarse (sum_coarse[1]),
-    .sum_data   (sum_data[1]),
-    .swap       (acc_swap),
-    .ready      (acc_ready[1]),
-    .coarse     (acc_coarse[1]),
-    .windows    (acc_windows[1]),
-    .rd_en      (band_rd_en[1]),
-    .rd_index   (acc_rd_index),
-    .rd_valid   (band_rd_valid[1]),
-    .rd_data    (band_rd_data[1])
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .sum_valid      (sum_valid[1]),
+    .sum_first      (sum_first[1]),
+    .sum_coarse     (sum_coarse[1]),
+    .sum_data       (sum_data[1]),
+    .swap           (acc_swap),
+    .window         (window),
+    .band_stopped   (band_stopped[1]),
+    .band_coarse    (band_coarse[1]),
+    .coarse_applied (coarse_applied[1]),
+    .ready          (acc_ready[1]),
+    .coarse         (acc_coarse[1]),
+    .windows        (acc_windows[1]),
+    .rd_en          (band_rd_en[1]),
+    .rd_index       (acc_rd_index),
+    .rd_valid       (band_rd_valid[1]),
+    .rd_data        (band_rd_data[1])
   );
 
   corr_accum u_corr_accum_2 (
-    .clk        (clk_core),
-    .rst_n      (core_reset_n),
-    .sum_valid  (sum_valid[2]),
-    .sum_first  (sum_first[2]),
-    .sum_coarse (sum_coarse[2]),
-    .sum_data   (sum_data[2]),
-    .swap       (acc_swap),
-    .ready      (acc_ready[2]),
-    .coarse     (acc_coarse[2]),
-    .windows    (acc_windows[2]),
-    .rd_en      (band_rd_en[2]),
-    .rd_index   (acc_rd_index),
-    .rd_valid   (band_rd_valid[2]),
-    .rd_data    (band_rd_data[2])
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .sum_valid      (sum_valid[2]),
+    .sum_first      (sum_first[2]),
+    .sum_coarse     (sum_coarse[2]),
+    .sum_data       (sum_data[2]),
+    .swap           (acc_swap),
+    .window         (window),
+    .band_stopped   (band_stopped[2]),
+    .band_coarse    (band_coarse[2]),
+    .coarse_applied (coarse_applied[2]),
+    .ready          (acc_ready[2]),
+    .coarse         (acc_coarse[2]),
+    .windows        (acc_windows[2]),
+    .rd_en          (band_rd_en[2]),
+    .rd_index       (acc_rd_index),
+    .rd_valid       (band_rd_valid[2]),
+    .rd_data        (band_rd_data[2])
   );
 
   corr_accum u_corr_accum_3 (
-    .clk        (clk_core),
-    .rst_n      (core_reset_n),
-    .sum_valid  (sum_valid[3]),
-    .sum_first  (sum_first[3]),
-    .sum_coarse (sum_coarse[3]),
-    .sum_data   (sum_data[3]),
-    .swap       (acc_swap),
-    .ready      (acc_ready[3]),
-    .coarse     (acc_coarse[3]),
-    .windows    (acc_windows[3]),
-    .rd_en      (band_rd_en[3]),
-    .rd_index   (acc_rd_index),
-    .rd_valid   (band_rd_valid[3]),
-    .rd_data    (band_rd_data[3])
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .sum_valid      (sum_valid[3]),
+    .sum_first      (sum_first[3]),
+    .sum_coarse     (sum_coarse[3]),
+    .sum_data       (sum_data[3]),
+    .swap           (acc_swap),
+    .window         (window),
+    .band_stopped   (band_stopped[3]),
+    .band_coarse    (band_coarse[3]),
+    .coarse_applied (coarse_applied[3]),
+    .ready          (acc_ready[3]),
+    .coarse         (acc_coarse[3]),
+    .windows        (acc_windows[3]),
+    .rd_en          (band_rd_en[3]),
+    .rd_index       (acc_rd_index),
+    .rd_valid       (band_rd_valid[3]),
+    .rd_data        (band_rd_data[3])
   );
 
   // At most one read is outstanding, so the answers are simply merged
@@ -492,6 +513,7 @@ module langur_aln
     .acc_ready          (acc_ready),
     .acc_coarse         (acc_coarse),
     .acc_swap           (acc_swap),
+    .coarse_applied     (coarse_applied),
     .acc_windows        (acc_windows),
     .acc_rd_en          (acc_rd_en),
     .acc_rd_band        (acc_rd_band),
