@@ -103,3 +103,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Memories of the top's bench
+# -----------------------------------------------------------------------------
+# The partition holds no memory, but its bench is the top's, whose SRAMs
+# need their models here too.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Scan lockup latches
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch holds the last adc_clk flop's scan data for half a cycle where a chain passes into the clk_core flops"
