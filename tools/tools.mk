@@ -22,6 +22,11 @@ PNR          = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 SYNTH_REF    = $(SYNTH_TOOL) ref --threads $(THREADS)
 EQUIV        = $(EQUIV_TOOL) --config
 
+# Stage stamps hold the tool and script but not the thread count, so that a
+# run with fewer threads reuses the stages already built.
+SYNTH_STAMP  = $(SYNTH_TOOL) tools/synth.tcl
+PNR_STAMP    = $(PNR_TOOL) -no_init -no_splash -exit
+
 .PHONY: tools-present tool-versions
 tools-present:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
