@@ -29,6 +29,15 @@ BAND_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
 TOP_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 BAND_SDC   ?= constraints/aln_band_full_rate.sdc
 TOP_SDC    ?= constraints/langur_aln_full_rate.sdc
+# Hold is also repaired in the scan views. The top leaves out capture, which
+# is no sign-off mode: there the AXI inputs count from the scan clock's mean
+# arrival, which the registers behind the aclk gate trail by about 150 ps,
+# and padding them would fill the rows that the SRAM and pass-through hold
+# buffers need.
+BAND_HOLD_SDCS := constraints/aln_band_scan_shift.sdc constraints/aln_band_scan_capture.sdc
+TOP_HOLD_SDCS  := constraints/langur_aln_scan_shift.sdc
+BAND_CONSTRAINTS := $(sort $(wildcard constraints/aln_band_*.sdc)) constraints/margins.sdc
+TOP_CONSTRAINTS  := $(sort $(wildcard constraints/langur_aln_*.sdc)) constraints/margins.sdc
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -40,9 +49,17 @@ TECH_LEF   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS  := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
 SRAM_LIBS  := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH := $(PLATFORM)/KLayout/asap7.lyt
 
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL
 FLOW_COMMON    := flow/settings.tcl flow/load.tcl flow/checks.tcl
+CLOSING        := flow/settings.tcl flow/checks.tcl flow/settings_closing.tcl flow/closing.tcl flow/report_closing.tcl
+
+# The SRAMs ship no layout, so they stay empty cells in the GDS and count as
+# black boxes there.
+GDS_EMPTY      := fake.*
+MERGE_GDS       = klayout -zz -rd tech_file=$(LAYER_TECH) -rd allow_empty='$(GDS_EMPTY)' -r flow/merge_gds.py
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -60,13 +77,34 @@ endef
 FORCE:
 
 # -----------------------------------------------------------------------------
+# Routing stages of a level
+# -----------------------------------------------------------------------------
+# $(1) build folder, $(2) environment, $(3) constraints
+define routing_stages
+$(1)/stamps/global_route: $(1)/6_cts.odb FORCE
+	$$(call stamp,$(1)/6_cts.odb $(3) $$(CLOSING) flow/global_route.tcl,$$(PNR_STAMP))
+$(1)/7_global_route.odb: $(1)/stamps/global_route
+	$(2) $$(PNR) flow/global_route.tcl 2>&1 | tee $(1)/reports/global_route.log
+
+$(1)/stamps/detail_route: $(1)/7_global_route.odb FORCE
+	$$(call stamp,$(1)/7_global_route.odb $(3) $$(CLOSING) flow/detail_route.tcl,$$(PNR_STAMP))
+$(1)/8_route.odb: $(1)/stamps/detail_route
+	$(2) $$(PNR) flow/detail_route.tcl 2>&1 | tee $(1)/reports/detail_route.log
+
+$(1)/stamps/finish: $(1)/8_route.odb FORCE
+	$$(call stamp,$(1)/8_route.odb $(3) $$(CLOSING) flow/finish.tcl,$$(PNR_STAMP))
+$(1)/final.odb: $(1)/stamps/finish
+	$(2) $$(PNR) flow/finish.tcl 2>&1 | tee $(1)/reports/finish.log
+endef
+
+# -----------------------------------------------------------------------------
 # Band partition
 # -----------------------------------------------------------------------------
 BAND_ENV = OUT=$(BAND) SDC=$(BAND_SDC) NETLIST=$(BAND)/synth.v EXTRA_LEFS="$(SRAM_LEFS)" \
-           SCAN_CHAINS=$(BAND)/scan_chains.txt TOP_NETLIST=$(TOP)/sizing/synth.v
+           SCAN_CHAINS=$(BAND)/scan_chains.txt TOP_NETLIST=$(TOP)/sizing/synth.v HOLD_SDCS="$(BAND_HOLD_SDCS)"
 
 $(BAND)/stamps/synth: $(BAND_RTL) $(BAND_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(BAND_RTL) $(BAND_SDC) tools/synth.tcl,$(SYNTH) $(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(BAND_RTL) $(BAND_SDC) tools/synth.tcl,$(SYNTH_STAMP) $(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(BAND)/synth.v: $(BAND)/stamps/synth
 	rm -rf $(BAND)/synth && mkdir -p $(BAND)/synth $(BAND)/reports
@@ -76,30 +114,45 @@ $(BAND)/synth.v: $(BAND)/stamps/synth
 	cp $(BAND)/synth/synth.v $@
 
 $(BAND)/stamps/floorplan: $(BAND)/synth.v $(TOP)/sizing/synth.v FORCE
-	$(call stamp,$(BAND)/synth.v $(TOP)/sizing/synth.v $(BAND_SDC) $(FLOW_COMMON) flow/aln_band/floorplan.tcl flow/scan/swap.tcl,$(PNR))
+	$(call stamp,$(BAND)/synth.v $(TOP)/sizing/synth.v $(BAND_SDC) $(FLOW_COMMON) flow/aln_band/floorplan.tcl flow/scan/swap.tcl,$(PNR_STAMP))
 $(BAND)/2_floorplan.odb: $(BAND)/stamps/floorplan
 	$(BAND_ENV) $(PNR) flow/aln_band/floorplan.tcl 2>&1 | tee $(BAND)/reports/floorplan.log
 
 $(BAND)/stamps/power: $(BAND)/2_floorplan.odb FORCE
-	$(call stamp,$(BAND)/2_floorplan.odb $(FLOW_COMMON) flow/aln_band/power.tcl,$(PNR))
+	$(call stamp,$(BAND)/2_floorplan.odb $(FLOW_COMMON) flow/aln_band/power.tcl,$(PNR_STAMP))
 $(BAND)/3_power.odb: $(BAND)/stamps/power
 	$(BAND_ENV) $(PNR) flow/aln_band/power.tcl 2>&1 | tee $(BAND)/reports/power.log
 
 $(BAND)/stamps/global_place: $(BAND)/3_power.odb FORCE
-	$(call stamp,$(BAND)/3_power.odb $(FLOW_COMMON) flow/aln_band/global_place.tcl flow/scan/stitch.tcl flow/report_floorplan.tcl,$(PNR))
+	$(call stamp,$(BAND)/3_power.odb $(FLOW_COMMON) flow/aln_band/global_place.tcl flow/scan/stitch.tcl flow/report_floorplan.tcl,$(PNR_STAMP))
 $(BAND)/4_global_place.odb: $(BAND)/stamps/global_place
 	$(BAND_ENV) $(PNR) flow/aln_band/global_place.tcl 2>&1 | tee $(BAND)/reports/global_place.log
 
 $(BAND)/stamps/detail_place: $(BAND)/4_global_place.odb FORCE
-	$(call stamp,$(BAND)/4_global_place.odb $(FLOW_COMMON) flow/aln_band/detail_place.tcl flow/report_timing.tcl flow/report_floorplan.tcl,$(PNR))
+	$(call stamp,$(BAND)/4_global_place.odb $(FLOW_COMMON) flow/aln_band/detail_place.tcl flow/report_timing.tcl flow/report_floorplan.tcl,$(PNR_STAMP))
 $(BAND)/5_place.odb: $(BAND)/stamps/detail_place
 	$(BAND_ENV) $(PNR) flow/aln_band/detail_place.tcl 2>&1 | tee $(BAND)/reports/detail_place.log
 
-.PHONY: synth-band floorplan-band ci-band place-band
+$(BAND)/stamps/cts: $(BAND)/5_place.odb FORCE
+	$(call stamp,$(BAND)/5_place.odb $(BAND_CONSTRAINTS) $(CLOSING) flow/aln_band/cts.tcl,$(PNR_STAMP))
+$(BAND)/6_cts.odb: $(BAND)/stamps/cts
+	$(BAND_ENV) $(PNR) flow/aln_band/cts.tcl 2>&1 | tee $(BAND)/reports/cts.log
+
+$(eval $(call routing_stages,$(BAND),$(BAND_ENV),$(BAND_CONSTRAINTS)))
+
+$(BAND)/stamps/gds: $(BAND)/final.odb FORCE
+	$(call stamp,$(BAND)/final.def flow/merge_gds.py,$(MERGE_GDS) $(CELL_GDS))
+$(BAND)/final.gds: $(BAND)/stamps/gds
+	$(MERGE_GDS) -rd def_file=$(BAND)/final.def -rd out_file=$@ \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd gds_files="$(CELL_GDS)" 2>&1 | tee $(BAND)/reports/gds.log
+
+.PHONY: synth-band floorplan-band ci-band place-band cts-band route-band
 synth-band:     $(BAND)/synth.v
 floorplan-band: $(BAND)/3_power.odb
 ci-band:        $(BAND)/4_global_place.odb
 place-band:     $(BAND)/5_place.odb
+cts-band:       $(BAND)/6_cts.odb
+route-band:     $(BAND)/final.gds
 
 # -----------------------------------------------------------------------------
 # Top sizing netlist
@@ -107,7 +160,7 @@ place-band:     $(BAND)/5_place.odb
 # The partitions' width follows from the top's area too, so the top is first
 # synthesized with the partitions as empty boxes, before any view exists.
 $(TOP)/stamps/sizing: $(TOP_RTL) rtl/band/aln_band.sv $(TOP_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(TOP_RTL) rtl/band/aln_band.sv $(TOP_SDC) tools/synth.tcl,$(SYNTH) $(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(TOP_RTL) rtl/band/aln_band.sv $(TOP_SDC) tools/synth.tcl,$(SYNTH_STAMP) $(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(TOP)/sizing/synth.v: $(TOP)/stamps/sizing
 	rm -rf $(TOP)/sizing/run && mkdir -p $(TOP)/sizing/run $(TOP)/reports
@@ -120,26 +173,30 @@ $(TOP)/sizing/synth.v: $(TOP)/stamps/sizing
 # -----------------------------------------------------------------------------
 # Band partition views for the top
 # -----------------------------------------------------------------------------
-$(BAND)/stamps/views: $(BAND)/5_place.odb FORCE
-	$(call stamp,$(BAND)/5_place.odb $(BAND_SDC) $(FLOW_COMMON) flow/aln_band/views.tcl,$(PNR))
+# Each corner's view is written in a session of its own, from the routed
+# layout and its extracted parasitics.
+$(BAND)/stamps/views: $(BAND)/final.odb FORCE
+	$(call stamp,$(BAND)/final.odb $(BAND_CONSTRAINTS) $(FLOW_COMMON) flow/aln_band/views.tcl,$(PNR_STAMP))
 $(BAND)/views/aln_band.lef: $(BAND)/stamps/views
 	mkdir -p $(BAND)/views
 	for corner in SS TT FF; do \
 	  $(BAND_ENV) CORNER=$$corner $(PNR) flow/aln_band/views.tcl 2>&1 | tee $(BAND)/reports/views_$$corner.log || exit 1; \
 	done
 
-.PHONY: views-band
+.PHONY: views-band views
 views-band: $(BAND)/views/aln_band.lef
+views:      views-band
 
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
 BAND_VIEWS = $(BAND)/views/aln_band.lef $(BAND)/views/aln_band_SS.lib
 TOP_ENV = OUT=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v SCAN_CHAINS=$(TOP)/scan_chains.txt \
-          EXTRA_LEFS="$(SRAM_LEFS) $(BAND)/views/aln_band.lef" EXTRA_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_SS.lib"
+          EXTRA_LEFS="$(SRAM_LEFS) $(BAND)/views/aln_band.lef" EXTRA_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_SS.lib" \
+          FAST_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_FF.lib" HOLD_SDCS="$(TOP_HOLD_SDCS)"
 
 $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BAND)/views/aln_band.lef FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BAND_VIEWS),$(SYNTH) $(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BAND_VIEWS),$(SYNTH_STAMP) $(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(TOP)/synth.v: $(TOP)/stamps/synth
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth $(TOP)/reports
@@ -150,30 +207,54 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 	cp $(TOP)/synth/synth.v $@
 
 $(TOP)/stamps/floorplan: $(TOP)/synth.v FORCE
-	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(BAND_VIEWS) $(FLOW_COMMON) flow/langur_aln/floorplan.tcl flow/scan/swap.tcl,$(PNR))
+	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(BAND_VIEWS) $(FLOW_COMMON) flow/langur_aln/floorplan.tcl flow/scan/swap.tcl,$(PNR_STAMP))
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(TOP_ENV) $(PNR) flow/langur_aln/floorplan.tcl 2>&1 | tee $(TOP)/reports/floorplan.log
 
 $(TOP)/stamps/power: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow/langur_aln/power.tcl,$(PNR))
+	$(call stamp,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow/langur_aln/power.tcl,$(PNR_STAMP))
 $(TOP)/3_power.odb: $(TOP)/stamps/power
 	$(TOP_ENV) $(PNR) flow/langur_aln/power.tcl 2>&1 | tee $(TOP)/reports/power.log
 
 $(TOP)/stamps/global_place: $(TOP)/3_power.odb FORCE
-	$(call stamp,$(TOP)/3_power.odb $(FLOW_COMMON) flow/langur_aln/global_place.tcl flow/scan/stitch.tcl flow/report_floorplan.tcl,$(PNR))
+	$(call stamp,$(TOP)/3_power.odb $(FLOW_COMMON) flow/langur_aln/global_place.tcl flow/scan/stitch.tcl flow/report_floorplan.tcl,$(PNR_STAMP))
 $(TOP)/4_global_place.odb: $(TOP)/stamps/global_place
 	$(TOP_ENV) $(PNR) flow/langur_aln/global_place.tcl 2>&1 | tee $(TOP)/reports/global_place.log
 
 $(TOP)/stamps/detail_place: $(TOP)/4_global_place.odb FORCE
-	$(call stamp,$(TOP)/4_global_place.odb $(FLOW_COMMON) flow/langur_aln/detail_place.tcl flow/report_timing.tcl flow/report_floorplan.tcl,$(PNR))
+	$(call stamp,$(TOP)/4_global_place.odb $(FLOW_COMMON) flow/langur_aln/detail_place.tcl flow/report_timing.tcl flow/report_floorplan.tcl,$(PNR_STAMP))
 $(TOP)/5_place.odb: $(TOP)/stamps/detail_place
 	$(TOP_ENV) $(PNR) flow/langur_aln/detail_place.tcl 2>&1 | tee $(TOP)/reports/detail_place.log
 
-.PHONY: synth-top floorplan-top place-top place
+$(TOP)/stamps/cts: $(TOP)/5_place.odb FORCE
+	$(call stamp,$(TOP)/5_place.odb $(TOP_CONSTRAINTS) $(BAND)/views/aln_band_FF.lib $(CLOSING) flow/langur_aln/cts.tcl,$(PNR_STAMP))
+$(TOP)/6_cts.odb: $(TOP)/stamps/cts
+	$(TOP_ENV) $(PNR) flow/langur_aln/cts.tcl 2>&1 | tee $(TOP)/reports/cts.log
+
+$(eval $(call routing_stages,$(TOP),$(TOP_ENV),$(TOP_CONSTRAINTS)))
+
+$(TOP)/stamps/gds: $(TOP)/final.odb $(BAND)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(BAND)/final.gds flow/merge_gds.py,$(MERGE_GDS) $(CELL_GDS))
+$(TOP)/final.gds: $(TOP)/stamps/gds
+	$(MERGE_GDS) -rd def_file=$(TOP)/final.def -rd out_file=$@ \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef" \
+	  -rd gds_files="$(CELL_GDS) $(BAND)/final.gds" 2>&1 | tee $(TOP)/reports/gds.log
+
+# The partition's own drop is computed with its feed points where the top's
+# M7 straps cross its M6 supply pins, as sign-off power sources.
+$(BAND)/ir_sources.toml: $(TOP)/5_place.odb flow/langur_aln/ir_sources.tcl
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef" DEF=$(TOP)/5_place.def SOURCES=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit flow/langur_aln/ir_sources.tcl
+
+.PHONY: synth-top floorplan-top place-top place cts-top route-top route ir-sources
+ir-sources:    $(BAND)/ir_sources.toml
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/3_power.odb
 place-top:     $(TOP)/5_place.odb
 place:         place-band place-top
+cts-top:       $(TOP)/6_cts.odb
+route-top:     $(TOP)/final.gds
+route:         route-band route-top
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -209,12 +290,37 @@ early-top: $(TOP)/5_place.odb
 
 early: early-band early-top
 
-picture: $(BAND)/5_place.odb $(TOP)/5_place.odb
+picture: $(BAND)/final.odb $(TOP)/final.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS)" DEF=$(BAND)/5_place.def PNG=doc/images/aln_band.png RESOLUTION=0.12 \
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS)" DEF=$(BAND)/final.def PNG=doc/images/aln_band.png RESOLUTION=0.25 \
 	  openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef" DEF=$(TOP)/5_place.def \
-	  PNG=doc/images/langur_aln.png RESOLUTION=0.25 openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef" DEF=$(TOP)/final.def \
+	  PNG=doc/images/langur_aln.png RESOLUTION=0.5 openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level is built to GDS, then judged whole, the partition first, since
+# the top's run reads the partition's. The project's own checks run last.
+# Each part runs even when an earlier one fails, and any failure fails the
+# target.
+SIGNOFF_JOBS ?= 4
+
+-include scripts/checks.mk
+
+.PHONY: signoff signoff-band signoff-top
+signoff-band: $(BAND)/final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/aln_band.toml
+
+signoff-top: $(TOP)/final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/langur_aln.toml
+
+signoff: route views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-band || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -38,6 +38,21 @@ proc check_constrained {} {
       continue
     }
 
+    # Scan inputs of a partition held by case analysis are a note, not an
+    # open endpoint.
+    if {[regexp {^\[WARNING STA-3793\] tied pins} $item]} {
+      continue
+    }
+
+    # An input that drives nothing has no path to time.
+    set ports [get_ports -quiet $item]
+    if {[llength $ports] && [get_property $ports direction] eq "input"} {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $ports]]
+      if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        continue
+      }
+    }
+
     # An endpoint that a delay bound reaches still has a timed path.
     set pins [get_pins -quiet $item]
     if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {

@@ -48,10 +48,10 @@ set partition_util   0.58
 set top_util         0.52
 set aspect           1.5
 set repair_growth    0.10
-set top_growth       0.20
+set top_growth       0.35
 set core_margin      0.540
-set partition_margin 1.0
-set channel_width    3.0
+set partition_margin 2.0
+set channel_width    4.0
 set channel_max      12.0
 set strip_margin     2.0
 set sram_keepout     2.0
@@ -105,6 +105,14 @@ set clock_wire_layer  M5
 # -----------------------------------------------------------------------------
 set band_chain_count 4
 set top_chain_count  2
+
+# At the top the pass-through clock is asynchronous to the core clock, and a
+# chain that crossed them would leave a scan path that the functional modes
+# time between unrelated edges, so each domain takes chains of its own. In
+# the partition every chain ends in the clk_core domain, whose timing the
+# scan outputs take, so its chains are cut evenly with adc_clk first.
+set chains_by_domain(aln_band)   0
+set chains_by_domain(langur_aln) 1
 set lockup_master    DLLx1_ASAP7_75t_R
 set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24

@@ -60,7 +60,7 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 # The top misses its clock by more than the partition at placement, and its
-# repair grows its cells by about a fifth.
+# repair, clock trees and hold buffers grow its cells by about a third.
 set top_need [expr {(($top_cells + $top_scan) * (1.0 + $top_growth) + $sram_area) / $top_util}]
 
 # The partition spans the top's width less its margins, four of them stand
@@ -122,8 +122,8 @@ set index 0
 foreach suffix [concat valid [lmap bit [lsort -integer [lmap port [get_ports nbr_in_data*] {
                   regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {set bit "data\[$bit\]"}]] {
   set x [expr {$nbr_start + $index * $pin_pitch}]
-  place_pin -pin_name nbr_in_$suffix  -layer $pin_ver_layer -location [list $x $die_height] -pin_size {0.048 0.192} -force_to_die_boundary
-  place_pin -pin_name nbr_out_$suffix -layer $pin_ver_layer -location [list $x 0]           -pin_size {0.048 0.192} -force_to_die_boundary
+  place_pin -pin_name nbr_in_$suffix  -layer $pin_ver_layer -location [list $x $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+  place_pin -pin_name nbr_out_$suffix -layer $pin_ver_layer -location [list $x 0]           -pin_size {0.024 0.192} -force_to_die_boundary
   incr index
 }
 

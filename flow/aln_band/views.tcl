@@ -11,16 +11,15 @@ set corner $::env(CORNER)
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_db $::env(OUT)/5_place.odb
+read_db $::env(OUT)/final.odb
 
 # The constraints leave the input driver out while views are written, since
-# the view writer would add its delay to every arc.
+# the view writer would add its delay to every arc. The routed tree's
+# latency goes into the view.
 set writing_views 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-source $platform/setRC.tcl
-set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock  -layer $clock_wire_layer
-estimate_parasitics -placement
+read_spef $::env(OUT)/final.spef
 
 file mkdir $::env(OUT)/views
 write_timing_model -library_name aln_band_$corner $::env(OUT)/views/aln_band_$corner.lib

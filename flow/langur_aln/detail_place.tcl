@@ -8,7 +8,10 @@ read_db $::env(OUT)/4_global_place.odb
 read_constraints $::env(SDC)
 set_dont_use $dont_use
 source $platform/setRC.tcl
-set_wire_rc -signal -layer $signal_wire_layer
+
+# Long nets climb over the partitions on M6 and M7, so their estimates take
+# those layers rather than the partition's M3.
+set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock  -layer $clock_wire_layer
 
 # -----------------------------------------------------------------------------

@@ -83,16 +83,27 @@ set_routing_layers -signal $top_signal_layers -clock $clock_layers_min-[lindex [
 # -----------------------------------------------------------------------------
 # Partition stack
 # -----------------------------------------------------------------------------
-# Band 0 stands lowest, every copy in R0, centred across the die.
-set band_x [expr {round(($die_width - $band_width) / 2 / $site_width) * $site_width}]
+# Band 0 stands lowest, every copy in R0, centred across the die. Each copy
+# is moved onto the routing tracks, so that its pins lie on the top's tracks.
 set band_box {}
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> band
   set y [expr {$core_bottom + $strip_height + $channel + $band * ($band_height + $channel)}]
-  $inst setOrient R0
-  $inst setOrigin [dbu $band_x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list [expr {($die_width - $band_width) / 2}] $y] -orientation R0
   $inst setPlacementStatus FIRM
-  dict set band_box $band [list $y [expr {$y + $band_height}]]
+  set box [$inst getBBox]
+  dict set band_box $band [list [um [$box yMin]] [um [$box yMax]]]
+  set band_x [um [$box xMin]]
+}
+
+# The margins beside the stack hold the band ports' buffers. Global placement
+# keeps the top's logic out of them, because their few vertical tracks were
+# taken by repeaters of nets bound elsewhere and the global route overflowed.
+lassign [dict get $band_box 0] stack_bottom
+set stack_top [lindex [dict get $band_box 3] 1]
+foreach {left right} [list $core_left $band_x [expr {$band_x + $band_width}] $core_right] {
+  set margin [odb::dbBlockage_create $block [dbu $left] [dbu $stack_bottom] [dbu $right] [dbu $stack_top]]
+  $margin setSoft
 }
 
 # -----------------------------------------------------------------------------
@@ -111,10 +122,13 @@ set ordered [concat \
      set sram}]]]
 set pitch [expr {$sram_width + $sram_gap}]
 set x [expr {$core_left + $sram_gap}]
+
+# The SRAMs are moved onto the routing tracks too. They stand one M4 pitch
+# above the core edge, so that the move cannot take them out of the core.
+set sram_lift 0.048
 foreach sram $ordered {
   set x [expr {round($x / $site_width) * $site_width}]
-  $sram setOrient R0
-  $sram setOrigin [dbu $x] [dbu $core_bottom]
+  place_macro -macro_name [$sram getName] -location [list $x [expr {$core_bottom + $sram_lift}]] -orientation R0
   $sram setPlacementStatus FIRM
   set x [expr {$x + $pitch}]
 }
@@ -154,14 +168,17 @@ proc region {name patterns x1 y1 x2 y2} {
   puts "region $name: $members instances"
 }
 
-# Regions are closed to every other cell, so each is kept to its job. Stage 1
-# of the pass-through bus fills the channel between bands 3 and 2, stage 2
-# the rows between the SRAM row and band 0.
-lassign [dict get $band_box 0] band0_bottom band0_top
-lassign [dict get $band_box 2] band2_bottom band2_top
-lassign [dict get $band_box 3] band3_bottom band3_top
-region pt_stage1 $pt_stage1 $core_left $band2_top $core_right $band3_bottom
-region pt_stage2 $pt_stage2 $core_left [expr {$core_bottom + $sram_height + $sram_halo}] $core_right $band0_bottom
+# Regions are closed to every other cell, so each is kept to its job and to
+# the lower half of its channel. Stage 1 of the pass-through bus stands in
+# the channel between bands 2 and 3, stage 2 in the channel between bands 0
+# and 1. The upper half of each channel stays open for the repeaters and
+# pipeline registers that serve the south pins of the band above, and the
+# strip stays open for the top's own logic.
+set band0_top [lindex [dict get $band_box 0] 1]
+set band2_top [lindex [dict get $band_box 2] 1]
+set stage_height [expr {floor($channel / 2 / $row_height) * $row_height}]
+region pt_stage1 $pt_stage1 $core_left $band2_top $core_right [expr {$band2_top + $stage_height}]
+region pt_stage2 $pt_stage2 $core_left $band0_top $core_right [expr {$band0_top + $stage_height}]
 
 # The clock mux stands at the foot of the SRAM gap nearest the die's centre
 # line, over the clk_fast and clk_slow pins, so the tree's root is central.

@@ -116,12 +116,43 @@ set expected [expr {[$block getName] eq "aln_band" ? $band_chain_count : $top_ch
 if {$chain_count != $expected} {
   error "$chain_count free scan inputs, expected $expected"
 }
+# Where the level asks for it, each clock domain gets chains of its own, as
+# many as keep its chains shortest.
+set domain_names [lmap item [lsort -real -index 1 $domains] {lindex $item 0}]
 set total [llength $order]
+set groups {}
+if {$chains_by_domain([$block getName]) && [llength $domain_names] <= $chain_count} {
+  set shares [dict create]
+  foreach domain $domain_names {
+    dict set shares $domain 1
+  }
+  for {set spare [expr {$chain_count - [llength $domain_names]}]} {$spare > 0} {incr spare -1} {
+    set longest ""
+    foreach domain $domain_names {
+      set length [expr {double([llength [dict get $cells_by_domain $domain]]) / [dict get $shares $domain]}]
+      if {$longest eq "" || $length > $longest_length} {
+        set longest $domain
+        set longest_length $length
+      }
+    }
+    dict incr shares $longest
+  }
+  foreach domain $domain_names {
+    set members [lsearch -all -inline -index 1 -exact $order $domain]
+    set count [dict get $shares $domain]
+    set size [llength $members]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend groups [lrange $members [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]]
+    }
+  }
+} else {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend groups [lrange $order [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  }
+}
+
 set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $order $first $last]
+foreach members $groups {
 
   # A chain must not end on the first stage of a synchronizer, because its
   # captured value is not stable. Such a cell moves ahead of the last cell
@@ -140,7 +171,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {$index < 0} {
-    error "chain $chain holds only synchronizer first stages"
+    error "chain [llength $chains] holds only synchronizer first stages"
   }
   if {$index != $end} {
     set keeper [lindex $members $index]
@@ -256,9 +287,11 @@ while {[llength $loads] > $scan_fanout} {
   set next {}
   for {set first 0} {$first < [llength $sorted]} {incr first $scan_fanout} {
     set group [lrange $sorted $first [expr {$first + $scan_fanout - 1}]]
-    set name "scan_en_tree_$level\_[llength $next]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
-    set branch [odb::dbNet_create $block $name]
+
+    # A netlist cannot hold a cell and a net of one name.
+    set tag "$level\_[llength $next]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_en_buffer_$tag]
+    set branch [odb::dbNet_create $block scan_en_tree_$tag]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $group {

@@ -1,0 +1,52 @@
+# =============================================================================
+# cts.tcl : band partition clock trees and repair at both corners
+# =============================================================================
+
+source flow/closing.tcl
+
+read_db $::env(OUT)/5_place.odb
+read_main_mode
+set_dont_use $dont_use
+read_wires
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# clk_core rises from its south pin into the whole partition. adc_clk stays
+# near the west edge, where its capture registers and the FIFO's write side
+# sit, so its tree is short.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $band_clock_skew -sink_clustering_size $clock_cluster_size
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which only
+# the built tree gives.
+set ::clock_tree_built 1
+read_main_mode
+read_hold_modes
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Checks and reports
+# -----------------------------------------------------------------------------
+check_constrained
+check_supplies
+estimate_parasitics -placement
+set report_name cts
+set report_parasitics "estimated placement parasitics"
+source flow/report_closing.tcl
+
+write_db  $::env(OUT)/6_cts.odb
+write_def $::env(OUT)/6_cts.def

@@ -1,0 +1,171 @@
+# =============================================================================
+# cts.tcl : top clock trees and repair at both corners
+# =============================================================================
+
+source flow/closing.tcl
+
+read_db $::env(OUT)/5_place.odb
+read_main_mode
+set_dont_use $dont_use
+read_wires
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that talk to them. Their clock pins are taken off
+# here and hung on the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# The core tree reaches the top's registers and the partitions' clk_core
+# pins, whose own insertion the views give, and aclk below its clock gate.
+# Each adc_clk runs from its test mux beside the west pin into its
+# partition, and pt_clk reaches the two pass-through stages.
+set mux_nets {}
+foreach net [concat [get_nets -of_objects [get_pins $top_mux_pins]] [get_nets -of_objects [get_ports $top_mux_ports]]] {
+  lappend mux_nets [get_full_name $net]
+}
+set_cts_config -skip_nets [lsort -unique $mux_nets]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $top_root_buffer -buf_list $clock_buffers \
+  -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# -----------------------------------------------------------------------------
+# Each pin joins the leaf net of the nearest register that its old net now
+# reaches through the tree's buffers.
+proc tree_nets {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[$iterm getGeometries] ne ""} {
+    set box [$iterm getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach item $sram_clocks {
+  lassign $item iterm old_net
+  lassign [pin_centre $iterm] x y
+  set best ""
+  set best_distance ""
+  foreach net [tree_nets $old_net] {
+    foreach sink [$net getITerms] {
+      if {![string match SDF* [[[$sink getInst] getMaster] getName]]} continue
+      lassign [pin_centre $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register on the tree of [$old_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Each SRAM clock pin gets a buffer of its own, because its load alone
+# slowed the leaf's edge at the registers beside it past the slew limit.
+set index 0
+foreach item $sram_clocks {
+  set pin [lindex $item 0]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  incr index
+}
+
+# The mux control flops stay off the core tree, each clock port driving them
+# through one buffer of its own.
+foreach port $top_mux_ports {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  set flops {}
+  foreach load $loads {
+    foreach pattern $top_mux_flops {
+      if {[string match $pattern [get_full_name $load]]} {
+        lappend flops $load
+      }
+    }
+  }
+  if {[llength $flops]} {
+    insert_buffer -buffer_cell $top_root_buffer -load_pins $flops -buffer_name ${port}_flop_buffer -net_name ${port}_flops
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which only
+# the built tree gives.
+set ::clock_tree_built 1
+read_main_mode
+read_hold_modes
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+# test_mode is held by case analysis in every mode, so repair would leave its
+# net, which runs to every test mux and partition, far over the slew limit.
+# It is repaired once with the case analysis lifted, then the mode is read
+# again.
+unset_case_analysis [get_ports test_mode]
+repair_design
+read_main_mode
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Checks and reports
+# -----------------------------------------------------------------------------
+check_constrained
+check_macros
+check_supplies
+estimate_parasitics -placement
+set report_name cts
+set report_parasitics "estimated placement parasitics"
+source flow/report_closing.tcl
+
+write_db  $::env(OUT)/6_cts.odb
+write_def $::env(OUT)/6_cts.def
