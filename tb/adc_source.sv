@@ -14,6 +14,7 @@ module adc_source
   input  int                  ref_count,
   input  var realtime         phase,
   input  var realtime         high_time,
+  input  var realtime         own_period,
   input  logic                gaps,
   input  int                  pilot_index,
   output bit                  adc_clk,
@@ -90,7 +91,9 @@ module adc_source
   // Clock and data
   // ---------------------------------------------------------------------------
   // The band clock is the word reference delayed by this band's phase, so
-  // word n of every band stands for the same sampling instant.
+  // word n of every band stands for the same sampling instant. A nonzero
+  // own_period models a deserializer at the wrong rate: its clock then runs
+  // free and its words are hidden from the checker.
   int next_index;
   int chip;
   int last_chip;
@@ -106,14 +109,20 @@ module adc_source
     last_word   = '0;
 
     forever begin
-      @(posedge adc_ref);
-      next_index = ref_count;
-      #(phase);
-      adc_clk = 1'b1;
-      last_word  = {adc_valid, adc_data};
-      word_count = next_index;
-
-      #(high_time);
+      if (own_period == 0.0) begin
+        @(posedge adc_ref);
+        next_index = ref_count;
+        #(phase);
+        adc_clk    = 1'b1;
+        last_word  = {adc_valid, adc_data};
+        word_count = next_index;
+        #(high_time);
+      end else begin
+        #(own_period / 2.0);
+        next_index++;
+        adc_clk = 1'b1;
+        #(own_period / 2.0);
+      end
       adc_clk = 1'b0;
 
       // Pilot restarts from its seed at the start index of all bands

@@ -230,6 +230,7 @@ module langur_tb;
   realtime ref_change_at;
   logic    ref_rate;
   realtime band_phase [4];
+  realtime own_period [4];
   realtime next_phase [4];
   logic    band_gaps  [4];
   int      pilot_index;
@@ -287,6 +288,7 @@ module langur_tb;
       .ref_count   (ref_count),
       .phase       (band_phase[b]),
       .high_time   (ref_high),
+      .own_period  (own_period[b]),
       .gaps        (band_gaps[b]),
       .pilot_index (pilot_index),
       .adc_clk     (adc_clk[b]),
@@ -345,6 +347,10 @@ module langur_tb;
   int      valid_count [4];
   logic    dropped     [4];
 
+  // Only a fall from 1 after power-up counts a cycle, so that a start from X
+  // counts none
+  bit      core_high;
+
   initial begin
     core_cycle        = 0;
     core_high         = 1'b0;
@@ -359,10 +365,6 @@ module langur_tb;
   function automatic int pulse_ps(input realtime width);
     return int'($floor(width * 1000.0 + 0.5));
   endfunction
-
-  // Only a fall from 1 after power-up counts a cycle, so that a start from X
-  // counts none
-  bit core_high;
 
   always @(posedge clk_core_out) begin
     core_high = 1'b1;
@@ -419,7 +421,10 @@ module langur_tb;
   bit aclk_primed;
   int aclk_last_cycle;
 
+  int aclk_count = 0;
+
   always @(posedge aclk_out) begin
+    aclk_count++;
     if (aclk_watch && aclk_primed && core_cycle - aclk_last_cycle != 2)
       fail($sformatf("aclk_out rose %0d core cycles after its last edge", core_cycle - aclk_last_cycle));
     aclk_primed     = aclk_watch;
@@ -651,6 +656,7 @@ module langur_tb;
   // presented while the stages still see the reset is dropped.
   bit           pt_traffic;
   bit           pt_gaps;
+  bit           pt_compare;
   int           pt_words;
   logic         pt_model_valid [3];
   logic [255:0] pt_model_data  [3];
@@ -662,6 +668,7 @@ module langur_tb;
     pt_in_data  = '0;
     pt_traffic  = 1'b0;
     pt_gaps     = 1'b0;
+    pt_compare  = 1'b0;
     pt_words    = 0;
     pt_errors   = 0;
     foreach (pt_model_valid[i]) pt_model_valid[i] = 1'b0;
@@ -682,8 +689,7 @@ module langur_tb;
 
   always @(negedge pt_clk) begin
     #(SAMPLE_DELAY);
-    if (known_watch && pt_out_valid !== pt_model_valid[2]
-        || known_watch && pt_model_valid[2] && pt_out_data !== pt_model_data[2]) begin
+    if (pt_compare && (pt_out_valid !== pt_model_valid[2] || pt_model_valid[2] && pt_out_data !== pt_model_data[2])) begin
       pt_errors++;
       if (pt_errors <= 5)
         fail($sformatf("pt_out valid %b data %h, expected valid %b data %h",
@@ -718,6 +724,8 @@ module langur_tb;
     #(PILOT_PULSE);
   endtask
 
+  realtime core_release;
+
   task automatic power_up();
     core_rst_n  = 1'b0;
     aresetn     = 1'b0;
@@ -726,6 +734,7 @@ module langur_tb;
     #30.0;
     core_rst_n  = 1'b1;
     aresetn     = 1'b1;
+    core_release = $realtime;
     #2.0;
     adc_rst_n   = '1;
     pt_rst_n    = 1'b1;
@@ -733,6 +742,7 @@ module langur_tb;
     #(SAMPLE_DELAY);
     aclk_watch  = 1'b1;
     known_watch = 1'b1;
+    pt_compare  = 1'b1;
   endtask
 
   task automatic wait_all_locked(input int limit, input string what);
@@ -891,6 +901,22 @@ module langur_tb;
     rate = lowest_rate(cycles);
   endtask
 
+  // The filter sets the gain that brings the pilot to A_REF (64 output
+  // steps). The model's pilot of 160 input steps leaves lane 0 at 640
+  // quarter steps, so the gain tends to 0.1 (0x0666). A few fine updates
+  // bring it within the bounds below from the reset gain of 1.0.
+  localparam logic [15:0] GAIN_LOW  = 16'h0400;
+  localparam logic [15:0] GAIN_HIGH = 16'h0900;
+
+  task automatic check_gain_estimates(input string what);
+    logic [31:0] gain;
+    for (int b = 0; b < 4; b++) begin
+      read_reg(REG_APPLIED_BASE + 12'(16 * b), gain);
+      if (gain[15:0] < GAIN_LOW || gain[15:0] > GAIN_HIGH)
+        fail($sformatf("%s: band %0d gain estimate %h, expected %h to %h", what, b, gain[15:0], GAIN_LOW, GAIN_HIGH));
+    end
+  endtask
+
   task automatic run_workload();
     real         rate;
     logic [31:0] cycles;
@@ -903,6 +929,7 @@ module langur_tb;
     measure_rate(2048, rate);
     wait_updates(3, "workload");
     check_aligned("workload after updates");
+    check_gain_estimates("workload");
     check_fifo_flags("workload");
 
     read_reg(REG_UPDATE_CYCLES, cycles);
@@ -933,54 +960,134 @@ module langur_tb;
     if (rate < 4.0) fail($sformatf("samples per cycle %.3f at reduced rate", rate));
     wait_updates(3, "reduced");
     check_aligned("reduced after updates");
+    check_gain_estimates("reduced");
     check_fifo_flags("reduced");
+    disabled_band_kept(2);
+    window_length(1);
+  endtask
+
+  // Windows of 256 x 2^n cycles each start an update, which is shorter
+  // than a window of 512 cycles, so updates follow the window length.
+  task automatic window_length(input int size);
+    logic [31:0] first;
+    logic [31:0] last;
+    int          expected;
+    write_reg(REG_CTRL, 32'h0000_001B | 32'(size << 8));
+    core_cycles(1024);
+    read_reg(REG_UPDATES, first);
+    core_cycles(6144);
+    read_reg(REG_UPDATES, last);
+    expected = 6144 / (256 << size);
+    if (last - first < expected - 1 || last - first > expected + 1)
+      fail($sformatf("window of %0d cycles: %0d updates in 6144 core cycles, expected %0d",
+                     256 << size, last - first, expected));
+  endtask
+
+  // A band without windows is only predicted, over a time of zero, so the
+  // filter broadcasts its coefficients unchanged while the others update.
+  // The first update after the disable may still use its last windows.
+  task automatic disabled_band_kept(input int band);
+    logic [31:0] first [3];
+    logic [31:0] later [3];
+    open_restart(4'(1 << band));
+    write_reg(REG_CTRL, 32'h0000_001F & ~32'(1 << band));
+    wait_updates(2, "band disabled");
+    for (int field = 0; field < 3; field++)
+      read_reg(REG_APPLIED_BASE + 12'(16 * band + 4 * field), first[field]);
+    wait_updates(2, "band disabled");
+    for (int field = 0; field < 3; field++) begin
+      read_reg(REG_APPLIED_BASE + 12'(16 * band + 4 * field), later[field]);
+      if (later[field] !== first[field])
+        fail($sformatf("disabled band %0d: applied coefficient %0d moved from %h to %h", band, field,
+                       first[field], later[field]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // Run: axi
   // ---------------------------------------------------------------------------
+  // Bits outside used_mask are unused and must read 0. STATUS bit 24 is
+  // left out of known_mask because the filter's memory initialization after
+  // a core reset keeps it set for a time that the register reads straddle.
   typedef struct {
     logic [11:0] address;
     logic [31:0] reset_value;
     logic [31:0] rw_mask;
     logic [31:0] known_mask;
+    logic [31:0] used_mask;
   } register_t;
 
   function automatic void register_map(output register_t map[$]);
-    map.push_back('{REG_ID,            ID_VALUE,   32'h0,         32'hFFFF_FFFF});
-    map.push_back('{REG_CTRL,          32'h0,      32'h0000_033F, 32'h0000_033F});
-    map.push_back('{REG_RATE,          32'h101,    32'h0,         32'h0000_0301});
-    map.push_back('{REG_SETTLE,        32'd16,     32'h0000_00FF, 32'h0000_00FF});
-    map.push_back('{REG_STATUS,        32'h0,      32'h0,         32'h01FF_F0FF});
-    map.push_back('{REG_UPDATES,       32'h0,      32'h0,         32'hFFFF_FFFF});
-    map.push_back('{REG_UPDATE_CYCLES, 32'h0,      32'h0,         32'hFFFF_FFFF});
+    map.push_back('{REG_ID,            ID_VALUE,   32'h0,         32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    map.push_back('{REG_CTRL,          32'h0,      32'h0000_033F, 32'h0000_033F, 32'h0000_033F});
+    map.push_back('{REG_RATE,          32'h101,    32'h0,         32'h0000_0301, 32'h0000_0301});
+    map.push_back('{REG_SETTLE,        32'd16,     32'h0000_00FF, 32'h0000_00FF, 32'h0000_00FF});
+    map.push_back('{REG_STATUS,        32'h0,      32'h0,         32'h00FF_F0FF, 32'h01FF_FFFF});
+    map.push_back('{REG_UPDATES,       32'h0,      32'h0,         32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    map.push_back('{REG_UPDATE_CYCLES, 32'h0,      32'h0,         32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    map.push_back('{REG_COEF_STROBE,   32'h0,      32'h0,         32'h0000_0001, 32'h0000_0001});
     for (int b = 0; b < 4; b++) begin
-      map.push_back('{REG_BAND_BASE + 12'(16 * b),        32'h4000,      32'h0000_FFFF, 32'h0000_FFFF});
-      map.push_back('{REG_BAND_BASE + 12'(16 * b + 4),    32'h0800_0000, 32'h1FFF_FFFF, 32'h1FFF_FFFF});
-      map.push_back('{REG_BAND_BASE + 12'(16 * b + 8),    32'h0,         32'h0000_FFFF, 32'h0000_FFFF});
-      map.push_back('{REG_APPLIED_BASE + 12'(16 * b),     32'h4000,      32'h0,         32'h0000_FFFF});
-      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 4), 32'h0800_0000, 32'h0,         32'h1FFF_FFFF});
-      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 8), 32'h0,         32'h0,         32'h0000_FFFF});
+      map.push_back('{REG_BAND_BASE + 12'(16 * b),        32'h4000,      32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF});
+      map.push_back('{REG_BAND_BASE + 12'(16 * b + 4),    32'h0800_0000, 32'h1FFF_FFFF, 32'h1FFF_FFFF, 32'h1FFF_FFFF});
+      map.push_back('{REG_BAND_BASE + 12'(16 * b + 8),    32'h0,         32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b),     32'h4000,      32'h0,         32'h0000_FFFF, 32'h0000_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 4), 32'h0800_0000, 32'h0,         32'h1FFF_FFFF, 32'h1FFF_FFFF});
+      map.push_back('{REG_APPLIED_BASE + 12'(16 * b + 8), 32'h0,         32'h0,         32'h0000_FFFF, 32'h0000_FFFF});
     end
+  endfunction
+
+  function automatic logic [31:0] checked_mask(input register_t entry);
+    return entry.known_mask | ~entry.used_mask;
   endfunction
 
   function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
     return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
   endfunction
 
-  // After an AXI reset alone only the stored fields are checked: read-only
-  // fields show the state of the core, which that reset leaves alone
+  // After an AXI reset alone only the stored fields and the sticky flags are
+  // checked here: the read-only fields show the state of the core, which
+  // that reset leaves alone
   task automatic check_reset_values(input string what, input bit axi_alone);
     register_t map[$];
     register_map(map);
     foreach (map[i]) begin
       if (!axi_alone)
-        expect_reg(map[i].address, map[i].known_mask, map[i].reset_value, what);
+        expect_reg(map[i].address, checked_mask(map[i]), map[i].reset_value, what);
       else if (map[i].address == REG_STATUS)
-        expect_reg(REG_STATUS, 32'h00FF_00F0, 32'h0, what);
+        expect_reg(REG_STATUS, 32'hFEFF_00F0, 32'h0, what);
       else if (map[i].rw_mask != 0)
-        expect_reg(map[i].address, map[i].rw_mask, map[i].reset_value, what);
+        expect_reg(map[i].address, map[i].rw_mask | ~map[i].used_mask, map[i].reset_value, what);
     end
+  endtask
+
+  // The filter stays busy for its memory initialization, 64 core cycles
+  // after the core domain leaves reset. Reads that end before that show the
+  // bit set, and a read that starts later shows it clear while the filter
+  // is idle.
+  localparam int BUSY_INIT_CYCLES = 64;
+  localparam int BUSY_SLACK       = 12;    // reset stages and the read's own sampling
+
+  task automatic check_busy_after_reset(input realtime release_time, input string what);
+    logic [31:0] status;
+    realtime     started;
+    int          waited;
+    bit          cleared;
+    cleared = 1'b0;
+    waited  = 0;
+    while (!cleared && waited < 40) begin
+      started = $realtime;
+      read_reg(REG_STATUS, status);
+      waited++;
+      if (status[31:25] !== 7'd0) fail($sformatf("%s: STATUS unused bits read %h", what, status));
+      if (!status[24] && $realtime < release_time + BUSY_INIT_CYCLES * fast_period)
+        fail($sformatf("%s: filter idle %.1f core cycles after the core reset, before its initialization ends",
+                       what, ($realtime - release_time) / fast_period));
+      if (status[24] && started > release_time + (BUSY_INIT_CYCLES + BUSY_SLACK) * fast_period)
+        fail($sformatf("%s: filter still busy %.1f core cycles after the core reset",
+                       what, (started - release_time) / fast_period));
+      cleared = !status[24];
+    end
+    if (!cleared) fail($sformatf("%s: filter busy bit never cleared after the core reset", what));
   endtask
 
   task automatic expect_decerr(input logic [11:0] address);
@@ -1043,6 +1150,17 @@ module langur_tb;
     if (!(b_done && r_done)) fail("write and read of one address not both answered");
   endtask
 
+  // Manual coefficients of one band, broadcast by COEF_STROBE
+  task automatic manual_coefs(input int band, input logic [15:0] gain, input delay_t delay,
+                              input logic [15:0] drift);
+    write_reg(REG_BAND_BASE + 12'(16 * band), 32'(gain));
+    write_reg(REG_BAND_BASE + 12'(16 * band + 4), 32'(delay));
+    write_reg(REG_BAND_BASE + 12'(16 * band + 8), 32'(drift));
+    offer_coef(band, '{gain: gain, delay: delay, drift: drift});
+    write_reg(REG_COEF_STROBE, 32'h1);
+    core_cycles(40);
+  endtask
+
   task automatic run_axi();
     register_t   map[$];
     logic [31:0] value;
@@ -1051,13 +1169,14 @@ module langur_tb;
     int          write_cycle;
     int          read_cycle;
     int          count;
-    logic [11:0] unmapped [9] = '{12'h020, 12'h03C, 12'h04C, 12'h07C, 12'h08C, 12'h0C0, 12'h100,
-                                  12'hFFC, 12'h006};
+    logic [11:0] unmapped [11] = '{12'h020, 12'h03C, 12'h04C, 12'h07C, 12'h08C, 12'h0C0, 12'h100,
+                                   12'hFFC, 12'h022, 12'h04F, 12'h0BE};
 
     power_up();
     register_map(map);
 
-    // Reset values
+    // Reset values, the filter busy with its initialization first
+    check_busy_after_reset(core_release, "power-up");
     check_reset_values("reset value", 1'b0);
 
     // Read-write fields, byte by byte
@@ -1066,7 +1185,7 @@ module langur_tb;
       for (int lane = 0; lane < 4; lane++) begin
         read_reg(map[i].address, previous);
         write_reg(map[i].address, ~previous, 4'(1 << lane));
-        expect_reg(map[i].address, map[i].known_mask,
+        expect_reg(map[i].address, checked_mask(map[i]),
                    (previous & ~(map[i].rw_mask & byte_mask(4'(1 << lane))))
                    | (~previous & map[i].rw_mask & byte_mask(4'(1 << lane))),
                    $sformatf("wstrb %0d", lane));
@@ -1076,27 +1195,39 @@ module langur_tb;
 
     // CTRL is written with the bands off, so nothing starts
     write_reg(REG_CTRL, 32'h0000_0300, 4'h2);
-    expect_reg(REG_CTRL, 32'h33F, 32'h300, "CTRL window byte");
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h300, "CTRL window byte");
     write_reg(REG_CTRL, 32'h0000_0020, 4'h1);
-    expect_reg(REG_CTRL, 32'h33F, 32'h320, "CTRL low byte");
-    write_reg(REG_CTRL, 32'h0000_0000);
-    expect_reg(REG_CTRL, 32'h33F, 32'h0, "CTRL cleared");
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h320, "CTRL low byte");
+    write_reg(REG_CTRL, ~32'h0000_033F);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL cleared, unused bits written");
 
     // Read-only fields ignore writes
     foreach (map[i]) begin
       if (map[i].rw_mask != 0 || map[i].address == REG_STATUS || map[i].address == REG_RATE) continue;
       read_reg(map[i].address, previous);
       write_reg(map[i].address, ~previous);
-      expect_reg(map[i].address, map[i].known_mask, previous, "read-only field written");
+      expect_reg(map[i].address, checked_mask(map[i]), previous, "read-only field written");
     end
-    write_reg(REG_RATE, 32'h0000_0001);
+    write_reg(REG_RATE, 32'hFFFF_FEFF);
     core_cycles(40);
-    expect_reg(REG_RATE, 32'h301, 32'h101, "RATE read-only bits written");
+    expect_reg(REG_RATE, 32'hFFFF_FFFF, 32'h101, "RATE read-only and unused bits written");
     if (new_clock_count != 0) fail("a RATE write of the current rate switched the clock");
 
     // Unmapped addresses answer DECERR and write nothing
     foreach (unmapped[i]) expect_decerr(unmapped[i]);
     check_reset_values("after DECERR writes", 1'b0);
+
+    // Address bits 1:0 are ignored
+    write_reg(REG_SETTLE + 12'h1, 32'h0000_005A);
+    expect_reg(REG_SETTLE, 32'hFFFF_FFFF, 32'h5A, "SETTLE written at byte offset 1");
+    expect_reg(REG_SETTLE + 12'h3, 32'hFFFF_FFFF, 32'h5A, "SETTLE read at byte offset 3");
+    write_reg(REG_BAND_BASE + 12'h26, 32'h0123_4567);
+    expect_reg(REG_BAND_BASE + 12'h24, 32'hFFFF_FFFF, 32'h0123_4567, "BAND_DELAY 2 written at byte offset 2");
+    expect_reg(REG_BAND_BASE + 12'h25, 32'hFFFF_FFFF, 32'h0123_4567, "BAND_DELAY 2 read at byte offset 1");
+    expect_reg(REG_ID + 12'h2, 32'hFFFF_FFFF, ID_VALUE, "ID read at byte offset 2");
+    expect_reg(REG_APPLIED_BASE + 12'h3B, 32'hFFFF_FFFF, 32'h0, "APPLIED_DRIFT 3 read at byte offset 3");
+    write_reg(REG_BAND_BASE + 12'h24, 32'h0800_0000);
+    write_reg(REG_SETTLE, 32'd16);
 
     // Address and data in different cycles, both orders
     axi_lock();
@@ -1128,20 +1259,33 @@ module langur_tb;
     core_cycles(20);
     expect_reg(REG_APPLIED_BASE + 4, 32'h1FFF_FFFF, 32'h0800_0000, "strobe without manual mode");
 
-    // Sticky flag written in a cycle in which it is set again: the delay of
-    // band 0 is held at its lower limit by a negative drift
+    // Sticky flags are set when the condition rises, and a write of 1 clears
+    // them while it lasts. Band 0 alone runs, its delay held at the lower
+    // limit by a negative drift.
     write_reg(REG_CTRL, 32'h0000_0021);
-    write_reg(REG_BAND_BASE + 4, 32'h0);
-    write_reg(REG_BAND_BASE + 8, 32'h0000_FF00);
-    write_reg(REG_COEF_STROBE, 32'h1);
-    core_cycles(40);
-    expect_reg(REG_STATUS, 32'h0010_0000, 32'h0010_0000, "delay limit flag at the limit");
+    manual_coefs(0, 16'h4000, 29'h0, 16'hFF00);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0010_0000, "delay limit flag at the lower limit");
     write_reg(REG_STATUS, 32'h00F0_0000);
-    expect_reg(REG_STATUS, 32'h0010_0000, 32'h0010_0000, "W1C while the flag is set again");
-    write_reg(REG_BAND_BASE + 4, 32'h0800_0000);
-    write_reg(REG_BAND_BASE + 8, 32'h0);
-    write_reg(REG_COEF_STROBE, 32'h1);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "W1C while the limit lasts");
     core_cycles(40);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "flag after the W1C while the limit lasts");
+
+    // Leaving the limit sets nothing
+    manual_coefs(0, 16'h4000, DELAY_RESET, 16'h0);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "delay limit left");
+
+    // Upper limit reached by the drift, then by a load beyond it, which the
+    // band clamps while the register keeps what was written
+    manual_coefs(0, 16'h4000, 29'h0FFF_0000, 16'h7FFF);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0010_0000, "delay limit flag at the upper limit");
+    expect_reg(REG_APPLIED_BASE + 8, 32'hFFFF_FFFF, 32'h7FFF, "manual drift applied");
+    write_reg(REG_STATUS, 32'h00F0_0000);
+    manual_coefs(0, 16'h4000, DELAY_RESET, 16'h0);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "W1C at the upper limit");
+    manual_coefs(0, 16'h4000, 29'h1FFF_FFFF, 16'h0);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0010_0000, "delay limit flag after a load beyond the range");
+    expect_reg(REG_APPLIED_BASE + 4, 32'hFFFF_FFFF, 32'h1FFF_FFFF, "manual delay applied as written");
+    manual_coefs(0, 16'h4000, DELAY_RESET, 16'h0);
     write_reg(REG_STATUS, 32'h00F0_0000);
     expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "W1C after the limit is left");
     write_reg(REG_CTRL, 32'h0);
@@ -1183,8 +1327,35 @@ module langur_tb;
     end while ((s_axi_awvalid || s_axi_wvalid) && waited < axi_timeout);
   endtask
 
-  task automatic check_outstanding();
+  // Offers a read and waits for its data while rready is high. With a write
+  // response waiting, the write channel must accept nothing meanwhile.
+  task automatic read_beside_write(input logic [11:0] address, input bit write_waiting,
+                                   output logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
     int waited;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    data_taken    = 1'b0;
+    waited        = 0;
+    data          = 'x;
+    while (!data_taken && waited < axi_timeout) begin
+      #(SETTLE_DELAY);
+      if (write_waiting && (s_axi_awready || s_axi_wready))
+        fail("a write was accepted while a write response was outstanding");
+      address_taken = s_axi_arvalid && s_axi_arready;
+      data_taken    = s_axi_rvalid && s_axi_rready;
+      data          = s_axi_rdata;
+      axi_cycle();
+      if (address_taken) s_axi_arvalid = 1'b0;
+      waited++;
+    end
+    if (!data_taken) fail($sformatf("read of 0x%03h not served", address));
+  endtask
+
+  task automatic check_outstanding();
+    int          waited;
+    logic [31:0] value;
     axi_lock();
     s_axi_bready = 1'b0;
     axi_cycle();
@@ -1208,6 +1379,11 @@ module langur_tb;
       axi_cycle();
     end
 
+    // The read channel serves a read meanwhile
+    read_beside_write(REG_SETTLE, 1'b1, value);
+    if (value !== 32'd30) fail($sformatf("read beside a waiting write response returned %h, expected 30", value));
+    if (!s_axi_bvalid) fail("write response dropped while it waited");
+
     // The response is taken, then the second write goes through
     s_axi_bready = 1'b1;
     axi_cycle();
@@ -1218,8 +1394,62 @@ module langur_tb;
       waited++;
     end
     axi_cycle();
+    check_outstanding_read();
     axi_unlock();
-    expect_reg(REG_SETTLE, 32'hFF, 32'd31, "write after an outstanding response");
+    expect_reg(REG_SETTLE, 32'hFF, 32'd32, "write beside outstanding read data");
+  endtask
+
+  // Read data held back by rready: no second read is accepted, while a
+  // write is served and the held data keeps the value from before it
+  task automatic check_outstanding_read();
+    int          waited;
+    logic [31:0] value;
+    s_axi_rready  = 1'b0;
+    s_axi_araddr  = REG_SETTLE;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      #(SETTLE_DELAY);
+      value = {31'd0, s_axi_arready};
+      axi_cycle();
+      waited++;
+    end while (!value[0] && waited < axi_timeout);
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid && waited < axi_timeout) begin
+      axi_cycle();
+      waited++;
+    end
+    if (!s_axi_rvalid) fail("no read data for the first read");
+
+    // Second read offered while the data waits
+    s_axi_araddr  = REG_ID;
+    s_axi_arvalid = 1'b1;
+    repeat (6) begin
+      #(SETTLE_DELAY);
+      if (s_axi_arready) fail("a read was accepted while read data was outstanding");
+      axi_cycle();
+    end
+
+    // A write goes through meanwhile
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    offer_write(REG_SETTLE, 32'd32, waited);
+    while (!s_axi_bvalid && waited < axi_timeout) begin
+      #(SETTLE_DELAY);
+      if (s_axi_arready) fail("a read was accepted while read data was outstanding");
+      axi_cycle();
+      waited++;
+    end
+    if (!s_axi_bvalid) fail("write not served while read data was outstanding");
+    axi_cycle();
+    if (!s_axi_rvalid || s_axi_rdata !== 32'd31)
+      fail($sformatf("held read data %b %h, expected the value 31 from before the write", s_axi_rvalid, s_axi_rdata));
+
+    // Data taken, then the next read goes through
+    s_axi_rready = 1'b1;
+    axi_cycle();
+    read_beside_write(REG_ID, 1'b0, value);
+    if (value !== ID_VALUE) fail($sformatf("read after held read data returned %h", value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1256,7 +1486,8 @@ module langur_tb;
 
     // Release just after an aclk fall, then an access in that cycle
     axi_cycle();
-    core_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+    core_release = $realtime;
     axi_read_raw(REG_SETTLE, value, response);
     if (response !== RESP_OKAY || value[7:0] !== 8'd20)
       fail($sformatf("first read after the core reset: %b %h", response, value));
@@ -1264,16 +1495,47 @@ module langur_tb;
     if (response !== RESP_OKAY) fail("first write after the core reset not OKAY");
     axi_unlock();
 
-    expect_reg(REG_CTRL, 32'h33F, 32'h01F, "CTRL through the core reset");
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h01F, "CTRL through the core reset");
     expect_reg(REG_BAND_BASE + 12'h10, 32'hFFFF, 32'h4321, "BAND_GAIN through the core reset");
     expect_reg(REG_BAND_BASE + 12'h14, 32'h1FFF_FFFF, 32'h0812_3456, "BAND_DELAY after the core reset");
     expect_reg(REG_RATE, 32'h301, 32'h101, "RATE through the core reset");
+
+    // The filter's own state starts again
+    check_busy_after_reset(core_release, "after the core reset");
+    expect_reg(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, "UPDATES after the core reset");
+    expect_reg(REG_UPDATE_CYCLES, 32'hFFFF_FFFF, 32'h0, "UPDATE_CYCLES after the core reset");
+    for (int b = 0; b < 4; b++) begin
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b), 32'hFFFF_FFFF, 32'(GAIN_RESET), "APPLIED_GAIN after the core reset");
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b + 4), 32'hFFFF_FFFF, 32'(DELAY_RESET), "APPLIED_DELAY after the core reset");
+      expect_reg(REG_APPLIED_BASE + 12'(16 * b + 8), 32'hFFFF_FFFF, 32'h0, "APPLIED_DRIFT after the core reset");
+    end
     core_cycles(8);
     pulse_pilot(PILOT_OFFSET_WORDS);
     polling = 1'b1;
     settle_traffic("after the core reset", 1'b1, 4'hF);
     check_aligned("after the core reset");
     check_fifo_flags("reset_core");
+
+    // A core reset of two cycles, shorter than the output pipeline, leaves
+    // no valid word behind it
+    polling = 1'b0;
+    axi_lock();
+    open_restart(4'hF);
+    @(negedge clk_core_out);
+    core_rst_n = 1'b0;
+    for (int i = 0; i < 26; i++) begin
+      @(negedge clk_core_out);
+      if (i == 1) core_rst_n = 1'b1;
+      if (i >= 4 && aln_valid !== 4'h0)
+        fail($sformatf("aln_valid %b %0d core cycles after a short core reset began", aln_valid, i + 1));
+    end
+    for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+    axi_unlock();
+    pulse_pilot(PILOT_OFFSET_WORDS);
+    polling = 1'b1;
+    settle_traffic("after the short core reset", 1'b1, 4'hF);
+    check_aligned("after the short core reset");
+    check_fifo_flags("after the short core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1342,13 +1604,88 @@ module langur_tb;
     check_aligned(what);
   endtask
 
+  // Read-only fields that show the core's state, and the live STATUS bits
+  localparam logic [31:0] STATUS_LIVE = 32'h0100_FF0F;
+
+  task automatic read_core_view(output logic [31:0] view [14]);
+    read_reg(REG_UPDATES, view[0]);
+    read_reg(REG_UPDATE_CYCLES, view[1]);
+    for (int b = 0; b < 4; b++)
+      for (int field = 0; field < 3; field++)
+        read_reg(REG_APPLIED_BASE + 12'(16 * b + 4 * field), view[2 + 3 * b + field]);
+  endtask
+
+  // The filter is stopped so that its registers stand still, and the manual
+  // coefficients take its last ones. Band 3 is held at its lower delay limit
+  // across the reset, so that its sticky flag is set before it and its
+  // condition lasts through it.
+  task automatic reset_axi_keeps_core();
+    logic [31:0] last [14];
+    logic [31:0] kept [14];
+    logic [31:0] after [14];
+    logic [31:0] status;
+    logic [31:0] status_after;
+    int          waited;
+    write_reg(REG_CTRL, 32'h0000_002F);
+    waited = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      waited++;
+    end while (status[24] && waited < 200);
+    if (status[24]) fail("reset_axi: filter still busy after it was disabled");
+    read_core_view(last);
+    if (last[0] == 0) fail("reset_axi: no filter update before the AXI reset");
+    write_manual(last);
+    manual_coefs(3, last[11][15:0], 29'h0, 16'h0);
+    read_core_view(kept);
+    read_reg(REG_STATUS, status);
+    if (status[23:20] !== 4'b1000) fail($sformatf("reset_axi: delay limit flags %b before the AXI reset", status[23:20]));
+
+    polling = 1'b0;
+    axi_lock();
+    axi_cycle();
+    aresetn = 1'b0;
+    hold_axi_reset(30, 1'b1, "reset_axi with the filter stopped");
+    release_axi_reset("reset_axi with the filter stopped");
+    read_core_view(after);
+    read_reg(REG_STATUS, status_after);
+    foreach (kept[i])
+      if (after[i] !== kept[i])
+        fail($sformatf("reset_axi: core state word %0d read %h before the AXI reset and %h after", i, kept[i], after[i]));
+    if ((status_after & STATUS_LIVE) !== (status & STATUS_LIVE))
+      fail($sformatf("reset_axi: live STATUS bits %h before the AXI reset and %h after", status & STATUS_LIVE,
+                     status_after & STATUS_LIVE));
+    check_reset_values("after the AXI reset with the filter stopped", 1'b1);
+
+    // The filter's coefficients back in every band, band 3 leaving its limit
+    write_reg(REG_CTRL, 32'h0000_002F);
+    write_manual(last);
+    manual_coefs(3, last[11][15:0], last[12][28:0], last[13][15:0]);
+    expect_reg(REG_STATUS, 32'h00FF_00F0, 32'h0, "sticky flags after the AXI reset and the limit left");
+    restart_after_axi_reset("after the AXI reset with the filter stopped");
+  endtask
+
+  // Manual coefficient registers of every band from a read core view
+  task automatic write_manual(input logic [31:0] view [14]);
+    for (int b = 0; b < 4; b++) begin
+      write_reg(REG_BAND_BASE + 12'(16 * b), view[2 + 3 * b]);
+      write_reg(REG_BAND_BASE + 12'(16 * b + 4), view[3 + 3 * b]);
+      write_reg(REG_BAND_BASE + 12'(16 * b + 8), view[4 + 3 * b]);
+      offer_coef(b, '{gain: view[2 + 3 * b][15:0], delay: view[3 + 3 * b][28:0], drift: view[4 + 3 * b][15:0]});
+    end
+  endtask
+
   task automatic run_reset_axi();
-    int count;
-    int resume;
+    int          count;
+    int          resume;
+    logic [31:0] updates;
+    logic [31:0] value;
     power_up();
     start_traffic(1'b1);
     settle_traffic("reset_axi", 1'b1);
+    reset_axi_keeps_core();
     write_reg(REG_SETTLE, 32'd24);
+    read_reg(REG_UPDATES, updates);
 
     // Alone in mid-traffic
     polling = 1'b0;
@@ -1359,6 +1696,8 @@ module langur_tb;
     release_axi_reset("reset_axi");
     check_reset_values("after the AXI reset", 1'b1);
     expect_reg(REG_RATE, 32'h301, 32'h101, "RATE through the AXI reset");
+    read_reg(REG_UPDATES, value);
+    if (value < updates) fail($sformatf("UPDATES went from %0d to %0d through the AXI reset", updates, value));
     restart_after_axi_reset("after the AXI reset");
 
     // Falling in the cycle of an accepted RATE write, at full rate
@@ -1525,12 +1864,28 @@ module langur_tb;
       for (int b = 0; b < 4; b++) begin
         coefs[b].gain  = 16'(32'h3000 + 32'h1800 * ((b + step) % 4));
         coefs[b].delay = (step % 2 == 0 ? below : above) + 29'(b * 32'h1_0000) - 29'(step == 4 ? 29'h0100_0000 : 0);
-        coefs[b].drift = 16'(step == 5 ? 0 : (b % 2 == 0 ? 32'h3000 : -32'sh2800));
+        coefs[b].drift = 16'(step == 5 ? 0 : ((b + step) % 2 == 0 ? 32'h3000 : -32'sh2800));
       end
-      if (step == 3) coefs[2].gain = 16'hFFFF;
+      if (step == 3)
+        for (int b = 0; b < 4; b++) coefs[b].gain = b == 2 ? 16'hFFFF : 16'(32'h8000 | (32'h1357 * (b + 5)));
       strobe_coefs(coefs, $sformatf("update %0d", step));
       core_cycles(60);
     end
+
+    // Drift through 1.0 samples downward, and into the upper limit
+    for (int b = 0; b < 4; b++) begin
+      coefs[b].gain  = 16'h4000;
+      coefs[b].delay = 29'h0100_C000 + 29'(b * 32'h1000);
+      coefs[b].drift = -16'sh2800;
+    end
+    strobe_coefs(coefs, "drift through 1.0 samples");
+    core_cycles(60);
+    for (int b = 0; b < 4; b++) begin
+      coefs[b].delay = 29'h0FFF_4000 - 29'(b * 32'h1000);
+      coefs[b].drift = 16'sh3000;
+    end
+    strobe_coefs(coefs, "drift into the upper limit");
+    core_cycles(60);
     check_fifo_flags("coef_update");
   endtask
 
@@ -1599,6 +1954,41 @@ module langur_tb;
     pt_gaps    = 1'b1;
     repeat (2000) @(posedge pt_clk);
     if (pt_words < 1000) fail($sformatf("only %0d pass-through words seen", pt_words));
+    test_mode_stops_clocks();
+  endtask
+
+  // test_mode hands every register to scan_clk, which stays low here, so the
+  // core clock, aclk and the pass-through stages stop. The mode changes
+  // while clk_fast is low, so that clk_core_out shows no short pulse.
+  task automatic test_mode_stops_clocks();
+    int cycles;
+    int aclk_rises;
+    int words;
+    pt_traffic = 1'b0;
+    repeat (4) @(posedge pt_clk);
+    pt_compare = 1'b0;
+    @(negedge clk_fast);
+    #(SAMPLE_DELAY);
+    test_mode  = 1'b1;
+    cycles     = core_cycle;
+    aclk_rises = aclk_count;
+    words      = pt_words;
+    pt_traffic = 1'b1;
+    #(50.0);
+    pt_traffic = 1'b0;
+    if (core_cycle != cycles || aclk_count != aclk_rises)
+      fail($sformatf("test_mode with scan_clk low: %0d core and %0d aclk edges", core_cycle - cycles,
+                     aclk_count - aclk_rises));
+    if (pt_words != words) fail("test_mode with scan_clk low: pass-through words still came out");
+    @(negedge clk_fast);
+    #(SAMPLE_DELAY);
+    test_mode = 1'b0;
+    repeat (4) @(posedge pt_clk);
+    pt_compare = 1'b1;
+    pt_traffic = 1'b1;
+    words      = pt_words;
+    repeat (100) @(posedge pt_clk);
+    if (pt_words < words + 50) fail("pass-through traffic did not resume after test_mode");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1642,6 +2032,85 @@ module langur_tb;
       core_cycles(1000);
       check_fifo_flags($sformatf("phase set %0d", k));
     end
+
+    // Pilot two words later, which the widest coarse lag must find
+    for (int b = 0; b < 4; b++) first[b] = latency[b];
+    pulse_pilot(PILOT_OFFSET_WORDS + 2);
+    open_restart(4'hF);
+    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b0;
+    core_cycles(20);
+    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b1;
+    settle_traffic("phases, pilot two words later", 1'b1, 4'hF);
+    check_aligned("phases, pilot two words later");
+    for (int b = 0; b < 4; b++) begin
+      moved = latency[b] - first[b];
+      if (moved + (longint'(8) << FRAC_BITS) >= PILOT_TOLERANCE
+          || moved + (longint'(8) << FRAC_BITS) <= -PILOT_TOLERANCE)
+        fail($sformatf("band %0d: a pilot two words later moved the latency by %.3f samples, expected -8",
+                       b, real'(moved) / 16777216.0));
+    end
+
+    wrong_rate_round(4'b0101, PILOT_OFFSET_WORDS + 2);
+    wrong_rate_round(4'b1010, PILOT_OFFSET_WORDS + 2);
+  endtask
+
+  // Deserializers at the wrong rate: the bands in slow run slower than the
+  // core, so their FIFOs run empty, and the others faster, so theirs run
+  // full. Their adc resets and a new pilot start bring them back. The filter
+  // is stopped meanwhile, because windows summed from such words would move
+  // its estimates.
+  task automatic wrong_rate_round(input logic [3:0] slow, input int pilot_words);
+    logic [31:0] status;
+    string       what;
+    int          waited;
+    what = $sformatf("wrong-rate bands, slow %b", slow);
+    write_reg(REG_CTRL, 32'h0000_000F);
+    waited = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      waited++;
+    end while (status[24] && waited < 200);
+    open_restart(4'hF);
+    for (int b = 0; b < 4; b++) begin
+      valid_count[b] = 0;
+      own_period[b]  = slow[b] ? ref_period * 1.25 : ref_period * 0.8;
+    end
+    core_cycles(300);
+    read_reg(REG_STATUS, status);
+    if (status[7:4] !== ~slow || status[19:16] !== slow)
+      fail($sformatf("%s: overflow flags %b and underflow flags %b", what, status[7:4], status[19:16]));
+    for (int b = 0; b < 4; b++)
+      if (slow[b] && valid_count[b] >= 300) fail($sformatf("%s: band %0d never ran empty", what, b));
+
+    for (int b = 0; b < 4; b++) own_period[b] = 0.0;
+    core_cycles(4);
+    pulse_pilot(pilot_words);
+    adc_rst_n = 4'h0;
+    core_cycles(20);
+    adc_rst_n = 4'hF;
+
+    // The filter restarts once every band runs its coarse window, which
+    // discards the windows summed meanwhile
+    waited = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      waited++;
+    end while (status[15:12] != 4'hF && waited < 200);
+    if (status[15:12] != 4'hF) fail($sformatf("%s: no coarse window after the restart (STATUS %h)", what, status));
+    write_reg(REG_CTRL, 32'h0000_001F);
+
+    // The sticky flags outlast the restart, and each group clears alone
+    read_reg(REG_STATUS, status);
+    if (status[7:4] !== ~slow || status[19:16] !== slow)
+      fail($sformatf("%s: after the restart overflow flags %b and underflow flags %b", what,
+                     status[7:4], status[19:16]));
+    write_reg(REG_STATUS, 32'h0000_00F0);
+    expect_reg(REG_STATUS, 32'h000F_00F0, {12'd0, slow, 16'd0}, $sformatf("%s: overflow flags cleared", what));
+    write_reg(REG_STATUS, 32'h000F_0000);
+    expect_reg(REG_STATUS, 32'h000F_00F0, 32'h0, $sformatf("%s: underflow flags cleared", what));
+    settle_traffic(what, 1'b1, 4'hF);
+    check_aligned(what);
+    check_fifo_flags(what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1687,6 +2156,7 @@ module langur_tb;
       band_phase[b]      = 0.05 + 0.1 * b;
       next_phase[b]      = band_phase[b];
       band_gaps[b]       = 1'b0;
+      own_period[b]      = 0.0;
       restart_open[b]    = 1'b1;
       candidate[b]       = COEF_RESET;
       candidate_count[b] = 0;
@@ -1715,9 +2185,25 @@ module langur_tb;
     finish_run();
   end
 
+  function automatic logic [3:0] unexplained();
+    logic [3:0] bands;
+    for (int b = 0; b < 4; b++) bands[b] = known_watch && !locked[b] && !restart_open[b];
+    return bands;
+  endfunction
+
   task automatic finish_run();
     int total;
+    int waited;
+    // A load shortly before the end is explained once the poll has seen it
+    waited = 0;
+    while (known_watch && waited < 800 && unexplained() != 0) begin
+      core_cycles(1);
+      waited++;
+    end
     polling = 1'b0;
+    for (int b = 0; b < 4; b++)
+      if (unexplained() & (4'b1 << b))
+        fail($sformatf("band %0d output still unexplained at the end of the run", b));
     total = failures + pt_errors;
     for (int b = 0; b < 4; b++) total += checker_errors[b];
     note($sformatf("shortest clk_core_out pulse %0d ps, checker relocks %0d %0d %0d %0d",
