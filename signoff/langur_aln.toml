@@ -106,3 +106,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "rate_ctrl"
+text   = ["end else if (fast_seen != slow_seen) begin"]
+reason = "the mux reports both or neither clock only while the core clock is stopped between its branches, so the two core-side synchronizers take the new reports on the same first edge and never hold equal values in a functional mode"
+
+[[coverage.exclude]]
+module = "coef_bcast"
+text   = ["if (round_nan) begin"]
+reason = "a NaN reaches the converter only as a filter result, and the filter forms none from sums the bands can ship: it takes reciprocals only of positive normal values and its operands stay far inside the FP32 range, so no infinity arises"
+
+# -----------------------------------------------------------------------------
+# Scan lockup latches
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch holds the last flop's scan data for half a cycle where a chain passes from one clock domain into the next"
