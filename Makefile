@@ -290,6 +290,11 @@ early-top: $(TOP)/5_place.odb
 
 early: early-band early-top
 
+# The top's early run in CI reads its sizing netlist, which exists before the
+# partition is routed; the partition is then a box with ports and no arcs.
+early-top-synth: $(TOP)/sizing/synth.v
+	signoff run -j $(THREADS) signoff/langur_aln.toml --early $(TOP)/sizing/synth.v --out $(BUILD)/signoff/langur_aln.early_synth
+
 picture: $(BAND)/final.odb $(TOP)/final.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS)" DEF=$(BAND)/final.def PNG=doc/images/aln_band.png RESOLUTION=0.25 \
@@ -325,8 +330,11 @@ signoff: route views
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-.PHONY: ci
-ci: ci-band check-floorplan equiv-band early-band
+.PHONY: ci function-checks early-top-synth
+function-checks:
+	signoff run -j $(THREADS) signoff/langur_aln.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/langur_aln.function
+
+ci: function-checks ci-band check-floorplan equiv-band early-band early-top-synth
 
 .PHONY: clean
 clean:
