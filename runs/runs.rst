@@ -17,4 +17,6 @@ No.  Commit      Level      Stage        WNS (ps)  TNS (ps)   Hold      Overflow
 1    294dad9     aln_band   synthesis    --        --         --        --        --     4,197       r01_first_synthesis
 2    294dad9     aln_band   placement    0         0          +4.3      --        --     4,246       r02_first_placement
 3    294dad9     langur_aln placement    -337      -17,416    +31.8     --        --     5,863       r02_first_placement
+4    64983b9     aln_band   sign-off     +36.7     0          +12.2     0         0      4,397       r03_signoff
+5    64983b9     langur_aln route        +24.0     0          +12.9     0         0      6,065       r03_signoff
 ===  ==========  =========  ===========  ========  =========  ========  ========  =====  ==========  ========================
