@@ -29,13 +29,9 @@ BAND_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/band/*.sv))
 TOP_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 BAND_SDC   ?= constraints/aln_band_full_rate.sdc
 TOP_SDC    ?= constraints/langur_aln_full_rate.sdc
-# Hold is also repaired in the scan views. The top leaves out capture, which
-# is no sign-off mode: there the AXI inputs count from the scan clock's mean
-# arrival, which the registers behind the aclk gate trail by about 150 ps,
-# and padding them would fill the rows that the SRAM and pass-through hold
-# buffers need.
+# Hold is also repaired in the scan views, shift and capture.
 BAND_HOLD_SDCS := constraints/aln_band_scan_shift.sdc constraints/aln_band_scan_capture.sdc
-TOP_HOLD_SDCS  := constraints/langur_aln_scan_shift.sdc
+TOP_HOLD_SDCS  := constraints/langur_aln_scan_shift.sdc constraints/langur_aln_scan_capture.sdc
 BAND_CONSTRAINTS := $(sort $(wildcard constraints/aln_band_*.sdc)) constraints/margins.sdc
 TOP_CONSTRAINTS  := $(sort $(wildcard constraints/langur_aln_*.sdc)) constraints/margins.sdc
 
@@ -332,7 +328,7 @@ signoff: route views
 # -----------------------------------------------------------------------------
 .PHONY: ci function-checks early-top-synth
 function-checks:
-	signoff run -j $(THREADS) signoff/langur_aln.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/langur_aln.function
+	signoff run -j $(THREADS) signoff/langur_aln.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/langur_aln.function
 
 ci: function-checks ci-band check-floorplan equiv-band early-band early-top-synth
 

@@ -18,6 +18,12 @@ source $constraints/margins.sdc
 set_clock_uncertainty -setup [setup_margin 5000.0] [all_clocks]
 set_clock_uncertainty -hold  8.0                   [all_clocks]
 
+# The top's test clock reaches adc_clk and clk_core up to 60 ps apart, either
+# way and at any corner, so the FIFO crossings between the two carry that much
+# more hold uncertainty.
+set_clock_uncertainty -hold 68.0 -from [get_clocks adc_clk]  -to [get_clocks clk_core]
+set_clock_uncertainty -hold 68.0 -from [get_clocks clk_core] -to [get_clocks adc_clk]
+
 # =============================================================================
 # Interfaces
 # =============================================================================

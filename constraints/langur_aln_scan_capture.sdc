@@ -2,10 +2,10 @@
 # langur_aln_scan_capture.sdc : top level capture view for hold repair
 # =============================================================================
 
-# This view is read by the layout flow alone and is no sign-off mode. With
-# scan_en low and every domain on scan_clk, the paths between domains that
-# the functional modes bound as crossings get a hold check, which the flow
-# must repair.
+# This view is read by the layout flow and the project's scan capture check,
+# and is no sign-off mode. With scan_en low and every domain on scan_clk, the
+# paths between domains that the functional modes bound as crossings get a
+# hold check, which the flow must repair.
 
 set constraints [file dirname [info script]]
 
@@ -19,7 +19,8 @@ create_clock -name clk_slow -period 5000.0 [get_ports clk_slow]
 
 source $constraints/langur_aln_scan.sdc
 
-set_input_delay  {*}$scan_reference -max 2000.0 $functional_inputs
-set_input_delay  {*}$scan_reference -min 0.0    $functional_inputs
+# The tester drives the functional inputs half a scan period after each
+# capture edge, so they take neither setup nor hold from their own edge.
+set_input_delay  {*}$scan_reference 2500.0 $functional_inputs
 set_output_delay {*}$scan_reference -max 2000.0 $functional_outputs
 set_output_delay {*}$scan_reference -min 0.0    $functional_outputs

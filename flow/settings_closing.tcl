@@ -69,3 +69,9 @@ set top_mux_pins      {u_clk_ctrl.u_clk_mux.*/* u_clk_ctrl.u_core_tmux.u_mux/A1 
 set top_mux_ports     {clk_fast clk_slow scan_clk}
 set top_mux_flops     {u_clk_ctrl.u_clk_mux.u_*_clk_inv/A u_clk_ctrl.u_clk_mux.u_*_meta/CLK u_clk_ctrl.u_clk_mux.u_*_sync/CLK}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Test clock balance at the partitions' adc_clk pins
+set test_clock_cell      BUFx2_ASAP7_75t_R
+set test_clock_step      12.0
+set test_clock_offset    5.0
+set test_clock_max_cells 16

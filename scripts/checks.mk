@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing clock-tree floorplan-targets
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets
 
 # -----------------------------------------------------------------------------
 # Layout stage
@@ -142,8 +142,8 @@ SCENES      = $(FLAT_INPUTS) python3 scripts/scenes.py --timer "$(PNR)" --sdc 'c
 FLAT_TIMING = $(SCENES) --check flat_timing --script scripts/flat_timing.tcl --corners SS TT FF
 CLOCK_TREE  = $(SCENES) --check clock_tree --script scripts/clock_tree.tcl --corners SS TT FF
 
-.PHONY: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad
-check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad: override THREADS = $(OWN_CHECK_THREADS)
+.PHONY: check-flat-timing check-flat-timing-bad check-scan-capture check-scan-capture-bad check-clock-tree check-clock-tree-bad
+check-flat-timing check-flat-timing-bad check-scan-capture check-scan-capture-bad check-clock-tree check-clock-tree-bad: override THREADS = $(OWN_CHECK_THREADS)
 
 check-flat-timing: $(PARASITICS)
 	$(FLAT_TIMING) --modes full_rate reduced_rate scan_shift --out $(CHECKS)/flat_timing
@@ -153,6 +153,18 @@ FLAT_TIMING_BAD = $(FLAT_TIMING) --modes full_rate --extra-sdc tests/cases/flat_
 
 check-flat-timing-bad: $(PARASITICS)
 	$(call expect_failure,$(FLAT_TIMING_BAD),$(CHECKS)/flat_timing_bad.log,flat_timing,negative slack)
+
+# Scan capture is no sign-off mode, so it is timed here, flat, at the corners
+# where its hold binds.
+check-scan-capture: $(PARASITICS)
+	$(SCENES) --check scan_capture --script scripts/flat_timing.tcl --corners SS FF --modes scan_capture \
+	  --out $(CHECKS)/scan_capture
+
+SCAN_CAPTURE_BAD = $(SCENES) --check scan_capture --script scripts/flat_timing.tcl --corners FF --modes scan_capture \
+                   --extra-sdc tests/cases/scan_capture_hold_uncertainty.sdc --out $(CHECKS)/scan_capture_bad
+
+check-scan-capture-bad: $(PARASITICS)
+	$(call expect_failure,$(SCAN_CAPTURE_BAD),$(CHECKS)/scan_capture_bad.log,scan_capture,negative slack)
 
 check-clock-tree: $(PARASITICS)
 	$(CLOCK_TREE) --modes full_rate reduced_rate --out $(CHECKS)/clock_tree

@@ -56,6 +56,19 @@ proc arrivals {pin edge} {
 # pin and the worst skew between two registers below it. Two registers whose
 # clock paths part at a pin are credited that pin's late-early difference,
 # which both paths share (clock reconvergence pessimism removal).
+proc carries_tree_clock {pin} {
+  global tree_clocks
+  with_output_to_variable text {
+    report_arrival -digits 3 $pin
+  }
+  foreach clock $tree_clocks {
+    if {[regexp -line [format {\(%s [\^v]\) r} $clock] $text]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc walk {driver inverted} {
   global visited counts negative_infinity
   set edge [expr {$inverted ? "fall" : "rise"}]
@@ -94,6 +107,12 @@ proc walk {driver inverted} {
       set flips [regexp {^(INV|CKINV|NAND|NOR|AOI|OAI)} $name]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          # A test mux passes the core clock only under test, so the case
+          # analysis of a functional mode stops the tree there.
+          if {![carries_tree_clock [sta::db_to_sta_pin $output]]} {
+            dict incr counts blocked
+            continue
+          }
           lappend children [walk $output [expr {$inverted ^ $flips}]]
         }
       }
@@ -137,7 +156,7 @@ set worst_lines {}
 foreach tree $trees {
   lassign $tree label tree_clocks root insertion_limit skew_limit
   set source [lindex $tree_clocks 0]
-  set counts [dict create registers 0 macros 0 data_loads 0 other_sequential 0]
+  set counts [dict create registers 0 macros 0 data_loads 0 other_sequential 0 blocked 0]
   array unset visited
   set root_inst [$block findInst $root]
   if {$root_inst eq "NULL"} {

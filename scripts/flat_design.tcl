@@ -94,3 +94,30 @@ foreach path $sdc_list {
   read_sdc $path
 }
 set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Partition crossings
+# -----------------------------------------------------------------------------
+# The top's constraints see each partition as a box, so the exceptions of the
+# partition's own functional constraints are repeated here for every copy.
+# Under scan_clk the two domains are one clock, and these paths keep their
+# hold checks, as they do in the partition's scan constraints.
+if {$mode in {full_rate reduced_rate}} {
+  set core_clock [get_clocks [dict get {full_rate clk_fast reduced_rate clk_slow} $mode]]
+  set crossing_bound [get_property $core_clock period]
+  foreach band $bands {
+    set adc_clock [get_clocks adc_clk_[string index $band end]]
+    set into_core [get_pins [list $band/u_fifo.g_write_ptr_sync*.u_sync.sync_q1*/D \
+                                  $band/u_fifo.u_ack_sync.sync_q1*/D \
+                                  $band/u_fifo.u_reset_sync.sync_q1*/D \
+                                  $band/u_fifo.u_overflow_sync.sync_q1*/D \
+                                  $band/u_fifo.word_valid*/D \
+                                  $band/u_fifo.word_data*/D]]
+    set into_adc  [get_pins [list $band/u_fifo.g_read_ptr_sync*.u_sync.sync_q1*/D \
+                                  $band/u_fifo.u_hold_sync.sync_q1*/D]]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $adc_clock -to $into_core
+    set_false_path -hold -from $adc_clock -to $into_core
+    set_max_delay -ignore_clock_latency $crossing_bound -from $core_clock -to $into_adc
+    set_false_path -hold -from $core_clock -to $into_adc
+  }
+}

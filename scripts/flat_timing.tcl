@@ -2,7 +2,8 @@
 # flat_timing.tcl : setup and hold across the hierarchy, one scene
 # =============================================================================
 
-set check_name flat_timing
+# The scan capture check runs this script under its own name.
+set check_name [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "flat_timing"}]
 source scripts/flat_design.tcl
 
 set report $::env(REPORT)

@@ -37,6 +37,7 @@ def main():
             sdc = arguments.sdc.format(mode=mode)
             environment = dict(os.environ)
             environment.update(
+                CHECK=arguments.check,
                 MODE=mode,
                 CORNER=corner,
                 SDC=" ".join(filter(None, [sdc, arguments.extra_sdc])),

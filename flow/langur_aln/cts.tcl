@@ -153,6 +153,66 @@ read_main_mode
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# -----------------------------------------------------------------------------
+# Test clock balance at the partitions
+# -----------------------------------------------------------------------------
+# Under scan_clk each partition's adc_clk and clk_core pins are one clock, and
+# its FIFO paths between them keep their hold checks. The partition closed
+# them for pins at most 60 ps apart. Both pins hang on the core tree here, the
+# adc pin behind its test mux, so it trails; where it would still lead, the
+# mux's scan input is delayed. The functional adc_clk, on the mux's other
+# input, is left as it is.
+proc scan_arrival {pin} {
+  with_output_to_variable text {
+    report_arrival -scene $::test_scene -digits 3 $pin
+  }
+  if {![regexp -line {\(scan_clk \^\) r (\S+):\S+} $text -> early] || ![string is double -strict $early]} {
+    error "no scan_clk arrival at $pin"
+  }
+  return $early
+}
+
+set test_scene [file rootname [file tail [lindex [env_list HOLD_SDCS] 0]]]_fast
+foreach band {0 1 2 3} {
+  set mux_pin u_clk_ctrl.u_adc_tmux_$band.u_mux/B1
+  set added 0
+  while 1 {
+    estimate_parasitics -placement
+    set gap [expr {[scan_arrival u_band_$band/clk_core] + $test_clock_offset - [scan_arrival u_band_$band/adc_clk]}]
+    if {$gap < $test_clock_step / 2.0 || $added >= $test_clock_max_cells} break
+    insert_buffer -buffer_cell $test_clock_cell -load_pins [get_pins $mux_pin] \
+      -buffer_name test_clock_${band}_$added -net_name test_clock_${band}_$added
+    set_dont_touch [get_cells test_clock_${band}_$added]
+    incr added
+  }
+  puts [format "partition %d: %d delay cells at its adc test mux, %.1f ps left" $band $added $gap]
+}
+
+# Later repair in the main mode, where scan_clk is no clock, would buffer its
+# nets again and move the test clocks.
+set scan_clock_nets {}
+set queue [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {$net in $scan_clock_nets} continue
+  lappend scan_clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+foreach net $scan_clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "scan_clk nets held: [llength $scan_clock_nets]"
+
 detailed_placement
 check_placement -verbose
 

@@ -90,30 +90,33 @@ module clk_ctrl (
   // ---------------------------------------------------------------------------
   // Band and pass-through clocks
   // ---------------------------------------------------------------------------
+  // Under test each band's adc_clk takes scan_clk from the core root, so the
+  // core tree reaches both clock pins of a partition alike and its FIFO paths
+  // between them keep the hold that the partition closed.
   clk_tmux u_adc_tmux_0 (
     .clk       (adc_clk[0]),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk_core),
     .test_mode (test_mode),
     .clk_out   (band_adc_clk[0])
   );
 
   clk_tmux u_adc_tmux_1 (
     .clk       (adc_clk[1]),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk_core),
     .test_mode (test_mode),
     .clk_out   (band_adc_clk[1])
   );
 
   clk_tmux u_adc_tmux_2 (
     .clk       (adc_clk[2]),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk_core),
     .test_mode (test_mode),
     .clk_out   (band_adc_clk[2])
   );
 
   clk_tmux u_adc_tmux_3 (
     .clk       (adc_clk[3]),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk_core),
     .test_mode (test_mode),
     .clk_out   (band_adc_clk[3])
   );
