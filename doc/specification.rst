@@ -190,9 +190,12 @@ AXI4-Lite port registers, and clocks the fabric. ``clk_core_out`` is tapped at
 the root of the core tree and feeds the reconstruction block, which balances its
 tree to the insertion of this block.
 
-Each adc_clk and pt_clk has a test mux to scan_clk beside its input pin. In
-scan_shift all registers are clocked by scan_clk, ``test_mode`` and ``scan_en``
-are 1, and the functional ports are not timed.
+Each adc_clk and pt_clk has a test mux beside its input pin. The pt_clk mux
+selects scan_clk under test. Each adc_clk mux selects the core root instead,
+which carries scan_clk under test, so that the core tree reaches a partition's
+adc_clk and clk_core pins alike. In scan_shift all registers are clocked by
+scan_clk, ``test_mode`` and ``scan_en`` are 1, and the functional ports are not
+timed.
 
 2.2 Crossings
 -------------
@@ -593,8 +596,27 @@ and M9 carry only power.
 
 Each partition has M1 and M2 rails, M5 vertical and M6 horizontal straps, and
 its supply pins on M6. The top has rails and straps of its own, M7 vertical
-straps at a fixed pitch that join M8 to the partitions' M6 pins, and an M8 and
-M9 mesh fed by bump points on M9.
+straps that join M8 to the partitions' M6 pins, and an M8 and M9 mesh fed by
+bump points on M9. Each SRAM draws 2 to 3 mW through an outline 8.4 um wide,
+which the top's straps crossed only once or twice, so it has a grid of its own
+with dense M5 and M6 straps that reach the top's M7. The straps are listed
+below, with the pitch between two VDD straps.
+
+=========  ==========  ==========  ==========  ================================
+Layer      Direction   Width (um)  Pitch (um)  Where
+=========  ==========  ==========  ==========  ================================
+M1, M2     horizontal  0.018       0.54        every row (rails)
+M5         vertical    0.12        5.4         top rows and partitions
+M6         horizontal  0.288       5.4         top rows and partitions
+M5         vertical    0.12        1.08        over each SRAM
+M6         horizontal  0.288       2.7         over each SRAM
+M7         vertical    0.544       5.4         whole die
+M8         horizontal  1.6         10.8        whole die
+M9         vertical    1.6         10.8        whole die, bump layer
+=========  ==========  ==========  ==========  ================================
+
+A first grid with M7 at 10.8 um and the mesh at 21.6 um dropped 3.3% at the
+SRAMs, against the top's 2%. The grid above is the one signed off.
 
 5 Scan and test
 ===============
@@ -632,6 +654,14 @@ for example, 250 ps of insertion at the adc registers and 510 ps at the core
 registers, and a write pointer bit would then reach its core synchronizer before
 the capturing edge. Hold is repaired on these crossing paths in the same layout
 that signs off the three modes.
+
+The partition's FIFO paths between adc_clk and clk_core lie inside the
+partition, where the top's constraints cannot reach them. The partition's scan
+constraints therefore give them 60 ps of hold uncertainty on top of the 8 ps of
+every clock, and the top keeps the two pins of each partition within 60 ps of
+each other under test by feeding the adc test mux from the core root. The top's
+capture view takes every functional input half a scan period after the capture
+edge, which is when the tester drives them.
 
 6 Test plan
 ===========

@@ -47,8 +47,9 @@ set slvt_max_share 0.32
 set partition_util   0.58
 set top_util         0.52
 set aspect           1.5
-set repair_growth    0.10
-set top_growth       0.35
+set util_aim         0.005
+set repair_growth    0.06
+set top_growth       0.28
 set core_margin      0.540
 set partition_margin 2.0
 set channel_width    4.0
@@ -85,9 +86,15 @@ set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.4
 set m7_width        0.544
-set m7_pitch        10.8
+set m7_pitch        5.4
 set mesh_width      1.6
-set mesh_pitch      21.6
+set mesh_pitch      10.8
+set sram_m5_width   0.12
+set sram_m5_spacing 0.072
+set sram_m5_pitch   1.08
+set sram_m6_width   0.288
+set sram_m6_spacing 0.096
+set sram_m6_pitch   2.7
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 

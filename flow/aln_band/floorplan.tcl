@@ -19,7 +19,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Size from the netlists
 # -----------------------------------------------------------------------------
 # Every flop is measured with its scan twin, and the repair share is added, so
-# that each level reaches its utilization after scan and repair.
+# that each level reaches its utilization after scan and repair. The growth
+# figures are those of the last routed layout, and the outline aims half a
+# point above each target, because they move a little with the outline.
 proc master_area {master} {
   expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
 }
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
   set cell_area  [expr {$cell_area + [master_area [$inst getMaster]]}]
   set scan_extra [expr {$scan_extra + [scan_growth [$inst getMaster]]}]
 }
-set core_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) / $partition_util}]
+set core_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) / ($partition_util + $util_aim)}]
 
 # The top's own cells and SRAMs are counted from its sizing netlist, in
 # which the partitions are empty boxes.
@@ -61,7 +63,7 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 # The top misses its clock by more than the partition at placement, and its
 # repair, clock trees and hold buffers grow its cells by about a third.
-set top_need [expr {(($top_cells + $top_scan) * (1.0 + $top_growth) + $sram_area) / $top_util}]
+set top_need [expr {(($top_cells + $top_scan) * (1.0 + $top_growth) + $sram_area) / ($top_util + $util_aim)}]
 
 # The partition spans the top's width less its margins, four of them stand
 # in a column over the top's strip, and the die is 1.5 times as tall as

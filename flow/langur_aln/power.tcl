@@ -53,10 +53,16 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
   -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# SRAM supplies run on M4 and are crossed by the M5 straps.
+# SRAM supplies run on M4. Each SRAM draws as much as a few thousand cells
+# through its own outline, so it gets dense M5 and M6 straps of its own, which
+# reach the top's M7.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $sram_halo]
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width $sram_m6_width -spacing $sram_m6_spacing -pitch $sram_m6_pitch -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
 # M8 and M9 have no resistance in the kit's database, which stops the grid
