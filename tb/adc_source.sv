@@ -16,6 +16,9 @@ module adc_source
   input  var realtime         high_time,
   input  var realtime         own_period,
   input  logic                gaps,
+  input  logic                loud_gaps,
+  input  logic                fixed,
+  input  logic [ADC_WORD-1:0] fixed_word,
   input  int                  pilot_index,
   output bit                  adc_clk,
   output logic                adc_valid,
@@ -28,6 +31,7 @@ module adc_source
   // Signal content
   // ---------------------------------------------------------------------------
   localparam int PILOT_LEVEL  = 160;    // a multiple of 8
+  localparam int LOUD_LEVEL   = 480;    // pilot in invalid words with loud_gaps
   localparam int COMMON_RANGE = 96;
   localparam int NOISE_RANGE  = 24;
 
@@ -53,14 +57,15 @@ module adc_source
   // limited pilot does, so that lane 0 sees a correlation triangle one word
   // wide. The common part is the same in every band, so neighbours correlate.
   function automatic logic [ADC_WORD-1:0] make_word(input int index, input int earlier,
-                                                    input int chip, input int later);
+                                                    input int chip, input int later,
+                                                    input int level);
     logic [ADC_WORD-1:0] word;
     int sample;
     int side;
     for (int lane = 0; lane < LANES; lane++) begin
       side   = 2 * lane - 3;
-      sample = PILOT_LEVEL * ((8 - (side < 0 ? -side : side)) * chip
-                              + (side < 0 ? -side * earlier : side * later)) / 8
+      sample = level * ((8 - (side < 0 ? -side : side)) * chip
+                        + (side < 0 ? -side * earlier : side * later)) / 8
              + spread(mix(32'(index * 4 + lane) ^ 32'h5A5A_0000), COMMON_RANGE)
              + spread(mix(32'(index * 4 + lane) ^ (32'(BAND + 1) << 24)), NOISE_RANGE);
       if (sample > 511) sample = 511;
@@ -93,7 +98,8 @@ module adc_source
   // The band clock is the word reference delayed by this band's phase, so
   // word n of every band stands for the same sampling instant. A nonzero
   // own_period models a deserializer at the wrong rate: its clock then runs
-  // free and its words are hidden from the checker.
+  // free and its words are hidden from the checker. While fixed is set every
+  // word is fixed_word.
   int next_index;
   int chip;
   int last_chip;
@@ -129,7 +135,9 @@ module adc_source
       if (next_index + 1 == pilot_index) pilot_state = PRBS_SEED;
       chip = prbs_chip(pilot_state);
       adc_valid = next_valid(next_index + 1);
-      adc_data  = make_word(next_index + 1, last_chip, chip, prbs_chip(prbs_next(pilot_state)));
+      adc_data  = fixed ? fixed_word
+                        : make_word(next_index + 1, last_chip, chip, prbs_chip(prbs_next(pilot_state)),
+                                    loud_gaps && !adc_valid ? LOUD_LEVEL : PILOT_LEVEL);
       last_chip   = chip;
       pilot_state = prbs_next(pilot_state);
     end

@@ -20,6 +20,7 @@ module langur_tb;
   // ---------------------------------------------------------------------------
   localparam int      RESUME_CYCLES       = 64;
   localparam int      PILOT_RESTART_EDGES = 5;       // first edge sampling pilot_start to the reload
+  localparam int      PILOT_RESET_EDGES   = 4;       // first edge sampling the core reset's release to the last reload
   localparam int      PILOT_PAIRING       = 24;      // P, chip given to its aligned word at aln_data
   localparam int      APPLY_CYCLES        = 4;       // broadcast strobe to the bands' load, at most
   localparam int      TAP_TO_OUTPUT       = 13;      // tap selection to aln_data
@@ -233,6 +234,9 @@ module langur_tb;
   realtime own_period [4];
   realtime next_phase [4];
   logic    band_gaps  [4];
+  logic    loud_gaps;
+  logic    fixed_on;
+  logic [ADC_WORD-1:0] fixed_word;
   int      pilot_index;
   int      pilot_cycle;
   realtime ref_rise;
@@ -290,6 +294,9 @@ module langur_tb;
       .high_time   (ref_high),
       .own_period  (own_period[b]),
       .gaps        (band_gaps[b]),
+      .loud_gaps   (loud_gaps),
+      .fixed       (fixed_on),
+      .fixed_word  (fixed_word),
       .pilot_index (pilot_index),
       .adc_clk     (adc_clk[b]),
       .adc_valid   (adc_valid[b]),
@@ -710,15 +717,21 @@ module langur_tb;
     repeat (count) @(negedge clk_core_out);
   endtask
 
-  // The generators give chip 0 after the fifth core edge behind the first
-  // edge that samples the rise, and the pilot source puts chip 0 in the word
-  // that the band clocks capture in that cycle.
+  // The generators give chip 0 after their reload, and the pilot source puts
+  // chip 0 in the word that the band clocks capture in that cycle. Called
+  // just after the fall of the core clock in which the pin changes.
+  function automatic void restart_pilot_source(input int edges, input int offset_words);
+    pilot_cycle = core_cycle + 1 + edges;
+    pilot_index = ref_count + 1 + edges + int'(ref_rise < core_rise) + offset_words;
+  endfunction
+
+  // The reload comes on the fifth core edge behind the first edge that
+  // samples the rise
   task automatic pulse_pilot(input int offset_words);
     @(negedge clk_core_out);
     #(SAMPLE_DELAY);
-    pilot_start   = 1'b1;
-    pilot_cycle   = core_cycle + 1 + PILOT_RESTART_EDGES;
-    pilot_index   = ref_count + 1 + PILOT_RESTART_EDGES + int'(ref_rise < core_rise) + offset_words;
+    pilot_start = 1'b1;
+    restart_pilot_source(PILOT_RESTART_EDGES, offset_words);
     #(PILOT_PULSE);
     pilot_start = 1'b0;
     #(PILOT_PULSE);
@@ -1536,6 +1549,26 @@ module langur_tb;
     settle_traffic("after the short core reset", 1'b1, 4'hF);
     check_aligned("after the short core reset");
     check_fifo_flags("after the short core reset");
+
+    // No pilot_start after this core reset. The reset itself reloads the
+    // generators, and the pilot source restarts in step with that reload.
+    polling = 1'b0;
+    axi_lock();
+    open_restart(4'hF);
+    @(negedge clk_core_out);
+    core_rst_n = 1'b0;
+    core_cycles(12);
+    #(SAMPLE_DELAY);
+    core_rst_n = 1'b1;
+    restart_pilot_source(PILOT_RESET_EDGES, PILOT_OFFSET_WORDS);
+    for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+    axi_unlock();
+    polling = 1'b1;
+    settle_traffic("generators reloaded by the core reset", 1'b1, 4'hF);
+    check_aligned("generators reloaded by the core reset");
+    core_cycles(2048);
+    wait_updates(3, "generators reloaded by the core reset");
+    check_gain_estimates("generators reloaded by the core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1732,6 +1765,23 @@ module langur_tb;
     start_traffic(1'b1);
     settle_traffic("reset_adc", 1'b1);
     check_aligned("before the adc resets");
+
+    // Band 0 reset 32 times, each a cycle later after its FIFO start than
+    // the last, so that the resets meet every value of the 5-bit read
+    // pointer. A reader held by the adc reset flags no underflow.
+    open_restart(4'h1);
+    for (int step = 0; step < 32; step++) begin
+      @(negedge adc_clk[0]);
+      adc_rst_n[0] = 1'b0;
+      core_cycles(8);
+      @(negedge adc_clk[0]);
+      adc_rst_n[0] = 1'b1;
+      core_cycles(40 + step);
+    end
+    settle_traffic("after the adc reset series", 1'b1, 4'h1);
+    check_aligned("after the adc reset series");
+    check_fifo_flags("adc reset series");
+
     for (int b = 0; b < 4; b++) begin
       open_restart(4'(1 << b));
       @(negedge adc_clk[b]);
@@ -1775,8 +1825,8 @@ module langur_tb;
   // ---------------------------------------------------------------------------
   task automatic run_valid_gaps();
     power_up();
-    start_traffic(1'b0);
-    settle_traffic("valid_gaps", 1'b0);
+    start_traffic(1'b1);
+    settle_traffic("valid_gaps", 1'b1);
     for (int b = 1; b <= 2; b++) begin
       for (int i = 0; i < 4; i++) valid_count[i] = 0;
       band_gaps[b] = 1'b1;
@@ -1789,6 +1839,40 @@ module langur_tb;
           fail($sformatf("band %0d lost words while band %0d had gaps", i, b));
     end
     check_fifo_flags("valid_gaps");
+    gaps_in_sums();
+  endtask
+
+  // Words marked invalid take no part in the sums. Band 3's invalid words
+  // carry the pilot at three times its level, which sums that took them in
+  // would show as a louder pilot. The filter sets the pilot to its reference
+  // level over all cycles of a window, so band 3's gain must instead rise
+  // against band 0's by the ratio of cycles to valid words.
+  task automatic gaps_in_sums();
+    logic [31:0] first [2];
+    logic [31:0] last  [2];
+    int          cycles;
+    real         expected;
+    real         change;
+    read_reg(REG_APPLIED_BASE, first[0]);
+    read_reg(REG_APPLIED_BASE + 12'(16 * 3), first[1]);
+    for (int i = 0; i < 4; i++) valid_count[i] = 0;
+    cycles       = core_cycle;
+    loud_gaps    = 1'b1;
+    band_gaps[3] = 1'b1;
+    wait_updates(8, "loud gaps");
+    read_reg(REG_APPLIED_BASE, last[0]);
+    read_reg(REG_APPLIED_BASE + 12'(16 * 3), last[1]);
+    cycles       = core_cycle - cycles;
+    band_gaps[3] = 1'b0;
+    loud_gaps    = 1'b0;
+
+    expected = real'(cycles) / real'(valid_count[3]);
+    change   = (real'(last[1][15:0]) / real'(last[0][15:0])) / (real'(first[1][15:0]) / real'(first[0][15:0]));
+    note($sformatf("loud gaps: band 3 gain against band 0 changed by %.3f, %0d of %0d words valid",
+                   change, valid_count[3], cycles));
+    if (change < expected - (expected - 1.0) / 2.0 || change > expected + (expected - 1.0) / 2.0)
+      fail($sformatf("loud gaps: band 3 gain against band 0 changed by %.3f, expected %.3f", change, expected));
+    core_cycles(40);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1886,7 +1970,55 @@ module langur_tb;
     end
     strobe_coefs(coefs, "drift into the upper limit");
     core_cycles(60);
+    rounding_steps();
     check_fifo_flags("coef_update");
+  endtask
+
+  // Gain rounding next to its steps. With the same word in every cycle each lane interpolates one fixed sample.
+  // The delay leaves an odd sample in every lane, so that the low bits of
+  // both operands are set.
+  localparam logic [ADC_WORD-1:0] STEP_WORD  = {-10'sd5, 10'sd211, -10'sd101, 10'sd37};
+  localparam delay_t              STEP_DELAY = 29'h0826_6666;    // 8.15 samples
+
+  // Gain from 0.5 to 1.0 that puts sample * gain + 8192 two below a multiple
+  // of 2^14, the nearest that an odd sample and an even gain can come
+  function automatic gain_t gain_below_step(input longint sample);
+    for (longint gain = 'h2000; gain < 'h4000; gain++)
+      if (((sample * gain + 8192) & 'h3FFF) == 'h3FFE) return gain_t'(gain);
+    return '0;
+  endfunction
+
+  // Each band puts a different lane at the step, and four strobes take every
+  // lane through every band
+  task automatic rounding_steps();
+    window_t window;
+    longint  sample [LANES];
+    gain_t   gain   [LANES];
+    coef_t   coefs  [4];
+    int      k;
+    for (int w = 0; w < WINDOW_WORDS; w++) window[w] = {1'b1, STEP_WORD};
+    for (int lane = 0; lane < LANES; lane++) begin
+      k = TAP_ORIGIN + lane - tap_shift(STEP_DELAY);
+      sample[lane] = farrow(window_sample(window, k - 1), window_sample(window, k),
+                            window_sample(window, k + 1), window_sample(window, k + 2),
+                            farrow_fraction(STEP_DELAY));
+      gain[lane] = gain_below_step(sample[lane]);
+      if (gain[lane] == 0) fail($sformatf("rounding steps: no gain for lane %0d sample %0d", lane, sample[lane]));
+    end
+
+    fixed_word = STEP_WORD;
+    fixed_on   = 1'b1;
+    for (int turn = 0; turn < LANES; turn++) begin
+      for (int b = 0; b < 4; b++) begin
+        coefs[b].gain  = gain[(b + turn) % LANES];
+        coefs[b].delay = STEP_DELAY;
+        coefs[b].drift = '0;
+      end
+      strobe_coefs(coefs, $sformatf("rounding step %0d", turn));
+      core_cycles(60);
+    end
+    fixed_on = 1'b0;
+    core_cycles(60);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2131,6 +2263,9 @@ module langur_tb;
     pilot_start     = 1'b0;
     pilot_index     = 1 << 30;
     pilot_cycle     = 0;
+    loud_gaps       = 1'b0;
+    fixed_on        = 1'b0;
+    fixed_word      = '0;
     test_mode       = 1'b0;
     scan_en         = 1'b0;
     scan_in         = '0;
