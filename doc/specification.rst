@@ -439,36 +439,40 @@ Insertion and skew are measured from flat timing (section 6.3).
 3.6 Area and die
 ----------------
 
-The first sizing uses about 0.16 um2 per cell, and the figures in this section
-are estimates until the first synthesis replaces them. The die is derived from
-the partition stack with all SRAMs upright.
+The outline is derived at RTL freeze from the synthesized netlists. Each flop
+is counted with its scan twin, the growth that repair, hold buffers and the
+clock trees added in the last routed layout is added, and each utilization is
+aimed half a point above its target, because the growth moves a little with
+the outline. The partitions span the die less their margins, four of them
+stand over the south strip, and the die is 1.5 times as tall as wide. The
+narrowest partition is taken whose stack leaves the strip tall enough for the
+SRAM row and the top's free area large enough for its cells and SRAMs. The
+derivation for the frozen RTL is given below.
 
-=================  ==============================================  =============
-Item               Derivation                                      Estimate
-=================  ==============================================  =============
-Partition cells    26,000 x 0.16 um2                               4,200 um2
-Partition core     4,200 / 0.58                                    7,250 um2
-Partition outline  width of the die less 2 um                      158 x 45.9 um
-Top cells          15,000 x 0.16 um2                               2,400 um2
-SRAMs              4 x (8.36 x 28) + 2 x (8.36 x 42)               1,638 um2
-South strip        42 um SRAM height and 2 um                      44 um tall
-Channels           3 um for pass-through stage 1 and four of 2 um  11 um
-Stack              4 x 45.9 + 11 + 44                              238.6 um
-Die                1.5 W tall, W from the stack                    160 x 240 um
-Top area           160 x 240 - 4 x 158 x 45.9                      9,391 um2
-Top utilization    (2,400 + 1,638) / 9,391                         43%
-=================  ==============================================  =============
+=====================  ==================================================  =================
+Item                   Derivation                                          Value
+=====================  ==================================================  =================
+Partition cells        synthesis, 26,129 cells                             3,785.8 um2
+Partition scan growth  each flop against its scan twin                     363.3 um2
+Partition core         (3,785.8 + 363.3) x 1.06 / 0.585                    7,518 um2
+Top cells              synthesis with the partitions as boxes              4,265.3 um2
+Top scan growth        each flop against its scan twin                     503.1 um2
+SRAMs                  4 x (8.36 x 28) + 2 x (8.36 x 42)                   1,638.6 um2
+Top free area          ((4,265.3 + 503.1) x 1.28 + 1,638.6) / 0.525        14,747 um2
+Partition outline      core width w, height 7,518 / w, 0.54 um margins     170.532 x 45.630 um
+Die width              w + 1.08 + 2 x 2 um + 2 x 0.54 um, on the site grid 175.662 um
+Die height             1.5 x width, on the row grid                        263.520 um
+Die area               175.662 x 263.520                                   46,291 um2
+Channels               four between and above the partitions               4.05 um each
+South strip            what the stack leaves below band 0                  59.7 um (46 um needed)
+=====================  ==================================================  =================
 
-The die width W follows from 1.5 W = 4 x 7,250 / (W - 2) + 11 + 44, which gives
-W = 159.5 um, rounded up to 160 um. The 1.4 um of height left over goes to the
-north edge channel.
-
-With upright SRAMs the top's utilization cannot reach the target of 52%. That
-would need a top area of 4,038 / 0.52 = 7,765 um2. The strip alone takes 160 x
-44 = 7,040 um2 and the side margins 2 x 196 = 392 um2, which leaves 333 um2 for
-five channels, about 0.4 um each and less than two rows. The top utilization is
-measured at the first placement, and if it is below 52% it is listed as a miss
-with its figure. Turning the SRAMs is not a remedy (section 4.2).
+The growth figures, 6% for the partition and 28% for the top, are those of the
+routed layout before freeze. The layout built from this outline measures
+58.9% in the partition and 53.4% at the top, with every SRAM upright (run
+r04). The top's own cells came out at about 2.6 times the first estimate of
+2,400 um2, and they fill the strip and the channels to the target, so the SRAMs
+need not be turned.
 
 Top utilization is the top's cell and SRAM area over the core less the partition
 footprints. Partition utilization is cell area over the partition's core.

@@ -127,3 +127,11 @@ reason = "a NaN reaches the converter only as a filter result, and the filter fo
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch holds the last flop's scan data for half a cycle where a chain passes from one clock domain into the next"
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze
+# -----------------------------------------------------------------------------
+# The outline derived in the specification, section 3.6.
+[[goal]]
+figure = "die_area_um2"
+max    = 46291.0
