@@ -105,6 +105,14 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
 
 # -----------------------------------------------------------------------------
+# Partition bench
+# -----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "aln_band_tb"
+files    = ["model/langur_model_pkg.sv", "tests/aln_band_tb.sv"]
+plusargs = ["+test=sums"]
+
+# -----------------------------------------------------------------------------
 # Memories of the top's bench
 # -----------------------------------------------------------------------------
 # The partition holds no memory, but its bench is the top's, whose SRAMs
