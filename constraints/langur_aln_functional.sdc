@@ -132,9 +132,15 @@ set_false_path -hold -to [get_ports adc_rate]
 # Scan ports
 # -----------------------------------------------------------------------------
 # scan_out carries no data while scan_en is low, and scan_clk is not defined.
-# It gets a nominal delay so that it is not left without one, and a false path
-# keeps it out of timing.
-set_output_delay {*}$core_reference 0.0 [get_ports scan_out*]
+# Each output gets a nominal delay from the domain of its chain's last flop,
+# so that it is not left without one, and a false path keeps it out of
+# timing. Chain 17 runs through the pass-through stages.
+set core_scan_outputs {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core_reference 0.0 [get_ports $core_scan_outputs]
+set_output_delay {*}$pt_reference   0.0 [get_ports {scan_out[17]}]
 set_false_path -to [get_ports scan_out*]
 
 # -----------------------------------------------------------------------------

@@ -121,14 +121,6 @@ text   = ["if (round_nan) begin"]
 reason = "a NaN reaches the converter only as a filter result, and the filter forms none from sums the bands can ship: it takes reciprocals only of positive normal values and its operands stay far inside the FP32 range, so no infinity arises"
 
 # -----------------------------------------------------------------------------
-# Scan lockup latches
-# -----------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "a lockup latch holds the last flop's scan data for half a cycle where a chain passes from one clock domain into the next"
-
-# -----------------------------------------------------------------------------
 # Outline at RTL freeze
 # -----------------------------------------------------------------------------
 # The outline derived in the specification, section 3.6.

@@ -98,6 +98,18 @@ foreach item $sram_clocks {
   if {$best eq ""} {
     error "no register on the tree of [$old_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+
+  # The SRAM's own buffer below takes the place of the leaf buffer, so the
+  # pin joins the leaf's input net. A pin one buffer late wanted about 20 ps
+  # more hold padding on the write data, which the slow corner then paid
+  # two and a half times over in setup.
+  set leaf_driver [$best getFirstOutput]
+  if {$leaf_driver ne "NULL" && [regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+      set best [$leaf_input getNet]
+    }
+  }
   $iterm connect $best
   puts [format "%s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
           [$best getName] [expr {$best_distance / double($dbu)}]]
@@ -148,6 +160,17 @@ estimate_parasitics -placement
 # It is repaired once with the case analysis lifted, then the mode is read
 # again.
 unset_case_analysis [get_ports test_mode]
+
+# The inverted test_mode reaches only the test muxes, which sit in clock
+# paths, so its wire is priced like a clock's and its length goes unseen. A
+# buffer beside each mux makes the long net an ordinary one.
+set test_mode_buffer BUFx4_ASAP7_75t_R
+set index 0
+foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/A2] {
+  insert_buffer -buffer_cell $test_mode_buffer -load_pins [list $pin] -buffer_name test_mode_n_buffer_$index \
+    -net_name test_mode_n_$index
+  incr index
+}
 repair_design
 read_main_mode
 repair_design

@@ -19,6 +19,17 @@ set_wire_rc -clock  -layer $clock_wire_layer
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out the scan inputs, which carry nothing in the main
+# mode, so each gets its port buffer here.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [get_ports scan_in*] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads]} {
+    set name [string map {[ _ ] {}} [get_full_name $port]]
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name input_$name -net_name ${name}_buffered
+  }
+}
 repair_design
 repair_timing -setup
 detailed_placement
