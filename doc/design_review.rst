@@ -60,7 +60,8 @@ The findings in ordinary operation are listed below.
      - serious
      - One core period by default. Two cycles only for named registers that
        load on the aclk-aligned enable, each with its reason.
-     - sign-off timing with the listed exceptions
+     - sign-off and flat timing, run r04 (no multicycle path is declared,
+       and the worst path into aclk has +135.2 ps at SS)
    * - O5
      - The filter cannot start one FMA per cycle from two single-port SRAMs.
        About 440 work-memory accesses per band and a dependent wait of
@@ -173,7 +174,7 @@ The findings on the budgets are listed below.
      - The die is sized from the stack. The top's utilization is measured
        and listed as a miss if short of 52%. Turning the SRAMs is withdrawn
        (section 2, case 6).
-     - first placement, floorplan figures
+     - floorplan figures, run r04 (58.9% and 53.1%, SRAMs upright)
    * - B2
      - Four RVT cells from pin to root take about 170 ps at SS, giving
        620 ps of insertion and 650 ps with derate. Skew had no allowance for
@@ -182,7 +183,8 @@ The findings on the budgets are listed below.
      - SLVT root cells (about 110 ps), trunk 220 ps and partition 180 ps,
        510 ps in all. Skew divided into 45 ps for the derate and 55 ps as
        built.
-     - flat timing, insertion and skew
+     - flat timing, insertion and skew, run r04 (354.4 ps and 66.3 ps at
+       SS)
    * - B3
      - The filter of O5 counted by ports needs about 1,960 work-memory
        cycles of 2,048.
@@ -210,7 +212,7 @@ The findings on the budgets are listed below.
      - minor
      - The partition's IR sources are placed where the top's M7 straps cross
        its M6 pins.
-     - first placement, floorplan figures, then the partition's IR run
+     - the partition's IR run, run r04 (0.31%)
 
 2 Second review
 ===============
@@ -267,9 +269,12 @@ outcome.
        at 250 ps and the core tree at 510 ps, a write pointer bit reaches its
        core synchronizer about 180 ps before hold allows.
      - serious
-     - Not built yet. The rule is in the specification (section 5) and the
-       test plan (section 6.3), and it is timed in the layout stage.
-     - scan capture timing
+     - Fixed. Each band's adc test mux takes scan_clk from the core root,
+       so both clock pins of a partition hang on the core tree. The
+       partition's scan views give its FIFO crossings 60 ps of extra hold
+       uncertainty, and the top repairs hold in its capture view. Flat
+       capture hold went from -68.8 ps to +12.8 ps at FF (run r04).
+     - scan capture timing, run r04
    * - 6
      - The top's 52% depended on turning the SRAMs by 90 degrees, which a
        FinFET process with one gate direction cannot manufacture. With

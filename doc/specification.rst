@@ -469,7 +469,7 @@ South strip            what the stack leaves below band 0                  59.7 
 
 The growth figures, 6% for the partition and 28% for the top, are those of the
 routed layout before freeze. The layout built from this outline measures
-58.9% in the partition and 53.4% at the top, with every SRAM upright (run
+58.9% in the partition and 53.1% at the top, with every SRAM upright (run
 r04). The top's own cells came out at about 2.6 times the first estimate of
 2,400 um2, and they fill the strip and the channels to the target, so the SRAMs
 need not be turned.

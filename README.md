@@ -19,37 +19,45 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Figures are from commit 64983b9. The partition's come from its whole
-sign-off run; the top's from its last whole run, made on a layout whose RTL was
-one revision older (the accumulator's window drop), and from the flow's own
-reports of the rebuilt layout. Neither level is signed off.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for `aln_band`
+(commit f69a49d) and for `langur_aln` (commit 6b4edbc), in all three modes at
+SS, TT and FF, and the project's own checks pass on the same routed layouts.
+The RTL is frozen at commit 6b4edbc. The figures below come from those runs
+(run 4 in [runs/runs.rst](runs/runs.rst)); the partition's layout did not
+change between the two commits.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS | 0.8889 ns | partition setup +36.7 ps, hold +12.2 ps; top setup +24.0 ps, hold +12.9 ps | partition sign-off; top flow report |
+| Core clock, SS | 0.8889 ns | partition setup +34.5 ps, hold +11.7 ps; top setup +23.4 ps, hold +12.6 ps | sign-off |
+| Flat timing, all modes | no negative slack | setup +9.6 ps (SS), hold +12.8 ps (FF) | own flat timing check |
+| Scan capture, flat | no negative hold | +36.9 ps (SS), +12.8 ps (FF) | own scan capture check |
 | Throughput | 4 samples per cycle | 4.000 | bench workload run |
 | Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | bench; filter specification |
-| Partition utilization | 58% | 55.9% | flow report |
-| Top utilization | 52% | 49.5% (SRAMs upright) | flow report |
-| Channels | at most 12 um | 4.1 um | flow report |
-| SLVT share | at most 32% | 5.4% partition, 6.4% top | flow report |
-| Core insertion and skew | 600 ps, 100 ps | 383.6 ps, 77.1 ps at SS | own clock-tree check, top at clock-tree stage |
-| adc_clk insertion and skew | 550 ps, 80 ps | 171.4 ps, 21.0 ps | same |
-| Static IR drop | 1% partition, 2% top | partition passes; top 3.33% VDD, 3.07% VSS | sign-off runs |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | top function checks |
-| Mutants | 85% and 70% | top 26 of 30 and 18 of 20; partition draw 24 of 30 | sign-off runs |
+| Partition utilization | 58% | 58.9% | own floorplan check |
+| Top utilization | 52% | 53.1%, SRAMs upright | own floorplan check |
+| Die | derived outline, 46,291 um2 | 175.662 x 263.520 um | sign-off goal |
+| Channels | at most 12 um | 4.05 to 4.58 um | own floorplan check |
+| SLVT share | at most 32% | 5.4% partition, 6.8% top | own floorplan check |
+| Core insertion and skew | 600 ps, 100 ps | 354.4 ps, 66.3 ps at SS | own clock-tree check, flat |
+| adc_clk insertion and skew | 550 ps, 80 ps | 186.4 ps, 25.2 ps at SS | same |
+| Static IR drop | 1% partition, 2% top | 0.31%; 1.23% VDD, 1.27% VSS | sign-off |
+| Power, workload at TT | | 16.85 mW partition, 134.8 mW top | sign-off |
+| Coverage | 90% lines and branches | top 100% and 99.8%, partition 100% and 100% | sign-off |
+| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | sign-off |
 
-Closed: RTL, reference model and twelve-run bench (all pass in Verilator and
-the four-state simulator); constraints for three modes; both levels routed to
-GDS with no router or DRC violation; the partition passes every sign-off check
-but mutants; CI (`make ci`) passes in about 10 minutes.
+Closed: RTL, reference model, the twelve-run bench and a partition bench
+(all pass in Verilator and the four-state simulator); constraints for three
+modes and a capture view; both levels routed to GDS with no router or DRC
+violation and signed off; the project's own checks (scan shift through all 18
+chains, four-state reset, flat timing, scan capture, clock trees, floorplan
+targets), each seen to fail on its bad input; CI (`make ci`) in about 10
+minutes. `signoff/pending` holds no row.
 
-Open, listed in `signoff/pending`: the partition's mutant score (80%); the
-top's static drop; the top's levels check, which waits for the partition. The
-top's clock-tree, electrical and crossing fixes went into its rebuilt layout,
-which has not been through a whole sign-off run. The top's utilization is
-under 52% with upright SRAMs, and scan capture timing with scan_en at 0 is
-repaired in the partition only. RTL freeze is not declared yet.
+Open: five of the top's drawn mutants survive (three of 30, two of 20 in
+control logic) and one accumulator branch is never taken; both bars are met,
+but those places want sharper bench checks. The SRAMs have only a typical
+timing view, derated 10% each way, and their power is the specification's
+figure, so paths through them and the drop at them are estimates.
 
 ## Using the repository
 
@@ -61,10 +69,11 @@ Only a `SIGNOFF PASS` of that command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the band's flow through global placement, its floorplan and scan check, its equivalence to the RTL, and early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the band's flow through global placement, its floorplan and scan check, its equivalence to the RTL, and early sign-off of both levels |
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS, with the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks |
+| `make own-checks` | the project's own checks on the routed layouts; `make own-checks-bad` shows each failing on its bad input |
 
 `build/` holds every result and is never committed. It may be a link to a
 folder elsewhere.
