@@ -282,5 +282,6 @@ outcome.
      - serious
      - Fixed in the plan. SRAMs are upright only (R0, R180, MX, MY), and the
        die is sized with upright SRAMs. The top utilization is measured at
-       the first placement and listed if short.
-     - first placement, floorplan figures
+       the first placement and listed if short. With the top's cells at
+       their synthesized size the outline reaches 53.1% with upright SRAMs.
+     - floorplan figures, run r04
