@@ -977,6 +977,7 @@ module langur_tb;
     check_fifo_flags("reduced");
     disabled_band_kept(2);
     window_length(1);
+    long_window_gain();
   endtask
 
   // Windows of 256 x 2^n cycles each start an update, which is shorter
@@ -995,6 +996,27 @@ module langur_tb;
       fail($sformatf("window of %0d cycles: %0d updates in 6144 core cycles, expected %0d",
                      256 << size, last - first, expected));
   endtask
+
+  // A window of 2048 cycles is the first whose T, a single set bit at 2^11,
+  // takes the widest fine shift in the integer conversion. The gain that
+  // brings the pilot to A_REF does not depend on the window length, so after
+  // eight such updates it must be within 20% of 0.1 (0x0666).
+  localparam logic [15:0] GAIN_NEAR_LOW  = 16'h0520;
+  localparam logic [15:0] GAIN_NEAR_HIGH = 16'h07B0;
+
+  task automatic long_window_gain();
+    logic [31:0] gain;
+    write_reg(REG_CTRL, 32'h0000_031B);
+    wait_updates(8, "window of 2048 cycles");
+    for (int b = 0; b < 4; b++) begin
+      if (b == 2) continue;
+      read_reg(REG_APPLIED_BASE + 12'(16 * b), gain);
+      if (gain[15:0] < GAIN_NEAR_LOW || gain[15:0] > GAIN_NEAR_HIGH)
+        fail($sformatf("window of 2048 cycles: band %0d gain estimate %h, expected %h to %h", b, gain[15:0],
+                       GAIN_NEAR_LOW, GAIN_NEAR_HIGH));
+    end
+  endtask
+
 
   // A band without windows is only predicted, over a time of zero, so the
   // filter broadcasts its coefficients unchanged while the others update.
