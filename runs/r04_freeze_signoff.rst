@@ -195,10 +195,24 @@ Not checked
 
 The SRAMs have a typical timing view only, derated 10% each way, so paths
 that touch them are estimates, and their power is the figure of the
-specification. Three of the top's 30 drawn mutants survive, and two of its 20
-control mutants: a carry bit of a partition's window sums, one bit of the
+specification. Three of the top's 30 drawn mutants survived this run, and two of its 20
+control mutants: a carry bit of a partition's lag-3 sum, one bit of the
 filter's integer-to-float stage, the first stage of a write-pointer
 synchronizer stuck at 0, the window-end shift of a partition's sum banks
 stuck at 1, and the window-open flag of one accumulator. Both draws pass
-their bars; these survivors still want sharper bench checks. One branch of
+their bars. A later bench check with 2048-cycle windows (commit 674992e)
+catches the integer-to-float bit: ``signoff run --only
+design,bench,coverage,mutants`` then gave 28 of 30 and 18 of 20, with
+gatesim and the other checks not re-run for that bench. The other four
+remain, and no proof that they are unobservable was attempted. One branch of
 the accumulator (corr_accum, line 169) is never taken by the bench.
+
+Clean checkout
+==============
+
+``make signoff THREADS=8`` in a fresh clone of commit b170e5e rebuilt both
+levels from synthesis to GDS, ran the sign-off command on both and the
+project's checks, and ended with SIGNOFF PASS for ``aln_band`` (27 passed)
+and ``langur_aln`` (29 passed) and every project check passing. The lock
+check found no locked set beside the clone to compare with, and was not
+applicable there.

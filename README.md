@@ -43,7 +43,7 @@ change between the two commits.
 | Static IR drop | 1% partition, 2% top | 0.31%; 1.23% VDD, 1.27% VSS | sign-off |
 | Power, workload at TT | | 16.85 mW partition, 134.8 mW top | sign-off |
 | Coverage | 90% lines and branches | top 100% and 99.8%, partition 100% and 100% | sign-off |
-| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | sign-off |
+| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20 (28 of 30 by the design's bench alone, which binds at a release); top 27 of 30 and 18 of 20, 28 of 30 with the bench of commit 674992e | sign-off; function checks of that commit |
 
 Closed: RTL, reference model, the twelve-run bench and a partition bench
 (all pass in Verilator and the four-state simulator); constraints for three
@@ -51,13 +51,23 @@ modes and a capture view; both levels routed to GDS with no router or DRC
 violation and signed off; the project's own checks (scan shift through all 18
 chains, four-state reset, flat timing, scan capture, clock trees, floorplan
 targets), each seen to fail on its bad input; CI (`make ci`) in about 10
-minutes. `signoff/pending` holds no row.
+minutes. `signoff/pending` holds no row. `make signoff` on a clean checkout
+of commit b170e5e rebuilt both levels to GDS and gave SIGNOFF PASS on both,
+with every project check passing.
 
-Open: five of the top's drawn mutants survive (three of 30, two of 20 in
-control logic) and one accumulator branch is never taken; both bars are met,
-but those places want sharper bench checks. The SRAMs have only a typical
-timing view, derated 10% each way, and their power is the specification's
-figure, so paths through them and the drop at them are estimates.
+Open: four of the top's drawn mutants survive (a carry of one partition's
+lag-3 sum, the first stage of a write-pointer synchronizer, the sum-bank
+shift of one partition and an accumulator's window-open flag), and one
+accumulator branch (corr_accum, line 169) is never taken. Both bars are met.
+As far as the bench work found, the first and third alter only lag sums that
+the filter does not read in that window kind, the second moves the FIFO's
+start by less than the word that the specification allows, and the fourth
+feeds a busy flag that the shipping order already covers; none is proved
+unobservable. The partition's own bench catches the sum-bank shift in the
+partition's draw. The SRAMs have only a
+typical timing view, derated 10% each way, and their power is the
+specification's figure, so paths through them and the drop at them are
+estimates.
 
 ## Using the repository
 
