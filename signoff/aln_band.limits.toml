@@ -33,3 +33,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# Outline at RTL freeze: 170.532 x 45.630 um, from the 58% utilization target
+[[goal]]
+figure = "die_area_um2"
+max = 7782

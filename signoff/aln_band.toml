@@ -132,11 +132,3 @@ model = ["models/fakeregfile_64x64.v"]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch holds the last adc_clk flop's scan data for half a cycle where a chain passes into the clk_core flops"
-
-# -----------------------------------------------------------------------------
-# Outline at RTL freeze
-# -----------------------------------------------------------------------------
-# The outline derived in the specification, section 3.6.
-[[goal]]
-figure = "die_area_um2"
-max    = 7782.0

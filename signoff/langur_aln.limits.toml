@@ -104,3 +104,9 @@ min = 4.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 2048
+
+# Outline at RTL freeze: 175.662 x 263.520 um, aspect 1.5, from the
+# utilization targets (58% partition, 52% top)
+[[goal]]
+figure = "die_area_um2"
+max = 46291

@@ -119,11 +119,3 @@ reason = "the mux reports both or neither clock only while the core clock is sto
 module = "coef_bcast"
 text   = ["if (round_nan) begin"]
 reason = "a NaN reaches the converter only as a filter result, and the filter forms none from sums the bands can ship: it takes reciprocals only of positive normal values and its operands stay far inside the FP32 range, so no infinity arises"
-
-# -----------------------------------------------------------------------------
-# Outline at RTL freeze
-# -----------------------------------------------------------------------------
-# The outline derived in the specification, section 3.6.
-[[goal]]
-figure = "die_area_um2"
-max    = 46291.0
