@@ -22,5 +22,11 @@ source $constraints/langur_aln_scan.sdc
 # The tester drives the functional inputs half a scan period after each
 # capture edge, so they take neither setup nor hold from their own edge.
 set_input_delay  {*}$scan_reference 2500.0 $functional_inputs
+
+# The tester strobes the functional outputs 2000 ps before each capture edge,
+# so what that edge launches changes after the strobe, and the outputs take
+# no hold from their own edge. A minimum of 0 made the flow pad the
+# pass-through outputs with about 190 ps of hold buffers at SS, which was then
+# the worst functional setup path.
 set_output_delay {*}$scan_reference -max 2000.0 $functional_outputs
-set_output_delay {*}$scan_reference -min 0.0    $functional_outputs
+set_output_delay {*}$scan_reference -min 2000.0 $functional_outputs
