@@ -175,6 +175,21 @@ CLOCK_TREE_BAD = $(CLOCK_TREE) --modes full_rate --extra-sdc tests/cases/clock_t
 check-clock-tree-bad: $(PARASITICS)
 	$(call expect_failure,$(CLOCK_TREE_BAD),$(CHECKS)/clock_tree_bad.log,clock_tree,over limit)
 
+# Worst flat path of each class with its place on the layout, the SRAMs'
+# typical-view share and the clock-gating checks, in both functional modes.
+PATH_CLASSES = $(SCENES) --check path_classes --script scripts/path_classes.tcl --corners SS FF \
+               --modes full_rate reduced_rate
+
+.PHONY: path-classes path-classes-bad
+path-classes path-classes-bad: override THREADS = $(OWN_CHECK_THREADS)
+path-classes: $(PARASITICS)
+	$(PATH_CLASSES) --out $(CHECKS)/path_classes
+	python3 scripts/path_table.py --reports $(CHECKS)/path_classes --top-def $(call level_def,langur_aln) \
+	  --band-def $(call level_def,aln_band) --out $(CHECKS)/path_classes/table.txt
+
+path-classes-bad: $(PARASITICS)
+	$(call expect_failure,$(PATH_CLASSES) --extra-sdc tests/cases/flat_timing_uncertainty.sdc --out $(CHECKS)/path_classes_bad,$(CHECKS)/path_classes_bad.log,path_classes,negative slack)
+
 # -----------------------------------------------------------------------------
 # 5 SLVT share, utilization and channels
 # -----------------------------------------------------------------------------
