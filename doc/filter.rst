@@ -19,16 +19,17 @@ run the same program, interleaved through one pipelined FP32 fused multiply-add
 The state and the constants sit in one ``sram_1p_256x32`` (``u_state_ram``) and
 the covariance in another (``u_cov_ram``). Every operation reads at most one
 word from each of them. Intermediate values stay in a working register file of
-17 words per band, which the FMA writes directly, so a dependent operation
+16 words per band, which the FMA writes directly, so a dependent operation
 never waits for a memory round trip.
 
 An update has three phases. The extraction phase reads the band's sums from
 ``corr_accum``, forms the measurements in integer arithmetic and converts them
 to FP32. The program phase runs a fixed microcode of 92 steps, in which every
 step dispatches one operation for each band. Every result written to a band's
-gain, delay or delay drift register is passed to ``coef_bcast`` as it is
-written, and the broadcast phase ends the update with ``coef_strobe``. A whole
-update of all four bands takes at most 737 core cycles.
+gain state word or to its delay or delay drift register is passed to
+``coef_bcast`` as it is written, and the broadcast phase ends the update with
+``coef_strobe``. A whole update of all four bands takes at most 737 core
+cycles.
 
 2 Ports
 =======
@@ -235,12 +236,13 @@ executing the steps one after the other in order.
 3.4 Broadcast
 -------------
 
-Every write-back of the program to the working register ``XG``, ``XD`` or
-``XDD`` of a band (registers 9, 4 and 5) also raises ``coef_write`` for one
-cycle with the band, the kind and the result. Register 4 holds ``XGD`` for the
-first steps, and the write of ``XD`` in step 6 replaces it, so the last value
-of each band and kind is the register's content at the end of the program. The
-last such write is dispatched in step 73, more than 70 cycles ahead of the strobe.
+Every write-back of the program to the state word ``XG`` of a band, or to its
+working register ``XD`` or ``XDD`` (registers 4 and 5), also raises
+``coef_write`` for one cycle with the band, the kind and the result. Register 4
+holds ``XGD`` for the first steps, and the write of ``XD`` in step 6 replaces
+it, so the last value of each band and kind is the content of the state word or
+register at the end of the program. The last such write is dispatched in step
+73, more than 70 cycles ahead of the strobe.
 
 Nine cycles after the last dispatch ``updates`` increments, ``update_cycles_last``
 takes the length of the update in cycles from cycle 0 to the strobe, both
@@ -623,12 +625,15 @@ numbers of the microcode are offsets in that range.
 6.3 Working registers
 ---------------------
 
-Each band has 17 working registers. A register holds several values whose
+Each band has 16 working registers. A register holds several values whose
 lifetimes do not overlap, as listed below. ``T``, ``S``, ``D4`` and ``OFF``
-are written by the extraction. ``XG``, ``XD`` and ``XDD`` hold the state from
-their first write to the broadcast. ``H22``, ``H23`` and ``H33`` are copies of
-covariance words, ``A0`` to ``A2`` are partial sums of the prediction and
-``C00`` to ``C13`` hold the covariance columns used by the updates.
+are written by the extraction. ``XD`` and ``XDD`` hold the state from their
+first write to the broadcast. The gain ``XG`` has no register and is kept in
+the state memory alone, because the steps that read it (37, 44 and 71) come at
+least 27 steps after its write and read no other state word. ``H22``,
+``H23`` and ``H33`` are copies of covariance words, ``A0`` to ``A2`` are
+partial sums of the prediction and ``C00`` to ``C13`` hold the covariance
+columns used by the updates.
 
 The register numbers are listed in the next table.
 
@@ -656,7 +661,7 @@ The register numbers are listed in the next table.
    * - 8
      - ``H33``, ``C00``, ``KD2``
    * - 9
-     - ``XG``
+     - ``RS``, ``KG3``
    * - 10
      - ``C03``, ``KD3``
    * - 11
@@ -669,8 +674,6 @@ The register numbers are listed in the next table.
      - ``C02``
    * - 15
      - ``C01``
-   * - 16
-     - ``RS``, ``KG3``
 
 6.4 Program
 -----------
@@ -691,7 +694,7 @@ Step  Class   Operation                     Result
 2     all     c.P22 * 1 + -0                H22
 3     all     c.P23 * 1 + -0                H23
 4     all     c.P33 * 1 + -0                H33
-5     all     T * XGD + s.XG                XG, s.XG
+5     all     T * XGD + s.XG                s.XG
 6     all     T * XDD + s.XD                XD, s.XD
 7     all     T * H23 + c.P03               C03, c.P03
 8     coarse  OFF * 1 + XD                  XD, s.XD
@@ -723,14 +726,14 @@ Step  Class   Operation                     Result
 34    fine    D4 * RS + -0                  YD
 35    fine    U * s.A_REF + -1              W
 36    fine    -VG * R1G + 1                 E2G
-37    fine    XG * W + -0                   YG
+37    fine    s.XG * W + -0                 YG
 38    fine    R1G * E2G + R1G               RVG
 39    --      (no dispatch)
 40    fine    C00 * RVG + -0                KG0
 41    fine    C01 * RVG + -0                KG1
 42    fine    C02 * RVG + -0                KG2
 43    fine    C03 * RVG + -0                KG3
-44    fine    KG0 * YG + XG                 XG, s.XG
+44    fine    KG0 * YG + s.XG               s.XG
 45    fine    KG1 * YG + XD                 XD, s.XD
 46    fine    KG3 * YG + XDD                XDD, s.XDD
 47    fine    -KG1 * C01 + c.P11            C11, c.P11
@@ -757,7 +760,7 @@ Step  Class   Operation                     Result
 68    fine    C11 * RVD + -0                KD1
 69    fine    C12 * RVD + -0                KD2
 70    fine    C13 * RVD + -0                KD3
-71    fine    KD0 * YD + XG                 XG, s.XG
+71    fine    KD0 * YD + s.XG               s.XG
 72    fine    KD1 * YD + XD                 XD, s.XD
 73    fine    KD3 * YD + XDD                XDD, s.XDD
 74    fine    -KD0 * C01 + c.P00            c.P00
@@ -836,9 +839,9 @@ four coarse bands.
      - 248 of 377 cycles
      - 104 of 377 cycles
    * - State memory (reads + writes)
-     - 13 + 10
+     - 16 + 10
      - 9 + 3
-     - 92 of 377 cycles
+     - 104 of 377 cycles
      - 48 of 377 cycles
    * - Whole update at ``L`` = 14
      -

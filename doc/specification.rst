@@ -373,7 +373,7 @@ starts one operation per band in turn, and the broadcast. The worst case is four
 bands in coarse acquisition with the longest sum-read latency, which takes 737
 cycles and leaves 1,311 cycles (64%) of the limit. With four bands in fine
 tracking the covariance memory is busy in 248 of the 377 cycles of the program
-phase and the state memory in 92, so the memories do not limit the update. The
+phase and the state memory in 104, so the memories do not limit the update. The
 workload run reports the longest update as ``update_cycles``, and UPDATE_CYCLES
 shows it in the registers.
 

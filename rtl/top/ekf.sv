@@ -396,7 +396,7 @@ module ekf
   // Register read in the issue cycle
   // ---------------------------------------------------------------------------
   // The band and the register number of each operand are decoded while the
-  // class is checked, so the read is a plain AND-OR of 68 words. A result
+  // class is checked, so the read is a plain AND-OR of 64 words. A result
   // written back in the issue cycle is taken from the FMA output instead,
   // which keeps the rule that an operation two steps later sees it.
   logic [3:0]                read_band;
@@ -477,27 +477,32 @@ module ekf
   // ---------------------------------------------------------------------------
   // Coefficients to the broadcast
   // ---------------------------------------------------------------------------
-  // Every write-back to XG, XD or XDD is passed on with the result, so the
-  // broadcast converts each value as it is written and holds the last one.
-  // Register XD holds XGD for a few steps first, which the later write of XD
-  // replaces long before the strobe.
+  // Every write-back to state word XG or to register XD or XDD is passed on
+  // with the result, so the broadcast converts each value as it is written
+  // and holds the last one. Register XD holds XGD for a few steps first,
+  // which the later write of XD replaces long before the strobe.
   logic [4:0] next_reg_addr;
+  logic       next_gain;
 
   assign next_reg_addr = tag_reg_addr[WRITEBACK-1];
+  assign next_gain     = (tag_mem_write[WRITEBACK-1] == MEM_STATE) & (tag_mem_addr[WRITEBACK-1] == STATE_XG);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_write <= 1'b0;
     end else begin
-      coef_write <= tag_valid[WRITEBACK-1] & tag_reg_write[WRITEBACK-1]
-                  & ((next_reg_addr == REG_XG) | (next_reg_addr == REG_XD) | (next_reg_addr == REG_XDD));
+      coef_write <= tag_valid[WRITEBACK-1]
+                  & (next_gain
+                   | (tag_reg_write[WRITEBACK-1] & ((next_reg_addr == REG_XD) | (next_reg_addr == REG_XDD))));
     end
     coef_band <= tag_band[WRITEBACK-1];
-    case (next_reg_addr)
-      REG_XG:  coef_kind <= KIND_GAIN;
-      REG_XD:  coef_kind <= KIND_DELAY;
-      default: coef_kind <= KIND_DRIFT;
-    endcase
+    if (next_gain) begin
+      coef_kind <= KIND_GAIN;
+    end else if (next_reg_addr == REG_XD) begin
+      coef_kind <= KIND_DELAY;
+    end else begin
+      coef_kind <= KIND_DRIFT;
+    end
   end
 
   assign coef_value = result;

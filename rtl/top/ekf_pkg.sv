@@ -8,7 +8,7 @@ package ekf_pkg;
   // Microcode word
   // ---------------------------------------------------------------------------
   localparam int STEPS     = 92;
-  localparam int REGISTERS = 17;
+  localparam int REGISTERS = 16;
 
   typedef enum logic [1:0] {
     CLASS_ALL    = 2'd0,
@@ -60,7 +60,11 @@ package ekf_pkg;
   localparam logic [4:0] REG_OFF = 5'd3;
   localparam logic [4:0] REG_XD  = 5'd4;
   localparam logic [4:0] REG_XDD = 5'd5;
-  localparam logic [4:0] REG_XG  = 5'd9;
+
+  // ---------------------------------------------------------------------------
+  // State words
+  // ---------------------------------------------------------------------------
+  localparam logic [3:0] STATE_XG = 4'd0;
 
   // ---------------------------------------------------------------------------
   // Coefficient kinds presented to the broadcast
