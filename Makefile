@@ -308,6 +308,9 @@ picture: $(BAND)/final.odb $(TOP)/final.odb
 SIGNOFF_JOBS ?= 4
 
 -include scripts/checks.mk
+-include scripts/view_checks.mk
+-include scripts/rate_switch.mk
+-include scripts/handoff.mk
 
 .PHONY: signoff signoff-band signoff-top
 signoff-band: $(BAND)/final.gds
