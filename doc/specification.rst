@@ -696,7 +696,9 @@ reset_adc    ``adc_rst_n_b`` of one band alone in mid-traffic, with a word in
 reset_pt     ``pt_rst_n`` alone in mid-traffic, with a word in the first
              pt_clk cycle after release
 valid_gaps   gaps in ``adc_valid`` of one band while the others stream, with
-             ``aln_valid`` low on exactly the words whose taps hold a gap
+             ``aln_valid`` low on exactly the words whose taps hold a gap,
+             and the filter stopped for 257 windows, with its registers
+             unchanged meanwhile and its estimates in bounds once it resumes
 coef_update  delay updates that cross word boundaries in both directions,
              with the assertion that gain and delay change on the same word
              in all bands within 4 cycles of the strobe
@@ -707,8 +709,11 @@ rate_switch  eight switches under traffic and a core reset in the middle of
              the settling time
 passthrough  the 257-bit bus with gaps and a latency of two pt_clk cycles
 phases       several adc_clk phases against the core clock with the overflow
-             flag read back clear, and a pilot offset by whole words from the
-             start of the local generators, which acquisition must find
+             flag read back clear, a pilot offset by one and two whole words
+             either way from the start of the local generators, which
+             acquisition must find, once with lane 0 on a word edge, and two
+             band clocks paused, after which the underflow flag is set and
+             their latency drops by three words
 ===========  ================================================================
 
 The rate_switch run is also the netlist test of the rate switch. The sign-off

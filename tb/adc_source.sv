@@ -15,6 +15,7 @@ module adc_source
   input  var realtime         phase,
   input  var realtime         high_time,
   input  var realtime         own_period,
+  input  logic                paused,
   input  logic                gaps,
   input  logic                loud_gaps,
   input  logic                fixed,
@@ -98,8 +99,9 @@ module adc_source
   // The band clock is the word reference delayed by this band's phase, so
   // word n of every band stands for the same sampling instant. A nonzero
   // own_period models a deserializer at the wrong rate: its clock then runs
-  // free and its words are hidden from the checker. While fixed is set every
-  // word is fixed_word.
+  // free and its words are hidden from the checker. While paused is set the
+  // clock stays low and the words of those cycles are lost. While fixed is
+  // set every word is fixed_word.
   int next_index;
   int chip;
   int last_chip;
@@ -119,9 +121,11 @@ module adc_source
         @(posedge adc_ref);
         next_index = ref_count;
         #(phase);
-        adc_clk    = 1'b1;
-        last_word  = {adc_valid, adc_data};
-        word_count = next_index;
+        if (!paused) begin
+          adc_clk    = 1'b1;
+          last_word  = {adc_valid, adc_data};
+          word_count = next_index;
+        end
         #(high_time);
       end else begin
         #(own_period / 2.0);

@@ -40,6 +40,10 @@ module langur_tb;
   localparam realtime SETTLE_DELAY        = 0.001;
   localparam realtime RUN_LIMIT           = 120000.0;  // ns of simulated time per run
 
+  // A netlist run with delays widens or narrows the pulses at clk_core_out by
+  // a few ps, so the new clock is known by a width near its own.
+  localparam int      NEW_CLOCK_TOLERANCE_PS = 50;
+
   // ---------------------------------------------------------------------------
   // Ports of the design
   // ---------------------------------------------------------------------------
@@ -234,6 +238,7 @@ module langur_tb;
   realtime own_period [4];
   realtime next_phase [4];
   logic    band_gaps  [4];
+  logic    band_paused [4];
   logic    loud_gaps;
   logic    fixed_on;
   logic [ADC_WORD-1:0] fixed_word;
@@ -293,6 +298,7 @@ module langur_tb;
       .phase       (band_phase[b]),
       .high_time   (ref_high),
       .own_period  (own_period[b]),
+      .paused      (band_paused[b]),
       .gaps        (band_gaps[b]),
       .loud_gaps   (loud_gaps),
       .fixed       (fixed_on),
@@ -346,6 +352,7 @@ module langur_tb;
   realtime core_rise;
   realtime core_fall;
   int      shortest_pulse_ps;
+  int      short_pulses;
   bit      switch_watch;
   logic    switch_rate;
   int      new_clock_cycle;
@@ -364,6 +371,7 @@ module langur_tb;
     core_rise         = 0.0;
     core_fall         = 0.0;
     shortest_pulse_ps = 1000000;
+    short_pulses      = 0;
     switch_watch      = 1'b0;
     new_clock_count   = 0;
     late_deserializer = 1'b0;
@@ -373,11 +381,18 @@ module langur_tb;
     return int'($floor(width * 1000.0 + 0.5));
   endfunction
 
+  // A clock whose duty cycle is off repeats its short pulse every cycle, so
+  // only the first one is reported and the rest are counted.
+  function automatic void short_pulse(input string message);
+    if (short_pulses == 0) fail(message);
+    short_pulses++;
+  endfunction
+
   always @(posedge clk_core_out) begin
     core_high = 1'b1;
     core_rise = $realtime;
     if (known_watch && pulse_ps(core_rise - core_fall) < MIN_PULSE_PS)
-      fail($sformatf("clk_core_out low pulse of %0d ps", pulse_ps(core_rise - core_fall)));
+      short_pulse($sformatf("clk_core_out low pulse of %0d ps", pulse_ps(core_rise - core_fall)));
     if (known_watch && pulse_ps(core_rise - core_fall) < shortest_pulse_ps)
       shortest_pulse_ps = pulse_ps(core_rise - core_fall);
   end
@@ -393,12 +408,13 @@ module langur_tb;
       if (!aln_valid[b]) dropped[b] = 1'b1;
     end
     if (known_watch && pulse_ps(core_fall - core_rise) < MIN_PULSE_PS)
-      fail($sformatf("clk_core_out high pulse of %0d ps", pulse_ps(core_fall - core_rise)));
+      short_pulse($sformatf("clk_core_out high pulse of %0d ps", pulse_ps(core_fall - core_rise)));
     if (known_watch && pulse_ps(core_fall - core_rise) < shortest_pulse_ps)
       shortest_pulse_ps = pulse_ps(core_fall - core_rise);
 
     new_high = switch_rate ? fast_high : slow_high;
-    if (switch_watch && pulse_ps(core_fall - core_rise) == pulse_ps(new_high)) begin
+    if (switch_watch && pulse_ps(core_fall - core_rise) > pulse_ps(new_high) - NEW_CLOCK_TOLERANCE_PS
+                     && pulse_ps(core_fall - core_rise) < pulse_ps(new_high) + NEW_CLOCK_TOLERANCE_PS) begin
       switch_watch    = 1'b0;
       new_clock_cycle = core_cycle;
       new_clock_count++;
@@ -831,6 +847,37 @@ module langur_tb;
     read_reg(REG_STATUS, status);
     if (status[7:4] != 0) fail($sformatf("%s: FIFO overflow flags %b", what, status[7:4]));
     if (status[19:16] != 0) fail($sformatf("%s: FIFO underflow flags %b", what, status[19:16]));
+  endtask
+
+  // Filter stopped, with its state and registers standing still
+  task automatic stop_filter(input logic [31:0] ctrl, input string what);
+    logic [31:0] status;
+    int          waited;
+    write_reg(REG_CTRL, ctrl);
+    waited = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      waited++;
+    end while (status[24] && waited < 200);
+    if (status[24]) fail($sformatf("%s: filter still busy after it was stopped", what));
+  endtask
+
+  task automatic wait_coarse_pending(input logic [3:0] bands, input string what);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      waited++;
+    end while ((status[15:12] & bands) != bands && waited < 200);
+    if ((status[15:12] & bands) != bands)
+      fail($sformatf("%s: no coarse window after the restart (STATUS %h)", what, status));
+  endtask
+
+  task automatic restart_fifos(input logic [3:0] bands);
+    for (int b = 0; b < 4; b++) if (bands[b]) adc_rst_n[b] = 1'b0;
+    core_cycles(20);
+    for (int b = 0; b < 4; b++) if (bands[b]) adc_rst_n[b] = 1'b1;
   endtask
 
   task automatic start_traffic(input bit filter);
@@ -1862,6 +1909,30 @@ module langur_tb;
     end
     check_fifo_flags("valid_gaps");
     gaps_in_sums();
+    stopped_filter();
+  endtask
+
+  // While the filter is stopped the accumulators keep adding windows, more
+  // than the 255 that a bank's window count holds here. Nothing is broadcast
+  // meanwhile and the filter's registers stand still. Once it runs again its
+  // first updates take the long bank, and the estimates stay in bounds.
+  localparam int STOPPED_WINDOWS = 257;
+
+  task automatic stopped_filter();
+    logic [31:0] first [14];
+    logic [31:0] last  [14];
+    stop_filter(32'h0000_000F, "filter stopped");
+    read_core_view(first);
+    core_cycles(STOPPED_WINDOWS * 256);
+    read_core_view(last);
+    foreach (first[i])
+      if (last[i] !== first[i])
+        fail($sformatf("filter stopped: core state word %0d moved from %h to %h", i, first[i], last[i]));
+    write_reg(REG_CTRL, 32'h0000_001F);
+    wait_updates(3, "filter restarted");
+    check_gain_estimates("filter restarted");
+    check_aligned("filter restarted");
+    check_fifo_flags("filter restarted");
   endtask
 
   // Words marked invalid take no part in the sums. Band 3's invalid words
@@ -2148,33 +2219,128 @@ module langur_tb;
   // ---------------------------------------------------------------------------
   // Run: phases
   // ---------------------------------------------------------------------------
+  // Delay that puts lane 0 on sample 3 of the word whose middle it held.
+  // The filter keeps lane 0 in the middle of a word, between samples 1 and
+  // 2, where the pilot of that word outweighs the other signals and every
+  // product of the peak lag is positive. On sample 3 the next word's pilot
+  // weighs 3/8, so where the two chips differ some products are negative.
+  function automatic delay_t word_edge(input delay_t delay);
+    return (delay - (delay_t'(1) << FRAC_BITS)) & ~((delay_t'(1) << FRAC_BITS) - 1);
+  endfunction
+
+  // The pilot is restarted words later than the last start, negative for
+  // earlier, and every FIFO restarts. The coarse window must move each band's
+  // latency by four samples a word against the new pilot. With on_edge set,
+  // the filter is stopped and the coarse window is summed with lane 0 on a
+  // word edge, so that the peak lag adds products of both signs, and the
+  // filter takes the window when it starts again.
+  task automatic pilot_moved(input int offset_words, input int words, input bit on_edge, input string what);
+    longint      first [4];
+    longint      moved;
+    logic [31:0] value [3];
+    coef_t       coef;
+    for (int b = 0; b < 4; b++) first[b] = latency[b];
+    if (on_edge) begin
+      stop_filter(32'h0000_002F, what);
+      for (int b = 0; b < 4; b++) begin
+        for (int field = 0; field < 3; field++)
+          read_reg(REG_APPLIED_BASE + 12'(16 * b + 4 * field), value[field]);
+        coef = '{gain: value[0][15:0], delay: word_edge(value[1][28:0]), drift: value[2][15:0]};
+        write_reg(REG_BAND_BASE + 12'(16 * b), 32'(coef.gain));
+        write_reg(REG_BAND_BASE + 12'(16 * b + 4), 32'(coef.delay));
+        write_reg(REG_BAND_BASE + 12'(16 * b + 8), 32'(coef.drift));
+        offer_coef(b, coef);
+      end
+      write_reg(REG_COEF_STROBE, 32'h1);
+      core_cycles(40);
+    end
+    pulse_pilot(offset_words);
+    open_restart(4'hF);
+    restart_fifos(4'hF);
+    if (on_edge) begin
+      wait_coarse_pending(4'hF, what);
+      write_reg(REG_CTRL, 32'h0000_001F);
+    end
+    settle_traffic(what, 1'b1, 4'hF);
+    check_aligned(what);
+    for (int b = 0; b < 4; b++) begin
+      moved = latency[b] - first[b];
+      if (moved + (longint'(4 * words) << FRAC_BITS) >= PILOT_TOLERANCE
+          || moved + (longint'(4 * words) << FRAC_BITS) <= -PILOT_TOLERANCE)
+        fail($sformatf("%s: band %0d latency moved by %.3f samples, expected %0d", what, b,
+                       real'(moved) / 16777216.0, -4 * words));
+    end
+  endtask
+
+  // A band clock that stops empties that band's FIFO. Its reader then gives
+  // invalid words and flags underflow, and once the clock runs again it
+  // reads each word as soon as its view of the write pointer shows one, not
+  // four. The band's latency therefore drops by three words, and the other
+  // bands run on unchanged. The filter is stopped meanwhile, and the paused
+  // bands are then restarted and acquire again.
+  localparam int PAUSE_WORDS = 12;
+
+  task automatic clock_pause(input logic [3:0] bands);
+    longint      first  [4];
+    int          count  [4];
+    longint      moved;
+    longint      expected;
+    logic [31:0] status;
+    int          waited;
+    string       what;
+    what = $sformatf("adc clocks of bands %b paused", bands);
+    stop_filter(32'h0000_000F, what);
+    for (int b = 0; b < 4; b++) begin
+      first[b]  = latency[b];
+      count[b]  = relocks[b];
+    end
+    open_restart(bands);
+    @(posedge adc_ref);
+    for (int b = 0; b < 4; b++) band_paused[b] = bands[b];
+    repeat (PAUSE_WORDS) @(posedge adc_ref);
+    for (int b = 0; b < 4; b++) band_paused[b] = 1'b0;
+
+    // The checker finds each paused band's new latency
+    waited = 0;
+    while (waited < 3000) begin
+      bit found;
+      found = 1'b1;
+      for (int b = 0; b < 4; b++)
+        if (bands[b] && (relocks[b] == count[b] || !locked[b])) found = 1'b0;
+      if (found) break;
+      core_cycles(1);
+      waited++;
+    end
+    wait_all_locked(3000, what);
+    for (int b = 0; b < 4; b++) begin
+      expected = bands[b] ? -(longint'(4 * (FIFO_OFFSET - 1)) << FRAC_BITS) : 0;
+      moved    = latency[b] - first[b];
+      if (moved - expected >= ALIGN_TOLERANCE || expected - moved >= ALIGN_TOLERANCE)
+        fail($sformatf("%s: band %0d latency moved by %.3f samples, expected %.0f", what, b,
+                       real'(moved) / 16777216.0, real'(expected) / 16777216.0));
+    end
+    read_reg(REG_STATUS, status);
+    if (status[7:4] !== 4'h0 || status[19:16] !== bands)
+      fail($sformatf("%s: overflow flags %b and underflow flags %b", what, status[7:4], status[19:16]));
+    write_reg(REG_STATUS, 32'h000F_0000);
+
+    restart_fifos(bands);
+    wait_coarse_pending(bands, what);
+    write_reg(REG_CTRL, 32'h0000_001F);
+    settle_traffic(what, 1'b1, bands);
+    check_aligned(what);
+    check_fifo_flags(what);
+  endtask
+
   task automatic run_phases();
-    longint first [4];
-    longint moved;
-    int     resume;
+    int      resume;
     realtime offsets [4] = '{0.1, 0.55, 0.3, 0.8};
     power_up();
     start_traffic(1'b1);
     settle_traffic("phases", 1'b1);
     check_aligned("phases, first pilot offset");
     check_fifo_flags("phases, first segment");
-    for (int b = 0; b < 4; b++) first[b] = latency[b];
-
-    // Pilot one word later, then every FIFO restarts
-    pulse_pilot(PILOT_OFFSET_WORDS + 1);
-    open_restart(4'hF);
-    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b0;
-    core_cycles(20);
-    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b1;
-    settle_traffic("phases, second pilot offset", 1'b1, 4'hF);
-    check_aligned("phases, second pilot offset");
-    for (int b = 0; b < 4; b++) begin
-      moved = latency[b] - first[b];
-      if (moved + (longint'(4) << FRAC_BITS) >= PILOT_TOLERANCE
-          || moved + (longint'(4) << FRAC_BITS) <= -PILOT_TOLERANCE)
-        fail($sformatf("band %0d: a pilot one word later moved the latency by %.3f samples, expected -4",
-                       b, real'(moved) / 16777216.0));
-    end
+    pilot_moved(PILOT_OFFSET_WORDS + 1, 1, 1'b0, "phases, pilot one word later");
 
     // Other phases at both rates
     for (int k = 1; k < 4; k++) begin
@@ -2187,25 +2353,14 @@ module langur_tb;
       check_fifo_flags($sformatf("phase set %0d", k));
     end
 
-    // Pilot two words later, which the widest coarse lag must find
-    for (int b = 0; b < 4; b++) first[b] = latency[b];
-    pulse_pilot(PILOT_OFFSET_WORDS + 2);
-    open_restart(4'hF);
-    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b0;
-    core_cycles(20);
-    for (int b = 0; b < 4; b++) adc_rst_n[b] = 1'b1;
-    settle_traffic("phases, pilot two words later", 1'b1, 4'hF);
-    check_aligned("phases, pilot two words later");
-    for (int b = 0; b < 4; b++) begin
-      moved = latency[b] - first[b];
-      if (moved + (longint'(8) << FRAC_BITS) >= PILOT_TOLERANCE
-          || moved + (longint'(8) << FRAC_BITS) <= -PILOT_TOLERANCE)
-        fail($sformatf("band %0d: a pilot two words later moved the latency by %.3f samples, expected -8",
-                       b, real'(moved) / 16777216.0));
-    end
-
+    // Two words later, which the widest coarse lag must find, then back by
+    // one word and by two, which the lags on the other side must find
+    pilot_moved(PILOT_OFFSET_WORDS + 2, 2, 1'b0, "phases, pilot two words later");
     wrong_rate_round(4'b0101, PILOT_OFFSET_WORDS + 2);
     wrong_rate_round(4'b1010, PILOT_OFFSET_WORDS + 2);
+    clock_pause(4'b0011);
+    pilot_moved(PILOT_OFFSET_WORDS + 1, -1, 1'b1, "phases, pilot one word earlier");
+    pilot_moved(PILOT_OFFSET_WORDS - 1, -2, 1'b0, "phases, pilot two words earlier");
   endtask
 
   // Deserializers at the wrong rate: the bands in slow run slower than the
@@ -2216,14 +2371,8 @@ module langur_tb;
   task automatic wrong_rate_round(input logic [3:0] slow, input int pilot_words);
     logic [31:0] status;
     string       what;
-    int          waited;
     what = $sformatf("wrong-rate bands, slow %b", slow);
-    write_reg(REG_CTRL, 32'h0000_000F);
-    waited = 0;
-    do begin
-      read_reg(REG_STATUS, status);
-      waited++;
-    end while (status[24] && waited < 200);
+    stop_filter(32'h0000_000F, what);
     open_restart(4'hF);
     for (int b = 0; b < 4; b++) begin
       valid_count[b] = 0;
@@ -2239,18 +2388,11 @@ module langur_tb;
     for (int b = 0; b < 4; b++) own_period[b] = 0.0;
     core_cycles(4);
     pulse_pilot(pilot_words);
-    adc_rst_n = 4'h0;
-    core_cycles(20);
-    adc_rst_n = 4'hF;
+    restart_fifos(4'hF);
 
     // The filter restarts once every band runs its coarse window, which
     // discards the windows summed meanwhile
-    waited = 0;
-    do begin
-      read_reg(REG_STATUS, status);
-      waited++;
-    end while (status[15:12] != 4'hF && waited < 200);
-    if (status[15:12] != 4'hF) fail($sformatf("%s: no coarse window after the restart (STATUS %h)", what, status));
+    wait_coarse_pending(4'hF, what);
     write_reg(REG_CTRL, 32'h0000_001F);
 
     // The sticky flags outlast the restart, and each group clears alone
@@ -2313,6 +2455,7 @@ module langur_tb;
       band_phase[b]      = 0.05 + 0.1 * b;
       next_phase[b]      = band_phase[b];
       band_gaps[b]       = 1'b0;
+      band_paused[b]     = 1'b0;
       own_period[b]      = 0.0;
       restart_open[b]    = 1'b1;
       candidate[b]       = COEF_RESET;
@@ -2365,6 +2508,7 @@ module langur_tb;
     for (int b = 0; b < 4; b++) total += checker_errors[b];
     note($sformatf("shortest clk_core_out pulse %0d ps, checker relocks %0d %0d %0d %0d",
                    shortest_pulse_ps, relocks[0], relocks[1], relocks[2], relocks[3]));
+    if (short_pulses > 1) fail($sformatf("%0d clk_core_out pulses under %0d ps", short_pulses, MIN_PULSE_PS));
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
