@@ -1,0 +1,63 @@
+# =============================================================================
+# rate_switch.mk : rate switch run on the routed netlist with delays
+# =============================================================================
+
+# The simulator's command lines stand in the tools folder.
+ifndef RATE_SWITCH_SIM
+include tools/sim.mk
+endif
+
+OWN_CHECK_THREADS ?= 4
+RATE_SWITCH_WORK  ?= $(BUILD)/checks/rate_switch_sdf
+
+# -----------------------------------------------------------------------------
+# Delays per corner
+# -----------------------------------------------------------------------------
+# One timer session per corner links the top and partition netlists and reads
+# each level's extracted parasitics.
+SDF_INPUTS = TOP_NETLIST=$(TOP)/final.v BAND_NETLIST=$(BAND)/final.v \
+             TOP_SPEF=$(TOP)/final.spef BAND_SPEF=$(BAND)/final.spef
+WRITE_SDF  = openroad -no_init -no_splash -threads $(OWN_CHECK_THREADS) -exit scripts/write_sdf.tcl
+
+$(RATE_SWITCH_WORK)/langur_aln_%.sdf: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/write_sdf.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(SDF_INPUTS) CORNER=$* SDF=$@ $(WRITE_SDF) > $(@D)/write_sdf_$*.log 2>&1 \
+	  || { tail -n 5 $(@D)/write_sdf_$*.log; exit 1; }
+	grep '^write_sdf:' $(@D)/write_sdf_$*.log
+
+# -----------------------------------------------------------------------------
+# Rate switch run
+# -----------------------------------------------------------------------------
+# The slow corner takes the larger and the fast corner the smaller value of
+# each SDF triple.
+RATE_SWITCH_PICK_SS = max
+RATE_SWITCH_PICK_FF = min
+RATE_SWITCH_KIT     = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+RATE_SWITCH_SOURCES = models/fakeram7_256x32.v models/fakeregfile_64x64.v rtl/common/langur_pkg.sv \
+                      model/langur_model_pkg.sv tb/adc_source.sv tb/band_checker.sv \
+                      tb/rate_switch_monitor.sv tb/langur_tb.sv tb/rate_switch_bind.sv
+RATE_SWITCH         = python3 scripts/rate_switch_sdf.py --top-netlist $(TOP)/final.v --band-netlist $(BAND)/final.v \
+                      --kit-models $(RATE_SWITCH_KIT) --sources $(RATE_SWITCH_SOURCES) \
+                      --simulator "$(RATE_SWITCH_SIM)" --delays "$(RATE_SWITCH_DELAY)"
+
+.PHONY: rate-switch-sdf rate-switch-sdf-SS rate-switch-sdf-FF rate-switch-sdf-bad
+
+# Both corners run even when the first fails.
+rate-switch-sdf:
+	@status=0; \
+	for corner in SS FF; do \
+	  $(MAKE) --no-print-directory rate-switch-sdf-$$corner || status=1; \
+	done; \
+	exit $$status
+
+rate-switch-sdf-SS rate-switch-sdf-FF: rate-switch-sdf-%: $(RATE_SWITCH_WORK)/langur_aln_%.sdf
+	$(RATE_SWITCH) --corner $* --sdf $< --pick $(RATE_SWITCH_PICK_$*) --work $(RATE_SWITCH_WORK)/$*
+
+# The bad input delays the fast clock at the mux's AND gate against its
+# enable, so the mux cuts a pulse short at the first switch.
+RATE_SWITCH_BAD = $(RATE_SWITCH) --corner SS --sdf $(RATE_SWITCH_WORK)/langur_aln_SS.sdf \
+                  --extra-sdf tests/cases/rate_switch_glitch.sdf --pick $(RATE_SWITCH_PICK_SS) \
+                  --work $(RATE_SWITCH_WORK)/bad
+
+rate-switch-sdf-bad: $(RATE_SWITCH_WORK)/langur_aln_SS.sdf
+	$(call expect_failure,$(RATE_SWITCH_BAD),$(RATE_SWITCH_WORK)/bad.log,rate_switch_sdf,switch 0: handover pulse)

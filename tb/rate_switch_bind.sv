@@ -1,0 +1,16 @@
+// =============================================================================
+// rate_switch_bind.sv : rate switch monitor on the routed top netlist
+// =============================================================================
+
+// The mux output is the output pin of the glitch-free mux's OR cell, which
+// keeps its instance name through synthesis and layout. The overflow status
+// is taken at each partition's pin.
+bind langur_aln rate_switch_monitor u_rate_switch_monitor (
+  .mux_out      (\u_clk_ctrl.u_clk_mux.u_clk_or .Y),
+  .clk_core_out (clk_core_out),
+  .adc_rate     (adc_rate),
+  .core_rst_n   (core_rst_n),
+  .aresetn      (aresetn),
+  .aln_valid    ({aln_valid_3, aln_valid_2, aln_valid_1, aln_valid_0}),
+  .overflow     ({u_band_3.stat_overflow, u_band_2.stat_overflow, u_band_1.stat_overflow, u_band_0.stat_overflow})
+);
