@@ -49,7 +49,7 @@ set top_util         0.52
 set aspect           1.5
 set util_aim         0.005
 set repair_growth    0.06
-set top_growth       0.28
+set top_growth       0.25
 set core_margin      0.540
 set partition_margin 2.0
 set channel_width    4.0
