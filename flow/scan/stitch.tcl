@@ -137,7 +137,10 @@ if {$chains_by_domain([$block getName]) && [llength $domain_names] <= $chain_cou
     }
     dict incr shares $longest
   }
-  foreach domain $domain_names {
+  # The domains take their chains in name order, so that each scan output
+  # keeps its domain however the placement moves them. The constraints
+  # name the domain of each output.
+  foreach domain [lsort $domain_names] {
     set members [lsearch -all -inline -index 1 -exact $order $domain]
     set count [dict get $shares $domain]
     set size [llength $members]
