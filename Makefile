@@ -305,7 +305,9 @@ picture: $(BAND)/final.odb $(TOP)/final.odb
 # the top's run reads the partition's. The project's own checks run last.
 # Each part runs even when an earlier one fails, and any failure fails the
 # target.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS  ?= 4
+# --record renews runs/signoff.csv, --release applies the release bars.
+SIGNOFF_FLAGS ?=
 
 -include scripts/checks.mk
 -include scripts/view_checks.mk
@@ -314,10 +316,10 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-band signoff-top
 signoff-band: $(BAND)/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/aln_band.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/aln_band.toml
 
 signoff-top: $(TOP)/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/langur_aln.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/langur_aln.toml
 
 signoff: route views
 	status=0; \

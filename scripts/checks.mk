@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views
 
 # -----------------------------------------------------------------------------
 # Layout stage
@@ -180,14 +180,14 @@ check-clock-tree-bad: $(PARASITICS)
 PATH_CLASSES = $(SCENES) --check path_classes --script scripts/path_classes.tcl --corners SS FF \
                --modes full_rate reduced_rate
 
-.PHONY: path-classes path-classes-bad
-path-classes path-classes-bad: override THREADS = $(OWN_CHECK_THREADS)
-path-classes: $(PARASITICS)
+.PHONY: check-path-classes check-path-classes-bad
+check-path-classes check-path-classes-bad: override THREADS = $(OWN_CHECK_THREADS)
+check-path-classes: $(PARASITICS)
 	$(PATH_CLASSES) --out $(CHECKS)/path_classes
 	python3 scripts/path_table.py --reports $(CHECKS)/path_classes --top-def $(call level_def,langur_aln) \
 	  --band-def $(call level_def,aln_band) --out $(CHECKS)/path_classes/table.txt
 
-path-classes-bad: $(PARASITICS)
+check-path-classes-bad: $(PARASITICS)
 	$(call expect_failure,$(PATH_CLASSES) --extra-sdc tests/cases/flat_timing_uncertainty.sdc --out $(CHECKS)/path_classes_bad,$(CHECKS)/path_classes_bad.log,path_classes,negative slack)
 
 # -----------------------------------------------------------------------------
