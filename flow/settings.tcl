@@ -50,6 +50,7 @@ set aspect           1.5
 set util_aim         0.005
 set repair_growth    0.06
 set top_growth       0.25
+set outline_goal     7782.0
 set core_margin      0.540
 set partition_margin 2.0
 set channel_width    4.0

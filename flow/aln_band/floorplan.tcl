@@ -93,6 +93,20 @@ while {$wide - $narrow > $site_width} {
 }
 set core_width  [expr {ceil($wide / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# Rounding up to whole rows can take the die past the specification's
+# outline goal for the partition, locked since freeze. The width then gives
+# up whole sites until the die fits, as long as the core still holds its
+# area.
+set sites [expr {round($core_width / $site_width)}]
+while {($sites * $site_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $outline_goal} {
+  incr sites -1
+}
+set core_width [expr {$sites * $site_width}]
+if {$core_width * $core_height < $core_area} {
+  error [format "a core of %.3f x %.3f um holds less than %.1f um2 within the outline goal" \
+           $core_width $core_height $core_area]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 lassign [stack $core_width] strip free
