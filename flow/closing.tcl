@@ -58,3 +58,29 @@ proc read_wires {} {
   }
   set_wire_rc -clock -layer $::clock_wire_layer
 }
+
+# -----------------------------------------------------------------------------
+# Test strap
+# -----------------------------------------------------------------------------
+# test_mode is held by case analysis in every mode, so repair would leave its
+# net, which at the top runs to every test mux and partition, far over the
+# slew limit. There it is repaired with the case analysis lifted in every
+# mode, since one mode that holds it keeps repair off the net, and the
+# strap's value is set again afterwards: 0 in function, 1 in the scan views.
+proc repair_test_strap {} {
+  if {[[ord::get_db_block] getName] ne "langur_aln"} {
+    return
+  }
+  set hold_modes [lmap sdc [env_list HOLD_SDCS] {file rootname [file tail $sdc]}]
+  foreach mode [concat $hold_modes main] {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  repair_design
+  foreach mode $hold_modes {
+    set_mode $mode
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  set_mode main
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -29,6 +29,7 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # -----------------------------------------------------------------------------
 global_route -start_incremental
+repair_test_strap
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

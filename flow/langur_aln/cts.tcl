@@ -155,15 +155,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Repair at both corners
 # -----------------------------------------------------------------------------
-# test_mode is held by case analysis in every mode, so repair would leave its
-# net, which runs to every test mux and partition, far over the slew limit.
-# It is repaired once with the case analysis lifted, then the mode is read
-# again.
-unset_case_analysis [get_ports test_mode]
-
-# The inverted test_mode reaches only the test muxes, which sit in clock
-# paths, so its wire is priced like a clock's and its length goes unseen. A
-# buffer beside each mux makes the long net an ordinary one.
+# test_mode and its inverse reach the test muxes, which sit in clock paths,
+# so their wires are priced like a clock's and their length goes unseen. A
+# buffer beside each mux pin makes the long nets ordinary ones.
 set test_mode_buffer BUFx4_ASAP7_75t_R
 set index 0
 foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/A2] {
@@ -171,7 +165,13 @@ foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/A2] {
     -net_name test_mode_n_$index
   incr index
 }
-repair_design
+set index 0
+foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/B2] {
+  insert_buffer -buffer_cell $test_mode_buffer -load_pins [list $pin] -buffer_name test_mode_buffer_$index \
+    -net_name test_mode_$index
+  incr index
+}
+repair_test_strap
 read_main_mode
 repair_design
 repair_timing -setup -setup_margin $setup_margin
