@@ -54,6 +54,8 @@ set classes [list \
   "out of partitions"      [list -through $band_outputs] \
   "inside partitions"      [list -from [get_cells u_band_*/*] -to [get_cells u_band_*/*]] \
   "clock-mux control"      [list -to [get_pins u_clk_ctrl.u_clk_mux.u_*/D]] \
+  "filter arithmetic"      [list -from [get_cells u_ekf.*] -to [get_cells u_ekf.*]] \
+  "all paths"              {} \
 ]
 
 # -----------------------------------------------------------------------------
