@@ -313,6 +313,7 @@ SIGNOFF_FLAGS ?=
 -include scripts/view_checks.mk
 -include scripts/rate_switch.mk
 -include scripts/handoff.mk
+-include scripts/mutant_proofs.mk
 
 .PHONY: signoff signoff-band signoff-top
 signoff-band: $(BAND)/final.gds

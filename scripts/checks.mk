@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views mutant-proofs
 
 # -----------------------------------------------------------------------------
 # Layout stage

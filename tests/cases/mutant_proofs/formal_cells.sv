@@ -1,0 +1,23 @@
+// =============================================================================
+// formal_cells.sv : proof model of the kit's clock gate cell
+// =============================================================================
+
+// Latch open while the clock is low, as in the kit's cell
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_q;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_q;
+
+endmodule

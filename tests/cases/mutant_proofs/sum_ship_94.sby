@@ -1,0 +1,36 @@
+# =============================================================================
+# sum_ship_94.sby : proof and control jobs for mutant 94
+# =============================================================================
+# The proof script fills in the RTL copies and the file list. The sum banks
+# run on a gated clock. The latch in the gate model holds an unknown value
+# while the clock is high, which is removed first, so that the gate becomes a
+# clock enable and one clock serves the whole model.
+
+[tasks]
+proof
+control
+
+[options]
+proof: mode prove
+proof: depth 24
+control: mode bmc
+control: depth 300
+
+[engines]
+proof: smtbmc yices
+control: abc bmc3
+
+[script]
+proof: read_slang @SOURCES@ formal_cells.sv sum_ship_94_proof.sv --top sum_ship_94_proof
+control: read_slang @SOURCES@ formal_cells.sv sum_ship_94_control.sv --top sum_ship_94_control
+proof: prep -top sum_ship_94_proof
+control: prep -top sum_ship_94_control
+opt_expr -mux_undef a:src=formal_cells.sv*
+flatten
+formalff -declockgate
+memory_map
+opt_expr -keepdc
+opt_clean
+
+[files]
+@FILES@
