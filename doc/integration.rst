@@ -204,18 +204,82 @@ the requested rate.
 ======
 
 The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]`` at the
-south edge. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through
-the top. Chain lengths are delivered with the stitched netlist.
+south edge. Chains 4b to 4b + 3 run through band b, chain 16 through the top's
+core registers and chain 17 through the pass-through registers. The chain
+lengths of the sign-off layout are listed below. The scan flops have only an
+inverted output, so a chain inverts at every flop, and the order of each
+chain, with its inversions, is delivered with the stitched netlist.
+
+===========  ========  ==============================================
+Chains       Flops     Registers
+===========  ========  ==============================================
+4b to 4b+3   1,245 to  band b, adc_clk registers first, then clk_core
+             1,246     behind a lockup latch
+16           6,253     the top's core and aclk registers
+17           516       the two pass-through stages
+===========  ========  ==============================================
 
 ``test_mode`` is static. It is 1 for the whole test, which gives every register
 ``scan_clk`` (200 MHz), and 0 in function. ``scan_en`` is 1 during shift and 0
 for capture, and it is timed on scan_clk. The reset inputs are held high in
 test, so that the unscanned first stages of the reset synchronizers hold a known
-value. clk_fast and clk_slow may be stopped in test.
+value. clk_fast and clk_slow may be stopped in test. The tester drives the
+functional inputs half a scan period after each capture edge and strobes the
+functional outputs 2 ns before it.
 
 7 Delivered views
 =================
 
-Each layout is delivered with the partition and top GDS and LEF, Liberty for
-each corner, the netlist, the SPEF, the constraints for full_rate, reduced_rate
-and scan_shift, the pin order, and the table of runs.
+``make handoff`` writes the views of both levels from the routed layouts into
+``build/handoff``, with a manifest that gives each file's level, corner or
+mode, size, checksum and commit. The views of each level are listed below.
+
+=============================  ===============================================
+File                           Use
+=============================  ===============================================
+``LEVEL.gds``                  layout; the top's holds the four partitions
+``LEVEL.lef``                  abstract for placement and routing above
+``LEVEL_SS.lib``, ``_TT``,     timing model at each corner, written one corner
+``_FF``                        a session from the full_rate constraints
+``LEVEL.v``                    netlist for simulation and equivalence
+``LEVEL_phys.v``               netlist with supplies, fill, taps and decaps,
+                               for LVS and power
+``LEVEL_SS.spef``, ``_TT``,    parasitics; ASAP7 has one set of extraction
+``_FF``                        rules, so the three files hold one extraction
+``LEVEL_full_rate.sdc``,       constraints of each mode, standing alone
+``_reduced_rate``,
+``_scan_shift``
+``LEVEL_pins.txt``             pin order by edge and the bus order
+=============================  ===============================================
+
+The project's constraints find their port references and clock arrivals on
+the layout when they are read. The hand-off constraints give every figure as
+a number instead: clocks, port delays against the named clocks, uncertainty,
+derates, case analysis and the exceptions with their reasons. Each port budget
+counts from one named reference register, the one whose arrival lies nearest
+the mean clock arrival of the port registers at SS and FF. Read back into the
+timer on the routed layout, each file gives the project's worst setup and
+hold slack within 0.3 ps at SS and FF (``make handoff-readback``). Read one
+mode's file a session, with the clocks propagated. scan_shift holds
+``test_mode`` at 1 and ``scan_en`` at 1. The capture view used for hold repair
+is not a sign-off mode and is not delivered.
+
+The pin order lists every pin by edge (west and east from south to north,
+north and south from west to east) with its layer, width and centre. The
+buses ``adc_data_b`` and ``aln_data_b`` run from bit 39 and bit 47 down to
+bit 0 along their edges, and ``pt_in_data`` and ``pt_out_data`` run from bit
+0 up to bit 255, each ``pt_out_data`` bit under its ``pt_in_data`` bit.
+
+The top's LEF pins are checked against its GDS and its Liberty arcs against
+flat timing of the routed top (``make check-views``, within 5% or 10 ps).
+
+Some figures are estimates. The SRAMs have a typical timing view only, which
+the constraints derate 10% each way, so paths through them are estimates, and
+their power is the specification's figure (3 mW per 64x64 and 2 mW per
+256x32 macro), so the static drop near them is an estimate too.
+
+The rate switch was simulated on the routed netlist with delays at SS and FF
+(run 6). No switch cuts a pulse, output resumes 48 core cycles after the new
+clock and no FIFO overflows. The clock path shortens the fast clock's steady
+low pulse by a few ps, below the 0.444 ns that the specification asks for,
+which is listed as open.

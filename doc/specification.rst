@@ -44,7 +44,7 @@ Core clock     1.125 GHz (0.8889 ns) at full rate,
 Throughput     4 samples per band and core cycle (section 3.1)
 Filter update  all four bands in at most 2,048 core cycles (section 3.3)
 Partition      about 26,000 instances with ``CORR_LAGS`` = 8
-Top            about 15,000 instances and six SRAMs
+Top            28,342 cells of its own at synthesis (section 3.6), six SRAMs
 Process        ASAP7, corners SS (0.63 V, 100 C), TT and FF
 SRAM views     typical only, so SRAM timing figures are estimates
 =============  =========================================================
@@ -439,15 +439,17 @@ Insertion and skew are measured from flat timing (section 6.3).
 3.6 Area and die
 ----------------
 
-The outline is derived at RTL freeze from the synthesized netlists. Each flop
-is counted with its scan twin, the growth that repair, hold buffers and the
-clock trees added in the last routed layout is added, and each utilization is
-aimed half a point above its target, because the growth moves a little with
-the outline. The partitions span the die less their margins, four of them
-stand over the south strip, and the die is 1.5 times as tall as wide. The
+The outline is derived from the synthesized netlists. Each flop is counted
+with its scan twin, the growth that repair, hold buffers and the clock trees
+added in the last routed layout is added, and each utilization is aimed half
+a point above its target, because the growth moves a little with the
+outline. The partitions span the die less their margins, four of them stand
+over the south strip, and the die is 1.5 times as tall as wide. The
 narrowest partition is taken whose stack leaves the strip tall enough for the
-SRAM row and the top's free area large enough for its cells and SRAMs. The
-derivation for the frozen RTL is given below.
+SRAM row and the top's free area large enough for its cells and SRAMs. Where
+the partition's rows round its die past the outline goal of 7,782 um2, which
+has been locked since RTL freeze, the partition gives up whole sites of width
+until it fits. The derivation for the current RTL is given below.
 
 =====================  ==================================================  =================
 Item                   Derivation                                          Value
@@ -455,24 +457,55 @@ Item                   Derivation                                          Value
 Partition cells        synthesis, 26,129 cells                             3,785.8 um2
 Partition scan growth  each flop against its scan twin                     363.3 um2
 Partition core         (3,785.8 + 363.3) x 1.06 / 0.585                    7,518 um2
-Top cells              synthesis with the partitions as boxes              4,265.3 um2
-Top scan growth        each flop against its scan twin                     503.1 um2
+Top cells              synthesis with the partitions as boxes              4,178.6 um2
+Top scan growth        each flop against its scan twin                     493.5 um2
 SRAMs                  4 x (8.36 x 28) + 2 x (8.36 x 42)                   1,638.6 um2
-Top free area          ((4,265.3 + 503.1) x 1.28 + 1,638.6) / 0.525        14,747 um2
-Partition outline      core width w, height 7,518 / w, 0.54 um margins     170.532 x 45.630 um
-Die width              w + 1.08 + 2 x 2 um + 2 x 0.54 um, on the site grid 175.662 um
-Die height             1.5 x width, on the row grid                        263.520 um
-Die area               175.662 x 263.520                                   46,291 um2
+Top free area          ((4,178.6 + 493.5) x 1.25 + 1,638.6) / 0.525        14,245 um2
+Partition outline      narrowest stack, 3,120 sites by 166 rows, less one  169.506 x 45.9 um
+                       site for the goal
+Partition die          169.506 x 45.900, against the goal of 7,782         7,780.3 um2
+Die width              w + 1.08 + 4 + 1.08 um, on the site grid            174.636 um
+Die height             1.5 x width, on the row grid                        262.170 um
+Die area               174.636 x 262.170, against the goal of 46,291       45,784 um2
 Channels               four between and above the partitions               4.05 um each
-South strip            what the stack leaves below band 0                  59.7 um (46 um needed)
+South strip            what the stack leaves below band 0, 46 um needed    57.2 um
 =====================  ==================================================  =================
 
-The growth figures, 6% for the partition and 28% for the top, are those of the
-routed layout before freeze. The layout built from this outline measures
-58.9% in the partition and 53.1% at the top, with every SRAM upright (run
-r04). The top's own cells came out at about 2.6 times the first estimate of
-2,400 um2, and they fill the strip and the channels to the target, so the SRAMs
-need not be turned.
+The outline of RTL freeze was 170.532 x 45.630 um for the partition and
+175.662 x 263.520 um for the die (46,291 um2). It was derived again after the
+filter's second copy of the gain state was removed and the capture view's
+output hold was corrected (runs 5 and 7), because the top's cells then fell
+by 873 at synthesis and its growth to routing from 28% to 26%, which left the
+top at 51.2% in the frozen outline. The growth figures, 6% for the partition
+and 25% for the top, are those of the routed layouts. The sign-off layout
+measures 58.8% in the partition and 53.0% at the top, with every SRAM
+upright (run 8).
+
+The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
+partitions as boxes, against a first estimate of about 15,000 instances and
+2,400 um2. The size by unit is listed below. The units were synthesized in
+place in run 5, before the filter's register 9 was removed, and the filter's
+row is that run's figure less the 873 cells and 103 um2 that the removal took
+from the flow's synthesis. The estimate did not count the filter's
+working registers, 64 words of 32 bits held in flip-flops with three read
+ports, nor the inverter that stands behind most registers, because every
+flip-flop the flow allows has an inverted output only (about 5,000
+inverters, 23% of the cells but 7% of the area).
+
+=====================  ======  ==========  ===============================================
+Unit                   Cells   Area (um2)  Main content
+=====================  ======  ==========  ===============================================
+ekf with microcode     11,570  1,841       working registers, 4 x 16 x 32 bits
+fp32_fma               4,950   705         79-bit alignment, addition and normalization
+corr_accum (4)         3,586   519         64-bit read-modify-write and 40-bit stages
+ekf_extract, int2fp    3,029   430         sums of 64 to 67 bits and the converter
+coef_bcast             2,318   355         converter, shadows and band registers
+axi_regs               1,677   240         register map and manual values
+pt_pipe (2)            1,030   173         two 257-bit stages
+clock, rate, glue      346     45
+Flat optimization      -164    -129        logic merged across unit borders
+Total                  28,342  4,179       synthesis of the flow
+=====================  ======  ==========  ===============================================
 
 Top utilization is the top's cell and SRAM area over the core less the partition
 footprints. Partition utilization is cell area over the partition's core.

@@ -176,7 +176,22 @@ rest, writing every violation to a report. Apart from the power-up reset
 2 on the mux's ``u_fast_meta``, and none at FF. No functional register
 missed setup or hold during traffic or any switch.
 
-6 Not checked and open
+6 Sign-off layout
+=================
+
+The run was repeated on the sign-off layout of commit 1766c3b, built from a
+clean checkout, with the same result. The figures are the same for every
+switch; the first row of each corner is listed below (ns and core cycles).
+
+======  ========  =======  ======  =======  ======  ======  ===============
+Corner  Mux high  Mux low  Out     Out low  Resume  Over-   Switch with a
+                           high                     flow    core reset
+======  ========  =======  ======  =======  ======  ======  ===============
+SS      0.452     0.437    0.467   0.422    48      no      66 after release
+FF      0.447     0.442    0.455   0.434    48      no      66 after release
+======  ========  =======  ======  =======  ======  ======  ===============
+
+7 Not checked and open
 ======================
 
 The items below were not covered or stay open.

@@ -1,31 +1,31 @@
 name,figure,value
 aln_band,bench_samples_per_cycle,4
 aln_band,bench_update_cycles,506
-aln_band,cell_area_um2,4445.34
-aln_band,core_area_um2,7549.09
-aln_band,die_area_um2,7781.38
+aln_band,cell_area_um2,4442.47
+aln_band,core_area_um2,7548.85
+aln_band,die_area_um2,7780.33
 aln_band,excepted_endpoints,465
 aln_band,exceptions,15
-aln_band,hold_slack_ns,0.011696
+aln_band,hold_slack_ns,0.012586
 aln_band,max_delays_ns,7.2222
 aln_band,period_ns,0.8889
-aln_band,power_mw,16.8525
-aln_band,setup_slack_ns,0.034466
+aln_band,power_mw,17.1212
+aln_band,setup_slack_ns,0.012153
 aln_band,synth_cells,26129
 aln_band,timed_endpoints,29901
-aln_band,wire_length_um,90336.6
+aln_band,wire_length_um,90260.4
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,6158.02
-langur_aln,core_area_um2,45817.3
-langur_aln,die_area_um2,46290.5
+langur_aln,cell_area_um2,5880.55
+langur_aln,core_area_um2,45313.7
+langur_aln,die_area_um2,45784.3
 langur_aln,excepted_endpoints,1131
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.012561
+langur_aln,hold_slack_ns,0.0093
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,134.828
-langur_aln,setup_slack_ns,0.023375
-langur_aln,synth_cells,29255
-langur_aln,timed_endpoints,44562
-langur_aln,wire_length_um,410705
+langur_aln,power_mw,135.668
+langur_aln,setup_slack_ns,0.035801
+langur_aln,synth_cells,28583
+langur_aln,timed_endpoints,43761
+langur_aln,wire_length_um,418671
