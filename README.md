@@ -19,11 +19,14 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Both levels give SIGNOFF PASS in all three modes at SS, TT and FF on the
-layouts of commit 1766c3b, rebuilt from a clean checkout, and every project
-check passes on them. The figures below come from those runs, recorded in
-runs/signoff.csv (runs 10 to 12 in [runs/runs.rst](runs/runs.rst), with the
-records r07 and r08).
+Release 1.0 is commit d19fc1c. From a clean checkout of it, `make signoff`
+rebuilt both levels to GDS, `signoff run --release` gave SIGNOFF PASS for
+`aln_band` and for `langur_aln` in all three modes at SS, TT and FF, and every
+project check passed (run 8 in [runs/runs.rst](runs/runs.rst)). The figures
+below come from that run; runs/signoff.csv holds the same figures from the
+recorded runs of commit 1766c3b, whose layouts are the same. The records of
+the release run were committed after it, with no change to an input of the
+layouts.
 
 The block is not signed off as a whole, because one target of the
 requirements is open: on the routed netlist with SDF delays, the rate switch
@@ -81,7 +84,8 @@ corner's name.
 
 The project needs the installed tools listed in [tools/README.rst](tools/README.rst)
 (synthesis, placement and routing, simulation and equivalence checking), the
-OpenROAD tools, Verilator, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
+OpenROAD tools, Verilator, KLayout, SymbiYosys with Yosys for the mutant
+proofs, the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every level.
 Only a `SIGNOFF PASS` of that command counts as signed off.
 
