@@ -148,10 +148,11 @@ def main():
                    or line.startswith("RATE-SWITCH FAIL")]
         misses = [line for line in text.splitlines() if line.startswith(("RATE-SWITCH MISS", "BENCH FAIL:"))]
         notes = [line for line in text.splitlines() if line.startswith("RATE-SWITCH NOTE")]
-        record.write_text("\n".join([summary, *misses[:40], *notes, *verdict[-1:], *bench[-1:],
+        pulses = [line for line in text.splitlines() if line.startswith("PULSES ")]
+        record.write_text("\n".join([summary, *pulses, *misses[:40], *notes, *verdict[-1:], *bench[-1:],
                                      f"simulation: exit {ran.returncode}, {seconds:.0f} s", ""]))
         print(summary)
-        for line in misses[:20] + notes:
+        for line in pulses + misses[:20] + notes:
             print(line)
         print(f"rate_switch_sdf: {label}: simulation exit {ran.returncode} after {seconds:.0f} s, see {log}")
         if not verdict:
@@ -160,6 +161,8 @@ def main():
             raise Miss(f"the simulation ended (exit {ran.returncode}) without the bench's verdict")
         if not rows:
             raise Miss("the monitor printed no figures")
+        if len(pulses) != 4:
+            raise Miss(f"the pulse reports gave {len(pulses)} lines, not 4 (two clocks at two rates)")
         if ran.returncode != 0 or not verdict[-1].startswith("RATE-SWITCH PASS") \
                 or not bench or bench[-1] != "BENCH PASS":
             raise Miss(f"{verdict[-1]}; {bench[-1] if bench else 'no bench verdict'}")

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# =============================================================================
+# clock_path_sdf.py : rise and fall delays of the clock path, stage by stage
+# =============================================================================
+# Reads one corner's SDF of the top (written by scripts/write_sdf.tcl), walks
+# the clock path from a clock port to each target pin through the wire and
+# cell delays that the SDF gives, and prints each stage's rise and fall delay
+# with the pulses that a clock of the given high and low phase keeps at every
+# target. The simulator rounds each annotated delay to 1 ps, so the pulses are
+# given both from the exact delays and from the rounded ones. A stage whose
+# delay depends on a condition of its side inputs takes the condition that
+# --state decides; an undecided condition, a missing stage or a target that
+# the port does not reach fails the run.
+
+import argparse
+import re
+import sys
+from collections import defaultdict, deque
+
+TRIPLE = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
+INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+
+
+class Miss(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def value(triple, pick):
+    low, typical, high = triple
+    chosen = {"min": low, "typ": typical, "max": high}[pick]
+    if chosen == "":
+        chosen = typical or high or low
+    return float(chosen)
+
+
+# -----------------------------------------------------------------------------
+# SDF
+# -----------------------------------------------------------------------------
+# Wires: load -> (driver, rise, fall). Cells: instance -> type, and the arcs
+# (input, output) -> list of (condition or None, rise, fall).
+def read_sdf(path, pick):
+    wires = {}
+    drivers = defaultdict(list)
+    cells = {}
+    arcs = defaultdict(list)
+    instance = None
+    celltype = None
+    condition = None
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if text.startswith("(CELLTYPE"):
+                celltype = text.split('"')[1]
+                instance = None
+            elif text.startswith("(INSTANCE"):
+                instance = unescape(text[len("(INSTANCE"):].rstrip(")").strip())
+                cells[instance] = celltype
+            elif text.startswith("(INTERCONNECT"):
+                fields = text.split()
+                source, load = unescape(fields[1]), unescape(fields[2])
+                triples = TRIPLE.findall(text)
+                if not triples:
+                    raise Miss(f"unparsed wire delay: {text}")
+                rise = value(triples[0], pick)
+                fall = value(triples[1], pick) if len(triples) > 1 else rise
+                wires[load] = (source, rise, fall)
+                drivers[source].append(load)
+            elif text.startswith("(COND"):
+                condition = text[len("(COND"):].strip()
+            elif text.startswith("(IOPATH") and instance is not None:
+                body = text[len("(IOPATH"):].strip()
+                if body.startswith("("):
+                    condition = None
+                    continue
+                fields = body.split()
+                triples = TRIPLE.findall(text)
+                if len(triples) < 1:
+                    raise Miss(f"unparsed cell delay of {instance}: {text}")
+                rise = value(triples[0], pick)
+                fall = value(triples[1], pick) if len(triples) > 1 else rise
+                arcs[(instance, fields[0], fields[1])].append((condition, rise, fall))
+                condition = None
+    return wires, drivers, cells, arcs
+
+
+# -----------------------------------------------------------------------------
+# Conditions
+# -----------------------------------------------------------------------------
+def holds(condition, instance, state):
+    terms = [term.strip() for term in condition.strip("() ").split("&")]
+    for term in terms:
+        inverted = term.startswith("~")
+        pin = term.lstrip("~").strip("() ")
+        key = f"{instance}/{pin}"
+        if key not in state:
+            return None
+        if state[key] == inverted:
+            return False
+    return True
+
+
+def arc_delay(instance, pin_in, pin_out, arcs, state):
+    entries = arcs.get((instance, pin_in, pin_out))
+    if not entries:
+        raise Miss(f"no cell delay {instance} {pin_in} -> {pin_out} in the SDF")
+    conditional = [entry for entry in entries if entry[0] is not None]
+    plain = [entry for entry in entries if entry[0] is None]
+    if not conditional:
+        return plain[0][1], plain[0][2], "-"
+    chosen = []
+    for condition, rise, fall in conditional:
+        verdict = holds(condition, instance, state)
+        if verdict is None:
+            raise Miss(f"{instance}: condition {condition} of {pin_in} -> {pin_out} is undecided; "
+                       f"give its side inputs with --state")
+        if verdict:
+            chosen.append((condition, rise, fall))
+    if len(chosen) > 1:
+        raise Miss(f"{instance}: more than one condition of {pin_in} -> {pin_out} holds")
+    if chosen:
+        return chosen[0][1], chosen[0][2], chosen[0][0]
+    if not plain:
+        raise Miss(f"{instance}: no condition of {pin_in} -> {pin_out} holds and no plain delay")
+    return plain[0][1], plain[0][2], "none"
+
+
+# -----------------------------------------------------------------------------
+# Path
+# -----------------------------------------------------------------------------
+def cell_outputs(instance, pin_in, arcs_by_input):
+    return arcs_by_input.get((instance, pin_in), [])
+
+
+def find_path(start, target, wires, drivers, cells, arcs_by_input):
+    # Forward search from the port through wires and combinational cells.
+    previous = {start: None}
+    queue = deque([start])
+    while queue:
+        pin = queue.popleft()
+        if pin == target:
+            break
+        for load in drivers.get(pin, []):
+            if load not in previous:
+                previous[load] = pin
+                queue.append(load)
+        if "/" in pin:
+            instance, name = pin.rsplit("/", 1)
+            if SEQUENTIAL.match(cells.get(instance, "")):
+                continue
+            for output in cell_outputs(instance, name, arcs_by_input):
+                out_pin = f"{instance}/{output}"
+                if out_pin not in previous:
+                    previous[out_pin] = pin
+                    queue.append(out_pin)
+    if target not in previous:
+        raise Miss(f"{target} is not reached from {start} through the SDF")
+    path = [target]
+    while previous[path[-1]] is not None:
+        path.append(previous[path[-1]])
+    return list(reversed(path))
+
+
+def stages(path, wires, cells, arcs, state):
+    rows = []
+    for source, sink in zip(path, path[1:]):
+        if sink in wires and wires[sink][0] == source:
+            rows.append(("wire", f"{source} -> {sink}", "", wires[sink][1], wires[sink][2], "-", False))
+            continue
+        instance, pin_in = source.rsplit("/", 1)
+        instance_out, pin_out = sink.rsplit("/", 1)
+        if instance != instance_out:
+            raise Miss(f"no wire delay from {source} to {sink} in the SDF")
+        celltype = cells[instance]
+        rise, fall, condition = arc_delay(instance, pin_in, pin_out, arcs, state)
+        rows.append(("cell", f"{instance} {pin_in}->{pin_out}", celltype, rise, fall, condition,
+                     bool(INVERTING.match(celltype))))
+    return rows
+
+
+# For an input edge of the given direction, the delay to the target and the
+# direction it arrives with; with rounded=True each delay is rounded to 1 ps.
+def edge_delay(rows, rising, rounded):
+    total = 0.0
+    for kind, _, _, rise, fall, _, inverting in rows:
+        if kind == "cell" and inverting:
+            rising = not rising
+        delay = rise if rising else fall
+        total += round(delay) if rounded else delay
+    return total, rising
+
+
+def pulses(rows, high, low, rounded):
+    delay_rise, out_rise = edge_delay(rows, True, rounded)
+    delay_fall, _ = edge_delay(rows, False, rounded)
+    # The input's high pulse runs from its rise to its fall.
+    from_high = high - delay_rise + delay_fall
+    from_low = low - delay_fall + delay_rise
+    if out_rise:
+        return from_high, from_low, delay_rise, delay_fall
+    return from_low, from_high, delay_rise, delay_fall
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--pick", choices=("min", "typ", "max"), required=True)
+    parser.add_argument("--start", required=True, help="clock port")
+    parser.add_argument("--target", nargs="+", required=True, help="pins or ports, in path order")
+    parser.add_argument("--state", nargs="*", default=[], help="static side inputs, PIN=0 or PIN=1")
+    parser.add_argument("--high-ps", type=float, required=True)
+    parser.add_argument("--low-ps", type=float, required=True)
+    parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--label", default="")
+    arguments = parser.parse_args()
+
+    try:
+        state = {}
+        for item in arguments.state:
+            pin, _, level = item.partition("=")
+            if level not in ("0", "1"):
+                raise Miss(f"unparsed state {item}")
+            state[pin] = level == "1"
+        wires, drivers, cells, arcs = read_sdf(arguments.sdf, arguments.pick)
+        if not wires or not arcs:
+            raise Miss(f"{arguments.sdf} holds no wire or cell delays")
+        arcs_by_input = defaultdict(list)
+        for instance, pin_in, pin_out in arcs:
+            if pin_out not in arcs_by_input[(instance, pin_in)]:
+                arcs_by_input[(instance, pin_in)].append(pin_out)
+        misses = 0
+        print(f"clock_path_sdf: {arguments.label} {arguments.sdf} ({arguments.pick}), "
+              f"{arguments.start} with {arguments.high_ps:.0f} ps high and {arguments.low_ps:.0f} ps low")
+        for target in arguments.target:
+            path = find_path(arguments.start, target, wires, drivers, cells, arcs_by_input)
+            rows = stages(path, wires, cells, arcs, state)
+            print(f"\npath {arguments.start} -> {target}")
+            print(f"  {'stage':<72} {'cell':<26} {'rise':>8} {'fall':>8}  condition")
+            for kind, name, celltype, rise, fall, condition, _ in rows:
+                print(f"  {name:<72} {celltype:<26} {rise:8.3f} {fall:8.3f}  {condition}")
+            for rounded in (False, True):
+                high, low, delay_rise, delay_fall = pulses(rows, arguments.high_ps, arguments.low_ps, rounded)
+                kind = "rounded" if rounded else "exact"
+                verdict = "meets" if min(high, low) >= arguments.limit_ps else "misses"
+                if rounded and verdict == "misses":
+                    misses += 1
+                print(f"  {kind:<8} delay of the input's rise {delay_rise:8.3f} ps, fall {delay_fall:8.3f} ps; "
+                      f"high pulse {high:7.3f} ps, low pulse {low:7.3f} ps: {verdict} {arguments.limit_ps:.0f} ps")
+        print(f"\nclock_path_sdf: {arguments.label} {misses} of {len(arguments.target)} targets under the limit "
+              f"with rounded delays")
+    except (Miss, OSError) as error:
+        print(f"clock_path_sdf: FAIL {arguments.label}: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
