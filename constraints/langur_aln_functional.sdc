@@ -13,7 +13,7 @@ create_clock -name clk_fast -period 888.9  [get_ports clk_fast]
 create_clock -name clk_slow -period 1333.3 [get_ports clk_slow]
 
 # Only the mode's core clock may pass the glitch-free mux. The idle branch's
-# AND gate is held shut at its enable pin, so the idle clock still clocks its
+# NAND gate is held shut at its enable pin, so the idle clock still clocks its
 # own control flops but reaches no register beyond the mux.
 set clock_mux   u_clk_ctrl.u_clk_mux
 set idle_branch [string map {clk_ ""} $idle_clock]

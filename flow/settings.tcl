@@ -64,6 +64,18 @@ set pt_stage1        {u_pt_stage1.*}
 set pt_stage2        {u_pt_stage2.*}
 set clock_mux        {u_clk_ctrl.u_clk_mux.* u_clk_ctrl.u_core_tmux.*}
 set clock_mux_box    {8.0 4.0}
+# The clock path's cells of the mux stand by script, each row's cells side by
+# side from the mux's centre, so that their loads and wires stay the same
+# from one layout to the next, which their choice by rise and fall delay
+# needs. Rows count from the core's bottom row. The branch gates, the join
+# and the nets between them are also held from repair; the test mux is not,
+# because its select pins get buffers after the tree.
+set clock_mux_rows   {
+  1 {u_clk_ctrl.u_clk_mux.u_fast_gate u_clk_ctrl.u_clk_mux.u_clk_join u_clk_ctrl.u_core_tmux.u_mux}
+  2 {u_clk_ctrl.u_clk_mux.u_slow_gate}
+}
+set clock_mux_held   {u_clk_ctrl.u_clk_mux.u_fast_gate u_clk_ctrl.u_clk_mux.u_slow_gate u_clk_ctrl.u_clk_mux.u_clk_join}
+set clock_mux_nets   {u_clk_ctrl.u_clk_mux.u_clk_join/A u_clk_ctrl.u_clk_mux.u_clk_join/B u_clk_ctrl.u_clk_mux.u_clk_join/Y}
 set pin_hor_layer    M4
 set pin_ver_layer    M5
 set tap_distance     25

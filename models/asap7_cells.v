@@ -5,20 +5,20 @@
 // -----------------------------------------------------------------------------
 // Combinational cells
 // -----------------------------------------------------------------------------
-module AND2x2_ASAP7_75t_SL (
+module NAND2x2_ASAP7_75t_R (
   input  A,
   input  B,
   output Y
 );
-  assign Y = A & B;
+  assign Y = ~(A & B);
 endmodule
 
-module OR2x2_ASAP7_75t_SL (
+module NAND2xp67_ASAP7_75t_SL (
   input  A,
   input  B,
   output Y
 );
-  assign Y = A | B;
+  assign Y = ~(A & B);
 endmodule
 
 module AO22x2_ASAP7_75t_SL (

@@ -29,7 +29,7 @@ foreach band {0 1 2 3} {
 # -----------------------------------------------------------------------------
 # A pin's arrival properties also carry data arrivals, such as the clock
 # mux's enable, which is launched on the falling edge and passes the mux's
-# AND gate. Only the arrivals of the tree's clocks from their rising source
+# NAND gate. Only the arrivals of the tree's clocks from their rising source
 # edge are taken, as the timer reports them by clock edge. A pin that none
 # of them reaches stops the check.
 proc arrivals {pin edge} {

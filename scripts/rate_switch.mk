@@ -35,10 +35,20 @@ RATE_SWITCH_PICK_FF = min
 RATE_SWITCH_KIT     = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 RATE_SWITCH_SOURCES = models/fakeram7_256x32.v models/fakeregfile_64x64.v rtl/common/langur_pkg.sv \
                       model/langur_model_pkg.sv tb/adc_source.sv tb/band_checker.sv \
-                      tb/rate_switch_monitor.sv tb/langur_tb.sv tb/rate_switch_bind.sv
+                      tb/rate_switch_monitor.sv tb/pulse_report.sv tb/langur_tb.sv tb/rate_switch_bind.sv
 RATE_SWITCH         = python3 scripts/rate_switch_sdf.py --top-netlist $(TOP)/final.v --band-netlist $(BAND)/final.v \
                       --kit-models $(RATE_SWITCH_KIT) --sources $(RATE_SWITCH_SOURCES) \
                       --simulator "$(RATE_SWITCH_SIM)" --delays "$(RATE_SWITCH_DELAY)"
+
+# Each stage's rise and fall delay on the fast clock's path, from the same
+# SDF, with the pulses it leaves at the mux output, the test mux output and
+# clk_core_out. In the run the test mux passes the core clock and scan_clk
+# stays low, which decides the test mux's conditional delays.
+CLOCK_TMUX = u_clk_ctrl.u_core_tmux.u_mux
+CLOCK_PATH = python3 scripts/clock_path_sdf.py --start clk_fast \
+             --target u_clk_ctrl.u_clk_mux.u_clk_join/Y $(CLOCK_TMUX)/Y clk_core_out \
+             --state $(CLOCK_TMUX)/A2=1 $(CLOCK_TMUX)/B1=0 $(CLOCK_TMUX)/B2=0 \
+             --high-ps 444 --low-ps 445 --limit-ps 444
 
 .PHONY: rate-switch-sdf rate-switch-sdf-SS rate-switch-sdf-FF rate-switch-sdf-bad
 
@@ -51,9 +61,13 @@ rate-switch-sdf:
 	exit $$status
 
 rate-switch-sdf-SS rate-switch-sdf-FF: rate-switch-sdf-%: $(RATE_SWITCH_WORK)/langur_aln_%.sdf
+	mkdir -p $(RATE_SWITCH_WORK)/$*
+	$(CLOCK_PATH) --sdf $< --pick $(RATE_SWITCH_PICK_$*) --label $* > $(RATE_SWITCH_WORK)/$*/clock_path.txt \
+	  || { cat $(RATE_SWITCH_WORK)/$*/clock_path.txt; exit 1; }
+	grep -E '^  (exact|rounded)|^path|^clock_path_sdf' $(RATE_SWITCH_WORK)/$*/clock_path.txt
 	$(RATE_SWITCH) --corner $* --sdf $< --pick $(RATE_SWITCH_PICK_$*) --work $(RATE_SWITCH_WORK)/$*
 
-# The bad input delays the fast clock at the mux's AND gate against its
+# The bad input delays the fast clock at the mux's NAND gate against its
 # enable, so the mux cuts a pulse short at the first switch.
 RATE_SWITCH_BAD = $(RATE_SWITCH) --corner SS --sdf $(RATE_SWITCH_WORK)/langur_aln_SS.sdf \
                   --extra-sdf tests/cases/rate_switch_glitch.sdf --pick $(RATE_SWITCH_PICK_SS) \
@@ -61,3 +75,24 @@ RATE_SWITCH_BAD = $(RATE_SWITCH) --corner SS --sdf $(RATE_SWITCH_WORK)/langur_al
 
 rate-switch-sdf-bad: $(RATE_SWITCH_WORK)/langur_aln_SS.sdf
 	$(call expect_failure,$(RATE_SWITCH_BAD),$(RATE_SWITCH_WORK)/bad.log,rate_switch_sdf,switch 0: handover pulse)
+
+# -----------------------------------------------------------------------------
+# Choice of the mux's cells
+# -----------------------------------------------------------------------------
+# Every pair of NAND2 cells for the branch gates and the join, swapped in
+# place on the routed top, timed at SS and FF at the held layout's loads, and
+# ranked by the pulses they leave at the mux output.
+CLOCK_MUX_CANDIDATES = $(foreach size,xp33 xp5 xp67 x1 x1p5 x2,$(foreach vt,R L SL,NAND2$(size)_ASAP7_75t_$(vt)))
+CLOCK_MUX_WORK       = $(BUILD)/checks/clock_mux_choice
+CLOCK_MUX_TIMER      = openroad -no_init -no_splash -threads $(OWN_CHECK_THREADS) -exit scripts/clock_mux_choice.tcl
+
+.PHONY: clock-mux-choice
+
+$(CLOCK_MUX_WORK)/arrivals_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/clock_mux_choice.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(SDF_INPUTS) CORNER=$* OUT=$@ CANDIDATES="$(CLOCK_MUX_CANDIDATES)" $(CLOCK_MUX_TIMER) > $(@D)/arrivals_$*.log 2>&1 \
+	  || { tail -n 5 $(@D)/arrivals_$*.log; exit 1; }
+	grep '^clock_mux_choice:' $(@D)/arrivals_$*.log
+
+clock-mux-choice: $(CLOCK_MUX_WORK)/arrivals_SS.txt $(CLOCK_MUX_WORK)/arrivals_FF.txt scripts/clock_mux_choice.py
+	python3 scripts/clock_mux_choice.py --arrivals $(filter %.txt,$^) | tee $(CLOCK_MUX_WORK)/ranking.txt

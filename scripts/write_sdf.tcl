@@ -99,7 +99,7 @@ while {[gets $stream line] >= 0} {
     incr iopaths
   } elseif {[string match {*(INTERCONNECT *} $line]} {
     incr interconnects
-  } elseif {[string match {*u_clk_mux\\.u_clk_or*} $line]} {
+  } elseif {[string match {*u_clk_mux\\.u_clk_join*} $line]} {
     incr mux_or
   }
 }

@@ -261,5 +261,71 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 source flow/scan/swap.tcl
 
+# -----------------------------------------------------------------------------
+# Clock mux cells by script
+# -----------------------------------------------------------------------------
+# Each row's cells stand side by side from a little left of the mux's centre,
+# over the clk_fast pin, each on the first free sites past the one before.
+# Placement moves none of them, and repair neither resizes nor buffers the
+# held ones and their nets.
+proc place_in_row {names row_index x_start} {
+  set block [ord::get_db_block]
+  set y [dbu [expr {$::core_bottom + $row_index * $::row_height}]]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= [dbu $x_start] && [$box xMax] > [dbu $x_start]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "clock mux: no row $row_index under x = $x_start um"
+  }
+  set site  [[$row getSite] getWidth]
+  set left  [[$row getBBox] xMin]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > $y && [$box yMin] < $y + [dbu $::row_height]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [expr {$left + int(ceil(([dbu $x_start] - $left) / double($site))) * $site}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock mux: no instance $name"
+    }
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$left + int(ceil(($high - $left) / double($site))) * $site}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {$name in $::clock_mux_held} {
+      set_dont_touch [get_cells $name]
+    }
+    lappend taken [list $x [expr {$x + $width}]]
+    puts [format "clock mux: %s (%s) at %.3f %.3f um" $name [[$inst getMaster] getName] [um $x] [um $y]]
+    set x [expr {$x + $width}]
+  }
+}
+foreach {row_index names} $clock_mux_rows {
+  place_in_row $names $row_index [expr {$mux_centre - 1.0}]
+}
+foreach pin $clock_mux_nets {
+  set_dont_touch [get_nets -of_objects [get_pins $pin]]
+}
+
 check_macros
 write_db $::env(OUT)/2_floorplan.odb

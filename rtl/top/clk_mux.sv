@@ -21,12 +21,12 @@ module clk_mux (
   logic fast_meta;
   logic fast_sync_n;
   logic clk_fast_n;
-  logic fast_gclk;
+  logic fast_gclk_n;
   logic slow_want_n;
   logic slow_meta;
   logic slow_sync_n;
   logic clk_slow_n;
-  logic slow_gclk;
+  logic slow_gclk_n;
 
   assign tie_high = 1'b1;
 
@@ -65,10 +65,10 @@ module clk_mux (
     .QN     (fast_on)
   );
 
-  AND2x2_ASAP7_75t_SL u_fast_gate (
+  NAND2x2_ASAP7_75t_R u_fast_gate (
     .A (clk_fast),
     .B (fast_on),
-    .Y (fast_gclk)
+    .Y (fast_gclk_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -105,18 +105,25 @@ module clk_mux (
     .QN     (slow_on)
   );
 
-  AND2x2_ASAP7_75t_SL u_slow_gate (
+  NAND2x2_ASAP7_75t_R u_slow_gate (
     .A (clk_slow),
     .B (slow_on),
-    .Y (slow_gclk)
+    .Y (slow_gclk_n)
   );
 
   // ---------------------------------------------------------------------------
   // Output
   // ---------------------------------------------------------------------------
-  OR2x2_ASAP7_75t_SL u_clk_or (
-    .A (fast_gclk),
-    .B (slow_gclk),
+  // The branch gates and the join are NAND gates, so the output is still the
+  // OR of the two gated clocks. Each clock edge passes one falling and one
+  // rising output, so the two stages' unequal rise and fall delays cancel
+  // instead of adding up, and the mux keeps the clock's duty cycle. The cells
+  // and their threshold flavours were chosen from their rise and fall delays
+  // at the loads of the layout, where the flow places them by script
+  // (scripts/clock_mux_choice.tcl and .py).
+  NAND2xp67_ASAP7_75t_SL u_clk_join (
+    .A (fast_gclk_n),
+    .B (slow_gclk_n),
     .Y (clk_out)
   );
 
