@@ -14,6 +14,11 @@ whole with ``signoff run -j 4 --record``, the partition first, and the
 project's own checks had run on the same layouts. runs/signoff.csv holds the
 figures of these runs.
 
+These recorded runs were made in a checkout with no locked copy of the
+specification's limits beside it, so their lock check was not applicable and
+compared nothing; the excerpts below leave that line out. The release run at
+the end of this record compared both limit files and passed.
+
 Changes since run 4
 ===================
 
@@ -63,7 +68,6 @@ drop 0.30%, mutants 28 of 30 and 20 of 20 by the design's own bench.
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
    PASS  placement    4 of 4 items passed, 12 s
@@ -109,7 +113,6 @@ static drop 1.27%, mutants 30 of 30 and 18 of 20.
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 23 s
    PASS  grid         7 of 7 items passed, 29 s

@@ -8,7 +8,7 @@ HANDOFF_CHECK   := $(BUILD)/checks/handoff_sdc
 HANDOFF_BAND    := $(HANDOFF)/aln_band
 HANDOFF_TOP     := $(HANDOFF)/langur_aln
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := full_rate reduced_rate scan_shift
+HANDOFF_MODES   := full_rate reduced_rate scan_shift scan_capture
 HANDOFF_BUSES   := adc_data aln_data pt_in_data pt_out_data
 
 # The standalone constraints are written and read back by the timer that
@@ -204,3 +204,14 @@ handoff: $(HANDOFF)/manifest.txt
 
 handoff-clean:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(HANDOFF_CHECK)_bad $(HANDOFF_CHECK)_bad.log
+
+# -----------------------------------------------------------------------------
+# Placed instances of the whole block
+# -----------------------------------------------------------------------------
+# The top's own logic cells and those of each placement of the partition,
+# fill, decap and tap cells apart, against the specification's estimate.
+.PHONY: instance-count
+instance-count: $(BAND)/final.def $(TOP)/final.def scripts/instance_count.py
+	mkdir -p $(BUILD)/checks
+	python3 scripts/instance_count.py --band-def $(BAND)/final.def --top-def $(TOP)/final.def \
+	  | tee $(BUILD)/checks/instance_count.txt

@@ -18,7 +18,7 @@ KINDS = [
     (r"^{level}\.v$", "netlist", ""),
     (r"^{level}_phys\.v$", "physical netlist", ""),
     (r"^{level}_(SS|TT|FF)\.spef$", "parasitics", "corner"),
-    (r"^{level}_(full_rate|reduced_rate|scan_shift)\.sdc$", "constraints", "mode"),
+    (r"^{level}_(full_rate|reduced_rate|scan_shift|scan_capture)\.sdc$", "constraints", "mode"),
     (r"^{level}_pins\.txt$", "pin order", ""),
 ]
 
@@ -90,6 +90,11 @@ def main():
         "  reference register. The project's constraints pick the register nearest the clock's mean",
         "  insertion delay at each corner alone; each file names one register for SS and FF, the",
         "  one nearest those picks, and its header gives how far apart they are.",
+        "- The scan_capture constraints are the capture view, not a sign-off mode: every domain on",
+        "  scan_clk with scan_en low, for the hold of capture across the domains. The tester drives",
+        "  the functional inputs half a scan period after each capture edge and strobes the",
+        "  functional outputs 2000 ps before it, so those ports take neither setup nor hold from",
+        "  their own edge. Chip integration times capture with them and its own tester model.",
     ]
     for table in arguments.readback:
         text = Path(table).read_text() if Path(table).exists() else ""
@@ -113,7 +118,7 @@ def expected(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_phys.v", f"{level}_pins.txt"]
     for corner in ("SS", "TT", "FF"):
         names += [f"{level}_{corner}.lib", f"{level}_{corner}.spef"]
-    for mode in ("full_rate", "reduced_rate", "scan_shift"):
+    for mode in ("full_rate", "reduced_rate", "scan_shift", "scan_capture"):
         names.append(f"{level}_{mode}.sdc")
     return names
 
