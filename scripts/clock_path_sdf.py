@@ -19,7 +19,8 @@ from collections import defaultdict, deque
 
 TRIPLE = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|fakeram|fakeregfile)")
+CLOCK_PINS = ("CLK", "clk", "wclk", "rclk")
 
 
 class Miss(Exception):
@@ -205,6 +206,72 @@ def pulses(rows, high, low, rounded):
     return from_low, from_high, delay_rise, delay_fall
 
 
+# -----------------------------------------------------------------------------
+# Register clock pins
+# -----------------------------------------------------------------------------
+# Every clock pin of a register that the port reaches through wires and
+# combinational cells. A cell whose delay hangs on a condition that --state
+# leaves open (such as a clock gate, whose enable changes from pulse to
+# pulse) stops the search there, and the registers behind it are counted
+# apart, not judged.
+def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
+    previous = {arguments.start: None}
+    queue = deque([arguments.start])
+    sinks = []
+    stopped = set()
+    while queue:
+        pin = queue.popleft()
+        for load in drivers.get(pin, []):
+            if load in previous:
+                continue
+            previous[load] = pin
+            instance = load.rsplit("/", 1)[0] if "/" in load else ""
+            if SEQUENTIAL.match(cells.get(instance, "")):
+                if load.rsplit("/", 1)[1] in CLOCK_PINS:
+                    sinks.append(load)
+            else:
+                queue.append(load)
+        if "/" in pin and pin != arguments.start:
+            instance, name = pin.rsplit("/", 1)
+            if SEQUENTIAL.match(cells.get(instance, "")):
+                continue
+            for output in cell_outputs(instance, name, arcs_by_input):
+                try:
+                    arc_delay(instance, name, output, arcs, state)
+                except Miss:
+                    stopped.add(instance)
+                    continue
+                out_pin = f"{instance}/{output}"
+                if out_pin not in previous:
+                    previous[out_pin] = pin
+                    queue.append(out_pin)
+    if not sinks:
+        raise Miss(f"no register clock pin is reached from {arguments.start}")
+    shortest = None
+    longest = None
+    counted = 0
+    for sink in sinks:
+        path = [sink]
+        while previous[path[-1]] is not None:
+            path.append(previous[path[-1]])
+        if arguments.sinks_through not in path:
+            continue
+        counted += 1
+        rows = stages(list(reversed(path)), wires, cells, arcs, state)
+        high, low, _, _ = pulses(rows, arguments.high_ps, arguments.low_ps, True)
+        figure = (min(high, low), high, low, sink)
+        shortest = figure if shortest is None or figure < shortest else shortest
+        longest = figure if longest is None or figure > longest else longest
+    if counted == 0:
+        raise Miss(f"no register clock pin is reached through {arguments.sinks_through}")
+    behind = sorted(name for name in stopped if "icg" in name.lower())
+    print(f"\nregister clock pins reached from {arguments.start} through {arguments.sinks_through}: {counted}; "
+          f"not passed, as their delay hangs on an enable: {len(stopped)} cells, clock gates among them "
+          f"{', '.join(behind) or 'none'}")
+    print(f"  shortest pulse {shortest[0]:.0f} ps (high {shortest[1]:.0f}, low {shortest[2]:.0f}) at {shortest[3]}")
+    print(f"  widest shortest pulse {longest[0]:.0f} ps (high {longest[1]:.0f}, low {longest[2]:.0f}) at {longest[3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdf", required=True)
@@ -216,6 +283,9 @@ def main():
     parser.add_argument("--low-ps", type=float, required=True)
     parser.add_argument("--limit-ps", type=float, required=True)
     parser.add_argument("--label", default="")
+    parser.add_argument("--sinks-through", default="",
+                        help="also give the shortest and longest pulses at every register clock pin reached "
+                             "through this pin")
     arguments = parser.parse_args()
 
     try:
@@ -250,6 +320,8 @@ def main():
                     misses += 1
                 print(f"  {kind:<8} delay of the input's rise {delay_rise:8.3f} ps, fall {delay_fall:8.3f} ps; "
                       f"high pulse {high:7.3f} ps, low pulse {low:7.3f} ps: {verdict} {arguments.limit_ps:.0f} ps")
+        if arguments.sinks_through:
+            report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state)
         print(f"\nclock_path_sdf: {arguments.label} {misses} of {len(arguments.target)} targets under the limit "
               f"with rounded delays")
     except (Miss, OSError) as error:

@@ -42,13 +42,14 @@ RATE_SWITCH         = python3 scripts/rate_switch_sdf.py --top-netlist $(TOP)/fi
 
 # Each stage's rise and fall delay on the fast clock's path, from the same
 # SDF, with the pulses it leaves at the mux output, the test mux output and
-# clk_core_out. In the run the test mux passes the core clock and scan_clk
-# stays low, which decides the test mux's conditional delays.
+# clk_core_out, and the shortest and widest pulses at the register clock
+# pins of the core tree. In the run the test mux passes the core clock and
+# scan_clk stays low, which decides the test mux's conditional delays.
 CLOCK_TMUX = u_clk_ctrl.u_core_tmux.u_mux
 CLOCK_PATH = python3 scripts/clock_path_sdf.py --start clk_fast \
              --target u_clk_ctrl.u_clk_mux.u_clk_join/Y $(CLOCK_TMUX)/Y clk_core_out \
              --state $(CLOCK_TMUX)/A2=1 $(CLOCK_TMUX)/B1=0 $(CLOCK_TMUX)/B2=0 \
-             --high-ps 444 --low-ps 445 --limit-ps 444
+             --high-ps 444 --low-ps 445 --limit-ps 444 --sinks-through $(CLOCK_TMUX)/Y
 
 .PHONY: rate-switch-sdf rate-switch-sdf-SS rate-switch-sdf-FF rate-switch-sdf-bad
 
@@ -64,7 +65,7 @@ rate-switch-sdf-SS rate-switch-sdf-FF: rate-switch-sdf-%: $(RATE_SWITCH_WORK)/la
 	mkdir -p $(RATE_SWITCH_WORK)/$*
 	$(CLOCK_PATH) --sdf $< --pick $(RATE_SWITCH_PICK_$*) --label $* > $(RATE_SWITCH_WORK)/$*/clock_path.txt \
 	  || { cat $(RATE_SWITCH_WORK)/$*/clock_path.txt; exit 1; }
-	grep -E '^  (exact|rounded)|^path|^clock_path_sdf' $(RATE_SWITCH_WORK)/$*/clock_path.txt
+	grep -E '^  (exact|rounded|shortest|widest)|^path|^register|^clock_path_sdf' $(RATE_SWITCH_WORK)/$*/clock_path.txt
 	$(RATE_SWITCH) --corner $* --sdf $< --pick $(RATE_SWITCH_PICK_$*) --work $(RATE_SWITCH_WORK)/$*
 
 # The bad input delays the fast clock at the mux's NAND gate against its
