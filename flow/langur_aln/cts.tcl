@@ -43,8 +43,15 @@ foreach net [concat [get_nets -of_objects [get_pins $top_mux_pins]] [get_nets -o
 }
 set_cts_config -skip_nets [lsort -unique $mux_nets]
 estimate_parasitics -placement
+# Sign-off holds the slew at every register clock pin to 60 ps at TT. The
+# AXI status registers stand beside the partitions whose status they take,
+# along the west edge, and one leaf of the aclk tree gathered 19 of them over
+# 60 um, which routed to 88 ps at TT while the builder's estimate was 38 ps.
+# Its clusters are therefore kept to 30 um across.
+set top_clock_cluster_span 30.0
 clock_tree_synthesis -root_buf $top_root_buffer -buf_list $clock_buffers \
-  -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size
+  -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $top_clock_cluster_span
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
