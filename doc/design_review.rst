@@ -81,9 +81,12 @@ The findings in ordinary operation are listed below.
      - With cell delays a clean full-rate pulse of 444.4 ps comes out a few
        picoseconds short, and the pulse check fails in steady state.
      - minor
-     - The pulse check runs on the netlist without delays. Duty-cycle
-       distortion is left to the minimum pulse width check of static timing.
-     - rate_switch, sign-off timing
+     - The pulse check runs on the netlist without delays, and on the routed
+       netlist with SDF delays, where the mux's NAND gates, placed by script
+       and chosen by their rise and fall delays, keep the pulses at the mux
+       output (run 9). ``clk_core_out`` keeps the core tree's distortion,
+       which is listed.
+     - rate_switch, ``make rate-switch-sdf`` (runs 6, 9 and 10)
 
 1.2 Limits, errors and mode changes
 -----------------------------------

@@ -172,7 +172,13 @@ the core and adc periods of the mode and 5.0 ns in scan_shift.
 
 The core clock passes one glitch-free mux (``u_clk_mux``, built from library
 cells behind a wrapper) and then a test mux, which selects ``scan_clk`` when
-``test_mode`` is 1. The mux select comes from the rate register through
+``test_mode`` is 1. The mux gates each clock with a NAND gate whose enable
+changes while that clock is low, and joins the two with a third NAND gate, so
+that each clock edge passes one rising and one falling stage and the stages'
+unequal rise and fall delays cancel. The three gates and the test mux are
+placed by script beside the clk_fast pin and held from repair, and their cells
+were chosen from their rise and fall delays at those places (run 9), so that
+the mux output keeps the fast clock's pulses. The mux select comes from the rate register through
 rate_ctrl. In each functional mode the SDC holds the select by case analysis, so
 that one of clk_fast and clk_slow reaches the core registers under its name and
 the other clocks only the mux's control registers. One core tree is built below
@@ -751,8 +757,14 @@ phases       several adc_clk phases against the core clock with the overflow
 
 The rate_switch run is also the netlist test of the rate switch. The sign-off
 command repeats it on the synthesized and final netlists without delays, where a
-clean 0.444 ns pulse is seen as such. Duty-cycle distortion of the mux output is
-left to the minimum pulse width check of static timing.
+clean 0.444 ns pulse is seen as such. ``make rate-switch-sdf`` runs it on the
+routed top with all four partitions and SDF delays at SS and FF, where the
+limit is judged at the mux output; the pulses at ``clk_core_out``, at
+``aclk_out`` and at the core registers' clock pins are reported beside it.
+The monitor and the testbench also hold ``clk_core_out`` to 0.444 ns, which
+the core tree's buffers do not keep (run 9, section 5), so that run fails
+there; the miss is listed in signoff/pending, and the pulses that the
+neighbours must accept stand in the integration notes, sections 2.4 and 2.5.
 
 6.2 Coverage and mutants
 ------------------------
