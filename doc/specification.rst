@@ -484,8 +484,9 @@ output hold was corrected (runs 5 and 7), because the top's cells then fell
 by 873 at synthesis and its growth to routing from 28% to 26%, which left the
 top at 51.2% in the frozen outline. The growth figures, 6% for the partition
 and 25% for the top, are those of the routed layouts. The sign-off layout
-measures 58.8% in the partition and 53.0% at the top, with every SRAM
-upright (run 8).
+measured 58.8% in the partition and 53.0% at the top, with every SRAM
+upright (run 8); after the clock mux's change the top measures 53.7% in the
+same outline (run 10).
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and

@@ -16,16 +16,16 @@ aln_band,timed_endpoints,29901
 aln_band,wire_length_um,90260.4
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,5880.55
+langur_aln,cell_area_um2,5984.14
 langur_aln,core_area_um2,45313.7
 langur_aln,die_area_um2,45784.3
 langur_aln,excepted_endpoints,1131
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.0093
+langur_aln,hold_slack_ns,0.010892
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,135.668
-langur_aln,setup_slack_ns,0.035801
-langur_aln,synth_cells,28583
+langur_aln,power_mw,135.69
+langur_aln,setup_slack_ns,0.039686
+langur_aln,synth_cells,28285
 langur_aln,timed_endpoints,43761
-langur_aln,wire_length_um,418671
+langur_aln,wire_length_um,420470
