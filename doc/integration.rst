@@ -295,7 +295,10 @@ derates, case analysis and the exceptions with their reasons. Each port budget
 counts from one named reference register, the one whose arrival lies nearest
 the mean clock arrival of the port registers at SS and FF. Read back into the
 timer on the routed layout, each file gives the project's worst setup and
-hold slack within 0.3 ps at SS and FF (``make handoff-readback``). Read one
+hold slack at SS and FF within 0.5 ps for the three modes and within 1.5 ps
+for the capture view, by the reference register's distance, and the same
+figures with the project's own register in its place (``make
+handoff-readback``, run 10). Read one
 mode's file a session, with the clocks propagated. scan_shift holds
 ``test_mode`` at 1 and ``scan_en`` at 1. The capture view, which the layout
 flow used for hold repair, is delivered too, so that chip integration can time

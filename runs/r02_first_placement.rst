@@ -2,9 +2,9 @@
 .. r02_first_placement.rst : first placement of both levels
 .. ============================================================================
 
-=================================
+===================================
 Run 2: first placement, both levels
-=================================
+===================================
 
 Both levels were taken through floorplan, power grid, scan swap, global
 placement with chain stitching, repair and detailed placement at 8 threads,

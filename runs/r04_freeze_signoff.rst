@@ -59,8 +59,9 @@ Top static drop, VDD        3.34%               1.23%
 Partition utilization       55.8%               58.9%
 Top utilization             51.2%               53.1%
 Flat scan capture hold, FF  not timed           +12.8 ps
-Flat capture hold, before   -68.8 ps (first     --
-the clock change            run of this series)
+Flat capture hold, first    -68.8 ps            --
+run, before the clock
+change
 Partition mutants           24 of 30            30 of 30, 20 of 20
 Top mutants                 26 of 30            27 of 30, 18 of 20
 ==========================  ==================  ==================

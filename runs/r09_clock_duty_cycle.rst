@@ -35,15 +35,15 @@ from the SDF triples; "rise" and "fall" are those of each stage's output.
 2 Before: AND and OR gates (release 1.0)
 ========================================
 
-==========================  ====================  ============  ============
-Stage                       Cell                  SS rise/fall  FF rise/fall
-==========================  ====================  ============  ============
-clk_fast to branch gate     wire                  9.13 / 8.57   4.21 / 4.01
-branch gate                 AND2x4_SL             16.21 / 20.65  9.40 / 10.93
-gate to OR                  wire                  0.02 / 0.02   0.02 / 0.02
-OR                          OR2x2_SL              16.78 / 19.82  9.94 / 10.64
-Mux output pulses (ns)                            0.452 / 0.437  0.447 / 0.442
-==========================  ====================  ============  ============
+==========================  ====================  ===============  ===============
+Stage                       Cell                  SS rise/fall     FF rise/fall
+==========================  ====================  ===============  ===============
+clk_fast to branch gate     wire                  9.13 / 8.57      4.21 / 4.01
+branch gate                 AND2x4_SL             16.21 / 20.65    9.40 / 10.93
+gate to OR                  wire                  0.02 / 0.02      0.02 / 0.02
+OR                          OR2x2_SL              16.78 / 19.82    9.94 / 10.64
+Mux output pulses (ns)                            0.452 / 0.437    0.447 / 0.442
+==========================  ====================  ===============  ===============
 
 3 Attempt 1: NAND branch gates into a NAND join
 ===============================================
@@ -57,15 +57,15 @@ edge then passes one falling and one rising output, so the two stages'
 asymmetries subtract. The cells kept the drive of the old ones, NAND2x2 in
 SLVT; the layout flow placed them.
 
-==========================  ====================  ============  ============
-Stage                       Cell                  SS rise/fall  FF rise/fall
-==========================  ====================  ============  ============
-clk_fast to branch gate     wire                  11.00 / 10.29  4.97 / 4.73
-branch gate                 NAND2x2_SL            17.11 / 8.26   8.20 / 4.20
-gate to join                wire                  0.11 / 0.11   0.10 / 0.10
-join                        NAND2x2_SL            10.73 / 5.65   5.64 / 3.15
-Mux output pulses (ns)                            0.447 / 0.442  0.445 / 0.444
-==========================  ====================  ============  ============
+==========================  ====================  ===============  ===============
+Stage                       Cell                  SS rise/fall     FF rise/fall
+==========================  ====================  ===============  ===============
+clk_fast to branch gate     wire                  11.00 / 10.29    4.97 / 4.73
+branch gate                 NAND2x2_SL            17.11 / 8.26     8.20 / 4.20
+gate to join                wire                  0.11 / 0.11      0.10 / 0.10
+join                        NAND2x2_SL            10.73 / 5.65     5.64 / 3.15
+Mux output pulses (ns)                            0.447 / 0.442    0.445 / 0.444
+==========================  ====================  ===============  ===============
 
 The distortion fell from 15 to 5 ps at SS and from 5 to 1 ps at FF, and
 turned round: now the rising edge is the faster. FF met the limit, SS
@@ -108,15 +108,15 @@ tree was then rebuilt with smaller clusters (section 8), and the figures
 below are from that final layout, on which the mux's cells and their
 figures stayed the same.
 
-==========================  ====================  ============  ============
-Stage                       Cell                  SS rise/fall  FF rise/fall
-==========================  ====================  ============  ============
-clk_fast to branch gate     wire                  9.94 / 9.20   4.22 / 4.01
-branch gate                 NAND2x2_R             19.78 / 14.16  8.72 / 5.81
-gate to join                wire                  0.03 / 0.03   0.02 / 0.02
-join                        NAND2xp67_SL          13.02 / 8.21   6.74 / 4.44
-Mux output pulses (ns)                            0.444 / 0.445  0.444 / 0.445
-==========================  ====================  ============  ============
+==========================  ====================  ===============  ===============
+Stage                       Cell                  SS rise/fall     FF rise/fall
+==========================  ====================  ===============  ===============
+clk_fast to branch gate     wire                  9.94 / 9.20      4.22 / 4.01
+branch gate                 NAND2x2_R             19.78 / 14.16    8.72 / 5.81
+gate to join                wire                  0.03 / 0.03      0.02 / 0.02
+join                        NAND2xp67_SL          13.02 / 8.21     6.74 / 4.44
+Mux output pulses (ns)                            0.444 / 0.445    0.444 / 0.445
+==========================  ====================  ===============  ===============
 
 The mux output meets the limit at both corners in every segment of the run.
 The figures per switch are below (pulses in ns, resume in core cycles).

@@ -80,3 +80,59 @@ Mux output, FF             0.447 / 0.442 ns    0.444 / 0.445 ns
 =========================  ==================  ==================
 
 The project's own checks passed on this layout (run 9, section 8).
+
+3 Release 1.1
+=============
+
+Commit ace0a9c, which adds the records above to the layouts of bfb5b00 and
+changes no input of them, was cloned afresh beside the locked limits and
+built by ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``. Both
+layouts came out the same as in the work tree (the partition's and the
+top's final DEF equal byte for byte). Both levels gave SIGNOFF PASS with the
+release bars; the lock check compared both limit files and passed, and the
+record check found every figure within 2% of runs/signoff.csv. The
+project's own checks (``make own-checks``) passed. ``make handoff``, ``make rate-switch-sdf``,
+``make rate-switch-sdf-bad`` and ``make instance-count`` followed on the
+same build.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 343 s
+   PASS  gatesim      24 of 24 items passed, 508 s
+   PASS  mutants      2 of 2 items passed, 569 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS aln_band: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        75 of 75 items passed, 266 s
+   PASS  clocks       21 of 21 items passed, 893 s
+   PASS  drc          3 of 3 items passed, 1094 s
+   PASS  mutants      2 of 2 items passed, 1271 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS langur_aln: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+The rate switch run on the release build gave the figures of run 9 at both
+corners, switch for switch: the mux output 0.444/0.445 ns, no cut pulse,
+resume 48 cycles, no overflow; ``clk_core_out`` 0.464/0.425 ns at SS and
+0.451/0.438 ns at FF, so the target fails on ``clk_core_out`` alone, as
+listed in signoff/pending. ``aclk_out`` gave 0.456/1.322 ns at SS and
+0.451/1.327 ns at FF at full rate. The bad input still failed, on
+``switch 0: handover pulse`` (0.283 ns at the mux).
+
+``make handoff`` wrote every view of both levels with the manifest, now with
+the capture view's constraints of each level (``LEVEL_scan_capture.sdc``).
+Read back on the routed layouts, the standalone constraints gave the
+project's worst slacks within 0.5 ps in the three modes and within 1.5 ps
+in the capture view (the top's setup, where the ports count from scan_clk's
+reference register), and equal figures with the project's own reference
+register in place. ``make instance-count`` gave 155,214 logic cells for the
+whole block (the top's 38,566 and four times the partition's 29,162), with
+fill, decap and tap cells apart, and six SRAMs, against the requirements'
+estimate of about 119,000.

@@ -19,11 +19,17 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.1 is prepared from this commit; the record of its release run
-follows it. The figures below come from the recorded sign-off runs of the
-layouts that this commit builds (run 10 in [runs/runs.rst](runs/runs.rst))
-and from the project's own checks and the rate switch run on the same
-layouts (run 9).
+Release 1.1 is commit ace0a9c. From a clean checkout of it beside the locked
+limits, `make signoff` rebuilt both levels to GDS, `signoff run --release`
+gave SIGNOFF PASS for `aln_band` and for `langur_aln` in all three modes at
+SS, TT and FF, and every one of the project's own checks (`make own-checks`)
+passed; `make handoff`,
+`make rate-switch-sdf` and `make instance-count` followed on the same build
+(run 10 in [runs/runs.rst](runs/runs.rst)). The figures below come from that
+build, whose layouts equal those of the recorded runs in runs/signoff.csv
+(commit bfb5b00), and from the rate switch run on it (runs 9 and 10). The
+records of the release run were committed after it, with no change to an
+input of the layouts.
 
 Both levels give SIGNOFF PASS in all three modes at SS, TT and FF. On the
 routed netlist with SDF delays the clock mux output keeps the fast clock's
