@@ -288,3 +288,81 @@ outcome.
        the first placement and listed if short. With the top's cells at
        their synthesized size the outline reaches 53.1% with upright SRAMs.
      - floorplan figures, run r04
+
+3 Clock gating review
+=====================
+
+The clock gating plan (Langur-ALN specification, section 2.5) was reviewed
+against the requirements before its RTL was written. The review worked enable
+timing at SS across the gate's earlier clock, skew and insertion with gates in
+the tree, hold on the enables at FF, scan shift and capture through gates,
+resets and rate switches with gates closed, and power against the release 1.1
+figures. The faults found are listed below. The review found the gate's pulse
+shape, the AXI port enables, hold on the enables, the insertion and skew room,
+scan through the gates, the resets behind closed gates and the rate switch
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - At power-up ``core_rst_n`` and ``aresetn`` are released together. The
+       power-up reset holds the aclk phase, so aclk passes every core edge,
+       and the AXI synchronizer releases on the fourth edge while the phase
+       first toggles on the fifth. The AXI registers then see one aclk
+       cycle of 0.889 ns against the 1.778 ns that their paths are timed
+       at, and a write offered in the first cycle is taken 0.889 ns later.
+     - serious
+     - Fixed. The AXI synchronizer is also cleared while the synchronized
+       power-up reset lasts (outside test), so the AXI domain leaves reset
+       only on divided aclk cycles (specification, section 2.4).
+     - four-state reset check, which now also fails on an aclk_out period
+       under two core periods once the AXI slave is ready. A release of
+       ``aresetn`` a cycle before ``core_rst_n`` is not simulated.
+   * - G2
+     - The enable budget took 25 ps of gate setup, where the library gives
+       62 to 79 ps at SS, up to 110 ps of lead for 128 flip-flops, where the
+       aclk divider and the partial-sum bank have 394 and 397 behind two
+       buffer levels (about 150 ps), and 3 levels for the FIFO enables,
+       which pass 12 levels of pointer compares.
+     - minor
+     - Fixed in the plan. The recomputed budget is at least 610 ps against
+       about 350 ps for the deepest enable.
+     - gating rows of the path class check, setup and hold, both
+       functional modes, SS and FF
+   * - G3
+     - The SRAM clock gates lower only the views' clock-pin power, not the
+       fixed SRAM figures. Their enables lose about 90 ps to the gate's
+       setup and delay, and an unsized ICGx1 at an SRAM clock pin gives
+       427 ps of slew against a 320 ps limit and a clock 52 ps later at FF,
+       where write data hold had 15.4 ps.
+     - minor
+     - The gates stay, because the SRAM clock pins are the largest clock
+       load in sign-off's power (31.0 mW of the views' 47.0 mW at TT). The
+       power table gives the whole block both with the views' power and
+       with the SRAMs at their fixed figures alone. The layout sizes each
+       SRAM gate to ICGx4 and hangs it on a leaf input net in the place of
+       the SRAM's clock buffer.
+     - SRAM read and write rows of the path class check, sign-off's
+       electrical check, power table of run r11
+   * - G4
+     - The rate switch run's pulse report stopped at every clock gate, so
+       about 3,100 more core registers and all ten SRAM clock pins would
+       drop out of it.
+     - minor
+     - Fixed. The report takes a clock gate open, on its plain clock arc.
+     - ``make rate-switch-sdf``, register pins reached
+   * - G5
+     - The gated 29-bit delay register is the delay accumulator's one-cycle
+       loop, which loads in every running cycle, and the 32-bit gain and
+       drift bank spans two modules under one gate.
+     - minor
+     - Fixed in the plan. The delay register stays ungated with its reason,
+       and gain and drift have a gate each in their own module.
+     - gated share check, its list of ungated banks

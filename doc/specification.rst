@@ -305,6 +305,146 @@ power-up         requested rate, ``adc_rate``, clock   core clock, in the top,
 The partitions receive the core reset already synchronized on their
 ``core_rst_n`` pins, with the same number of stages to each band.
 
+The power-up reset holds the aclk divider's phase, so aclk passes every core
+pulse until that reset ends. The AXI4-Lite synchronizer is therefore also
+cleared while the synchronized power-up reset is asserted, and the AXI domain
+leaves reset four aclk cycles after the divider starts, with every aclk cycle
+two core periods long. Under test ``aresetn`` alone clears it, because the
+power-up reset comes from a scan flip-flop there.
+
+2.5 Clock gating
+----------------
+
+Every register bank of eight or more flip-flops that holds its value under a
+common enable is clocked through an integrated clock gate, and so is every
+clock pin of the six SRAMs. A gate is the ``clk_gate`` wrapper around
+ICGx1_ASAP7_75t_R, whose latch takes the enable while the clock is low, so that
+the gated clock keeps the full pulses of the clock above it. Each gate's test
+enable is ``scan_en``. Repair may size a gate up within the RVT flavour of the
+flip-flops.
+
+Each bank has a gate of its own, instantiated in the bank's module next to the
+register. The placer puts the gate among
+its registers by connectivity. The tree builder treats the gate's clock pin as a
+sink of the tree above it, builds a tree of its own behind the gate, and
+balances the gated branch against the ungated registers. The gate's clock pin
+is therefore earlier than its registers by the gate's own delay and the tree
+behind it. A bank of up to 32 flip-flops is driven by the gate alone or through
+one buffer. The SRAM clock pins are taken off the tree before it is built, as in
+section 3.5, and their gates are hung on a register leaf afterwards in the place
+of the leaf buffer.
+
+The gated banks of the partition are listed below. The cycle column says where
+the enable comes from in the cycle before the edge that it opens.
+
+=========================  ====  ========  ==================================  =======================
+Bank                       Bits  Clock     Enable                              Enable known from
+=========================  ====  ========  ==================================  =======================
+FIFO words, one gate each  656   adc_clk   write of that word                  pointers, 12 levels
+FIFO write pointer         10    adc_clk   word written, adc reset or hold     pointers, 12 levels
+FIFO read pointer          10    clk_core  word read or FIFO flush             pointers, 12 levels
+partial-sum bank           397   clk_core  window end or shipping              registers, 1 level
+gain                       16    clk_core  coefficient load or core reset      load register
+drift                      16    clk_core  coefficient load or core reset      load register
+=========================  ====  ========  ==================================  =======================
+
+The gated banks of the top are listed below. Banks in several instances are
+counted once per instance.
+
+=================================  =====  ========  ======================================  ========================
+Bank                               Bits   Clock     Enable                                  Enable known from
+=================================  =====  ========  ======================================  ========================
+filter working registers, 64       2,048  clk_core  write-back or extraction to that word   registers, 5 levels
+filter update counters             48     clk_core  update outputs loaded or core reset     registers, 3 levels
+filter update maximum              16     clk_core  new maximum loaded or core reset        registers, 3 levels
+FMA operands                       96     clk_core  operand valid                           register
+extraction setup                   20     clk_core  setup state                             state register, 2 levels
+extraction read word               64     clk_core  sum read returned                       registers, 3 levels
+extraction sum and difference      131    clk_core  setup or fine accumulation, two gates   registers, 3 levels
+extraction peak value and index    67     clk_core  setup or coarse accumulation            registers, 2 levels
+coefficient shadows, 12 banks      244    clk_core  shadow select of that band and kind     register
+band coefficient registers, 4      244    clk_core  manual or filter take, or core reset    registers, 1 level
+accumulator guard, 4               48     clk_core  coarse step, guard running or reset     registers, 4 levels
+accumulator window count, 4        32     clk_core  bank swap or core reset                 register
+accumulator window state, 4        32     clk_core  input valid or core reset               register
+rate switch counter                8      clk_core  switch sequence or core reset           registers, 6 levels
+AXI write address                  12     aclk      write address taken                     ``s_axi_awvalid`` port
+AXI write data and strobes         36     aclk      write data taken                        ``s_axi_wvalid`` port
+AXI read address                   12     aclk      read address taken                      ``s_axi_arvalid`` port
+AXI read data and response         34     aclk      read pending or AXI reset               register
+SETTLE                             8      aclk      write to SETTLE or AXI reset            registers, 5 levels
+manual coefficients, 12 words      244    aclk      write to that word or AXI reset         registers, 5 levels
+SRAM clocks, 4 x read, 4 x write   macro  clk_core  read or write enable of the port        the macro's own enable
+SRAM clocks, 2 x 256x32            macro  clk_core  chip enable                             the macro's own enable
+aclk divider                       394    clk_core  aclk phase                              phase register
+=================================  =====  ========  ======================================  ========================
+
+The peak value is compared with each new sum while it accumulates, so its gate
+opens for the whole coarse accumulation and the compare stays in the data mux,
+off the enable path. A manual coefficient word opens on a write to any of its
+bytes, and the byte strobes stay in the data mux. The AXI registers sit behind
+a second gate below the aclk divider. The gain and the drift of a band are
+loaded together but stand in two modules, so each has a gate of its own.
+
+An SRAM clock gate stands where the SRAM's clock buffer stood, on the input
+net of a register leaf, and drives the clock pin alone. Its enable is the
+port's own enable, which the macro already samples, so the SRAM's enable paths
+lose the gate's setup and its delay, about 90 ps at SS. The gate is sized to
+drive the pin within the slew limit.
+
+An enable must reach its gate before the gate's clock pin, which leads the
+registers by the gate and the tree behind it, about 70 ps at SS for 32
+flip-flops and about 150 ps for the 394 of the aclk divider and the 397 of the
+partial-sum bank, which need two buffer levels behind the gate. The gate's
+setup time is 62 to 79 ps at SS. The budget of an enable path from a register
+is therefore the core period less 3% uncertainty, the setup, the lead and
+about 30 ps of OCV, at least 610 ps at full rate. The deepest enables, the
+FIFO's 12 levels through its pointer compares, take about 350 ps. The AXI
+enables from the valid ports have the aclk period less the 55% input delay, the
+uncertainty, the setup and the lead, about 580 ps for two levels. Hold on an
+enable is safer than on a register's data, because the gate's clock is early
+and the enable is launched by registers behind the later clock.
+
+A synchronous reset reaches registers behind a closed gate because every gate
+of a bank with a reset takes that reset into its enable. The clocks keep
+running while a domain is in reset, so the first reset edge opens the gate and
+clears the bank, also when only that domain is reset. Banks without a reset
+(the working registers, the shadows, the FMA operands and the extraction
+datapath) are written before they are read, as without gates.
+
+During a rate switch the core clock stops low at the mux while it changes
+source. A gate's latch is transparent while its clock is low, and its enable
+comes from core registers that do not change while the clock is stopped, so the
+first gated edge follows the first edge of the new clock with a full pulse. A
+reset that arrives while gates are closed opens them on the next core edge as
+above.
+
+In scan_shift ``scan_en`` is 1 and every gate is open, so every flip-flop of a
+chain shifts. In capture ``scan_en`` is 0 and each gate follows its functional
+enable, which scan flip-flops drive. The gate's latch itself is not scanned.
+
+The banks below stay ungated, with the reason.
+
+===================================================  =================================================
+Registers                                            Reason
+===================================================  =================================================
+Farrow lanes, band gain, sample window, neighbour    load every cycle at four samples per cycle
+and pilot correlators, band output, capture stage
+delay accumulator's one-cycle loop and its stages    loads every cycle while the band runs, and
+                                                     holds only while the band is stopped
+partial-sum accumulators                             load every valid input
+pass-through stages                                  load every pt_clk cycle
+FMA stages 1 to 6, float conversion stages,          load every cycle from inputs that hold between
+coefficient converter stages, accumulator pipes      operations, so their data does not toggle
+filter fetch, tag and operand read stages            load every cycle
+AXI handshakes, sticky and status history            load every aclk cycle
+reset synchronizers and their plain stages           synchronizers must see every edge
+two-stage synchronizers                              synchronizers must see every edge
+clock mux control, rate select and ``adc_rate``      clock mux control, never gated
+aclk divider phase                                   toggles every cycle and drives the aclk gate
+banks under eight bits                               a gate costs about as much as it saves
+===================================================  =================================================
+
 3 Sizes and margins
 ===================
 
