@@ -189,18 +189,18 @@ module reset_x_tb;
   // ---------------------------------------------------------------------------
   // Control outputs
   // ---------------------------------------------------------------------------
-  localparam int OUTPUTS = 17;
+  localparam int OUTPUTS = 18;
 
   string   names [OUTPUTS] = '{"adc_rate", "aln_valid_0", "aln_valid_1", "aln_valid_2", "aln_valid_3",
                                "pt_out_valid", "clk_core_out", "aclk_out", "s_axi_awready", "s_axi_wready",
                                "s_axi_bvalid", "s_axi_bresp", "s_axi_arready", "s_axi_rvalid", "s_axi_rresp",
-                               "clk_core_out toggles", "aclk_out toggles"};
+                               "clk_core_out toggles", "aclk_out toggles", "aclk_out divided after AXI reset"};
   int      unknown [OUTPUTS];
   realtime first [OUTPUTS];
   logic    clock_core_seen [2];
   logic    clock_axi_seen [2];
 
-  function automatic logic [OUTPUTS-3:0] states();
+  function automatic logic [OUTPUTS-4:0] states();
     return {$isunknown(adc_rate), $isunknown(aln_valid_0), $isunknown(aln_valid_1), $isunknown(aln_valid_2),
             $isunknown(aln_valid_3), $isunknown(pt_out_valid), $isunknown(clk_core_out), $isunknown(aclk_out),
             $isunknown(s_axi_awready), $isunknown(s_axi_wready), $isunknown(s_axi_bvalid),
@@ -208,10 +208,36 @@ module reset_x_tb;
             $isunknown(s_axi_rresp)};
   endfunction
 
+  // Every aclk_out period that ends with the AXI slave ready, the one that
+  // takes it out of reset included, must be two core periods, since the AXI
+  // paths are timed so. The power-up reset runs aclk at the core rate.
+  int      short_axi_cycles;
+  realtime first_short_axi_cycle;
+
+  initial begin
+    realtime last_edge;
+
+    short_axi_cycles = 0;
+    first_short_axi_cycle = 0;
+    last_edge = 0;
+    #RESET_TIME;
+    while ($realtime < RESET_TIME + CHECK_TIME) begin
+      @(posedge aclk_out);
+      #SAMPLE;
+      if (s_axi_awready === 1'b1 && last_edge > 0 && $realtime - SAMPLE - last_edge < 1.7ns) begin
+        if (short_axi_cycles == 0) begin
+          first_short_axi_cycle = $realtime;
+        end
+        short_axi_cycles++;
+      end
+      last_edge = $realtime - SAMPLE;
+    end
+  end
+
   // A clock output stuck at one level is as useless as an unknown one, so
   // each must be seen at both levels.
   initial begin
-    logic [OUTPUTS-3:0] seen;
+    logic [OUTPUTS-4:0] seen;
     int failed;
 
     foreach (unknown[index]) begin
@@ -223,8 +249,8 @@ module reset_x_tb;
     #RESET_TIME;
     while ($realtime < RESET_TIME + CHECK_TIME) begin
       seen = states();
-      for (int index = 0; index < OUTPUTS - 2; index++) begin
-        if (seen[OUTPUTS - 3 - index]) begin
+      for (int index = 0; index < OUTPUTS - 3; index++) begin
+        if (seen[OUTPUTS - 4 - index]) begin
           if (unknown[index] == 0) begin
             first[index] = $realtime;
           end
@@ -246,12 +272,16 @@ module reset_x_tb;
       #SAMPLE;
     end
     if (!(clock_core_seen[0] && clock_core_seen[1])) begin
+      unknown[OUTPUTS - 3] = 1;
+      first[OUTPUTS - 3] = RESET_TIME;
+    end
+    if (!(clock_axi_seen[0] && clock_axi_seen[1])) begin
       unknown[OUTPUTS - 2] = 1;
       first[OUTPUTS - 2] = RESET_TIME;
     end
-    if (!(clock_axi_seen[0] && clock_axi_seen[1])) begin
-      unknown[OUTPUTS - 1] = 1;
-      first[OUTPUTS - 1] = RESET_TIME;
+    if (short_axi_cycles != 0) begin
+      unknown[OUTPUTS - 1] = short_axi_cycles;
+      first[OUTPUTS - 1] = first_short_axi_cycle;
     end
 
     // Verdict

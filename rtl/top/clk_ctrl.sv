@@ -31,6 +31,7 @@ module clk_ctrl (
   logic power_rst_n;
   logic clk_muxed;
   logic aclk_phase;
+  logic axi_rst_n_async;
 
   // Power-up reset: core and AXI resets both asserted
   assign power_rst_n = core_rst_n | aresetn;
@@ -137,9 +138,14 @@ module clk_ctrl (
     .rst_n       (core_reset_n)
   );
 
+  // The power-up reset holds the aclk phase, so aclk runs at the core rate
+  // until it ends. The AXI domain is kept in reset until then, so that its
+  // first cycle is a divided one. Under test the port alone clears it.
+  assign axi_rst_n_async = aresetn & (power_reset_n | test_mode);
+
   rst_sync u_axi_rst_sync (
     .clk         (aclk),
-    .rst_n_async (aresetn),
+    .rst_n_async (axi_rst_n_async),
     .rst_n       (axi_reset_n)
   );
 
