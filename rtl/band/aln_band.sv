@@ -193,6 +193,7 @@ module aln_band
   ) u_coef (
     .clk_core   (clk_core),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .coef_load  (coef_load),
     .coef_gain  (coef_gain),
     .coef_delay (coef_delay),
@@ -206,6 +207,7 @@ module aln_band
   delay_acc u_delay (
     .clk_core   (clk_core),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .run        (enable),
     .load       (load),
     .load_delay (load_delay),

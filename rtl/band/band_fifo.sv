@@ -63,6 +63,7 @@ module band_fifo
   logic                writer_start;
   logic                store;
   logic                write_word;
+  logic                write_ptr_clock;
   logic                overflow_q;
   logic                hold_ack_q;
 
@@ -92,11 +93,19 @@ module band_fifo
   assign full       = (write_fill >= FIFO_PTR'(FIFO_DEPTH));
   assign write_word = store && !full;
 
-  always_ff @(posedge adc_clk) begin
+  // Write pointer
+  clk_gate u_write_ptr_gate (
+    .clk         (adc_clk),
+    .enable      (write_word || adc_reset || hold_sync),
+    .test_enable (scan_en),
+    .gclk        (write_ptr_clock)
+  );
+
+  always_ff @(posedge write_ptr_clock) begin
     if (adc_reset || hold_sync) begin
       write_ptr    <= '0;
       write_gray_q <= '0;
-    end else if (write_word) begin
+    end else begin
       write_ptr    <= write_ptr + 1'b1;
       write_gray_q <= to_gray(write_ptr + 1'b1);
     end
@@ -187,6 +196,7 @@ module band_fifo
   logic                 empty;
   logic                 started_q;
   logic                 pop;
+  logic                 read_ptr_clock;
   logic                 underflow_q;
   logic [FIFO_WORD-1:0] read_word;
 
@@ -199,11 +209,18 @@ module band_fifo
   // The pointer is left alone by the core reset and cleared by the flush,
   // because a writer that has not yet seen hold would read a jump to 0 as
   // a full FIFO.
-  always_ff @(posedge clk_core) begin
+  clk_gate u_read_ptr_gate (
+    .clk         (clk_core),
+    .enable      (pop || read_flush),
+    .test_enable (scan_en),
+    .gclk        (read_ptr_clock)
+  );
+
+  always_ff @(posedge read_ptr_clock) begin
     if (read_flush) begin
       read_ptr    <= '0;
       read_gray_q <= '0;
-    end else if (pop) begin
+    end else begin
       read_ptr    <= read_ptr + 1'b1;
       read_gray_q <= to_gray(read_ptr + 1'b1);
     end

@@ -9,6 +9,7 @@ module coef_regs
 ) (
   input  logic                  clk_core,
   input  logic                  core_reset,
+  input  logic                  scan_en,
 
   // Coefficient pins
   input  logic                  coef_load,
@@ -27,6 +28,7 @@ module coef_regs
 
   logic [GAIN_BITS-1:0] load_gain;
   logic [GAIN_BITS-1:0] gain_q;
+  logic                 gain_clock;
   logic [GAIN_BITS-1:0] gain_pipe [GAIN_STAGES];
 
   // Pin registers
@@ -45,10 +47,17 @@ module coef_regs
   end
 
   // Gain, loaded in the same cycle as the delay
-  always_ff @(posedge clk_core) begin
+  clk_gate u_gain_gate (
+    .clk         (clk_core),
+    .enable      (load || core_reset),
+    .test_enable (scan_en),
+    .gclk        (gain_clock)
+  );
+
+  always_ff @(posedge gain_clock) begin
     if (core_reset) begin
       gain_q <= GAIN_RESET;
-    end else if (load) begin
+    end else begin
       gain_q <= load_gain;
     end
   end

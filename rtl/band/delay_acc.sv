@@ -7,6 +7,7 @@ module delay_acc
 (
   input  logic                  clk_core,
   input  logic                  core_reset,
+  input  logic                  scan_en,
   input  logic                  run,
   input  logic                  load,
   input  logic [DELAY_BITS-1:0] load_delay,
@@ -31,11 +32,20 @@ module delay_acc
   logic                         above;
   logic [DELAY_BITS-1:0]        stepped_clamped;
   logic [DELAY_BITS-1:0]        loaded_clamped;
+  logic                         drift_clock;
 
-  always_ff @(posedge clk_core) begin
+  // Drift
+  clk_gate u_drift_gate (
+    .clk         (clk_core),
+    .enable      (load || core_reset),
+    .test_enable (scan_en),
+    .gclk        (drift_clock)
+  );
+
+  always_ff @(posedge drift_clock) begin
     if (core_reset) begin
       drift_q <= '0;
-    end else if (load) begin
+    end else begin
       drift_q <= load_drift;
     end
   end

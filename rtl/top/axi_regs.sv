@@ -9,6 +9,7 @@ module axi_regs
   input  logic                        rst_n,
   input  logic                        power_rst_n,
   input  logic                        clk_core,
+  input  logic                        scan_en,
   input  logic [AXI_ADDR-1:0]         s_axi_awaddr,
   input  logic                        s_axi_awvalid,
   output logic                        s_axi_awready,
@@ -94,6 +95,8 @@ module axi_regs
   logic                w_held_next;
   logic                bvalid_next;
   logic                write_ok;
+  logic                aw_address_clock;
+  logic                w_data_clock;
 
   // The handshake outputs are gated by the reset itself, because their
   // registers clear only on the edge after it arrives and no transfer may
@@ -127,13 +130,29 @@ module axi_regs
         s_axi_bresp <= is_mapped(aw_address) ? RESP_OKAY : RESP_DECERR;
       end
     end
-    if (aw_take) begin
-      aw_address <= s_axi_awaddr;
-    end
-    if (w_take) begin
-      w_data   <= s_axi_wdata;
-      w_strobe <= s_axi_wstrb;
-    end
+  end
+
+  clk_gate u_aw_address_gate (
+    .clk         (aclk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gclk        (aw_address_clock)
+  );
+
+  always_ff @(posedge aw_address_clock) begin
+    aw_address <= s_axi_awaddr;
+  end
+
+  clk_gate u_w_data_gate (
+    .clk         (aclk),
+    .enable      (w_take),
+    .test_enable (scan_en),
+    .gclk        (w_data_clock)
+  );
+
+  always_ff @(posedge w_data_clock) begin
+    w_data   <= s_axi_wdata;
+    w_strobe <= s_axi_wstrb;
   end
 
   assign write_ok = write_fire & is_mapped(aw_address);
@@ -149,12 +168,15 @@ module axi_regs
   logic [3:0] gain_write;
   logic [3:0] delay_write;
   logic [3:0] drift_write;
+  logic       settle_write;
+  logic       settle_clock;
 
   assign main_word    = aw_address[7:2];
   assign band_select  = aw_address[5:4];
   assign field_select = aw_address[3:2];
   assign write_main   = write_ok & (aw_address[7:6] == GROUP_MAIN);
   assign write_band   = write_ok & (aw_address[7:6] == GROUP_BAND);
+  assign settle_write = write_main & (main_word == REG_SETTLE[7:2]) & w_strobe[0];
 
   always_comb begin
     for (int band = 0; band < 4; band++) begin
@@ -171,11 +193,7 @@ module axi_regs
       filter_enable <= 1'b0;
       manual        <= 1'b0;
       window        <= '0;
-      settle        <= 8'd16;
       coef_write    <= 1'b0;
-      manual_gain   <= {4{GAIN_RESET}};
-      manual_delay  <= {4{DELAY_RESET}};
-      manual_drift  <= '0;
     end else begin
       coef_write <= write_main & (main_word == REG_COEF_STROBE[7:2]) & w_strobe[0] & w_data[0];
       if (write_main && main_word == REG_CTRL[7:2] && w_strobe[0]) begin
@@ -186,32 +204,97 @@ module axi_regs
       if (write_main && main_word == REG_CTRL[7:2] && w_strobe[1]) begin
         window <= w_data[9:8];
       end
-      if (write_main && main_word == REG_SETTLE[7:2] && w_strobe[0]) begin
-        settle <= w_data[7:0];
-      end
-      for (int band = 0; band < 4; band++) begin
-        if (gain_write[band] && w_strobe[0]) begin
+    end
+  end
+
+  clk_gate u_settle_gate (
+    .clk         (aclk),
+    .enable      (settle_write | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (settle_clock)
+  );
+
+  always_ff @(posedge settle_clock) begin
+    if (!rst_n) begin
+      settle <= 8'd16;
+    end else begin
+      settle <= w_data[7:0];
+    end
+  end
+
+  // Manual coefficients, one gate per word
+  for (genvar band = 0; band < 4; band++) begin : g_manual_gain
+    logic gain_clock;
+
+    clk_gate u_gate (
+      .clk         (aclk),
+      .enable      ((gain_write[band] & (|w_strobe[1:0])) | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock) begin
+      if (!rst_n) begin
+        manual_gain[band] <= GAIN_RESET;
+      end else begin
+        if (w_strobe[0]) begin
           manual_gain[band][7:0] <= w_data[7:0];
         end
-        if (gain_write[band] && w_strobe[1]) begin
+        if (w_strobe[1]) begin
           manual_gain[band][15:8] <= w_data[15:8];
         end
-        if (delay_write[band] && w_strobe[0]) begin
+      end
+    end
+  end
+
+  for (genvar band = 0; band < 4; band++) begin : g_manual_delay
+    logic delay_clock;
+
+    clk_gate u_gate (
+      .clk         (aclk),
+      .enable      ((delay_write[band] & (|w_strobe)) | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
+      if (!rst_n) begin
+        manual_delay[band] <= DELAY_RESET;
+      end else begin
+        if (w_strobe[0]) begin
           manual_delay[band][7:0] <= w_data[7:0];
         end
-        if (delay_write[band] && w_strobe[1]) begin
+        if (w_strobe[1]) begin
           manual_delay[band][15:8] <= w_data[15:8];
         end
-        if (delay_write[band] && w_strobe[2]) begin
+        if (w_strobe[2]) begin
           manual_delay[band][23:16] <= w_data[23:16];
         end
-        if (delay_write[band] && w_strobe[3]) begin
+        if (w_strobe[3]) begin
           manual_delay[band][28:24] <= w_data[28:24];
         end
-        if (drift_write[band] && w_strobe[0]) begin
+      end
+    end
+  end
+
+  for (genvar band = 0; band < 4; band++) begin : g_manual_drift
+    logic drift_clock;
+
+    clk_gate u_gate (
+      .clk         (aclk),
+      .enable      ((drift_write[band] & (|w_strobe[1:0])) | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (drift_clock)
+    );
+
+    always_ff @(posedge drift_clock) begin
+      if (!rst_n) begin
+        manual_drift[band] <= '0;
+      end else begin
+        if (w_strobe[0]) begin
           manual_drift[band][7:0] <= w_data[7:0];
         end
-        if (drift_write[band] && w_strobe[1]) begin
+        if (w_strobe[1]) begin
           manual_drift[band][15:8] <= w_data[15:8];
         end
       end
@@ -288,6 +371,8 @@ module axi_regs
   logic [31:0]         read_value;
   logic [31:0]         status_value;
   logic [1:0]          read_band;
+  logic                ar_address_clock;
+  logic                read_data_clock;
 
   assign s_axi_arready = arready_q & rst_n;
   assign s_axi_rvalid  = rvalid_q & rst_n;
@@ -332,19 +417,38 @@ module axi_regs
       ar_held       <= 1'b0;
       rvalid_q      <= 1'b0;
       arready_q     <= 1'b0;
-      s_axi_rresp   <= RESP_OKAY;
-      s_axi_rdata   <= 32'd0;
     end else begin
       ar_held       <= ar_take;
       rvalid_q      <= rvalid_next;
       arready_q     <= ~ar_take & ~rvalid_next;
-      if (ar_held) begin
-        s_axi_rresp <= is_mapped(ar_address) ? RESP_OKAY : RESP_DECERR;
-        s_axi_rdata <= is_mapped(ar_address) ? read_value : 32'd0;
-      end
     end
-    if (ar_take) begin
-      ar_address <= s_axi_araddr;
+  end
+
+  clk_gate u_ar_address_gate (
+    .clk         (aclk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gclk        (ar_address_clock)
+  );
+
+  always_ff @(posedge ar_address_clock) begin
+    ar_address <= s_axi_araddr;
+  end
+
+  clk_gate u_read_data_gate (
+    .clk         (aclk),
+    .enable      (ar_held | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    if (!rst_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= 32'd0;
+    end else begin
+      s_axi_rresp <= is_mapped(ar_address) ? RESP_OKAY : RESP_DECERR;
+      s_axi_rdata <= is_mapped(ar_address) ? read_value : 32'd0;
     end
   end
 

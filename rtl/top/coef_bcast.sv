@@ -8,6 +8,7 @@ module coef_bcast
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             filter_write,
   input  logic [1:0]                       filter_band,
   input  logic [1:0]                       filter_kind,
@@ -213,17 +214,49 @@ module coef_bcast
     drift_q <= drift_value;
   end
 
-  always_ff @(posedge clk) begin
-    for (int band = 0; band < 4; band++) begin
-      if (shadow_select[band][0]) begin
-        shadow_gain[band] <= gain_q;
-      end
-      if (shadow_select[band][1]) begin
-        shadow_delay[band] <= delay_q;
-      end
-      if (shadow_select[band][2]) begin
-        shadow_drift[band] <= drift_q;
-      end
+  // Shadows, one gate per band and kind
+  for (genvar band = 0; band < 4; band++) begin : g_shadow_gain
+    logic gain_clock;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (shadow_select[band][0]),
+      .test_enable (scan_en),
+      .gclk        (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock) begin
+      shadow_gain[band] <= gain_q;
+    end
+  end
+
+  for (genvar band = 0; band < 4; band++) begin : g_shadow_delay
+    logic delay_clock;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (shadow_select[band][1]),
+      .test_enable (scan_en),
+      .gclk        (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
+      shadow_delay[band] <= delay_q;
+    end
+  end
+
+  for (genvar band = 0; band < 4; band++) begin : g_shadow_drift
+    logic drift_clock;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (shadow_select[band][2]),
+      .test_enable (scan_en),
+      .gclk        (drift_clock)
+    );
+
+    always_ff @(posedge drift_clock) begin
+      shadow_drift[band] <= drift_q;
     end
   end
 
@@ -289,22 +322,35 @@ module coef_bcast
     if (!rst_n) begin
       band_load        <= '0;
       band_pilot_start <= '0;
-      band_gain        <= {4{GAIN_RESET}};
-      band_delay       <= {4{DELAY_RESET}};
-      band_drift       <= '0;
     end else begin
       band_load        <= take_manual | take_filter;
       band_pilot_start <= {4{pilot_q}};
-      for (int band = 0; band < 4; band++) begin
-        if (take_manual[band]) begin
-          band_gain[band]  <= manual_gain[band];
-          band_delay[band] <= manual_delay[band];
-          band_drift[band] <= manual_drift[band];
-        end else if (take_filter[band]) begin
-          band_gain[band]  <= shadow_gain[band];
-          band_delay[band] <= shadow_delay[band];
-          band_drift[band] <= shadow_drift[band];
-        end
+    end
+  end
+
+  for (genvar band = 0; band < 4; band++) begin : g_band
+    logic band_clock;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (take_manual[band] | take_filter[band] | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (band_clock)
+    );
+
+    always_ff @(posedge band_clock) begin
+      if (!rst_n) begin
+        band_gain[band]  <= GAIN_RESET;
+        band_delay[band] <= DELAY_RESET;
+        band_drift[band] <= '0;
+      end else if (take_manual[band]) begin
+        band_gain[band]  <= manual_gain[band];
+        band_delay[band] <= manual_delay[band];
+        band_drift[band] <= manual_drift[band];
+      end else begin
+        band_gain[band]  <= shadow_gain[band];
+        band_delay[band] <= shadow_delay[band];
+        band_drift[band] <= shadow_drift[band];
       end
     end
   end

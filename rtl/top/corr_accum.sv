@@ -7,6 +7,7 @@ module corr_accum
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                sum_valid,
   input  logic                sum_first,
   input  logic                sum_coarse,
@@ -72,6 +73,9 @@ module corr_accum
   logic                restart;
   logic [11:0]         guard;
   logic                guard_fine;
+  logic                guard_clock;
+  logic                filter_windows_clock;
+  logic                window_clock;
 
   logic                rd_pending;
   logic [3:0]          pending_index;
@@ -117,7 +121,6 @@ module corr_accum
       stopped_q       <= 1'b0;
       band_coarse_q   <= 1'b0;
       restart_pending <= 1'b1;
-      guard           <= 12'd0;
     end else begin
       stopped_q     <= band_stopped;
       band_coarse_q <= band_coarse;
@@ -126,16 +129,28 @@ module corr_accum
       end else if (band_coarse_q) begin
         restart_pending <= 1'b0;
       end
-      if (coarse_applied) begin
-        guard <= (12'd256 << window) + 12'd63;
-      end else if (guard != 12'd0) begin
-        guard <= guard - 12'd1;
-      end
     end
   end
 
   assign restart    = restart_pending | band_coarse_q;
   assign guard_fine = coarse_applied | (guard != 12'd0);
+
+  clk_gate u_guard_gate (
+    .clk         (clk),
+    .enable      (guard_fine | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (guard_clock)
+  );
+
+  always_ff @(posedge guard_clock) begin
+    if (!rst_n) begin
+      guard <= 12'd0;
+    end else if (coarse_applied) begin
+      guard <= (12'd256 << window) + 12'd63;
+    end else begin
+      guard <= guard - 12'd1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Bank state
@@ -153,15 +168,11 @@ module corr_accum
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_bank      <= 1'b0;
-      fill_windows   <= 8'd0;
-      fill_coarse    <= 1'b0;
-      filter_windows <= 8'd0;
+      fill_bank    <= 1'b0;
+      fill_windows <= 8'd0;
+      fill_coarse  <= 1'b0;
     end else begin
       fill_bank <= fill_bank_now;
-      if (swap) begin
-        filter_windows <= restart ? 8'd0 : fill_windows;
-      end
       if (start && !start_drop && in_coarse) begin
         fill_windows <= 8'd1;
         fill_coarse  <= 1'b1;
@@ -172,6 +183,21 @@ module corr_accum
         fill_windows <= fill_windows_now;
         fill_coarse  <= fill_coarse_now;
       end
+    end
+  end
+
+  clk_gate u_filter_windows_gate (
+    .clk         (clk),
+    .enable      (swap | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (filter_windows_clock)
+  );
+
+  always_ff @(posedge filter_windows_clock) begin
+    if (!rst_n) begin
+      filter_windows <= 8'd0;
+    end else begin
+      filter_windows <= restart ? 8'd0 : fill_windows;
     end
   end
 
@@ -190,14 +216,21 @@ module corr_accum
   assign cur_index = start ? 4'd0 : win_index;
   assign acc_read  = in_valid & ~cur_drop;
 
-  always_ff @(posedge clk) begin
+  clk_gate u_window_gate (
+    .clk         (clk),
+    .enable      (in_valid | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (!rst_n) begin
       win_open  <= 1'b0;
       win_bank  <= 1'b0;
       win_drop  <= 1'b0;
       win_write <= 1'b0;
       win_index <= 4'd0;
-    end else if (in_valid) begin
+    end else begin
       win_open  <= ~cur_drop & (cur_index != LAST_INDEX);
       win_bank  <= cur_bank;
       win_drop  <= cur_drop;
@@ -277,13 +310,14 @@ module corr_accum
                                : {filter_bank_now, 1'b0, request_index};
 
   sram_2p_64x64 u_sram (
-    .clk   (clk),
-    .ren   (sram_ren),
-    .raddr (sram_raddr),
-    .rdata (sram_rdata),
-    .wen   (sram_wen),
-    .waddr (sram_waddr),
-    .wdata (sram_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (sram_ren),
+    .raddr   (sram_raddr),
+    .rdata   (sram_rdata),
+    .wen     (sram_wen),
+    .waddr   (sram_waddr),
+    .wdata   (sram_wdata)
   );
 
 endmodule

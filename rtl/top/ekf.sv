@@ -7,6 +7,7 @@ module ekf
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              enable,
   input  logic [1:0]        cfg_window,
   input  logic [3:0]        acc_ready,
@@ -174,6 +175,7 @@ module ekf
   ekf_extract u_extract (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (acc_swap),
     .window       (window),
     .coarse       (coarse),
@@ -344,21 +346,23 @@ module ekf
   end
 
   sram_1p_256x32 u_cov_ram (
-    .clk   (clk),
-    .ce    (cov_ce),
-    .we    (cov_we),
-    .addr  (cov_addr),
-    .wdata (cov_wdata),
-    .rdata (cov_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cov_ce),
+    .we      (cov_we),
+    .addr    (cov_addr),
+    .wdata   (cov_wdata),
+    .rdata   (cov_rdata)
   );
 
   sram_1p_256x32 u_state_ram (
-    .clk   (clk),
-    .ce    (state_ce),
-    .we    (state_we),
-    .addr  (state_addr),
-    .wdata (state_wdata),
-    .rdata (state_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (state_ce),
+    .we      (state_we),
+    .addr    (state_addr),
+    .wdata   (state_wdata),
+    .rdata   (state_rdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -380,12 +384,27 @@ module ekf
     write_row  <= REGISTERS'(1) << tag_reg_addr[WRITEBACK-1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        if (write_result & write_band[b] & write_row[i]) begin
+  // One clock gate a word
+  for (genvar b = 0; b < 4; b++) begin : g_band
+    for (genvar i = 0; i < REGISTERS; i++) begin : g_word
+      logic result_write;
+      logic word_write;
+      logic word_clock;
+
+      assign result_write = write_result & write_band[b] & write_row[i];
+      assign word_write   = result_write | (extract_write & (extract_band == 2'(b)) & (extract_addr == 5'(i)));
+
+      clk_gate u_gate (
+        .clk         (clk),
+        .enable      (word_write),
+        .test_enable (scan_en),
+        .gclk        (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        if (result_write) begin
           registers[b][i] <= result;
-        end else if (extract_write & (extract_band == 2'(b)) & (extract_addr == 5'(i))) begin
+        end else begin
           registers[b][i] <= extract_data;
         end
       end
@@ -467,6 +486,7 @@ module ekf
 
   fp32_fma u_fma (
     .clk      (clk),
+    .scan_en  (scan_en),
     .in_valid (operand_valid),
     .a        (fma_a),
     .b        (fma_b),
@@ -543,23 +563,49 @@ module ekf
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_count        <= 16'd0;
+      cycle_count <= 16'd0;
+    end else if (state == S_IDLE) begin
+      cycle_count <= 16'd1;
+    end else begin
+      cycle_count <= cycles_done;
+    end
+  end
+
+  // Update count and last length
+  logic updates_clock;
+
+  clk_gate u_updates_gate (
+    .clk         (clk),
+    .enable      (load_outputs | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (updates_clock)
+  );
+
+  always_ff @(posedge updates_clock) begin
+    if (!rst_n) begin
       updates            <= 32'd0;
       update_cycles_last <= 16'd0;
-      update_cycles_max  <= 16'd0;
     end else begin
-      if (state == S_IDLE) begin
-        cycle_count <= 16'd1;
-      end else begin
-        cycle_count <= cycles_done;
-      end
-      if (load_outputs) begin
-        updates            <= updates_next;
-        update_cycles_last <= cycles_done;
-        if (new_maximum) begin
-          update_cycles_max <= cycles_done;
-        end
-      end
+      updates            <= updates_next;
+      update_cycles_last <= cycles_done;
+    end
+  end
+
+  // Longest update
+  logic maximum_clock;
+
+  clk_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      ((load_outputs & new_maximum) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (maximum_clock)
+  );
+
+  always_ff @(posedge maximum_clock) begin
+    if (!rst_n) begin
+      update_cycles_max <= 16'd0;
+    end else begin
+      update_cycles_max <= cycles_done;
     end
   end
 

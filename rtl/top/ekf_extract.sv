@@ -5,6 +5,7 @@
 module ekf_extract (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            start,
   input  logic [1:0]      window,
   input  logic [3:0]      coarse,
@@ -99,6 +100,23 @@ module ekf_extract (
   // ---------------------------------------------------------------------------
   // Band, reads and sums
   // ---------------------------------------------------------------------------
+  logic setup;
+  logic fine_accumulate;
+  logic coarse_accumulate;
+  logic read_returned;
+  logic diff_write;
+  logic setup_clock;
+  logic read_clock;
+  logic sum_clock;
+  logic diff_clock;
+  logic peak_clock;
+
+  assign setup             = (state == X_SETUP);
+  assign fine_accumulate   = (state == X_ACCUMULATE) & ~band_coarse;
+  assign coarse_accumulate = (state == X_ACCUMULATE) & band_coarse;
+  assign read_returned     = (state == X_WAIT) & acc_rd_valid;
+  assign diff_write        = setup | (fine_accumulate & ((index == 4'd0) | (index == 4'd2)));
+
   always_ff @(posedge clk) begin
     if (state == X_IDLE) begin
       band <= 2'd0;
@@ -106,39 +124,94 @@ module ekf_extract (
       band <= band + 2'd1;
     end
 
-    if (state == X_SETUP) begin
-      band_coarse <= coarse[band];
-      cycles_int  <= {11'd0, acc_windows[band]} << (4'd8 + {2'b00, window});
-      index       <= coarse[band] ? 4'd3 : 4'd0;
-      reads_left  <= coarse[band] ? 3'd5 : 3'd3;
-      sum_int     <= '0;
-      diff_int    <= '0;
-      peak_index  <= 3'd2;
+    if (setup) begin
+      index      <= coarse[band] ? 4'd3 : 4'd0;
+      reads_left <= coarse[band] ? 3'd5 : 3'd3;
     end
 
     if (state == X_REQUEST) begin
       reads_left <= reads_left - 3'd1;
     end
 
-    if ((state == X_WAIT) & acc_rd_valid) begin
-      data_q <= acc_rd_data;
-    end
-
     if (state == X_ACCUMULATE) begin
       index <= index + 4'd1;
-      if (band_coarse) begin
-        if ((index == 4'd3) | ($signed(data_q) > peak_value)) begin
-          peak_value <= $signed(data_q);
-          peak_index <= 3'(index - 4'd3);
-        end
-      end else begin
-        sum_int <= sum_int + 66'($signed(data_q));
-        if (index == 4'd0) begin
-          diff_int <= 65'($signed(data_q));
-        end else if (index == 4'd2) begin
-          diff_int <= diff_int - 65'($signed(data_q));
-        end
-      end
+    end
+  end
+
+  // Band setup
+  clk_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup),
+    .test_enable (scan_en),
+    .gclk        (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    band_coarse <= coarse[band];
+    cycles_int  <= {11'd0, acc_windows[band]} << (4'd8 + {2'b00, window});
+  end
+
+  // Read word
+  clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_returned),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    data_q <= acc_rd_data;
+  end
+
+  // Fine sum and difference
+  clk_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (setup | fine_accumulate),
+    .test_enable (scan_en),
+    .gclk        (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (setup) begin
+      sum_int <= '0;
+    end else begin
+      sum_int <= sum_int + 66'($signed(data_q));
+    end
+  end
+
+  clk_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (diff_write),
+    .test_enable (scan_en),
+    .gclk        (diff_clock)
+  );
+
+  always_ff @(posedge diff_clock) begin
+    if (setup) begin
+      diff_int <= '0;
+    end else if (index == 4'd0) begin
+      diff_int <= 65'($signed(data_q));
+    end else begin
+      diff_int <= diff_int - 65'($signed(data_q));
+    end
+  end
+
+  // Coarse peak
+  // The gate stays open for the whole coarse accumulation and the compare
+  // selects the data, to keep the 64-bit compare off the enable path.
+  clk_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (setup | coarse_accumulate),
+    .test_enable (scan_en),
+    .gclk        (peak_clock)
+  );
+
+  always_ff @(posedge peak_clock) begin
+    if (setup) begin
+      peak_index <= 3'd2;
+    end else if ((index == 4'd3) | ($signed(data_q) > peak_value)) begin
+      peak_value <= $signed(data_q);
+      peak_index <= 3'(index - 4'd3);
     end
   end
 

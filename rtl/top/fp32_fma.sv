@@ -4,6 +4,7 @@
 
 module fp32_fma (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -19,13 +20,19 @@ module fp32_fma (
   logic [31:0] a_q;
   logic [31:0] b_q;
   logic [31:0] c_q;
+  logic        operand_clock;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      a_q <= a;
-      b_q <= b;
-      c_q <= c;
-    end
+  clk_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    a_q <= a;
+    b_q <= b;
+    c_q <= c;
   end
 
   // ---------------------------------------------------------------------------

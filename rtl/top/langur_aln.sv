@@ -122,6 +122,7 @@ module langur_aln
   rate_ctrl u_rate_ctrl (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .power_rst_n  (power_reset_n),
     .rate_request (rate_request),
     .settle       (settle),
@@ -167,6 +168,7 @@ module langur_aln
     .rst_n              (axi_reset_n),
     .power_rst_n        (power_reset_n),
     .clk_core           (clk_core),
+    .scan_en            (scan_en),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -405,6 +407,7 @@ module langur_aln
   corr_accum u_corr_accum_0 (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .sum_valid      (sum_valid[0]),
     .sum_first      (sum_first[0]),
     .sum_coarse     (sum_coarse[0]),
@@ -426,6 +429,7 @@ module langur_aln
   corr_accum u_corr_accum_1 (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .sum_valid      (sum_valid[1]),
     .sum_first      (sum_first[1]),
     .sum_coarse     (sum_coarse[1]),
@@ -447,6 +451,7 @@ module langur_aln
   corr_accum u_corr_accum_2 (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .sum_valid      (sum_valid[2]),
     .sum_first      (sum_first[2]),
     .sum_coarse     (sum_coarse[2]),
@@ -468,6 +473,7 @@ module langur_aln
   corr_accum u_corr_accum_3 (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .sum_valid      (sum_valid[3]),
     .sum_first      (sum_first[3]),
     .sum_coarse     (sum_coarse[3]),
@@ -508,6 +514,7 @@ module langur_aln
   ekf u_ekf (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .enable             (filter_enable),
     .cfg_window         (window),
     .acc_ready          (acc_ready),
@@ -539,6 +546,7 @@ module langur_aln
   coef_bcast u_coef_bcast (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .filter_write     (filter_coef_write),
     .filter_band      (filter_coef_band),
     .filter_kind      (filter_coef_kind),

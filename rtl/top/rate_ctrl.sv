@@ -5,6 +5,7 @@
 module rate_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       power_rst_n,
   input  logic       rate_request,
   input  logic [7:0] settle,
@@ -42,6 +43,10 @@ module rate_ctrl (
   logic       acks_done;
   logic       mux_done;
   logic       settle_done;
+  logic       hold_entry;
+  logic       ack_counting;
+  logic       settle_counting;
+  logic       count_clock;
 
   // ---------------------------------------------------------------------------
   // Mux report
@@ -74,6 +79,10 @@ module rate_ctrl (
   assign mux_done    = rate_current == target;
   assign settle_done = count == 8'd0;
 
+  assign hold_entry      = (state != HOLD) && (state_next == HOLD);
+  assign ack_counting    = (state == HOLD) && (count != ACK_WAIT);
+  assign settle_counting = (state == SETTLE) && !settle_done;
+
   always_comb begin
     state_next = state;
     case (state)
@@ -89,21 +98,34 @@ module rate_ctrl (
     if (!rst_n) begin
       state     <= CHECK;
       band_hold <= 1'b1;
-      count     <= 8'd0;
       target    <= 1'b1;
     end else begin
       state     <= state_next;
       band_hold <= state_next != RUN;
-      if (state != HOLD && state_next == HOLD) begin
+      if (hold_entry) begin
         target <= rate_request;
-        count  <= 8'd0;
-      end else if (state == HOLD && count != ACK_WAIT) begin
-        count <= count + 8'd1;
-      end else if (state == WAIT_MUX) begin
-        count <= settle;
-      end else if (state == SETTLE && !settle_done) begin
-        count <= count - 8'd1;
       end
+    end
+  end
+
+  clk_gate u_count_gate (
+    .clk         (clk),
+    .enable      (hold_entry | ack_counting | (state == WAIT_MUX) | settle_counting | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!rst_n) begin
+      count <= 8'd0;
+    end else if (hold_entry) begin
+      count <= 8'd0;
+    end else if (ack_counting) begin
+      count <= count + 8'd1;
+    end else if (state == WAIT_MUX) begin
+      count <= settle;
+    end else begin
+      count <= count - 8'd1;
     end
   end
 
