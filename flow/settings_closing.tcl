@@ -69,6 +69,7 @@ set top_mux_pins      {u_clk_ctrl.u_clk_mux.*/* u_clk_ctrl.u_core_tmux.u_mux/A1 
 set top_mux_ports     {clk_fast clk_slow scan_clk}
 set top_mux_flops     {u_clk_ctrl.u_clk_mux.u_*_clk_inv/A u_clk_ctrl.u_clk_mux.u_*_meta/CLK u_clk_ctrl.u_clk_mux.u_*_sync/CLK}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_gate   ICGx4_ASAP7_75t_R
 
 # Test clock balance at the partitions' adc_clk pins
 set test_clock_cell      BUFx2_ASAP7_75t_R

@@ -17,18 +17,28 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers that talk to them. Their clock pins are taken off
-# here and hung on the register tree once it stands.
+# here and hung on the register tree once it stands. Where a clock gate
+# drives the pin, the gate's clock pin is taken off instead, and the gate
+# stands in the place of the pin's buffer.
 set sram_clocks {}
+set sram_gates  {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
   foreach pin $sram_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+      set iterm [$gate findITerm CLK]
+      lappend sram_gates $iterm
+    }
     lappend sram_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks], [llength $sram_gates] of them through gates"
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -122,11 +132,13 @@ foreach item $sram_clocks {
           [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Each SRAM clock pin gets a buffer of its own, because its load alone
-# slowed the leaf's edge at the registers beside it past the slew limit.
+# Each ungated SRAM clock pin gets a buffer of its own, because its load
+# alone slowed the leaf's edge at the registers beside it past the slew
+# limit. A gate drives its pin alone.
 set index 0
 foreach item $sram_clocks {
   set pin [lindex $item 0]
+  if {$pin in $sram_gates} continue
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   incr index
