@@ -53,7 +53,12 @@ set top_growth       0.25
 set outline_goal     7782.0
 set core_margin      0.540
 set partition_margin 2.0
-set channel_width    4.0
+# Channels from the south: below band 0, between bands 0 and 1, 1 and 2,
+# 2 and 3, and above band 3. The channel between bands 0 and 1 holds stage 2
+# of the pass-through bus in its lower half, and in its upper half the
+# registers and clock gates that serve band 1's south pins; at 4 um its west
+# mouth overflowed once those registers had gated clock trees of their own.
+set channel_widths   {4.0 5.4 4.0 4.0 4.0}
 set channel_max      12.0
 set strip_margin     2.0
 set sram_keepout     2.0

@@ -71,12 +71,12 @@ set top_need [expr {(($top_cells + $top_scan) * (1.0 + $top_growth) + $sram_area
 # row and the top's free area holds its cells and SRAMs at its utilization.
 set strip_least [expr {$sram_height + 2 * $strip_margin}]
 proc stack {core_width} {
-  global core_area core_margin partition_margin aspect channel_width
+  global core_area core_margin partition_margin aspect channel_widths
   set band_width  [expr {$core_width + 2 * $core_margin}]
   set band_height [expr {$core_area / $core_width + 2 * $core_margin}]
   set top_width   [expr {$band_width + 2 * $partition_margin}]
   set top_height  [expr {$aspect * ($top_width + 2 * $core_margin) - 2 * $core_margin}]
-  set strip [expr {$top_height - 4 * $band_height - 5 * $channel_width}]
+  set strip [expr {$top_height - 4 * $band_height - [tcl::mathop::+ {*}$channel_widths]}]
   set free  [expr {$top_width * $top_height - 4 * $band_width * $band_height}]
   list $strip $free
 }

@@ -61,18 +61,21 @@ set core_bottom $core_margin
 set core_right  [expr {$die_width - $core_margin}]
 set core_top    [expr {$die_height - $core_margin}]
 
-# Channels keep their planned width, and the strip takes the rest of the
+# Channels keep their planned widths, and the strip takes the rest of the
 # height. The partition's width was chosen so that it holds the SRAM row and
-# the top's cells.
-set channel [expr {round($channel_width / $row_height) * $row_height}]
-set strip_height [expr {$core_top - $core_bottom - 4 * $band_height - 5 * $channel}]
-if {$channel > $channel_max} {
-  error [format "channel of %.3f um is over %.1f um" $channel $channel_max]
+# the top's cells. Channel 0 lies below band 0 and channel b + 1 above band b.
+set channels [lmap width $channel_widths {expr {round($width / $row_height) * $row_height}}]
+set strip_height [expr {$core_top - $core_bottom - 4 * $band_height - [tcl::mathop::+ {*}$channels]}]
+foreach channel $channels {
+  if {$channel > $channel_max} {
+    error [format "channel of %.3f um is over %.1f um" $channel $channel_max]
+  }
 }
 if {$strip_height < $sram_height + 2 * $strip_margin} {
   error [format "strip of %.3f um cannot hold the SRAM row" $strip_height]
 }
-puts [format "die %.3f x %.3f um, channels %.3f um, strip %.3f um" $die_width $die_height $channel $strip_height]
+puts [format "die %.3f x %.3f um, channels %s um, strip %.3f um" $die_width $die_height \
+        [join [lmap channel $channels {format %.3f $channel}] {, }] $strip_height]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -88,7 +91,7 @@ set_routing_layers -signal $top_signal_layers -clock $clock_layers_min-[lindex [
 set band_box {}
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> band
-  set y [expr {$core_bottom + $strip_height + $channel + $band * ($band_height + $channel)}]
+  set y [expr {$core_bottom + $strip_height + [tcl::mathop::+ {*}[lrange $channels 0 $band]] + $band * $band_height}]
   place_macro -macro_name [$inst getName] -location [list [expr {($die_width - $band_width) / 2}] $y] -orientation R0
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -176,9 +179,10 @@ proc region {name patterns x1 y1 x2 y2} {
 # strip stays open for the top's own logic.
 set band0_top [lindex [dict get $band_box 0] 1]
 set band2_top [lindex [dict get $band_box 2] 1]
-set stage_height [expr {floor($channel / 2 / $row_height) * $row_height}]
-region pt_stage1 $pt_stage1 $core_left $band2_top $core_right [expr {$band2_top + $stage_height}]
-region pt_stage2 $pt_stage2 $core_left $band0_top $core_right [expr {$band0_top + $stage_height}]
+set stage1_height [expr {floor([lindex $channels 3] / 2 / $row_height) * $row_height}]
+set stage2_height [expr {floor([lindex $channels 1] / 2 / $row_height) * $row_height}]
+region pt_stage1 $pt_stage1 $core_left $band2_top $core_right [expr {$band2_top + $stage1_height}]
+region pt_stage2 $pt_stage2 $core_left $band0_top $core_right [expr {$band0_top + $stage2_height}]
 
 # The clock mux stands at the foot of the SRAM gap nearest the die's centre
 # line, over the clk_fast and clk_slow pins, so the tree's root is central.
