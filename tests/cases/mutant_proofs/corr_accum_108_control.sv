@@ -120,6 +120,7 @@ module corr_accum_108_control
 
   corr_accum u_ref (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .rst_n          (core_reset_n),
     .sum_valid      (sum_valid),
     .sum_first      (sum_first),
@@ -141,6 +142,7 @@ module corr_accum_108_control
 
   corr_accum_mut u_mut (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .rst_n          (core_reset_n),
     .sum_valid      (sum_valid),
     .sum_first      (sum_first),

@@ -135,6 +135,7 @@ module corr_accum_108_proof
 
   corr_accum u_ref (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .rst_n          (core_reset_n),
     .sum_valid      (sum_valid),
     .sum_first      (sum_first),
@@ -156,6 +157,7 @@ module corr_accum_108_proof
 
   corr_accum_mut u_mut (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .rst_n          (core_reset_n),
     .sum_valid      (sum_valid),
     .sum_first      (sum_first),
