@@ -741,7 +741,10 @@ asserted.
        taken after it has passed both stages.
    * - power-up (``core_rst_n`` and ``aresetn``)
      - everything above, and also the requested rate (full), ``adc_rate``
-       (full), the clock mux (clk_fast) and the aclk divider phase.
+       (full), the clock mux (clk_fast) and the aclk divider phase. Until it
+       ends ``aclk_out`` runs at the core clock's rate. The AXI4-Lite slave
+       stays in reset until four ``aclk_out`` cycles after the divider starts,
+       so every cycle in which it can take a transfer is two core periods long.
 
 9 Rate switch
 =============
