@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views mutant-proofs
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views mutant-proofs gated-share
 
 # -----------------------------------------------------------------------------
 # Layout stage
@@ -207,3 +207,37 @@ FLOORPLAN_TARGETS_BAD = $(FLOORPLAN_TARGETS) --lef tests/cases/floorplan_targets
 
 check-floorplan-targets-bad:
 	$(call expect_failure,$(FLOORPLAN_TARGETS_BAD),$(CHECKS)/floorplan_targets_bad.log,floorplan_targets,misses)
+
+# -----------------------------------------------------------------------------
+# 6 Flip-flops behind clock gates
+# -----------------------------------------------------------------------------
+# The share of each level's flip-flops behind a clock gate, from the routed
+# netlist, and every ungated bank of eight or more flip-flops with its
+# reason. The bad input gives the reasons without the Farrow lanes'.
+GATED_SHARE = python3 scripts/gated_share.py --lefs $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef \
+              --reasons scripts/ungated_banks.txt
+
+.PHONY: check-gated-share check-gated-share-bad
+check-gated-share:
+	mkdir -p $(CHECKS)/gated_share
+	@status=0; \
+	for level in aln_band langur_aln; do \
+	  netlist=$(BUILD)/$$level/final.v; \
+	  $(GATED_SHARE) --level $$level --netlist $$netlist --out $(CHECKS)/gated_share/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+check-gated-share-bad:
+	mkdir -p $(CHECKS)/gated_share_bad
+	grep -v 'u_farrow' scripts/ungated_banks.txt > $(CHECKS)/gated_share_bad/reasons.txt
+	$(call expect_failure,python3 scripts/gated_share.py --lefs $(CELL_LEFS) $(SRAM_LEFS) --reasons $(CHECKS)/gated_share_bad/reasons.txt --level aln_band --netlist $(BAND)/final.v --out $(CHECKS)/gated_share_bad/aln_band.txt,$(CHECKS)/gated_share_bad.log,gated_share,has no reason)
+
+# -----------------------------------------------------------------------------
+# Power table
+# -----------------------------------------------------------------------------
+# Sign-off's power of both levels against an earlier layout's, which
+# POWER_BEFORE names as the partition's and the top's sign-off folders.
+.PHONY: power-table
+power-table:
+	@test -n "$(POWER_BEFORE)" || { echo "power-table: give POWER_BEFORE='BAND_FOLDER TOP_FOLDER'"; exit 1; }
+	python3 scripts/power_table.py --before $(POWER_BEFORE) --after $(BUILD)/signoff/aln_band $(BUILD)/signoff/langur_aln
