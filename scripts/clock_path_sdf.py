@@ -10,7 +10,9 @@
 # given both from the exact delays and from the rounded ones. A stage whose
 # delay depends on a condition of its side inputs takes the condition that
 # --state decides; an undecided condition, a missing stage or a target that
-# the port does not reach fails the run.
+# the port does not reach fails the run. A clock gate is taken open: its
+# enabled arc is the SDF's plain one, since the open condition only repeats
+# the plain falling delay.
 
 import argparse
 import re
@@ -21,6 +23,7 @@ TRIPLE = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|fakeram|fakeregfile)")
 CLOCK_PINS = ("CLK", "clk", "wclk", "rclk")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Miss(Exception):
@@ -105,12 +108,16 @@ def holds(condition, instance, state):
     return True
 
 
-def arc_delay(instance, pin_in, pin_out, arcs, state):
+def arc_delay(instance, pin_in, pin_out, arcs, state, celltype=""):
     entries = arcs.get((instance, pin_in, pin_out))
     if not entries:
         raise Miss(f"no cell delay {instance} {pin_in} -> {pin_out} in the SDF")
     conditional = [entry for entry in entries if entry[0] is not None]
     plain = [entry for entry in entries if entry[0] is None]
+    if CLOCK_GATE.match(celltype) and pin_in == "CLK":
+        if not plain:
+            raise Miss(f"{instance}: clock gate without a plain CLK -> {pin_out} delay")
+        return plain[0][1], plain[0][2], "gate open"
     if not conditional:
         return plain[0][1], plain[0][2], "-"
     chosen = []
@@ -177,7 +184,7 @@ def stages(path, wires, cells, arcs, state):
         if instance != instance_out:
             raise Miss(f"no wire delay from {source} to {sink} in the SDF")
         celltype = cells[instance]
-        rise, fall, condition = arc_delay(instance, pin_in, pin_out, arcs, state)
+        rise, fall, condition = arc_delay(instance, pin_in, pin_out, arcs, state, celltype)
         rows.append(("cell", f"{instance} {pin_in}->{pin_out}", celltype, rise, fall, condition,
                      bool(INVERTING.match(celltype))))
     return rows
@@ -209,11 +216,10 @@ def pulses(rows, high, low, rounded):
 # -----------------------------------------------------------------------------
 # Register clock pins
 # -----------------------------------------------------------------------------
-# Every clock pin of a register that the port reaches through wires and
-# combinational cells. A cell whose delay hangs on a condition that --state
-# leaves open (such as a clock gate, whose enable changes from pulse to
-# pulse) stops the search there, and the registers behind it are counted
-# apart, not judged.
+# Every clock pin of a register that the port reaches through wires,
+# combinational cells and open clock gates. A cell whose delay hangs on a
+# condition that --state leaves open stops the search there, and the
+# registers behind it are counted apart, not judged.
 def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
     previous = {arguments.start: None}
     queue = deque([arguments.start])
@@ -237,7 +243,7 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
                 continue
             for output in cell_outputs(instance, name, arcs_by_input):
                 try:
-                    arc_delay(instance, name, output, arcs, state)
+                    arc_delay(instance, name, output, arcs, state, cells.get(instance, ""))
                 except Miss:
                     stopped.add(instance)
                     continue
@@ -264,10 +270,11 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
         longest = figure if longest is None or figure > longest else longest
     if counted == 0:
         raise Miss(f"no register clock pin is reached through {arguments.sinks_through}")
-    behind = sorted(name for name in stopped if "icg" in name.lower())
-    print(f"\nregister clock pins reached from {arguments.start} through {arguments.sinks_through}: {counted}; "
-          f"not passed, as their delay hangs on an enable: {len(stopped)} cells, clock gates among them "
-          f"{', '.join(behind) or 'none'}")
+    gates = sum(1 for instance in previous if "/" in instance and CLOCK_GATE.match(cells.get(instance.rsplit("/", 1)[0], ""))
+                and instance.endswith("/GCLK"))
+    print(f"\nregister clock pins reached from {arguments.start} through {arguments.sinks_through}: {counted}, "
+          f"{gates} clock gates passed open; not passed, as their delay hangs on a side input: {len(stopped)} cells "
+          f"{', '.join(sorted(stopped)[:6]) or 'none'}")
     print(f"  shortest pulse {shortest[0]:.0f} ps (high {shortest[1]:.0f}, low {shortest[2]:.0f}) at {shortest[3]}")
     print(f"  widest shortest pulse {longest[0]:.0f} ps (high {longest[1]:.0f}, low {longest[2]:.0f}) at {longest[3]}")
 

@@ -129,14 +129,15 @@ set_timing_derate -late  1.00 -cell_check $sram_masters
 # -----------------------------------------------------------------------------
 # The mux's branch gates are AND cells whose enable changes while their clock
 # is low. The timer infers a gating check on each: setup to the rising edge,
-# hold to the falling edge. The aclk gate is an integrated gating cell timed
-# by its own setup and hold. The idle branch's gate is held shut by case
-# analysis and has no path, so only the mode's own branch must show one.
+# hold to the falling edge. The idle branch's gate is held shut by case
+# analysis and has no path, so only the mode's own branch must show one. The
+# integrated gates are timed by their own setup and hold at ENA, and each
+# falls in the first class whose pattern fits its name. A gate in no class,
+# or a class without a gate, fails the run.
 set idle_branch [dict get {full_rate slow reduced_rate fast} $mode]
 set gating {}
 foreach {gate pin} [list "fast branch gate" u_clk_ctrl.u_clk_mux.u_fast_gate/B \
-                         "slow branch gate" u_clk_ctrl.u_clk_mux.u_slow_gate/B \
-                         "aclk gate"        u_clk_ctrl.u_aclk_gate.u_icg/ENA] {
+                         "slow branch gate" u_clk_ctrl.u_clk_mux.u_slow_gate/B] {
   foreach {side delay} {setup max hold min} {
     set worst [worst_path [list -to [get_pins $pin]] $delay]
     if {$worst eq {}} {
@@ -148,6 +149,55 @@ foreach {gate pin} [list "fast branch gate" u_clk_ctrl.u_clk_mux.u_fast_gate/B \
       continue
     }
     lappend gating [list $gate $side [lindex $worst 0] [lindex $worst 1]]
+  }
+}
+
+set gate_classes [list \
+  "aclk divider gate"       {u_clk_ctrl.u_aclk_gate.u_icg} \
+  "SRAM clock gates"        {*.u_read_gate.u_icg *.u_write_gate.u_icg *.u_access_gate.u_icg} \
+  "filter gates"            {u_ekf.*} \
+  "accumulator gates"       {u_corr_accum_*} \
+  "coefficient gates"       {u_coef_bcast.*} \
+  "AXI register gates"      {u_axi_regs.*} \
+  "rate switch gate"        {u_rate_ctrl.*} \
+  "band FIFO gates"         {u_band_*/u_fifo.*} \
+  "band sum bank gate"      {u_band_*/u_ship.*} \
+  "band coefficient gates"  {u_band_*/u_coef.* u_band_*/u_delay.*} \
+]
+set gate_pins [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $cell]
+  set class ""
+  foreach {candidate patterns} $gate_classes {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set class $candidate
+        break
+      }
+    }
+    if {$class ne ""} {
+      break
+    }
+  }
+  if {$class eq ""} {
+    lappend failures "clock gate $name is in no class"
+    continue
+  }
+  dict lappend gate_pins $class [get_pins $name/ENA]
+}
+foreach {class patterns} $gate_classes {
+  if {![dict exists $gate_pins $class]} {
+    lappend failures "$class: no clock gate found"
+    continue
+  }
+  set pins [dict get $gate_pins $class]
+  foreach {side delay} {setup max hold min} {
+    set worst [worst_path [list -to $pins] $delay]
+    if {$worst eq {}} {
+      lappend failures "$class $side: no gating check found at [llength $pins] gates"
+      continue
+    }
+    lappend gating [list "$class ([llength $pins])" $side [lindex $worst 0] [lindex $worst 1]]
   }
 }
 
