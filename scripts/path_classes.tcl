@@ -154,7 +154,7 @@ foreach {gate pin} [list "fast branch gate" u_clk_ctrl.u_clk_mux.u_fast_gate/B \
 
 set gate_classes [list \
   "aclk divider gate"       {u_clk_ctrl.u_aclk_gate.u_icg} \
-  "SRAM clock gates"        {*.u_read_gate.u_icg *.u_write_gate.u_icg *.u_access_gate.u_icg} \
+  "SRAM clock gates"        {*.u_sram.u_read_gate.u_icg *.u_sram.u_write_gate.u_icg *_ram.u_access_gate.u_icg} \
   "filter gates"            {u_ekf.*} \
   "accumulator gates"       {u_corr_accum_*} \
   "coefficient gates"       {u_coef_bcast.*} \
