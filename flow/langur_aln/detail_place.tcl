@@ -30,6 +30,96 @@ foreach port [get_ports scan_in*] {
     insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name input_$name -net_name ${name}_buffered
   }
 }
+# -----------------------------------------------------------------------------
+# scan_en leaves across a partition
+# -----------------------------------------------------------------------------
+# The scan_en tree groups its loads in columns of the first placement, and a
+# column of the top holds only a few loads in each channel, so one leaf can
+# gather loads of the strip and of channels two partitions apart. One such
+# leaf, 150 um tall with 71 fF, drove its pins at 0.39 ns in sign-off's
+# timer against the 0.32 ns limit, while the flow's timer gave 0.19 ns. Its
+# loads are split where two lie more than scan_split_gap apart in y, which
+# a partition between them gives, and each group but the one nearest the
+# leaf's buffer gets a buffer of its own beside it, fed from the net that
+# feeds the leaf's buffer; the leaf's buffer moves to the loads it keeps.
+set scan_split_gap 20.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_buffers 0
+foreach net [$block getNets] {
+  if {![string match scan_en_tree_0_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    # A partition's pin stands on its edge, not at the instance's centre.
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getGeometries] ne ""} {
+      set box [$iterm getBBox]
+    }
+    lappend loads [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups {}
+  set group {}
+  set last ""
+  foreach load $loads {
+    if {$last ne "" && [lindex $load 0] - $last > $scan_split_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last [lindex $load 0]
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+  set driver_box [[$driver getInst] getBBox]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+  set keep ""
+  foreach group $groups {
+    set distance [expr {min(abs([lindex $group 0 0] - $driver_y), abs([lindex $group end 0] - $driver_y))}]
+    if {$keep eq "" || $distance < $keep_distance} {
+      set keep $group
+      set keep_distance $distance
+    }
+  }
+  set index 0
+  foreach group $groups {
+    if {$group eq $keep} continue
+    set name [$net getName]_split_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
+    set branch [odb::dbNet_create $block $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load y x iterm
+      $iterm disconnect
+      $iterm connect $branch
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {round($sum_x / [llength $group] * $dbu)}] [expr {round($sum_y / [llength $group] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d loads around y %.1f um split off" [$net getName] [llength $group] [expr {$sum_y / [llength $group]}]]
+    incr index
+    incr split_buffers
+  }
+  # The leaf's own buffer moves to the middle of the loads that it keeps.
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $keep {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 0]}]
+  }
+  [$driver getInst] setLocation [expr {round($sum_x / [llength $keep] * $dbu)}] [expr {round($sum_y / [llength $keep] * $dbu)}]
+}
+global_connect
+puts "scan_en leaves split: $split_buffers buffers"
+
 repair_design
 repair_timing -setup
 detailed_placement
