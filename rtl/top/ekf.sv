@@ -387,9 +387,10 @@ module ekf
   // One clock gate a word
   for (genvar b = 0; b < 4; b++) begin : g_band
     for (genvar i = 0; i < REGISTERS; i++) begin : g_word
-      logic result_write;
-      logic word_write;
-      logic word_clock;
+      logic        result_write;
+      logic        word_write;
+      logic        word_clock;
+      logic [31:0] word_q;
 
       assign result_write = write_result & write_band[b] & write_row[i];
       assign word_write   = result_write | (extract_write & (extract_band == 2'(b)) & (extract_addr == 5'(i)));
@@ -401,13 +402,17 @@ module ekf
         .gclk        (word_clock)
       );
 
+      // Each word is a register of its own, read through the array, so that
+      // the words on their 64 gated clocks are not taken for one memory.
       always_ff @(posedge word_clock) begin
         if (result_write) begin
-          registers[b][i] <= result;
+          word_q <= result;
         end else begin
-          registers[b][i] <= extract_data;
+          word_q <= extract_data;
         end
       end
+
+      assign registers[b][i] = word_q;
     end
   end
 
