@@ -600,21 +600,22 @@ until it fits. The derivation for the current RTL is given below.
 =====================  ==================================================  =================
 Item                   Derivation                                          Value
 =====================  ==================================================  =================
-Partition cells        synthesis, 26,129 cells                             3,785.8 um2
+Partition cells        synthesis, 25,913 cells                             3,777.1 um2
 Partition scan growth  each flop against its scan twin                     363.3 um2
-Partition core         (3,785.8 + 363.3) x 1.06 / 0.585                    7,518 um2
-Top cells              synthesis with the partitions as boxes              4,178.6 um2
+Partition core         (3,777.1 + 363.3) x 1.06 / 0.585                    7,502 um2
+Top cells              synthesis with the partitions as boxes              4,034.5 um2
 Top scan growth        each flop against its scan twin                     493.5 um2
 SRAMs                  4 x (8.36 x 28) + 2 x (8.36 x 42)                   1,638.6 um2
-Top free area          ((4,178.6 + 493.5) x 1.25 + 1,638.6) / 0.525        14,245 um2
-Partition outline      narrowest stack, 3,120 sites by 166 rows, less one  169.506 x 45.9 um
-                       site for the goal
-Partition die          169.506 x 45.900, against the goal of 7,782         7,780.3 um2
-Die width              w + 1.08 + 4 + 1.08 um, on the site grid            174.636 um
-Die height             1.5 x width, on the row grid                        262.170 um
-Die area               174.636 x 262.170, against the goal of 46,291       45,784 um2
-Channels               four between and above the partitions               4.05 um each
-South strip            what the stack leaves below band 0, 46 um needed    57.2 um
+Top free area          ((4,034.5 + 493.5) x 1.25 + 1,638.6) / 0.525        13,902 um2
+Partition outline      narrowest stack, 3,105 sites by 166 rows            168.750 x 45.9 um
+Partition die          168.750 x 45.900, against the goal of 7,782         7,745.6 um2
+Die width              w + 4 + 1.08 um, on the site grid                   173.880 um
+Die height             1.5 x width, on the row grid                        260.820 um
+Die area               173.880 x 260.820, against the goal of 46,291       45,351 um2
+Channels               below, between and above the partitions             4.05 um, and
+                                                                           5.40 um between
+                                                                           bands 0 and 1
+South strip            what the stack leaves below band 0, 46 um needed    54.5 um
 =====================  ==================================================  =================
 
 The outline of RTL freeze was 170.532 x 45.630 um for the partition and
@@ -626,7 +627,13 @@ top at 51.2% in the frozen outline. The growth figures, 6% for the partition
 and 25% for the top, are those of the routed layouts. The sign-off layout
 measured 58.8% in the partition and 53.0% at the top, with every SRAM
 upright (run 8); after the clock mux's change the top measures 53.7% in the
-same outline (run 10).
+same outline (run 10). Release 1.1 had a partition of 169.506 x 45.900 um and
+a die of 174.636 x 262.170 um with 4.05 um channels. The clock gates of
+release 1.2 took about 2,300 cells from the top's synthesis (the feedback
+muxes of the gated banks), so the derivation
+gives the narrower partition and die above, and the channel between bands 0
+and 1 was widened to 5.4 um (section 4.4; run 11). The layout of release 1.2
+measures 59.1% in the partition and 53.7% at the top (run 11).
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
@@ -674,6 +681,35 @@ counted in the partition's share and not left out of both. The top counts each
 partition at the power of its workload run, each 64x64 SRAM at 3 mW and each
 256x32 SRAM at 2 mW.
 
+3.8 Power
+---------
+
+Power is the sign-off command's figure at TT on the workload run, with
+extracted parasitics, each partition at the power of its own run and each
+SRAM at its view's power plus its fixed figure (3 mW per 64x64 and 2 mW per
+256x32 macro). Release 1.1 drew 135.7 mW. Release 1.2 gates the clocks by the
+plan of section 2.5, with the goal of at most 122.1 mW, 10% less. The figures
+of run 11 are below, in mW.
+
+==========================================  ===========  ===========
+Part                                        Release 1.1  Release 1.2
+==========================================  ===========  ===========
+Partition (one of four)                     17.12        17.65
+Top's own logic                             20.16        13.72
+SRAMs, views' power                         31.04        3.43
+SRAMs, fixed figures                        16.00        16.00
+Whole block                                 135.69       103.76
+Whole block, SRAMs at fixed figures alone   104.65       100.33
+==========================================  ===========  ===========
+
+The goal is met. Most of the saving is the SRAM views' clock-pin power, which
+the SRAM clock gates stop between accesses; the fixed figures stand for the
+arrays and do not change, so with the SRAMs at their fixed figures alone the
+block draws 4.1% less. The top's own logic draws 32% less, most of it in the
+filter's working registers. The partition draws 3% more: its datapath loads
+every cycle and its few gated banks save little, while its clock tree came out
+with larger leaf buffers than in release 1.1 (run 11).
+
 4 Floorplan
 ===========
 
@@ -691,17 +727,20 @@ The regions from south to north are listed below, with their estimated heights.
 =============  ===========  =================================================
 Region         Height (um)  Contents
 =============  ===========  =================================================
-South strip    44.0         SRAMs, top logic, clock mux, pass-through stage 2
-Channel        2.0          coefficient and sum routes into band 0
+South strip    54.5         SRAMs, top logic, clock mux
+Channel        4.05         coefficient and sum routes into band 0
 Band 0         45.9
-Channel        2.0          repeaters, coefficient pipeline registers
+Channel        5.4          pass-through stage 2, coefficient registers and
+                            clock gates for band 1, repeaters
 Band 1         45.9
-Channel        2.0          repeaters, coefficient pipeline registers
+Channel        4.05         repeaters, coefficient registers
 Band 2         45.9
-Channel        3.0          pass-through stage 1
+Channel        4.05         pass-through stage 1
 Band 3         45.9
-North channel  3.4          pass-through input buffers
+North channel  4.05         pass-through input buffers
 =============  ===========  =================================================
+
+The heights are those of release 1.2's layout (run 11).
 
 4.2 South strip and SRAMs
 -------------------------
@@ -756,15 +795,19 @@ South  ``pt_out_valid``, ``pt_out_data[255:0]`` with each bit under its north pi
 -------------------------------------
 
 Channels between partitions and at the die's edges are at most 12 um wide, and 2
-to 4 um is planned. The pass-through bus runs straight from north to south on M7
-over the partitions. Stage 1 lies in the 3 um channel between bands 3 and 2,
-where its 257 scan flip-flops (1.35 um each) fill three rows of 158 um at full
-density and about four at 60%. Stage 2 lies in the south strip, which has room
-beside the SRAMs, so the channel between bands 1 and 0 carries no stage and
-stays at 2 um. Repeaters on the long wires from stage 1 to stage 2, if the
-router needs them, go in the channels between bands 2 and 1 and between bands 1
-and 0. Routes from the strip to bands 1 to 3 also climb on M7 and drop into the
-channel under their band.
+to 6 um is planned. The pass-through bus runs straight from north to south on M7
+over the partitions. Stage 1 lies in the lower half of the 4.05 um channel
+between bands 2 and 3, where its 257 scan flip-flops (1.35 um each) fill
+three rows of 158 um at full density and about four at 60%. Stage 2 lies in
+the lower half of the channel between bands 0 and 1, so that each stage
+drives about 100 um of wire. The upper half of each channel holds the
+registers, clock gates and repeaters that serve the south pins of the band
+above. The channel between bands 0 and 1 is 5.4 um wide, the others 4.05 um:
+with the gated RTL its west mouth overflowed in global route at 4 um, and
+with every channel at 5.4 um the strip lost 6.8 um of height, its logic
+spilled into that channel and the coefficient banks' gated clocks arrived up
+to 100 ps late (run 11). Routes from the strip to bands 1 to 3 climb on M7
+and drop into the channel under their band.
 
 ``nbr_in_valid`` and ``nbr_in_data`` of band 3 have no band above. The top ties
 them to 0.
@@ -806,7 +849,9 @@ SRAMs, against the top's 2%. The grid above is the one signed off.
 ===============
 
 Every functional register is a scan flip-flop, and every clock gate is an ICG
-whose test enable is driven by ``scan_en``. Each partition has four chains and
+whose test enable is driven by ``scan_en``, so that every gate is open in
+shift (section 2.5). The gates' latches are not scanned; in capture each gate
+follows its functional enable, which scan flip-flops drive. Each partition has four chains and
 the top two, so the top has 18 scan inputs and 18 scan outputs, declared in the
 RTL. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through the
 top. They are stitched by location after the first global placement.
@@ -932,7 +977,9 @@ scan shift             a pattern shifted through each of the 18 chains of the
                        netlist returns unchanged after the chain's length
 four-state simulation  no control output (``adc_rate``, ``aln_valid_b``, the
                        AXI4-Lite ready and valid outputs, ``pt_out_valid``) is
-                       unknown after reset, from an unknown start
+                       unknown after reset, from an unknown start, and
+                       ``aclk_out`` runs at half the core clock once the AXI
+                       slave leaves reset
 flat timing            the hierarchy timed flat with each level's parasitics
                        has no negative slack in any mode at SS and FF
 insertion and skew     from flat timing, core insertion at most 600 ps and
@@ -946,6 +993,13 @@ SLVT fraction          at most 32% of the cells are SLVT
 floorplan and scan     SRAM orientations, keep-outs, pin sides, routing
 rules                  layers, chain count per level, lockup latches at
                        domain changes, no chain ending on a synchronizer
+gated share            every ungated bank of eight or more flip-flops of the
+                       routed netlist has a reason in the project's list, no
+                       bank is partly gated and no reason is stale; the share
+                       of each level's flip-flops behind a gate is reported
+clock gate timing      the enable of every class of clock gate meets setup
+                       and hold at SS and FF in both functional modes, timed
+                       flat on the routed layouts (path class check)
 =====================  =======================================================
 
 Each check must be seen to fail once on a bad input. A check that cannot run

@@ -19,6 +19,62 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
+Release 1.2, which gates the clocks throughout, is built but not released:
+its section below gives what stands and what is open. Release 1.1 remains
+the last release.
+
+### Release 1.2 in progress
+
+The RTL now gates every register bank of eight or more flip-flops that holds
+under a common enable, and every SRAM clock pin, by the plan of the
+specification, section 2.5, which was reviewed before the RTL
+([doc/design_review.rst](doc/design_review.rst), section 3). The figures
+below come from run 11 ([runs/r11_clock_gating.rst](runs/r11_clock_gating.rst)):
+the sign-off runs on the layouts of commit 41304d5 and the project's checks
+on them.
+
+| Item | Release 1.1 | Run 11 | Source |
+|---|---|---|---|
+| Power, whole block, TT workload (goal at most 122.1 mW) | 135.69 mW | 103.76 mW, goal met | sign-off's power_mw |
+| Power, SRAMs at their fixed figures alone | 104.65 mW | 100.33 mW | same, less the SRAM views' power |
+| Power, partition / top's own logic | 17.12 / 20.16 mW | 17.65 / 13.72 mW | sign-off |
+| Flip-flops behind a clock gate | partition 21.1%, top 5.7% | partition 22.2% (21 gates), top 51.4% (119 gates, and 10 on SRAM pins) | own gated share check |
+| Partition sign-off | PASS | PASS, setup +8.8 ps, hold +13.0 ps, mutants 30/30 and 20/20 | sign-off |
+| Top sign-off | PASS | FAIL in rtl and electrical, 27 checks passed (setup +20.9 ps, hold +12.6 ps) | sign-off |
+| Core insertion, skew (SS) | 351.8, 58.1 ps | 369.5, 64.5 ps | own clock-tree check, flat |
+| Flat timing, all modes | +27.3 ps, +12.3 ps | setup +12.3 ps (SS), hold +13.1 ps (FF) | own flat timing check |
+| Clock gate timing | -- | every gate class, setup and hold, both functional modes, SS and FF | own path class check |
+| Rate switch, routed netlist with SDF | mux output 0.444/0.445 ns | mux output 0.444/0.445 ns at SS and FF, resume 48 cycles, no overflow; `clk_core_out` 0.464/0.425 ns (SS), 0.450/0.439 ns (FF) | own rate switch run |
+| Die | 174.636 x 262.170 um | 173.880 x 260.820 um (45,351 um2), partition 168.750 x 45.900 um | sign-off goals |
+| Channels | 4.02 to 4.59 um | 4.02 to 5.41 um | own floorplan check |
+
+Closed for 1.2: the gating plan and its review; the gated RTL, with the
+locked bench passing unchanged on it and the four-state reset check's new
+item; the power goal, met at the first attempt, with the before and after
+table in run 11; the gated share check and the gating rows of the path
+class check, each seen to fail on its bad input; the partition's sign-off.
+
+Open for 1.2: the top's sign-off. Its run on the layout of commit 41304d5
+failed two checks. The electrical check found 25 scan-enable pins over the
+slew limit on one scan_en leaf that spanned two partitions; commit 06d2e4e
+splits such leaves, and OpenROAD's timer finds no violator on the layout it
+gives. The rtl check could not read the RTL, whose 64 gated filter words it
+took for one memory with 64 write clocks; commit 411413d holds each word in
+a register of its own. The top's layout of that commit and its sign-off run
+were not finished by this commit, and neither were the release run from a
+clean checkout, `make handoff` and `make rate-switch-sdf` on the final
+layout. Two of the top's mutants drawn from the gated RTL survive (13, the
+reset value of an accumulator's restart flag, and 20, a bit of band 3's
+neighbour pair flag, whose neighbour input is tied to 0) and are not yet
+answered. The partition's clock tree came out with larger leaf buffers than
+in release 1.1, which raised its power by 0.53 mW. Most of the power saving
+is the SRAM views' clock-pin power; with the SRAMs at their fixed figures
+alone the block draws 4.1% less. The flow's timer gives long resistive nets
+about half the slew that OpenROAD's timer, which sign-off runs, gives them,
+so the flow's repair can miss such a net.
+
+### Release 1.1
+
 Release 1.1 is commit ace0a9c. From a clean checkout of it beside the locked
 limits, `make signoff` rebuilt both levels to GDS, `signoff run --release`
 gave SIGNOFF PASS for `aln_band` and for `langur_aln` in all three modes at
@@ -117,6 +173,8 @@ Only a `SIGNOFF PASS` of that command counts as signed off.
 | `make rate-switch-sdf` | the rate switch run on the routed netlist with SDF delays at SS and FF, with the clock path's stages and the pulses of the forwarded clocks |
 | `make clock-mux-choice` | every pair of NAND2 cells for the clock mux timed at its held places at SS and FF, and ranked |
 | `make instance-count` | the whole block's placed cells by level |
+| `make check-gated-share` | the share of each level's flip-flops behind a clock gate on the routed netlists, with every ungated bank of eight or more and its reason |
+| `make power-table POWER_BEFORE='BAND TOP'` | sign-off's power of both levels against an earlier layout's sign-off folders, by level, part and unit |
 
 `build/` holds every result and is never committed. It may be a link to a
 folder elsewhere.
