@@ -88,9 +88,10 @@ foreach net [$block getNets] {
   set index 0
   foreach group $groups {
     if {$group eq $keep} continue
-    set name [$net getName]_split_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
-    set branch [odb::dbNet_create $block $name]
+    # A netlist cannot hold a cell and a net of one name.
+    set name [string map {scan_en_tree_ {}} [$net getName]]_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_en_split_buffer_$name]
+    set branch [odb::dbNet_create $block scan_en_split_$name]
     set sum_x 0.0
     set sum_y 0.0
     foreach load $group {
