@@ -50,8 +50,8 @@ Run     Change                          Result                      Decision
 11c     scan_en leaves split where      33 buffers; routed clean,   no slew or capacitance violator
         they cross a partition (commit  flow setup +9.9 ps, hold    in OpenROAD's timer
         06d2e4e)                        +6.5 ps
-11d     filter working words as         in progress at this         section 3
-        registers of their own                                      record's commit
+11d     filter working words as         routed clean, flow setup    sign-off stopped on a name
+        registers of their own          +33.4 ps, hold +10.4 ps     clash of run 11c (section 3)
 ======  ==============================  ==========================  =================================
 
 The routed layout of run 11b measured, by the project's checks: partition
@@ -107,12 +107,18 @@ drop 1.28%, mutants 28 of 30 and 18 of 20, coverage 100%) and two failed:
   one memory with 64 write clocks and cannot map. Run 11d holds each word in
   a register of its own.
 
-The survivors among the top's mutants are 13 (the reset value of an
+The survivors among the top's mutants were 13 (the reset value of an
 accumulator's restart flag) and 20 (a bit of band 3's neighbour pair flag,
 whose neighbour input is tied to 0) of all, and 93 and 108 of control,
-which the project's proofs cover (``make prove-mutants``). Mutants 13 and
-20 are new draws of the gated RTL and are not yet answered by a proof or a
-test.
+which the project's proofs cover (``make prove-mutants``). On the RTL of
+run 11d the function checks draw 13 of all and 93 and 108 of control as
+survivors (29 of 30 and 18 of 20 caught); mutant 13 is not yet answered by a
+proof or a test.
+
+A third top run, on the layout of run 11d, stopped in every check that
+reads the routed netlist: the split buffers of run 11c had the names of
+their nets, which a netlist cannot hold. They were renamed; the layout with
+that change and its sign-off were not finished at this record's commit.
 
 4 Power
 =======

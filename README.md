@@ -60,18 +60,23 @@ slew limit on one scan_en leaf that spanned two partitions; commit 06d2e4e
 splits such leaves, and OpenROAD's timer finds no violator on the layout it
 gives. The rtl check could not read the RTL, whose 64 gated filter words it
 took for one memory with 64 write clocks; commit 411413d holds each word in
-a register of its own. The top's layout of that commit and its sign-off run
-were not finished by this commit, and neither were the release run from a
-clean checkout, `make handoff` and `make rate-switch-sdf` on the final
-layout. Two of the top's mutants drawn from the gated RTL survive (13, the
-reset value of an accumulator's restart flag, and 20, a bit of band 3's
-neighbour pair flag, whose neighbour input is tied to 0) and are not yet
-answered. The partition's clock tree came out with larger leaf buffers than
-in release 1.1, which raised its power by 0.53 mW. Most of the power saving
-is the SRAM views' clock-pin power; with the SRAMs at their fixed figures
-alone the block draws 4.1% less. The flow's timer gives long resistive nets
-about half the slew that OpenROAD's timer, which sign-off runs, gives them,
-so the flow's repair can miss such a net.
+a register of its own, and the function checks pass on it (bench, coverage
+100%, mutants). A second top run, on the layout of that commit, stopped in
+the netlist reader, because the split buffers and their nets shared a name;
+the commit after it renames them. The top's layout with that change and its
+sign-off run were not finished by this commit, and neither were the release
+run from a clean checkout, `make handoff` and `make rate-switch-sdf` on the
+final layout. One of the top's mutants drawn from the gated RTL survives
+unanswered (13 of all, the reset value of an accumulator's restart flag,
+which the bench may not reach because every run starts with a coarse
+acquisition that also sets the restart; this has not been checked); the
+control survivors 93 and 108 are proved unobservable (`make prove-mutants`).
+The partition's clock tree came out with larger leaf buffers than in release
+1.1, which raised its power by 0.53 mW. Most of the power saving is the SRAM
+views' clock-pin power; with the SRAMs at their fixed figures alone the
+block draws 4.1% less. The flow's timer gives long resistive nets about half
+the slew that OpenROAD's timer, which sign-off runs, gives them, so the
+flow's repair can miss such a net.
 
 ### Release 1.1
 
