@@ -117,8 +117,17 @@ proof or a test.
 
 A third top run, on the layout of run 11d, stopped in every check that
 reads the routed netlist: the split buffers of run 11c had the names of
-their nets, which a netlist cannot hold. They were renamed; the layout with
-that change and its sign-off were not finished at this record's commit.
+their nets, which a netlist cannot hold. They were renamed (run 29): on the
+layout with that change, whose flow timing and routing equal run 11d's,
+``signoff run --only structure,electrical`` with an --out of its own passed
+both checks; the top's whole sign-off run was not made at this record's
+commit.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  electrical   19 of 19 items passed, 432 s
+   SIGNOFF PARTIAL langur_aln (not signed off): 2 passed
 
 4 Power
 =======

@@ -63,8 +63,10 @@ took for one memory with 64 write clocks; commit 411413d holds each word in
 a register of its own, and the function checks pass on it (bench, coverage
 100%, mutants). A second top run, on the layout of that commit, stopped in
 the netlist reader, because the split buffers and their nets shared a name;
-the commit after it renames them. The top's layout with that change and its
-sign-off run were not finished by this commit, and neither were the release
+the commit after it renames them. On the layout with that change (flow setup
++33.4 ps, hold +10.4 ps, no router violation), `signoff run --only
+structure,electrical` passes both checks (run 29); the top's whole sign-off
+run was not made by this commit, and neither were the release
 run from a clean checkout, `make handoff` and `make rate-switch-sdf` on the
 final layout. One of the top's mutants drawn from the gated RTL survives
 unanswered (13 of all, the reset value of an accumulator's restart flag,
