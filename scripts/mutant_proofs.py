@@ -26,7 +26,9 @@ class Miss(Exception):
 # -----------------------------------------------------------------------------
 # The copy's module takes the suffix _mut, so that the real module and the
 # mutant sit side by side in one harness. The edited line is matched without
-# its indentation, and the replacement keeps that indentation.
+# its indentation, and the replacement keeps that indentation. A line whose
+# text occurs more than once is named by its number, which must hold exactly
+# that text.
 def mutated_copy(name, edit, folder):
     source = Path(edit["file"])
     module = edit["module"]
@@ -39,6 +41,11 @@ def mutated_copy(name, edit, folder):
 
     target = edit["line"].strip()
     hits = [index for index, line in enumerate(lines) if line.strip() == target]
+    if "number" in edit:
+        number = edit["number"]
+        if type(number) is not int or number - 1 not in hits:
+            raise Miss(f"{name}: line {number} of {source} does not read '{target}'")
+        hits = [number - 1]
     if len(hits) != 1:
         raise Miss(f"{name}: the line '{target}' occurs {len(hits)} times in {source}, expected once")
     indent = re.match(r"\s*", lines[hits[0]]).group(0)
