@@ -324,3 +324,32 @@ The rate switch was simulated on the routed netlist with delays at SS and FF
 clock, no FIFO overflows, and the mux output keeps the fast clock's pulses of
 0.444 ns and 0.445 ns at both corners. ``clk_core_out`` and ``aclk_out`` carry
 the pulses given in sections 2.4 and 2.5.
+
+8 Power
+=======
+
+The block draws 105.2 mW at TT on the workload run at full rate, which is
+150 mA from the 0.7 V supply. The figure is the sign-off command's, with
+extracted parasitics and activity from the bench, and each SRAM counts with
+its view's power plus the specification's fixed figure (run 12). Its parts
+are given below.
+
+==================================  ==========
+Part                                Power (mW)
+==================================  ==========
+Four partitions, 17.65 each         70.61
+SRAMs, fixed figures                16.00
+SRAMs, views' power                 3.43
+Top's own logic                     15.13
+Whole block                         105.17
+==================================  ==========
+
+Leakage is 0.82 mW of the top's own logic and 0.02 mW of each partition at
+TT; other corners were not analysed for power. The clock gates stop most
+registers of the filter, the accumulators and the SRAM clock pins between
+their updates and accesses, so the draw follows the traffic. The figure
+above is that of the workload, in which every band correlates and every
+filter updates. The static drop with the supply fed at the block's 16 M9
+pin shapes of each rail is 1.28% on VDD and 1.22% on VSS, within the top's
+share of 2% (specification, section 3.7); the chip's grid must feed every
+pin shape.

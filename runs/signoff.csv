@@ -16,16 +16,16 @@ aln_band,timed_endpoints,29913
 aln_band,wire_length_um,89238.9
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,5823.63
+langur_aln,cell_area_um2,6011.12
 langur_aln,core_area_um2,44883.1
 langur_aln,die_area_um2,45351.4
 langur_aln,excepted_endpoints,1134
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.012581
+langur_aln,hold_slack_ns,0.009397
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,103.76
-langur_aln,setup_slack_ns,0.020908
+langur_aln,power_mw,105.166
+langur_aln,setup_slack_ns,0.043033
 langur_aln,synth_cells,25670
 langur_aln,timed_endpoints,44068
-langur_aln,wire_length_um,389470
+langur_aln,wire_length_um,418719
