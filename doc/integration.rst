@@ -337,9 +337,9 @@ are given below.
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-Four partitions, 17.65 each         70.61
+Four partitions, 17.65 each         70.60
 SRAMs, fixed figures                16.00
-SRAMs, views' power                 3.43
+SRAMs, views' power                 3.44
 Top's own logic                     15.13
 Whole block                         105.17
 ==================================  ==========

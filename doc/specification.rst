@@ -633,7 +633,7 @@ release 1.2 took about 2,300 cells from the top's synthesis (the feedback
 muxes of the gated banks), so the derivation
 gives the narrower partition and die above, and the channel between bands 0
 and 1 was widened to 5.4 um (section 4.4; run 11). The layout of release 1.2
-measures 59.1% in the partition and 53.7% at the top (run 11).
+measures 59.1% in the partition and 55.0% at the top (run 12).
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
@@ -689,23 +689,23 @@ extracted parasitics, each partition at the power of its own run and each
 SRAM at its view's power plus its fixed figure (3 mW per 64x64 and 2 mW per
 256x32 macro). Release 1.1 drew 135.7 mW. Release 1.2 gates the clocks by the
 plan of section 2.5, with the goal of at most 122.1 mW, 10% less. The figures
-of run 11 are below, in mW.
+of run 12, on the released layouts, are below, in mW.
 
 ==========================================  ===========  ===========
 Part                                        Release 1.1  Release 1.2
 ==========================================  ===========  ===========
 Partition (one of four)                     17.12        17.65
-Top's own logic                             20.16        13.72
-SRAMs, views' power                         31.04        3.43
+Top's own logic                             20.16        15.13
+SRAMs, views' power                         31.04        3.44
 SRAMs, fixed figures                        16.00        16.00
-Whole block                                 135.69       103.76
-Whole block, SRAMs at fixed figures alone   104.65       100.33
+Whole block                                 135.69       105.17
+Whole block, SRAMs at fixed figures alone   104.65       101.73
 ==========================================  ===========  ===========
 
 The goal is met. Most of the saving is the SRAM views' clock-pin power, which
 the SRAM clock gates stop between accesses; the fixed figures stand for the
 arrays and do not change, so with the SRAMs at their fixed figures alone the
-block draws 4.1% less. The top's own logic draws 32% less, most of it in the
+block draws 2.8% less. The top's own logic draws 25% less, most of it in the
 filter's working registers. The partition draws 3% more: its datapath loads
 every cycle and its few gated banks save little, while its clock tree came out
 with larger leaf buffers than in release 1.1 (run 11).
@@ -959,7 +959,8 @@ All runs together must reach 90% of the RTL's lines and of its branches. Of the
 mutants drawn by the sign-off command the testbench must catch 26 of 30 over all
 modules and 14 of 20 in control logic (state machines, counters, enables, resets
 and one-bit outputs). Mutants count from the first landing whose testbench
-passes and coverage from RTL freeze. A survivor is answered with a better test.
+passes and coverage from RTL freeze. A survivor is answered with a better test,
+or with a proof that no run can observe it, whose assumptions are stated.
 The twelve runs must finish within 40 seconds together.
 
 6.3 Checks of the project
@@ -1000,6 +1001,10 @@ gated share            every ungated bank of eight or more flip-flops of the
 clock gate timing      the enable of every class of clock gate meets setup
                        and hold at SS and FF in both functional modes, timed
                        flat on the routed layouts (path class check)
+mutant proofs          each surviving mutant's proof against the real RTL ends
+                       by induction, and its control job, without the
+                       assumption that the proof rests on, ends with a
+                       counterexample
 =====================  =======================================================
 
 Each check must be seen to fail once on a bad input. A check that cannot run

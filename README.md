@@ -19,146 +19,96 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.2, which gates the clocks throughout, is built but not released:
-its section below gives what stands and what is open. Release 1.1 remains
-the last release.
+Release 1.2, which gates the clocks throughout, is commit a6d16b0. From a
+clean checkout of it beside the locked limits, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `aln_band` and for
+`langur_aln` in all three modes at SS, TT and FF, and every one of the
+project's own checks passed; `make handoff`, `make rate-switch-sdf` and
+`make instance-count` followed on the same build (run 12 in
+[runs/runs.rst](runs/runs.rst)). The figures below come from that build,
+whose layouts equal those of the recorded runs in runs/signoff.csv, and the
+records of the release run were committed after it, with no change to an
+input of the layouts. A first release run, at commit 9928fb6, failed the
+project's mutant proofs because two harness files were missing from the
+commit; a6d16b0 adds them. Release 1.1 (commit ace0a9c) gives the column
+before.
 
-### Release 1.2 in progress
-
-The RTL now gates every register bank of eight or more flip-flops that holds
+The RTL gates every register bank of eight or more flip-flops that holds
 under a common enable, and every SRAM clock pin, by the plan of the
 specification, section 2.5, which was reviewed before the RTL
-([doc/design_review.rst](doc/design_review.rst), section 3). The figures
-below come from run 11 ([runs/r11_clock_gating.rst](runs/r11_clock_gating.rst)):
-the sign-off runs on the layouts of commit 41304d5 and the project's checks
-on them.
+([doc/design_review.rst](doc/design_review.rst), section 3). The function
+did not change, and the locked bench passes unchanged on the gated design.
 
-| Item | Release 1.1 | Run 11 | Source |
-|---|---|---|---|
-| Power, whole block, TT workload (goal at most 122.1 mW) | 135.69 mW | 103.76 mW, goal met | sign-off's power_mw |
-| Power, SRAMs at their fixed figures alone | 104.65 mW | 100.33 mW | same, less the SRAM views' power |
-| Power, partition / top's own logic | 17.12 / 20.16 mW | 17.65 / 13.72 mW | sign-off |
-| Flip-flops behind a clock gate | partition 21.1%, top 5.7% | partition 22.2% (21 gates), top 51.4% (119 gates, and 10 on SRAM pins) | own gated share check |
-| Partition sign-off | PASS | PASS, setup +8.8 ps, hold +13.0 ps, mutants 30/30 and 20/20 | sign-off |
-| Top sign-off | PASS | FAIL in rtl and electrical, 27 checks passed (setup +20.9 ps, hold +12.6 ps) | sign-off |
-| Core insertion, skew (SS) | 351.8, 58.1 ps | 369.5, 64.5 ps | own clock-tree check, flat |
-| Flat timing, all modes | +27.3 ps, +12.3 ps | setup +12.3 ps (SS), hold +13.1 ps (FF) | own flat timing check |
-| Clock gate timing | -- | every gate class, setup and hold, both functional modes, SS and FF | own path class check |
-| Rate switch, routed netlist with SDF | mux output 0.444/0.445 ns | mux output 0.444/0.445 ns at SS and FF, resume 48 cycles, no overflow; `clk_core_out` 0.464/0.425 ns (SS), 0.450/0.439 ns (FF) | own rate switch run |
-| Die | 174.636 x 262.170 um | 173.880 x 260.820 um (45,351 um2), partition 168.750 x 45.900 um | sign-off goals |
-| Channels | 4.02 to 4.59 um | 4.02 to 5.41 um | own floorplan check |
+| Target | Specification | Release 1.2 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock, SS | 0.8889 ns | partition setup +8.8 ps, hold +13.0 ps; top setup +43.0 ps, hold +9.4 ps | partition +12.2 / +12.6 ps; top +39.7 / +10.9 ps | sign-off |
+| Flat timing, all modes | no negative slack | setup +28.0 ps (SS), hold +10.2 ps (FF) | +27.3 ps, +12.3 ps | own flat timing check |
+| Scan capture, flat | no negative hold | +37.6 ps (SS), +12.1 ps (FF) | +46.5 ps, +13.6 ps | own scan capture check |
+| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +129.2 ps (filter gates, SS), worst hold +17.1 ps (AXI gates, FF) | three gates | own path class check |
+| Power, workload at TT | at most 122.1 mW for the whole block | 105.17 mW, goal met (partition 17.65 mW, top's own logic 15.13 mW) | 135.69 mW (17.12, 20.16) | sign-off's power_mw |
+| Power, SRAMs at their fixed figures alone | | 101.73 mW | 104.65 mW | same, less the SRAM views' power |
+| Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.2% (21 gates), top 51.4% (119 gates, and 10 on SRAM clock pins) | 21.1%, 5.7% | own gated share check |
+| Throughput | 4 samples per cycle | 4.000 | 4.000 | bench workload run |
+| Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | the same | bench; filter specification |
+| Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output 0.445/0.444 ns (SS), 0.444/0.445 ns (FF); 48 cycles; no overflow | 0.444/0.445 ns at both | own rate switch run |
+| `clk_core_out` and `aclk_out` pulses | reported | `clk_core_out` 0.462/0.427 ns (SS), 0.450/0.439 ns (FF); `aclk_out` high 0.465 ns (SS), 0.451 ns (FF) | 0.464/0.425, 0.451/0.438 ns | own rate switch run; listed miss at `clk_core_out` |
+| Partition utilization | 58% | 59.1% | 58.8% | own floorplan check |
+| Top utilization | 52% | 55.0%, SRAMs upright | 53.7% | own floorplan check |
+| Die | outline goals 7,782 and 46,291 um2 | partition 168.750 x 45.900 um (7,745.6 um2), die 173.880 x 260.820 um (45,351 um2) | 7,780.3 and 45,784 um2 | sign-off goals |
+| Channels | at most 12 um | 4.02 to 5.41 um between partitions and to the north edge | 4.02 to 4.59 um | own floorplan check |
+| SLVT share | at most 32% | 5.2% partition, 6.0% top | 6.5%, 4.8% | own floorplan check |
+| Core insertion and skew | 600 ps, 100 ps | 371.0 ps, 70.2 ps at SS | 351.8, 58.1 ps | own clock-tree check, flat |
+| adc_clk insertion and skew | 550 ps, 80 ps | 183.9 ps, 22.4 ps at SS | 187.2, 25.5 ps | same |
+| Static IR drop | 1% partition, 2% top | 0.37%; 1.28% top | 0.30%, 1.27% | sign-off |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | the same | sign-off |
+| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20, the three survivors proved unobservable | partition 28/30, 20/20; top 30/30, 18/20 | sign-off; `make prove-mutants` |
+| Placed cells, whole block | about 119,000 and six SRAMs | 153,069 logic cells (the top's 37,589 and 4 x 28,870) and six SRAMs, fill, decap and tap cells apart | 155,214 | `make instance-count` |
 
-Closed for 1.2: the gating plan and its review; the gated RTL, with the
-locked bench passing unchanged on it and the four-state reset check's new
-item; the power goal, met at the first attempt, with the before and after
-table in run 11; the gated share check and the gating rows of the path
-class check, each seen to fail on its bad input; the partition's sign-off.
+The whole block holds 29% more cells than the requirements' estimate, for
+the reasons per unit in the specification's section 3.6. Most of the power
+saving is the SRAM views' clock-pin power, which the SRAM clock gates stop
+between accesses; the SRAMs' fixed figures stand for the arrays and do not
+change. The specification's section 3.8 and run 12 give the table by part
+and unit.
 
-Open for 1.2: the top's sign-off. Its run on the layout of commit 41304d5
-failed two checks. The electrical check found 25 scan-enable pins over the
-slew limit on one scan_en leaf that spanned two partitions; commit 06d2e4e
-splits such leaves, and OpenROAD's timer finds no violator on the layout it
-gives. The rtl check could not read the RTL, whose 64 gated filter words it
-took for one memory with 64 write clocks; commit 411413d holds each word in
-a register of its own, and the function checks pass on it (bench, coverage
-100%, mutants). A second top run, on the layout of that commit, stopped in
-the netlist reader, because the split buffers and their nets shared a name;
-the commit after it renames them. On the layout with that change (flow setup
-+33.4 ps, hold +10.4 ps, no router violation), `signoff run --only
-structure,electrical` passes both checks (run 29); the top's whole sign-off
-run was not made by this commit, and neither were the release
-run from a clean checkout, `make handoff` and `make rate-switch-sdf` on the
-final layout. One of the top's mutants drawn from the gated RTL survives
-unanswered (13 of all, the reset value of an accumulator's restart flag,
-which the bench may not reach because every run starts with a coarse
-acquisition that also sets the restart; this has not been checked); the
-control survivors 93 and 108 are proved unobservable (`make prove-mutants`).
-The partition's clock tree came out with larger leaf buffers than in release
-1.1, which raised its power by 0.53 mW. Most of the power saving is the SRAM
-views' clock-pin power; with the SRAMs at their fixed figures alone the
-block draws 4.1% less. The flow's timer gives long resistive nets about half
-the slew that OpenROAD's timer, which sign-off runs, gives them, so the
-flow's repair can miss such a net.
-
-### Release 1.1
-
-Release 1.1 is commit ace0a9c. From a clean checkout of it beside the locked
-limits, `make signoff` rebuilt both levels to GDS, `signoff run --release`
-gave SIGNOFF PASS for `aln_band` and for `langur_aln` in all three modes at
-SS, TT and FF, and every one of the project's own checks (`make own-checks`)
-passed; `make handoff`,
-`make rate-switch-sdf` and `make instance-count` followed on the same build
-(run 10 in [runs/runs.rst](runs/runs.rst)). The figures below come from that
-build, whose layouts equal those of the recorded runs in runs/signoff.csv
-(commit bfb5b00), and from the rate switch run on it (runs 9 and 10). The
-records of the release run were committed after it, with no change to an
-input of the layouts.
-
-Both levels give SIGNOFF PASS in all three modes at SS, TT and FF. On the
-routed netlist with SDF delays the clock mux output keeps the fast clock's
-0.444 ns high and 0.445 ns low pulses at SS and FF, no switch cuts a pulse,
-output resumes 48 core cycles after the new clock and no FIFO overflows,
-which meets the requirement of the rate switch. The mux is built from NAND
-gates whose cells were chosen from their rise and fall delays at places held
-by the floorplan (run 9). `clk_core_out` still carries the core tree's
-duty-cycle distortion, 0.464/0.425 ns at SS and 0.451/0.438 ns at FF, which
-the rate switch run's monitor and testbench also hold to 0.444 ns, so
-`make rate-switch-sdf` fails there; that miss stands in signoff/pending, and
-the integration notes give the pulses the neighbours must accept.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, SS | 0.8889 ns | partition setup +12.2 ps, hold +12.6 ps; top setup +39.7 ps, hold +10.9 ps | sign-off |
-| Flat timing, all modes | no negative slack | setup +27.3 ps (SS), hold +12.3 ps (FF) | own flat timing check |
-| Scan capture, flat | no negative hold | +46.5 ps (SS), +13.6 ps (FF) | own scan capture check |
-| Throughput | 4 samples per cycle | 4.000 | bench workload run |
-| Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | bench; filter specification |
-| Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output 0.444/0.445 ns at SS and FF; 48 cycles; no overflow | own rate switch run, run 9 |
-| `clk_core_out` and `aclk_out` pulses | reported | `clk_core_out` 0.464/0.425 ns (SS), 0.451/0.438 ns (FF); `aclk_out` high 0.456 ns (SS), 0.451 ns (FF) | own rate switch run; listed miss at `clk_core_out` |
-| Partition utilization | 58% | 58.8% | own floorplan check |
-| Top utilization | 52% | 53.7%, SRAMs upright | own floorplan check |
-| Die | outline goals 7,782 and 46,291 um2 | partition 169.506 x 45.900 um (7,780.3 um2), die 174.636 x 262.170 um (45,784 um2) | sign-off goals |
-| Channels | at most 12 um | 4.02 to 4.59 um | own floorplan check |
-| SLVT share | at most 32% | 6.5% partition, 4.8% top | own floorplan check |
-| Core insertion and skew | 600 ps, 100 ps | 351.8 ps, 58.1 ps at SS | own clock-tree check, flat |
-| adc_clk insertion and skew | 550 ps, 80 ps | 187.2 ps, 25.5 ps at SS | same |
-| Static IR drop | 1% partition, 2% top | 0.30%; 1.27% top | sign-off |
-| Power, workload at TT | | 17.12 mW partition, 135.7 mW top | sign-off |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off |
-| Mutants | 85% and 70% | partition 28 of 30 and 20 of 20 by the design's own bench, which binds at a release; top 30 of 30 and 18 of 20, the two survivors shown unobservable | sign-off |
-| Placed cells, whole block | about 119,000 and six SRAMs | 155,214 logic cells (the top's 38,566 and 4 x 29,162) and six SRAMs, fill, decap and tap cells apart | `make instance-count` |
-| Top's own size | about 15,000 instances estimated | 28,342 cells at synthesis, by unit in the specification, section 3.6 | synthesis, run 5 |
-
-The whole block holds 30% more cells than the requirements' estimate. The
-partition's 29,162 are its 26,129 synthesized cells with the scan, clock tree
-and repair buffers; the top's 38,566 are its synthesized cells, about twice
-the estimate for the reasons per unit in the specification's section 3.6,
-with its clock trees and the hold and repair buffers.
-
-Closed: RTL, reference model, the twelve-run bench and a partition bench;
-constraints for three modes and a capture view; both levels routed to GDS with
-no router or DRC violation and signed off; the rate switch's pulse limit at
-the mux output on the routed netlist with SDF delays; the project's own checks
-(scan shift through all 18 chains, four-state reset, flat timing, scan
-capture, clock trees, floorplan targets, worst paths by class with the
-clock-gating checks, and the top's hand-off LEF and Liberty against its layout
-and flat timing), each seen to fail on its bad input; the hand-off views with
-the capture constraints (`make handoff`); CI (`make ci`).
+Closed: RTL, reference model, the locked twelve-run bench and a partition
+bench; the gating plan, its review and the gated RTL; constraints for three
+modes and a capture view; both levels routed to GDS with no router or DRC
+violation and signed off with the release bars; the power goal; the rate
+switch's pulse limit at the mux output on the routed netlist with SDF
+delays; the project's own checks (scan shift through all 18 chains,
+four-state reset, flat timing, scan capture, clock trees, floorplan
+targets, worst paths by class with a gating row for every gate class, the
+top's hand-off LEF and Liberty against its layout and flat timing, the
+gated share and the mutant proofs), each seen to fail on its bad input; the
+hand-off views with the capture constraints (`make handoff`); CI (`make
+ci`).
 
 Open: `clk_core_out` in the rate switch run (above), a listed miss of the
 project's own run: the core tree's buffers and the output buffers fall more
 slowly than they rise; a tree of inverters and inverting output stages were
-not tried. Two of the top's drawn control mutants survive and are shown
-unobservable: a sum-bank shift of band 3, which only moves bits that are
-always zero because band 3's neighbour input is tied to 0, and an
-accumulator's window-open flag, which is set only while a sum is in the input
-stage, when no filter read can be served (`make prove-mutants`). The
-partition's setup margin fell from +34.5 to +12.2 ps with the outline derived
-again at release 1.0 and was not recovered. The SRAMs have only a typical
-timing view, derated 10% each way, and their power is the specification's
-figure, so paths through them and the drop at them are estimates (run 7 gives
-the share). The SPEF of the hand-off holds the one extraction that ASAP7's
-rules give, under each corner's name.
+not tried. Three of the top's drawn mutants survive the bench and are
+proved unobservable by `make prove-mutants`: a sum-bank shift of band 3,
+whose bits are always zero because band 3's neighbour input is tied to 0;
+an accumulator's window-open flag, set only while a sum is in the input
+stage, when no filter read can be served; and the reset value of an
+accumulator's restart flag, which the hold answer of each band's writer sets
+a few cycles after a core reset. The last proof assumes that the writer
+answers a hold within 16 core cycles, so the mutant is observable if a
+band's adc clock stops while its reset is released and the core is then
+reset alone, a case that the integration notes exclude and no test runs.
+The partition's clock tree came out with larger leaf buffers than in
+release 1.1, which raised its power by 0.53 mW, and the top's cell area
+grew by 3.2% between the layouts of runs 11 and 12 at an equal synthesized
+cell count; neither was traced further. The partition's setup margin of
++8.8 ps is the smallest of the block. The SRAMs have only a typical timing
+view, derated 10% each way, and their power is the specification's figure,
+so paths through them and the drop at them are estimates. The flow's timer
+gives long resistive nets about half the slew that OpenROAD's timer, which
+sign-off runs, gives them, so the flow's repair can miss such a net; the
+top's scan_en leaves are split for that reason (run 11). The SPEF of the
+hand-off holds the one extraction that ASAP7's rules give, under each
+corner's name.
 
 ## Using the repository
 
