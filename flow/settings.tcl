@@ -79,8 +79,14 @@ set clock_mux_rows   {
   1 {u_clk_ctrl.u_clk_mux.u_fast_gate u_clk_ctrl.u_clk_mux.u_clk_join u_clk_ctrl.u_core_tmux.u_mux}
   2 {u_clk_ctrl.u_clk_mux.u_slow_gate}
 }
-set clock_mux_held   {u_clk_ctrl.u_clk_mux.u_fast_gate u_clk_ctrl.u_clk_mux.u_slow_gate u_clk_ctrl.u_clk_mux.u_clk_join}
-set clock_mux_nets   {u_clk_ctrl.u_clk_mux.u_clk_join/A u_clk_ctrl.u_clk_mux.u_clk_join/B u_clk_ctrl.u_clk_mux.u_clk_join/Y}
+set clock_mux_held   {u_clk_ctrl.u_clk_mux.u_fast_gate u_clk_ctrl.u_clk_mux.u_slow_gate u_clk_ctrl.u_clk_mux.u_clk_join
+                      u_clk_ctrl.u_core_out_inv u_clk_ctrl.u_core_out_drv}
+set clock_mux_nets   {u_clk_ctrl.u_clk_mux.u_clk_join/A u_clk_ctrl.u_clk_mux.u_clk_join/B u_clk_ctrl.u_clk_mux.u_clk_join/Y
+                      u_clk_ctrl.u_core_out_drv/A u_clk_ctrl.u_core_out_drv/Y}
+# clk_core_out's two inverters stand the same way in the east strip, on the
+# row of its pin, and are held with the nets to the pin.
+set clock_out_cells  {u_clk_ctrl.u_core_out_inv u_clk_ctrl.u_core_out_drv}
+set clock_out_offset 1.4
 set pin_hor_layer    M4
 set pin_ver_layer    M5
 set tap_distance     25

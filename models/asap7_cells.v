@@ -38,6 +38,13 @@ module INVx2_ASAP7_75t_R (
   assign Y = ~A;
 endmodule
 
+module INVx4_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+  assign Y = ~A;
+endmodule
+
 module BUFx4_ASAP7_75t_R (
   input  A,
   output Y

@@ -327,6 +327,9 @@ proc place_in_row {names row_index x_start} {
 foreach {row_index names} $clock_mux_rows {
   place_in_row $names $row_index [expr {$mux_centre - 1.0}]
 }
+set out_pin [[ord::get_db_block] findBTerm clk_core_out]
+set out_row [expr {int(floor(([um [[$out_pin getBBox] yMin]] - $core_bottom) / $row_height))}]
+place_in_row $clock_out_cells $out_row [expr {$core_right - $clock_out_offset}]
 foreach pin $clock_mux_nets {
   set_dont_touch [get_nets -of_objects [get_pins $pin]]
 }

@@ -30,6 +30,7 @@ module clk_ctrl (
 
   logic power_rst_n;
   logic clk_muxed;
+  logic clk_core_out_n;
   logic aclk_phase;
   logic axi_rst_n_async;
 
@@ -56,8 +57,16 @@ module clk_ctrl (
     .clk_out   (clk_core)
   );
 
-  BUFx4_ASAP7_75t_R u_core_out_buf (
+  // clk_core_out leaves through two inverters, so that each edge passes one
+  // rising and one falling stage and their unequal delays cancel. The cells
+  // are chosen by those delays at places that the layout holds.
+  INVx2_ASAP7_75t_R u_core_out_inv (
     .A (clk_core),
+    .Y (clk_core_out_n)
+  );
+
+  INVx4_ASAP7_75t_R u_core_out_drv (
+    .A (clk_core_out_n),
     .Y (clk_core_out)
   );
 
