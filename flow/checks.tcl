@@ -131,3 +131,73 @@ proc check_macros {} {
     error "illegal macros:\n[join $faults \n]"
   }
 }
+
+# -----------------------------------------------------------------------------
+# Clock polarity
+# -----------------------------------------------------------------------------
+# The trees are built of inverters, so every sink must see an even count of
+# them from its clock's root: register and SRAM clock pins, clock gates,
+# partition pins and output ports. The walk goes through buffers, inverters
+# and the gates' clock pins, and stops at any other cell.
+proc clock_sink_parities {net} {
+  set sinks {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item current parity
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] $parity
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [list [$bterm getName] $parity]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^INV} $master]} {
+        set step 1
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set step 0
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [list [$inst getName]/CLK $parity]
+        set step 0
+      } else {
+        lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] $parity]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {($parity + $step) % 2}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc check_clock_polarity {root_pins} {
+  set block [ord::get_db_block]
+  set inverted {}
+  set count 0
+  foreach root $root_pins {
+    if {[string first / $root] < 0} {
+      set net [[$block findBTerm $root] getNet]
+    } else {
+      lassign [split $root /] name pin
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+    }
+    foreach sink [clock_sink_parities $net] {
+      incr count
+      if {[lindex $sink 1]} {
+        lappend inverted "$root -> [lindex $sink 0]"
+      }
+    }
+  }
+  if {[llength $inverted]} {
+    error "clock polarity: [llength $inverted] of $count sinks take the inverted clock:\n[join [lrange $inverted 0 19] \n]"
+  }
+  puts "clock polarity: $count sinks under [llength $root_pins] roots take the true clock"
+}

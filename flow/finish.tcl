@@ -13,6 +13,13 @@ read_wires
 set report_name final
 source flow/report_floorplan.tcl
 
+# The routed trees keep the polarity that the tree stage checked.
+if {[[ord::get_db_block] getName] eq "langur_aln"} {
+  check_clock_polarity $clock_roots
+} else {
+  check_clock_polarity {clk_core adc_clk}
+}
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------

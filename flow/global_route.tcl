@@ -32,6 +32,9 @@ global_route -start_incremental
 repair_test_strap
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[[ord::get_db_block] getName] eq "langur_aln"} {
+  unset_dont_use $top_hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion.rpt

@@ -5,10 +5,14 @@
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
-# The trees are built in LVT, which takes about 15% off the insertion of an
-# RVT tree and keeps the partition's share of the core budget.
-set clock_root_buffer  BUFx12f_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The trees are built of inverters, so that a clock edge passes rising and
+# falling stages in turn and their unequal delays cancel. Each buffer of the
+# earlier trees fell more slowly than it rose, and the core registers and
+# clk_core_out lost up to 20 ps of the low pulse. The builder keeps the true
+# clock at every sink. LVT inverters made the partition's tree 40 ps later
+# than the LVT buffers did, SLVT ones keep it where it was.
+set clock_root_buffer  INVx13_ASAP7_75t_SL
+set clock_buffers      {INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
 set clock_cluster_size 24
 set band_clock_skew    30.0
 set top_clock_skew     40.0
@@ -20,6 +24,12 @@ set top_clock_skew     40.0
 # alone, so the hold margin covers that as well as the router's changes.
 set setup_margin 15.0
 set hold_margin  15.0
+
+# The top's hold repair may use the library's delay cells, which give more
+# delay for their area than buffers. With the inverter trees the top's scan
+# and pass-through inputs wanted about 3,900 hold cells, and buffers alone
+# ran out of room in the south strip and the channels.
+set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -57,16 +67,23 @@ set top_signal_wire_layers    {M6 M7}
 # -----------------------------------------------------------------------------
 # Top clock tree
 # -----------------------------------------------------------------------------
-# The root buffer follows the SLVT cells from the pins to the test mux. The
-# nets of the clock muxes and of the clock ports before them get no tree, so
-# that the mux control flops take no delay from the core tree and the gating
-# checks keep the timing of the bare mux. Those flops get one buffer for
-# each clock port instead. The core tree then starts at the test mux output
-# and balances the aclk branch behind its gate.
+# The mux control flops' port buffers follow the SLVT cells from the pins to
+# the test mux. The nets of the clock muxes and of the clock ports before
+# them get no tree, so that the mux control flops take no delay from the core
+# tree and the gating checks keep the timing of the bare mux. Those flops get
+# one buffer for each clock port instead. The core tree then starts at the
+# test mux output and balances the aclk branch behind its gate. The pt_clk
+# and adc_clk pins reach their test muxes beside them unbuffered too: a tree
+# of four inverters on pt_clk's port net put 90 ps in front of the
+# pass-through registers, whose input hold, counted from one register's early
+# arrival against another's late one, then wanted more hold cells than the
+# channel rows held.
 set top_root_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_pins   {clk wclk rclk}
+set clock_roots       {u_clk_ctrl.u_core_tmux.u_mux/Y u_clk_ctrl.u_adc_tmux_0.u_mux/Y u_clk_ctrl.u_adc_tmux_1.u_mux/Y
+                       u_clk_ctrl.u_adc_tmux_2.u_mux/Y u_clk_ctrl.u_adc_tmux_3.u_mux/Y u_clk_ctrl.u_pt_tmux.u_mux/Y}
 set top_mux_pins      {u_clk_ctrl.u_clk_mux.*/* u_clk_ctrl.u_core_tmux.u_mux/A1 u_clk_ctrl.u_core_tmux.u_mux/B1}
-set top_mux_ports     {clk_fast clk_slow scan_clk}
+set top_mux_ports     {clk_fast clk_slow scan_clk pt_clk adc_clk_0 adc_clk_1 adc_clk_2 adc_clk_3}
 set top_mux_flops     {u_clk_ctrl.u_clk_mux.u_*_clk_inv/A u_clk_ctrl.u_clk_mux.u_*_meta/CLK u_clk_ctrl.u_clk_mux.u_*_sync/CLK}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_gate   ICGx4_ASAP7_75t_R

@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree floorplan-targets path-classes views mutant-proofs gated-share
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree clock-polarity floorplan-targets path-classes views mutant-proofs gated-share
 
 # -----------------------------------------------------------------------------
 # Layout stage
@@ -165,6 +165,25 @@ SCAN_CAPTURE_BAD = $(SCENES) --check scan_capture --script scripts/flat_timing.t
 
 check-scan-capture-bad: $(PARASITICS)
 	$(call expect_failure,$(SCAN_CAPTURE_BAD),$(CHECKS)/scan_capture_bad.log,scan_capture,negative slack)
+
+# The inverter count from each clock root to every sink of the routed
+# layouts, which the flow's tree and finish stages check too.
+CLOCK_POLARITY     = $(PNR) scripts/clock_polarity.tcl
+CLOCK_POLARITY_BAD = DB=$(BAND)/final.odb EXTRA_INVERTER='u_fifo.read_ptr[1]$$_DFF_P_' $(CLOCK_POLARITY)
+
+.PHONY: check-clock-polarity check-clock-polarity-bad
+check-clock-polarity check-clock-polarity-bad: override THREADS = $(OWN_CHECK_THREADS)
+check-clock-polarity: $(BAND)/final.odb $(TOP)/final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in $(BAND) $(TOP); do \
+	  DB=$$level/final.odb $(CLOCK_POLARITY) > $(CHECKS)/clock_polarity_$$(basename $$level).log 2>&1 || status=1; \
+	  grep '^clock_polarity' $(CHECKS)/clock_polarity_$$(basename $$level).log || status=1; \
+	done; \
+	exit $$status
+
+check-clock-polarity-bad: $(BAND)/final.odb
+	$(call expect_failure,$(CLOCK_POLARITY_BAD),$(CHECKS)/clock_polarity_bad.log,clock_polarity,take the inverted clock)
 
 check-clock-tree: $(PARASITICS)
 	$(CLOCK_TREE) --modes full_rate reduced_rate --out $(CHECKS)/clock_tree

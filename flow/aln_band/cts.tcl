@@ -19,6 +19,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $band_clock_skew -sink_clustering_size $clock_cluster_size
 
+check_clock_polarity {clk_core adc_clk}
+
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -41,6 +43,7 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Checks and reports
 # -----------------------------------------------------------------------------
+check_clock_polarity {clk_core adc_clk}
 check_constrained
 check_supplies
 estimate_parasitics -placement

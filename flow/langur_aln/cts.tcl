@@ -59,7 +59,7 @@ estimate_parasitics -placement
 # 60 um, which routed to 88 ps at TT while the builder's estimate was 38 ps.
 # Its clusters are therefore kept to 30 um across.
 set top_clock_cluster_span 30.0
-clock_tree_synthesis -root_buf $top_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $top_clock_cluster_span
 
@@ -116,20 +116,30 @@ foreach item $sram_clocks {
     error "no register on the tree of [$old_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
-  # The SRAM's own buffer below takes the place of the leaf buffer, so the
-  # pin joins the leaf's input net. A pin one buffer late wanted about 20 ps
-  # more hold padding on the write data, which the slow corner then paid
-  # two and a half times over in setup.
-  set leaf_driver [$best getFirstOutput]
-  if {$leaf_driver ne "NULL" && [regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
-    set leaf_input [[$leaf_driver getInst] findITerm A]
-    if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
-      set best [$leaf_input getNet]
-    }
+  # The SRAM's own buffer or gate below takes the place of the two inverters
+  # above the register, so the pin joins the net that feeds them, which
+  # carries the true clock too. A pin one stage late wanted about 20 ps more
+  # hold padding on the write data, which the slow corner then paid two and
+  # a half times over in setup. Where the register's net has fewer than two
+  # inverters above it, the pin stays on that net.
+  set feed $best
+  set climbed 0
+  while {$climbed < 2} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set feed [$input getNet]
+    incr climbed
+  }
+  set place "on the register's own net"
+  if {$climbed == 2} {
+    set best $feed
+    set place "two inverters above the register"
   }
   $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-          [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "%s/%s on %s, %s, %.1f um from it" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [$best getName] $place [expr {$best_distance / double($dbu)}]]
 }
 
 # Each ungated SRAM clock pin gets a buffer of its own, because its load
@@ -190,10 +200,12 @@ foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/B2] {
     -net_name test_mode_$index
   incr index
 }
+check_clock_polarity $clock_roots
 repair_test_strap
 read_main_mode
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $top_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
 # -----------------------------------------------------------------------------
@@ -261,6 +273,7 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Checks and reports
 # -----------------------------------------------------------------------------
+check_clock_polarity $clock_roots
 check_constrained
 check_macros
 check_supplies
