@@ -83,7 +83,7 @@ $(1)/7_global_route.odb: $(1)/stamps/global_route
 	$(2) $$(PNR) flow/global_route.tcl 2>&1 | tee $(1)/reports/global_route.log
 
 $(1)/stamps/detail_route: $(1)/7_global_route.odb FORCE
-	$$(call stamp,$(1)/7_global_route.odb $(3) $$(CLOSING) flow/detail_route.tcl,$$(PNR_STAMP))
+	$$(call stamp,$(1)/7_global_route.odb $(3) $$(CLOSING) flow/detail_route.tcl $(4),$$(PNR_STAMP))
 $(1)/8_route.odb: $(1)/stamps/detail_route
 	$(2) $$(PNR) flow/detail_route.tcl 2>&1 | tee $(1)/reports/detail_route.log
 
@@ -227,7 +227,7 @@ $(TOP)/stamps/cts: $(TOP)/5_place.odb FORCE
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) $(PNR) flow/langur_aln/cts.tcl 2>&1 | tee $(TOP)/reports/cts.log
 
-$(eval $(call routing_stages,$(TOP),$(TOP_ENV),$(TOP_CONSTRAINTS)))
+$(eval $(call routing_stages,$(TOP),$(TOP_ENV),$(TOP_CONSTRAINTS),flow/langur_aln/clock_out_pair.tcl))
 
 $(TOP)/stamps/gds: $(TOP)/final.odb $(BAND)/final.gds FORCE
 	$(call stamp,$(TOP)/final.def $(BAND)/final.gds flow/merge_gds.py,$(MERGE_GDS) $(CELL_GDS))

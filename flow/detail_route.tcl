@@ -15,6 +15,46 @@ set level [[ord::get_db_block] getName]
 lassign [split $signal_layers($level) -] low_layer high_layer
 
 # -----------------------------------------------------------------------------
+# clk_core_out's inverter pair
+# -----------------------------------------------------------------------------
+# The pair takes the cells chosen for their rise and fall delays on a routed
+# layout of the same tree, since a new synthesis would rebuild the tree that
+# they were chosen against. Only the two cells move if they have to.
+set pair_file flow/$level/clock_out_pair.tcl
+if {[file exists $pair_file]} {
+  source $pair_file
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach name $clock_out_cells cell $clock_out_pair {
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "clock output pair: no instance $name or cell $cell"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  if {$swapped} {
+    foreach name $clock_out_cells {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach name $clock_out_cells {
+      [$block findInst $name] setPlacementStatus FIRM
+    }
+    check_placement -verbose
+  }
+  foreach name $clock_out_cells {
+    set inst [$block findInst $name]
+    set dbu  [$block getDbUnitsPerMicron]
+    puts [format "clock output pair: %s (%s) at %.3f %.3f um" $name [[$inst getMaster] getName] \
+            [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 file mkdir $::env(OUT)/reports

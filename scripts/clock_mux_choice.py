@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# clock_mux_choice.py : rank the mux's cell pairs by the pulses they keep
+# clock_mux_choice.py : rank clock path cell pairs by the pulses they keep
 # =============================================================================
 # Reads the arrivals that scripts/clock_mux_choice.tcl wrote at each corner,
 # takes each stage's delay for both clock edges (the port's wire, the branch
@@ -11,9 +11,13 @@
 # rounded delays, and each pair's robustness is the share of small shifts of
 # its delays (each stage by -0.2, 0 or +0.2 ps) under which both pulses still
 # meet the limit at both corners. A missing corner, pin or edge stops it.
+# With --pins-file, as for clk_core_out's inverter pair from
+# scripts/clock_out_choice.tcl, the path's pins come from that file, and a
+# path of more than six stages is shifted in 4,096 drawn combinations.
 
 import argparse
 import itertools
+import random
 import sys
 from collections import defaultdict
 
@@ -59,7 +63,7 @@ def pulses(delays, high, low, shift=None):
     for edge, stages in delays.items():
         moved = stages if shift is None else [delay + step for delay, step in zip(stages, shift[edge])]
         total[edge] = sum(round(delay) for delay in moved)
-    # Two inverting stages: the output rises with the input.
+    # An even count of inverting stages: the output rises with the input.
     return high - total["^"] + total["v"], low - total["v"] + total["^"]
 
 
@@ -70,10 +74,18 @@ def main():
     parser.add_argument("--low-ps", type=float, default=445.0)
     parser.add_argument("--limit-ps", type=float, default=444.0)
     parser.add_argument("--show", type=int, default=20)
+    parser.add_argument("--pins-file")
+    parser.add_argument("--label", default="clock_mux_choice")
     arguments = parser.parse_args()
     mux = "u_clk_ctrl.u_clk_mux"
     pins = ["clk_fast", f"{mux}.u_fast_gate/A", f"{mux}.u_fast_gate/Y", f"{mux}.u_clk_join/A", f"{mux}.u_clk_join/Y"]
+    label = arguments.label
     try:
+        if arguments.pins_file:
+            with open(arguments.pins_file) as stream:
+                pins = [line.strip() for line in stream if line.strip()]
+            if len(pins) < 2:
+                raise Miss(f"{arguments.pins_file} names fewer than two pins")
         arrivals = read(arguments.arrivals)
         if not arrivals:
             raise Miss("no arrivals were read")
@@ -87,7 +99,12 @@ def main():
                 exact = {edge: sum(stages) for edge, stages in delays.items()}
                 figures[corner] = (delays, exact, pulses(delays, arguments.high_ps, arguments.low_ps))
             stages = len(pins) - 1
-            for steps in itertools.product(SHIFTS, repeat=2 * stages):
+            if stages <= 6:
+                combinations = itertools.product(SHIFTS, repeat=2 * stages)
+            else:
+                draw = random.Random(1)
+                combinations = ([draw.choice(SHIFTS) for _ in range(2 * stages)] for _ in range(4096))
+            for steps in combinations:
                 trials += 1
                 fine = True
                 for corner in ("SS", "FF"):
@@ -99,9 +116,9 @@ def main():
             skew = {corner: figures[corner][1]["v"] - figures[corner][1]["^"] for corner in ("SS", "FF")}
             rows.append((meets, robust / trials, -abs(skew["SS"] - 0.5) - abs(skew["FF"] - 0.5), pair, figures, skew))
         rows.sort(key=lambda row: (row[0], row[1], row[2]), reverse=True)
-        print(f"clock_mux_choice: {len(rows)} pairs of branch gate and join, pulses in ps from rounded delays, "
+        print(f"{label}: {len(rows)} pairs, pulses in ps from rounded delays, "
               f"clk_fast {arguments.high_ps:.0f} high and {arguments.low_ps:.0f} low")
-        print(f"{'gate':<24} {'join':<24} {'SS high':>7} {'SS low':>6} {'FF high':>7} {'FF low':>6} "
+        print(f"{'first':<24} {'second':<24} {'SS high':>7} {'SS low':>6} {'FF high':>7} {'FF low':>6} "
               f"{'SS fall-rise':>12} {'FF fall-rise':>12} {'robust':>7}")
         for meets, robust, _, pair, figures, skew in rows[:arguments.show]:
             print(f"{pair[0]:<24} {pair[1]:<24} {figures['SS'][2][0]:7.0f} {figures['SS'][2][1]:6.0f} "
@@ -109,15 +126,15 @@ def main():
                   f"{robust:7.2f}")
         best = rows[0]
         if not best[0]:
-            print("clock_mux_choice: no pair keeps both pulses at both corners")
+            print(f"{label}: no pair keeps both pulses at both corners")
             return 1
-        print(f"clock_mux_choice: best pair {best[3][0]} and {best[3][1]}, robust {best[1]:.2f}")
+        print(f"{label}: best pair {best[3][0]} and {best[3][1]}, robust {best[1]:.2f}")
         for corner in ("SS", "FF"):
             delays = best[4][corner][0]
             print(f"  {corner} stage delays, rising edge: " + " ".join(f"{delay:.3f}" for delay in delays["^"]))
             print(f"  {corner} stage delays, falling edge: " + " ".join(f"{delay:.3f}" for delay in delays["v"]))
     except (Miss, OSError, KeyError) as error:
-        print(f"clock_mux_choice: FAIL {error}")
+        print(f"{label}: FAIL {error}")
         return 1
     return 0
 

@@ -97,3 +97,28 @@ $(CLOCK_MUX_WORK)/arrivals_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.sp
 
 clock-mux-choice: $(CLOCK_MUX_WORK)/arrivals_SS.txt $(CLOCK_MUX_WORK)/arrivals_FF.txt scripts/clock_mux_choice.py
 	python3 scripts/clock_mux_choice.py --arrivals $(filter %.txt,$^) | tee $(CLOCK_MUX_WORK)/ranking.txt
+
+# -----------------------------------------------------------------------------
+# Choice of clk_core_out's inverter pair
+# -----------------------------------------------------------------------------
+# Every pair of inverters swapped into clk_core_out's held pair on the routed
+# top, timed at SS and FF with the whole path from clk_fast, and ranked by
+# the pulses left at clk_core_out. The chosen pair goes into
+# flow/langur_aln/clock_out_pair.tcl, which the detailed route applies.
+CLOCK_OUT_CANDIDATES = $(foreach size,x1 x2 x3 x4 x5 x6,$(foreach vt,R L SL,INV$(size)_ASAP7_75t_$(vt)))
+CLOCK_OUT_WORK       = $(BUILD)/checks/clock_out_choice
+CLOCK_OUT_TIMER      = openroad -no_init -no_splash -threads $(OWN_CHECK_THREADS) -exit scripts/clock_out_choice.tcl
+
+.PHONY: clock-out-choice
+
+$(CLOCK_OUT_WORK)/arrivals_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/clock_out_choice.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(SDF_INPUTS) CORNER=$* OUT=$@ CANDIDATES="$(CLOCK_OUT_CANDIDATES)" $(CLOCK_OUT_TIMER) > $(@D)/arrivals_$*.log 2>&1 \
+	  || { tail -n 5 $(@D)/arrivals_$*.log; exit 1; }
+	grep '^clock_out_choice:' $(@D)/arrivals_$*.log
+	cmp -s $(CLOCK_OUT_WORK)/arrivals_SS.txt.path $@.path 2>/dev/null || test ! -f $(CLOCK_OUT_WORK)/arrivals_SS.txt.path \
+	  || { echo "clock_out_choice: FAIL the corners trace different paths"; exit 1; }
+
+clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_FF.txt scripts/clock_mux_choice.py
+	python3 scripts/clock_mux_choice.py --label clock_out_choice --pins-file $(CLOCK_OUT_WORK)/arrivals_SS.txt.path \
+	  --arrivals $(filter %.txt,$^) | tee $(CLOCK_OUT_WORK)/ranking.txt
