@@ -31,6 +31,6 @@ RESET_X_NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads 1 --seed 1 -f {files}
 # that end at a port of the top take theirs too. Timing checks are off,
 # because the first stage of each synchronizer samples another clock by
 # design, and its notifier would turn the stage to X.
-RATE_SWITCH_SIM   = $(SIM_TOOL) sim --threads $(OWN_CHECK_THREADS) --seed 1 --timescale 1ns/1ps -notimingchecks \
+RATE_SWITCH_SIM   = $(SIM_TOOL) sim --threads $(OWN_CHECK_THREADS) --seed 1 --timescale 1ns/1fs -notimingchecks \
                     -sdf_port_wires -f {files} --top {top} {delays} +test=rate_switch {plusargs}
 RATE_SWITCH_DELAY = -sdf {pick}:langur_tb.dut={sdf}
