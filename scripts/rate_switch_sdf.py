@@ -26,7 +26,9 @@ class Miss(Exception):
 # Kit cell models
 # -----------------------------------------------------------------------------
 # The kit's models carry a precision of 10 ps, which would round every
-# annotated delay to that step. The copies take 1 ps, and the LVT and SLVT
+# annotated delay to that step. The copies take 1 fs, so that the SDF's
+# delays act as written: rounded to 1 ps, the thirty stages from clk_fast to
+# clk_core_out moved its pulses by up to 2 ps either way. The LVT and SLVT
 # copies take their names, without the primitives that the RVT files define.
 def cell_models(models, work):
     copies = []
@@ -34,7 +36,7 @@ def cell_models(models, work):
         text = []
         for model in models:
             body = Path(model).read_text(errors="replace")
-            body = re.sub(r"`timescale\s+\S+\s*/\s*\S+", "`timescale 1ns/1ps", body)
+            body = re.sub(r"`timescale\s+\S+\s*/\s*\S+", "`timescale 1ns/1fs", body)
             if suffix != "R":
                 body = re.sub(r"^primitive\b.*?^endprimitive\b", "", body, flags=re.M | re.S)
                 body = re.sub(r"^(module\s+\w+)_ASAP7_75t_R\b", rf"\1_ASAP7_75t_{suffix}", body, flags=re.M)

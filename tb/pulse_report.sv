@@ -45,8 +45,11 @@ module pulse_report #(
     end
   end
 
+  // Whole picoseconds, cut down, since the netlist runs at 1 fs and a pulse
+  // of 443.6 ps must not count as 444. The 1 fs added keeps a width that the
+  // arithmetic leaves a hair under a whole picosecond.
   function automatic int width_ps(input realtime width);
-    return int'($floor(width * 1000.0 + 0.5));
+    return int'($floor(width * 1000.0 + 0.001));
   endfunction
 
   // A rate switch or a core reset restarts the count, so the pulses of the
