@@ -84,3 +84,54 @@ proc repair_test_strap {} {
   set_mode main
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# -----------------------------------------------------------------------------
+# Delay cells on long nets
+# -----------------------------------------------------------------------------
+# The top's hold repair may use the library's delay cells, and it also turns
+# buffers on the scan_en and test_mode trees into them. Their tables give an
+# HB1xp67 about 400 ps of slew into 19 fF at SS, against a 320 ps limit, but
+# the layout's timer read 44 ps there, so no repair saw it. Each delay cell
+# whose net spans more than hold_cell_span across its pins becomes a BUFx2
+# again, and hold is repaired once more with buffers alone.
+proc restore_hold_cell_drive {estimate} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set span  [expr {$::hold_cell_span * $dbu}]
+  set buffer [[ord::get_db] findMaster $::hold_cell_driver]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $span} {
+      $inst swapMaster $buffer
+      incr swapped
+    }
+  }
+  puts "delay cells on nets over $::hold_cell_span um: $swapped made $::hold_cell_driver again"
+  set_dont_use $::top_hold_cells
+  if {$swapped} {
+    estimate_parasitics $estimate
+    repair_design
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+}

@@ -32,10 +32,14 @@ global_route -start_incremental
 repair_test_strap
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-if {[[ord::get_db_block] getName] eq "langur_aln"} {
+set top [expr {[[ord::get_db_block] getName] eq "langur_aln"}]
+if {$top} {
   unset_dont_use $top_hold_cells
 }
 repair_timing -hold -hold_margin $hold_margin
+if {$top} {
+  restore_hold_cell_drive -global_routing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion.rpt
 check_placement -verbose

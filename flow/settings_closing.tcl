@@ -30,6 +30,8 @@ set hold_margin  15.0
 # and pass-through inputs wanted about 3,900 hold cells, and buffers alone
 # ran out of room in the south strip and the channels.
 set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cell_span   20.0
+set hold_cell_driver BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing

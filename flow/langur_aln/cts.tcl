@@ -57,11 +57,13 @@ estimate_parasitics -placement
 # AXI status registers stand beside the partitions whose status they take,
 # along the west edge, and one leaf of the aclk tree gathered 19 of them over
 # 60 um, which routed to 88 ps at TT while the builder's estimate was 38 ps.
-# Its clusters are therefore kept to 30 um across.
+# Its clusters are therefore kept to 30 um across. The test muxes stay
+# single: the builder had copied pt_clk's twice, whose outputs the polarity
+# check does not start from, and the pin then met three cells unbuffered.
 set top_clock_cluster_span 30.0
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $top_clock_cluster_span
+  -sink_clustering_max_diameter $top_clock_cluster_span -no_gate_clones
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -171,6 +173,11 @@ foreach port $top_mux_ports {
   }
 }
 
+# pt_clk's pin gets a buffer of its own in front of its test mux, as a port
+# that meets logic must.
+insert_buffer -buffer_cell $top_root_buffer -load_pins [get_pins u_clk_ctrl.u_pt_tmux.u_mux/A1] \
+  -buffer_name pt_clk_port_buffer -net_name pt_clk_port
+
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -207,6 +214,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $top_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+restore_hold_cell_drive -placement
 
 # -----------------------------------------------------------------------------
 # Test clock balance at the partitions
