@@ -6,8 +6,9 @@
 # the clock path from a clock port to each target pin through the wire and
 # cell delays that the SDF gives, and prints each stage's rise and fall delay
 # with the pulses that a clock of the given high and low phase keeps at every
-# target. The simulator rounds each annotated delay to 1 ps, so the pulses are
-# given both from the exact delays and from the rounded ones. A stage whose
+# target. The rate switch run takes the delays unrounded, so the targets and
+# the register pins are judged from the exact delays, and the pulses that
+# delays rounded to 1 ps would leave are given beside them. A stage whose
 # delay depends on a condition of its side inputs takes the condition that
 # --state decides; an undecided condition, a missing stage or a target that
 # the port does not reach fails the run. A clock gate is taken open: its
@@ -264,7 +265,7 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
             continue
         counted += 1
         rows = stages(list(reversed(path)), wires, cells, arcs, state)
-        high, low, _, _ = pulses(rows, arguments.high_ps, arguments.low_ps, True)
+        high, low, _, _ = pulses(rows, arguments.high_ps, arguments.low_ps, False)
         figure = (min(high, low), high, low, sink)
         shortest = figure if shortest is None or figure < shortest else shortest
         longest = figure if longest is None or figure > longest else longest
@@ -275,8 +276,8 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
     print(f"\nregister clock pins reached from {arguments.start} through {arguments.sinks_through}: {counted}, "
           f"{gates} clock gates passed open; not passed, as their delay hangs on a side input: {len(stopped)} cells "
           f"{', '.join(sorted(stopped)[:6]) or 'none'}")
-    print(f"  shortest pulse {shortest[0]:.0f} ps (high {shortest[1]:.0f}, low {shortest[2]:.0f}) at {shortest[3]}")
-    print(f"  widest shortest pulse {longest[0]:.0f} ps (high {longest[1]:.0f}, low {longest[2]:.0f}) at {longest[3]}")
+    print(f"  shortest pulse {shortest[0]:.1f} ps (high {shortest[1]:.1f}, low {shortest[2]:.1f}) at {shortest[3]}")
+    print(f"  widest shortest pulse {longest[0]:.1f} ps (high {longest[1]:.1f}, low {longest[2]:.1f}) at {longest[3]}")
 
 
 def main():
@@ -323,14 +324,13 @@ def main():
                 high, low, delay_rise, delay_fall = pulses(rows, arguments.high_ps, arguments.low_ps, rounded)
                 kind = "rounded" if rounded else "exact"
                 verdict = "meets" if min(high, low) >= arguments.limit_ps else "misses"
-                if rounded and verdict == "misses":
+                if not rounded and verdict == "misses":
                     misses += 1
                 print(f"  {kind:<8} delay of the input's rise {delay_rise:8.3f} ps, fall {delay_fall:8.3f} ps; "
                       f"high pulse {high:7.3f} ps, low pulse {low:7.3f} ps: {verdict} {arguments.limit_ps:.0f} ps")
         if arguments.sinks_through:
             report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state)
-        print(f"\nclock_path_sdf: {arguments.label} {misses} of {len(arguments.target)} targets under the limit "
-              f"with rounded delays")
+        print(f"\nclock_path_sdf: {arguments.label} {misses} of {len(arguments.target)} targets under the limit")
     except (Miss, OSError) as error:
         print(f"clock_path_sdf: FAIL {arguments.label}: {error}")
         return 1

@@ -163,8 +163,9 @@ def main():
             raise Miss(f"the simulation ended (exit {ran.returncode}) without the bench's verdict")
         if not rows:
             raise Miss("the monitor printed no figures")
-        if len(pulses) != 4:
-            raise Miss(f"the pulse reports gave {len(pulses)} lines, not 4 (two clocks at two rates)")
+        if len(pulses) != 8:
+            raise Miss(f"the pulse reports gave {len(pulses)} lines, not 8 (two clocks and two register "
+                       f"clock pins at two rates)")
         if ran.returncode != 0 or not verdict[-1].startswith("RATE-SWITCH PASS") \
                 or not bench or bench[-1] != "BENCH PASS":
             raise Miss(f"{verdict[-1]}; {bench[-1] if bench else 'no bench verdict'}")

@@ -30,3 +30,21 @@ bind langur_aln pulse_report #(.NAME("aclk_out")) u_pulse_aclk_out (
   .aresetn    (aresetn),
   .adc_rate   (adc_rate)
 );
+
+// Two register clock pins: the top's register with the widest shortest pulse
+// in the static estimate, and a partition register on the east outputs. The
+// SRAM pins, at the estimate's other end, sit behind gates that open only
+// for accesses, so their pulses are the static estimate's alone.
+bind langur_aln pulse_report #(.NAME("register u_ekf.tag_mem_write[6][0]")) u_pulse_top_register (
+  .clk        (\u_ekf.tag_mem_write[6][0]$_DFF_P_ .CLK),
+  .core_rst_n (core_rst_n),
+  .aresetn    (aresetn),
+  .adc_rate   (adc_rate)
+);
+
+bind langur_aln pulse_report #(.NAME("register u_band_0/u_out.aln_data[0]")) u_pulse_band_register (
+  .clk        (u_band_0.\u_out.aln_data[0]$_DFF_P_ .CLK),
+  .core_rst_n (core_rst_n),
+  .aresetn    (aresetn),
+  .adc_rate   (adc_rate)
+);
