@@ -32,7 +32,10 @@ if {[file exists $pair_file]} {
       error "clock output pair: no instance $name or cell $cell"
     }
     if {[[$inst getMaster] getName] ne $cell} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster $master
+      $inst setDoNotTouch $held
       incr swapped
     }
   }

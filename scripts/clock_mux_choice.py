@@ -58,11 +58,14 @@ def stage_delays(values, corner, pins):
     return delays
 
 
+ROUND = True
+
+
 def pulses(delays, high, low, shift=None):
     total = {}
     for edge, stages in delays.items():
         moved = stages if shift is None else [delay + step for delay, step in zip(stages, shift[edge])]
-        total[edge] = sum(round(delay) for delay in moved)
+        total[edge] = sum(round(delay) if ROUND else delay for delay in moved)
     # An even count of inverting stages: the output rises with the input.
     return high - total["^"] + total["v"], low - total["v"] + total["^"]
 
@@ -76,7 +79,11 @@ def main():
     parser.add_argument("--show", type=int, default=20)
     parser.add_argument("--pins-file")
     parser.add_argument("--label", default="clock_mux_choice")
+    parser.add_argument("--exact", action="store_true",
+                        help="sum the delays unrounded, as the rate switch run now takes them")
     arguments = parser.parse_args()
+    global ROUND
+    ROUND = not arguments.exact
     mux = "u_clk_ctrl.u_clk_mux"
     pins = ["clk_fast", f"{mux}.u_fast_gate/A", f"{mux}.u_fast_gate/Y", f"{mux}.u_clk_join/A", f"{mux}.u_clk_join/Y"]
     label = arguments.label
@@ -114,15 +121,21 @@ def main():
                 robust += fine
             meets = all(min(figures[corner][2]) >= arguments.limit_ps for corner in ("SS", "FF"))
             skew = {corner: figures[corner][1]["v"] - figures[corner][1]["^"] for corner in ("SS", "FF")}
-            rows.append((meets, robust / trials, -abs(skew["SS"] - 0.5) - abs(skew["FF"] - 0.5), pair, figures, skew))
-        rows.sort(key=lambda row: (row[0], row[1], row[2]), reverse=True)
-        print(f"{label}: {len(rows)} pairs, pulses in ps from rounded delays, "
+            centre = -max(abs(skew["SS"] - 0.5), abs(skew["FF"] - 0.5))
+            rows.append((meets, robust / trials, centre, pair, figures, skew))
+        # Unrounded, the pair whose fall trails its rise nearest 0.5 ps at
+        # both corners keeps the most margin each way.
+        if arguments.exact:
+            rows.sort(key=lambda row: (row[0], row[2], row[1]), reverse=True)
+        else:
+            rows.sort(key=lambda row: (row[0], row[1], row[2]), reverse=True)
+        print(f"{label}: {len(rows)} pairs, pulses in ps from {'exact' if arguments.exact else 'rounded'} delays, "
               f"clk_fast {arguments.high_ps:.0f} high and {arguments.low_ps:.0f} low")
         print(f"{'first':<24} {'second':<24} {'SS high':>7} {'SS low':>6} {'FF high':>7} {'FF low':>6} "
               f"{'SS fall-rise':>12} {'FF fall-rise':>12} {'robust':>7}")
         for meets, robust, _, pair, figures, skew in rows[:arguments.show]:
-            print(f"{pair[0]:<24} {pair[1]:<24} {figures['SS'][2][0]:7.0f} {figures['SS'][2][1]:6.0f} "
-                  f"{figures['FF'][2][0]:7.0f} {figures['FF'][2][1]:6.0f} {skew['SS']:12.3f} {skew['FF']:12.3f} "
+            print(f"{pair[0]:<24} {pair[1]:<24} {figures['SS'][2][0]:7.2f} {figures['SS'][2][1]:6.2f} "
+                  f"{figures['FF'][2][0]:7.2f} {figures['FF'][2][1]:6.2f} {skew['SS']:12.3f} {skew['FF']:12.3f} "
                   f"{robust:7.2f}")
         best = rows[0]
         if not best[0]:

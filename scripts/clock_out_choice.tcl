@@ -76,9 +76,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Back from the port through single-input cells to the test mux output.
 set tail [list clk_core_out]
-set pin  [get_ports clk_core_out]
+set net  [get_nets clk_core_out]
 while 1 {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
     choice_fail "no single driver of [get_full_name $pin]"
   }
@@ -92,6 +92,7 @@ while 1 {
   }
   set pin [lindex $inputs 0]
   set tail [linsert $tail 0 [get_full_name $pin]]
+  set net [get_nets -of_objects $pin]
 }
 set pins [concat [list clk_fast $mux.u_fast_gate/A $mux.u_fast_gate/Y $mux.u_clk_join/A $mux.u_clk_join/Y $tmux/A1] $tail]
 set path [open $::env(OUT).path w]

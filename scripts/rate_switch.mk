@@ -120,5 +120,5 @@ $(CLOCK_OUT_WORK)/arrivals_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.sp
 	  || { echo "clock_out_choice: FAIL the corners trace different paths"; exit 1; }
 
 clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_FF.txt scripts/clock_mux_choice.py
-	python3 scripts/clock_mux_choice.py --label clock_out_choice --pins-file $(CLOCK_OUT_WORK)/arrivals_SS.txt.path \
+	python3 scripts/clock_mux_choice.py --label clock_out_choice --exact --pins-file $(CLOCK_OUT_WORK)/arrivals_SS.txt.path \
 	  --arrivals $(filter %.txt,$^) | tee $(CLOCK_OUT_WORK)/ranking.txt
