@@ -256,6 +256,7 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
         raise Miss(f"no register clock pin is reached from {arguments.start}")
     shortest = None
     longest = None
+    shortest_flop = None
     counted = 0
     for sink in sinks:
         path = [sink]
@@ -269,6 +270,8 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
         figure = (min(high, low), high, low, sink)
         shortest = figure if shortest is None or figure < shortest else shortest
         longest = figure if longest is None or figure > longest else longest
+        if sink.endswith("/CLK"):
+            shortest_flop = figure if shortest_flop is None or figure < shortest_flop else shortest_flop
     if counted == 0:
         raise Miss(f"no register clock pin is reached through {arguments.sinks_through}")
     gates = sum(1 for instance in previous if "/" in instance and CLOCK_GATE.match(cells.get(instance.rsplit("/", 1)[0], ""))
@@ -278,6 +281,9 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
           f"{', '.join(sorted(stopped)[:6]) or 'none'}")
     print(f"  shortest pulse {shortest[0]:.1f} ps (high {shortest[1]:.1f}, low {shortest[2]:.1f}) at {shortest[3]}")
     print(f"  widest shortest pulse {longest[0]:.1f} ps (high {longest[1]:.1f}, low {longest[2]:.1f}) at {longest[3]}")
+    if shortest_flop is not None:
+        print(f"  shortest pulse at a flip-flop {shortest_flop[0]:.1f} ps (high {shortest_flop[1]:.1f}, "
+              f"low {shortest_flop[2]:.1f}) at {shortest_flop[3]}")
 
 
 def main():
