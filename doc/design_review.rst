@@ -366,3 +366,118 @@ sound.
      - Fixed in the plan. The delay register stays ungated with its reason,
        and gain and drift have a gate each in their own module.
      - gated share check, its list of ungated banks
+
+4 Clock tree review
+===================
+
+The plan to build every clock tree of inverters (Langur-ALN specification,
+section 2.6) was reviewed against the requirements before the layout, by
+reading the plan, the flow's tree, floorplan and check scripts, the clock
+RTL and the constraints. The review worked polarity at clock gates, SRAM pins
+and partition pins, insertion and skew with inverters at both levels, hold at
+FF, the scan clock's path, the rate switch's pulses, the partition views'
+latency and clock power. The faults found are listed below. It found no
+fault in the generated clocks' sources, in the gates' behaviour while the
+clock stops low during a switch, in the insertion and skew room, the SLVT
+share or the clock power room, and it found that no port buffer stands on
+``clk_core_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The integration notes said that ``clk_core_out`` is tapped at the tree
+       root, while it leaves as a leaf of the core tree with about the
+       registers' insertion and two inverters more. A reconstruction block
+       that balanced its capture registers to this block's 371 ps would add
+       its own tree on top and could never match, and at FF its capture
+       hold on ``aln_data_b`` would lose its whole tree delay.
+     - serious
+     - Fixed in the notes. Section 2.4 of the integration notes now gives
+       ``clk_core_out`` as a leaf, with its arrival at the pin and that of
+       the east port registers from the routed layout, so that the
+       reconstruction block keeps its own tree short against them.
+     - clk_core_out arrival against the east registers in run r13
+   * - T2
+     - The pair's cells were to be chosen on a routed layout and then
+       written into the RTL, which reruns synthesis, placement and the tree
+       they were chosen against, so the choice would no longer fit. The tree
+       builder's own rise and fall mismatch over a partition tree (-4.5 to
+       +0.3 ps at SS) is several times the 1 ps window.
+     - serious
+     - Fixed. A chosen pair is swapped into the held places in the detailed
+       route stage, on the same tree, and the RTL keeps the first cells. The
+       rate switch run now takes the SDF's delays unrounded. No pair kept
+       both corners within the window on the release layout, whose
+       ``clk_core_out`` low pulse at FF is 0.03 ps short (listed).
+     - ``make rate-switch-sdf`` at SS and FF on the layout that carries the
+       pair (run r13)
+   * - T3
+     - The integration notes let the neighbours rely on the high pulses that
+       the buffers' slow fall stretched (0.451 ns on ``clk_core_out`` and
+       ``aclk_out`` at FF). With the inverters these pulses move towards the
+       clock's own, and ``aclk_out`` keeps its gate's share.
+     - serious
+     - Fixed in the notes. Sections 2.4 and 2.5 give the pulses measured on
+       the new layout.
+     - pulses of ``clk_core_out`` and ``aclk_out`` in ``make
+       rate-switch-sdf`` (run r13)
+   * - T4
+     - Each adc_clk and pt_clk pin drives its test mux beside it. The builder
+       was never seen on those nets: a single root inverter there would
+       invert the partition's adc_clk, and a tree there adds delay in front
+       of the registers.
+     - serious
+     - Fixed. The nets from the pt_clk and adc_clk pins to their muxes get
+       no tree. On the first layout a tree of four inverters stood on
+       pt_clk's net and the pass-through inputs missed hold. The polarity
+       check covers the adc and pt roots.
+     - polarity check of the tree, finish stages; top hold in sign-off
+   * - T5
+     - An SRAM pin whose nearest register has fewer than two inverters above
+       it stays on the register's net one stage late without a word, the
+       20 ps hold case that the plan meant to avoid. No figure showed that
+       ICGx4 or BUFx4 matches two SLVT inverters.
+     - minor
+     - The tree stage now writes for each SRAM pin where it hung. Hold and
+       setup into the SRAMs are repaired and timed as before.
+     - SRAM rows of ``make check-path-classes``; sign-off timing
+   * - T6
+     - The test clock balance at the partitions' adc_clk pins adds delay only
+       where adc_clk would lead clk_core. A pin that trails by more than the
+       60 ps that the partition closed its FIFO paths for is not bounded.
+     - minor
+     - No change to the loop, which the trees did not touch. The scan views'
+       flat timing would show a trailing pin as a miss on the FIFO paths.
+     - ``make check-flat-timing`` (scan_shift) and ``make
+       check-scan-capture``
+   * - T7
+     - Behind a gate an inverter tree has 0 or 2 levels, never 1, so the
+       gate's lead over its registers and the enable budgets of section 2.5,
+       worked for the buffer trees, are stale.
+     - minor
+     - The budget figures stay as the plan's estimate. Every enable is timed
+       in sign-off and by the gating rows of the path class check.
+     - gating rows of ``make check-path-classes``
+   * - T8
+     - The polarity check ran only in the tree stage, not on the routed
+       layout, and a delay cell in a clock path would stop its walk.
+     - minor
+     - Fixed. The finish stage of both levels runs it again, and delay cells
+       count as non-inverting. A cell the walk does not know ends it as a
+       sink, whose odd count fails.
+     - polarity check, finish stages
+   * - T9
+     - The plan's figures were not those measured: the partition's insertion
+       moved 12 ps at its early end, the builder's skew estimate rose from
+       41.6 to 46.9 ps, and the root cells of section 3.5 were those of the
+       first plan.
+     - minor
+     - Fixed in the specification, sections 2.6 and 3.5.
+     - flat clock-tree check (run r13)

@@ -92,39 +92,49 @@ reset in place of its acknowledge, and the band restarts when its reset ends.
 2.4 clk_core_out
 ----------------
 
-``clk_core_out`` is tapped at the root of the core tree. It carries clk_fast or
-clk_slow as the mux selects, stops briefly while the mux changes over, and
-keeps running through a reset of the core domain. In scan_shift it carries
-scan_clk.
+``clk_core_out`` is generated from the root of the core tree and leaves the
+block as a leaf of that tree, balanced with the core registers, through two
+inverters beside its east pin. It carries clk_fast or clk_slow as the mux
+selects, stops briefly while the mux changes over, and keeps running through a
+reset of the core domain. In scan_shift it carries scan_clk.
 
-The glitch-free mux keeps the fast clock's duty cycle, but the core tree's
-buffers and the output buffers fall more slowly than they rise, so the pulses
-at ``clk_core_out`` are not those of clk_fast. On the routed netlist with
-delays (run 10), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow
-at 0.666 ns high and 0.667 ns low, the steady pulses at ``clk_core_out`` are
-the following.
+Every clock tree of the block is built of inverters, so that the unequal rise
+and fall delays of its stages cancel. On the routed netlist with delays (run
+13), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
+high and 0.667 ns low, the steady pulses at ``clk_core_out`` are the
+following, cut down to whole picoseconds.
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.464 / 0.425                   0.687 / 0.646
-FF      0.451 / 0.438                   0.675 / 0.658
+SS      0.444 / 0.444                   0.666 / 0.666
+FF      0.444 / 0.444                   0.667 / 0.665
 ======  ==============================  ==============================
 
 No pulse during a rate switch is shorter than these. The reconstruction
-block's registers on ``clk_core_out`` must therefore accept a low pulse of
-0.425 ns and a high pulse of 0.451 ns at full rate (0.646 ns and 0.675 ns at
-reduced rate), with its own tree's distortion on top, in their minimum pulse
-width.
+block's registers on ``clk_core_out`` must accept these pulses, with its own
+tree's distortion on top, in their minimum pulse width.
 
-The reconstruction block balances its own tree so that its registers that
-capture ``aln_data_b`` and ``aln_valid_b`` are clocked at the same insertion as
-this block's east port registers, measured from the clk_fast and clk_slow pins.
-That insertion is budgeted at 510 ps, with a limit of 600 ps and a skew of at
-most 100 ps over the core registers. The figure measured from flat timing is
-delivered with each layout. The reconstruction block then has 45% of the core
-period (0.400 ns at full rate, 0.600 ns at reduced rate) for its wires and setup
-and for the skew between the two trees.
+The rising edge reaches the pin after the following delays from the
+clk_fast pin, beside the clock pins of the east port registers, which sit in
+the partitions and launch ``aln_data_b`` and ``aln_valid_b`` (run 13, one
+corner at a time, without derates).
+
+=============================  ==============  ==============
+Point                          SS (ps)         FF (ps)
+=============================  ==============  ==============
+``clk_core_out`` pin           360.7           203.8
+east port registers            337.2 to 351.1  194.0 to 204.3
+=============================  ==============  ==============
+
+The clock at the pin therefore trails the registers that launch the east
+outputs by 10 to 24 ps at SS and by up to 10 ps at FF. The outputs are timed
+to leave within 55% of the core period after the mean register clock, which
+leaves the reconstruction block 45% (0.400 ns at full rate, 0.600 ns at
+reduced rate) for its wires, its setup and its own tree. It captures them on
+``clk_core_out`` through that tree, so the tree's insertion counts against
+its hold directly: its capture registers must take hold padding for whatever
+of their insertion the outputs' minimum delay does not cover.
 
 2.5 aclk_out
 ------------
@@ -134,17 +144,18 @@ The AXI4-Lite fabric is clocked by ``aclk_out``, the core clock divided by two
 and is balanced with the AXI4-Lite port registers. Note that aclk is made by
 passing every second core pulse, so it is high for only one core high phase, a
 duty cycle of about 25%. The fabric must use its rising edge alone. On the
-routed netlist with delays (run 10) its steady pulses are the following.
+routed netlist with delays (run 13) its steady pulses are the following.
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.456 / 1.322                   0.679 / 1.987
-FF      0.451 / 1.327                   0.675 / 1.991
+SS      0.445 / 1.332                   0.667 / 1.998
+FF      0.442 / 1.335                   0.666 / 1.999
 ======  ==============================  ==============================
 
-The fabric's registers must accept a high pulse of 0.451 ns at full rate and
-0.675 ns at reduced rate in their minimum pulse width.
+The fabric's registers must accept a high pulse of 0.442 ns at full rate and
+0.666 ns at reduced rate in their minimum pulse width. The aclk gate is not
+inverting, so its own difference between rise and fall stays in these pulses.
 
 The fabric has 55% of the aclk period in each direction, which is 0.978 ns at
 full rate and 1.467 ns at reduced rate. Inputs to ``s_axi_*`` must arrive within
@@ -320,10 +331,10 @@ their power is the specification's figure (3 mW per 64x64 and 2 mW per
 256x32 macro), so the static drop near them is an estimate too.
 
 The rate switch was simulated on the routed netlist with delays at SS and FF
-(run 10). No switch cuts a pulse, output resumes 48 core cycles after the new
-clock, no FIFO overflows, and the mux output keeps the fast clock's pulses of
-0.444 ns and 0.445 ns at both corners. ``clk_core_out`` and ``aclk_out`` carry
-the pulses given in sections 2.4 and 2.5.
+(run 13). No switch cuts a pulse, output resumes 48 core cycles after the new
+clock, no FIFO overflows, and the mux output keeps the fast clock's pulses,
+0.444 ns cut down to whole picoseconds, at both corners. ``clk_core_out`` and
+``aclk_out`` carry the pulses given in sections 2.4 and 2.5.
 
 8 Power
 =======

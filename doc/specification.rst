@@ -192,9 +192,10 @@ each with its reason in the constraints. Note that aclk is high for one core
 high phase out of two core periods, a duty cycle of 25%. The divider's phase
 register is reset only at power-up, so aclk keeps running through a reset of the
 core domain alone. ``aclk_out`` is a leaf of the aclk tree, balanced with the
-AXI4-Lite port registers, and clocks the fabric. ``clk_core_out`` is tapped at
-the root of the core tree and feeds the reconstruction block, which balances its
-tree to the insertion of this block.
+AXI4-Lite port registers, and clocks the fabric. ``clk_core_out`` is generated
+from the root of the core tree, leaves as a leaf of that tree balanced with the
+core registers (section 2.6), and feeds the reconstruction block, which balances
+its tree to the insertion of this block.
 
 Each adc_clk and pt_clk has a test mux beside its input pin. The pt_clk mux
 selects scan_clk under test. Each adc_clk mux selects the core root instead,
@@ -274,6 +275,17 @@ Total                                              44
 The 20 cycles left allow SETTLE up to 36 before the 64-cycle bound is missed. A
 larger SETTLE delays the output by the excess.
 
+The 64-cycle bound covers a rate switch that no reset interrupts, counted from
+the new clock's first edge at the mux output to the cycle in which every band
+is valid again. These are the eight switches under traffic that the
+requirements name, and the bench judges each of them against 64. A core reset
+during a switch is outside the bound. The reset clears the core side of every
+band, so output can resume only after the reset's release, when rate_ctrl has
+completed the switch and the bands have acquired again, as after any core
+reset. The bench checks that such a switch completes and that the bands are
+aligned again, not its cycle count. The rate switch run on the routed netlist
+reports that count without judging it (66 cycles after the release in run 12).
+
 2.4 Resets
 ----------
 
@@ -331,8 +343,8 @@ balances the gated branch against the ungated registers. The gate's clock pin
 is therefore earlier than its registers by the gate's own delay and the tree
 behind it. A bank of up to 32 flip-flops is driven by the gate alone or through
 one buffer. The SRAM clock pins are taken off the tree before it is built, as in
-section 3.5, and their gates are hung on a register leaf afterwards in the place
-of the leaf buffer.
+section 3.5, and their gates are hung on the tree afterwards in the place of the
+two inverters above a register leaf (section 2.6).
 
 The gated banks of the partition are listed below. The cycle column says where
 the enable comes from in the cycle before the edge that it opens.
@@ -386,8 +398,8 @@ bytes, and the byte strobes stay in the data mux. The AXI registers sit behind
 a second gate below the aclk divider. The gain and the drift of a band are
 loaded together but stand in two modules, so each has a gate of its own.
 
-An SRAM clock gate stands where the SRAM's clock buffer stood, on the input
-net of a register leaf, and drives the clock pin alone. Its enable is the
+An SRAM clock gate stands where the SRAM's clock buffer stood, on the net two
+inverters above a register leaf, and drives the clock pin alone. Its enable is the
 port's own enable, which the macro already samples, so the SRAM's enable paths
 lose the gate's setup and its delay, about 90 ps at SS. The gate is sized to
 drive the pin within the slew limit.
@@ -444,6 +456,96 @@ clock mux control, rate select and ``adc_rate``      clock mux control, never ga
 aclk divider phase                                   toggles every cycle and drives the aclk gate
 banks under eight bits                               a gate costs about as much as it saves
 ===================================================  =================================================
+
+2.6 Clock trees
+---------------
+
+Every clock tree of both levels is built of inverters, SLVT INVx4 to INVx13,
+with an INVx13 at each root. A clock edge then passes rising and falling stages
+in turn, and the unequal rise and fall delays of neighbouring stages cancel.
+The buffer trees of release 1.2 had no such cancellation. Each buffer fell more
+slowly than it rose, so that the low pulse shrank at every stage, as the
+library's tables show at the planned loads and 20 ps input slew.
+
+=========================  =================  =================
+Cell                       SS fall - rise     FF fall - rise
+=========================  =================  =================
+BUFx12f, LVT, 18 fF        +1.1 ps            +0.9 ps
+BUFx4, RVT, 6 fF           +5.5 ps            +1.3 ps
+INVx4 to INVx13, SLVT      -2.5 ps            -1.7 ps
+=========================  =================  =================
+
+An inverter's own difference does not add up along a path, because it acts on
+the rising input edge at one stage and on the falling one at the next. What
+remains is the difference between neighbouring stages' loads and input slews.
+The tree builder estimated it, on the placed layout, at -4.5 to +0.3 ps (SS) and
+-1.5 to +0.5 ps (FF) from a partition pin to its registers, against -2.5 to
++7.9 ps and 0.0 to +3.3 ps for the buffer tree on the same placement.
+
+The builder delivers the true clock at every sink, so the count of inverters
+from a root to a sink is always even. Each level's boundary pins therefore
+carry the true clock, and the levels compose as before.
+
+==================================  =========================================
+Sink                                Path from its root
+==================================  =========================================
+top and partition register pins     even count of tree inverters
+clock gates' CLK pins               even count, and the gate takes the true
+                                    clock, as its latch needs
+registers behind a gate             the gate, then an even count
+SRAM clock pins                     the SRAM's own buffer or gate, joined to
+                                    the net two inverters above a register's
+                                    leaf net, which carries the true clock
+partitions' clk_core pins           even count in the top's tree, then the
+                                    partition's own tree from its pin
+partitions' adc_clk pins            the adc test mux, whose scan input is an
+                                    even-count sink of the core tree
+``aclk_out``                        the aclk gate, an even count, then
+                                    ``u_aclk_out_buf``
+``clk_core_out``                    an even count, then the inverting pair
+                                    ``u_core_out_inv`` and ``u_core_out_drv``
+==================================  =========================================
+
+The flow checks the count at every sink after each tree is built, again after
+repair and once more on the routed layout, and stops on an odd one. The test
+mux's select pins take buffers after the tree. The clock mux, its control
+flops' port buffers, ``scan_clk``'s path up to the test mux and the nets from
+the pt_clk and adc_clk pins to their test muxes beside them are no part of any
+tree. The aclk gate is a sink of the core tree and the root of the aclk tree
+behind it.
+
+``clk_core_out`` is a leaf of the core tree, balanced with the core registers,
+so that the reconstruction block receives it with the insertion of the data
+that this block launches. Its last two stages are inverters that stand by
+script in the east strip on the row of its pin and are held from repair with
+their nets, so no port buffer stands on it. The RTL names the pair's first
+cells (INVx2 and INVx4, RVT). Where the path misses, every combination of
+sizes x1 to x6 in the three flavours is timed at the held places on the routed
+layout at SS and FF, as the clock mux's cells were, and the chosen pair is
+swapped into the layout in the detailed route stage, on the same tree. The
+aim is the fall 0 to 1 ps behind the rise over the path from clk_fast, with
+the SDF's delays unrounded, as the rate switch run takes them at 1 fs
+precision. A pair moves the SS figure five to ten times as far as the FF one,
+so it cannot always bring both within that window. The release's pair is
+INVx1 (RVT) and INVx2 (LVT), which leaves 0.1 ps at SS and 1.03 ps at FF (run
+13). The clock gates are not inverting and are not cancelled. Their share shows at the registers behind them and at
+``aclk_out``, whose pulses the integration notes give.
+
+The partition's timing views give the insertion from its pins to its
+registers as built, and the top's tree balances each partition pin by that
+insertion. On the same placement the builder gave the partition's clk_core
+tree 159.7 to 165.1 ps with SLVT inverters, 147.8 to 162.5 ps with the LVT
+buffers and 197.1 to 202.4 ps with LVT inverters, so SLVT inverters keep the
+top's balance close to what it was. Its estimate of the registers' spread over
+all edges with derates rose from 41.6 to 46.9 ps.
+
+The top's trees are deeper than the buffer trees were, about twice as many
+stages, and the builder balances the gated branches with chains of small
+inverters. The spread between registers behind different gates therefore
+grew, and with it the hold repair on short paths between them, mostly scan
+inputs in the south strip and the pass-through inputs. The top's hold repair
+may use the library's delay cells (HB1xp67 to HB4xp67, RVT) as well as
+buffers, since buffers alone found no more room in the rows there.
 
 3 Sizes and margins
 ===================
@@ -567,9 +669,10 @@ partition tree                                   180
 Total, of 600                                    510
 =======================================  ======  ===========
 
-The root cells are the port buffer, the mux's gate and OR, and the test mux.
-They take about 170 ps in RVT and leave no margin for the derate, which is why
-they are SLVT. The 90 ps left above 510 ps covers the late derate of 5% on the
+The root cells are the mux's branch gate and join (NAND gates chosen by their
+rise and fall delays, section 2.1) and the test mux, then the tree's SLVT root
+inverter. They take about 70 ps at SS, against about 170 ps for the RVT
+buffers, AND and OR gates of the first plan. The 90 ps left above 510 ps covers the late derate of 5% on the
 whole path (26 ps) with 64 ps to spare. Below the root the paths to two distant
 registers have nothing in common, about 400 ps each by the budget and up to 450
 ps with its margin. A derate of 5%, late on one path and early on the other,
@@ -988,6 +1091,9 @@ insertion and skew     from flat timing, core insertion at most 600 ps and
                        skew at most 80 ps per band
 scan capture timing    the scan constraints with ``scan_en`` at 0 have no
                        negative hold slack at SS and FF
+clock polarity         every register, SRAM and partition clock pin, clock
+                       gate and forwarded clock port of both routed levels
+                       sees an even count of inverters from its clock root
 utilization, channels  partition and top utilization against 58% and 52%,
                        each channel at most 12 um wide
 SLVT fraction          at most 32% of the cells are SLVT
