@@ -108,12 +108,14 @@ following, cut down to whole picoseconds.
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
 SS      0.444 / 0.444                   0.666 / 0.666
-FF      0.444 / 0.444                   0.667 / 0.665
+FF      0.445 / 0.443                   0.668 / 0.664
 ======  ==============================  ==============================
 
-No pulse during a rate switch is shorter than these. The reconstruction
-block's registers on ``clk_core_out`` must accept these pulses, with its own
-tree's distortion on top, in their minimum pulse width.
+No pulse during a rate switch is shorter than these. The low pulse at FF is
+443.97 ps, 0.03 ps short of the 0.444 ns that this block's own run asks of
+it. The reconstruction block's registers on ``clk_core_out`` must accept these
+pulses, with its own tree's distortion on top, in their minimum pulse
+width.
 
 The rising edge reaches the pin after the following delays from the
 clk_fast pin, beside the clock pins of the east port registers, which sit in
@@ -339,28 +341,28 @@ clock, no FIFO overflows, and the mux output keeps the fast clock's pulses,
 8 Power
 =======
 
-The block draws 105.2 mW at TT on the workload run at full rate, which is
-150 mA from the 0.7 V supply. The figure is the sign-off command's, with
+The block draws 106.3 mW at TT on the workload run at full rate, which is
+152 mA from the 0.7 V supply. The figure is the sign-off command's, with
 extracted parasitics and activity from the bench, and each SRAM counts with
-its view's power plus the specification's fixed figure (run 12). Its parts
+its view's power plus the specification's fixed figure (run 13). Its parts
 are given below.
 
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-Four partitions, 17.65 each         70.60
+Four partitions, 17.85 each         71.39
 SRAMs, fixed figures                16.00
 SRAMs, views' power                 3.44
-Top's own logic                     15.13
-Whole block                         105.17
+Top's own logic                     15.51
+Whole block                         106.33
 ==================================  ==========
 
-Leakage is 0.82 mW of the top's own logic and 0.02 mW of each partition at
+Leakage is 0.85 mW of the top's own logic and 0.04 mW of each partition at
 TT; other corners were not analysed for power. The clock gates stop most
 registers of the filter, the accumulators and the SRAM clock pins between
 their updates and accesses, so the draw follows the traffic. The figure
 above is that of the workload, in which every band correlates and every
 filter updates. The static drop with the supply fed at the block's 16 M9
-pin shapes of each rail is 1.28% on VDD and 1.22% on VSS, within the top's
+pin shapes of each rail is 1.29% on VDD and 1.24% on VSS, within the top's
 share of 2% (specification, section 3.7); the chip's grid must feed every
 pin shape.

@@ -791,27 +791,32 @@ Power is the sign-off command's figure at TT on the workload run, with
 extracted parasitics, each partition at the power of its own run and each
 SRAM at its view's power plus its fixed figure (3 mW per 64x64 and 2 mW per
 256x32 macro). Release 1.1 drew 135.7 mW. Release 1.2 gates the clocks by the
-plan of section 2.5, with the goal of at most 122.1 mW, 10% less. The figures
-of run 12, on the released layouts, are below, in mW.
+plan of section 2.5, with the goal of at most 122.1 mW, 10% less, and release
+1.3 builds the clock trees of inverters (section 2.6). The figures of runs 12
+and 13, on the released layouts, are below, in mW.
 
-==========================================  ===========  ===========
-Part                                        Release 1.1  Release 1.2
-==========================================  ===========  ===========
-Partition (one of four)                     17.12        17.65
-Top's own logic                             20.16        15.13
-SRAMs, views' power                         31.04        3.44
-SRAMs, fixed figures                        16.00        16.00
-Whole block                                 135.69       105.17
-Whole block, SRAMs at fixed figures alone   104.65       101.73
-==========================================  ===========  ===========
+==========================================  ===========  ===========  ===========
+Part                                        Release 1.1  Release 1.2  Release 1.3
+==========================================  ===========  ===========  ===========
+Partition (one of four)                     17.12        17.65        17.85
+Partition's clock                           2.45         3.01         2.78
+Top's own logic                             20.16        15.13        15.51
+Top's own clock                             4.63         3.50         4.08
+SRAMs, views' power                         31.04        3.44         3.44
+SRAMs, fixed figures                        16.00        16.00        16.00
+Whole block                                 135.69       105.17       106.33
+Whole block, SRAMs at fixed figures alone   104.65       101.73       102.89
+==========================================  ===========  ===========  ===========
 
-The goal is met. Most of the saving is the SRAM views' clock-pin power, which
-the SRAM clock gates stop between accesses; the fixed figures stand for the
-arrays and do not change, so with the SRAMs at their fixed figures alone the
-block draws 2.8% less. The top's own logic draws 25% less, most of it in the
-filter's working registers. The partition draws 3% more: its datapath loads
-every cycle and its few gated banks save little, while its clock tree came out
-with larger leaf buffers than in release 1.1 (run 11).
+The goal is met. Most of the saving of release 1.2 is the SRAM views'
+clock-pin power, which the SRAM clock gates stop between accesses; the fixed
+figures stand for the arrays and do not change. Release 1.3 draws 1.1% more
+than release 1.2. The partition's clock draws 0.23 mW less, since its leaves
+are no longer sized up for one fast gated branch (run 13, section 4), but the
+deeper inverter tree spreads the registers' clocks further, and about 1,000
+more hold buffers add 0.24 mW of combinational power. Its registers draw
+0.19 mW more, which was not traced further. The top's tree has about twice the cells of the buffer tree and draws
+0.58 mW more.
 
 4 Floorplan
 ===========

@@ -106,6 +106,23 @@ The flip-flops gain 10 ps at SS. The SRAM pins now show their clock gates'
 own difference (an ICGx4 driving the SRAM pin), which the buffer trees had
 offset by chance.
 
+The rate switch run on the release checkout (section 6) reports the pulses
+below at full rate, cut down to whole picoseconds (high / low, ns).
+
+===================================  ===============  ===============
+Point                                SS               FF
+===================================  ===============  ===============
+mux output                           0.444 / 0.444    0.444 / 0.444
+``clk_core_out``                     0.444 / 0.444    0.445 / 0.443
+``aclk_out``                         0.445 / 1.332    0.442 / 1.335
+register u_ekf.tag_mem_write[6][0]   0.445 / 0.443    0.445 / 0.443
+register u_band_0/u_out.aln_data[0]  0.440 / 0.448    0.441 / 0.447
+===================================  ===============  ===============
+
+Every switch resumed output 48 cycles after the new clock, no FIFO
+overflowed and no switch cut a pulse. The run passed at SS and failed at FF
+on ``clk_core_out``'s low pulse alone, as listed.
+
 3 Closure of the top with inverter trees
 ========================================
 
@@ -172,3 +189,96 @@ interrupts, which the bench judges. A core reset during a switch is outside
 the bound, as the bench, which checks only completion and alignment there,
 also takes it. The run still reports that count: 66 cycles after the
 reset's release.
+
+5 Sign-off and own checks
+=========================
+
+``make signoff-band SIGNOFF_FLAGS=--record`` and then ``make signoff-top
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS at commit 18b3b71, whose layouts
+are those of run 13g. The partition's run was made twice, since its first
+record was lost from the work tree before it was committed; both gave the
+same figures.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 286 s
+   PASS  electrical   19 of 19 items passed, 286 s
+   SIGNOFF PASS aln_band: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        81 of 81 items passed
+   PASS  mutants      2 of 2 items passed, 1204 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS langur_aln: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The figures against release 1.2 are below. Timing is sign-off's unless the
+project's check is named.
+
+============================  ===================  ===================
+Figure                        Release 1.2          Release 1.3
+============================  ===================  ===================
+Partition setup, hold         +8.8, +13.0 ps       +15.5, +10.1 ps
+Top setup, hold               +43.0, +9.4 ps       +24.1, +12.3 ps
+Flat setup SS, hold FF (own)  +28.0, +10.2 ps      +8.7, +13.0 ps
+Scan capture hold SS / FF     +37.6 / +12.1 ps     +35.9 / +13.0 ps
+Core insertion, skew (SS)     371.0, 70.2 ps       372.1, 74.0 ps
+adc_clk insertion, skew (SS)  183.9, 22.4 ps       172.1, 26.5 ps
+Worst gating setup / hold     +129.2 / +17.1 ps    +135.0 / +38.1 ps
+Partition cell area           4,437.8 um2          4,542.1 um2
+Top cell area                 6,011.1 um2          6,094.9 um2
+Utilization                   59.1%, 55.0%         60.4%, 55.6%
+SLVT share                    5.2%, 6.0%           10.0%, 8.5%
+Logic cells, whole block      153,069              161,627
+Whole block power, TT         105.17 mW            106.33 mW
+SRAMs at fixed figures alone  101.73 mW            102.89 mW
+Static drop, top              1.28%                1.29%
+Mutants, top                  29 of 30, 18 of 20   29 of 30, 18 of 20
+============================  ===================  ===================
+
+The flat setup margin fell to +8.7 ps at SS, on the top's path from the
+core reset synchronizer to the coefficient broadcast registers; flat timing
+read the top 15 ps below sign-off's top run in release 1.2 too (+28.0
+against +43.0 ps). The block draws 1.1% more. By part, against
+run 12: the partition 17.65 to 17.85 mW (clock 3.01 to 2.78, sequential
+8.15 to 8.34, combinational 6.48 to 6.72), the top's own logic 15.13 to
+15.51 mW (clock 3.50 to 4.08, sequential 6.18 to 6.09, combinational 5.45
+to 5.33), the SRAM views 3.44 mW in both. The partition's repair placed
+2,459 hold buffers against 1,445 in release 1.2, which accounts for its
+combinational rise; the rise of its registers' power was not traced. The
+top's tree has 980 cells against about 530.
+
+``make own-checks`` passed every check on the release checkout: scan shift
+through the partition's 4 and the top's 18 chains, the four-state reset
+check on the RTL and the netlist, flat timing in 9 scenes, scan capture,
+clock trees in 6 scenes, clock polarity at both levels, the floorplan
+targets, path classes with 24 gating rows a scene, the top's views, the
+three mutant proofs and the gated share (22.2% and 51.4%).
+
+6 Release run
+=============
+
+From a clean clone of commit 33d68d6 beside the locked limits, with its own
+build folder, ``make THREADS=5 place`` and ``make THREADS=6 route views``
+built both levels; their final DEF files equal the work tree's byte for
+byte. ``make signoff-band`` and ``make signoff-top`` with
+``SIGNOFF_FLAGS=--release`` then gave SIGNOFF PASS, with the lock compared
+and the figures within the record's bars, ``make own-checks`` passed every
+check (section 5), ``make handoff`` wrote the hand-off, and ``make
+rate-switch-sdf`` passed at SS and failed at FF on ``clk_core_out``'s low
+pulse alone (section 2), the listed miss.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS aln_band: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_aln: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+7 Not checked
+=============
+
+* The SRAMs have typical views only.
+* The sequential power rise of the partition was not traced.
+* A third attempt at ``clk_core_out`` was not made.

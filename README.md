@@ -19,96 +19,96 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.2, which gates the clocks throughout, is commit a6d16b0. From a
-clean checkout of it beside the locked limits, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `aln_band` and for
+Release 1.3, which builds every clock tree of inverters, is commit 33d68d6.
+From a clean checkout of it beside the locked limits, built with `make
+THREADS=5 place` and `make THREADS=6 route views` (the layouts repeat exactly
+only at these thread counts, and both final DEF files equal the work tree's
+byte for byte), `make signoff-band` and `make signoff-top` with
+`SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `aln_band` and for
 `langur_aln` in all three modes at SS, TT and FF, and every one of the
 project's own checks passed; `make handoff`, `make rate-switch-sdf` and
-`make instance-count` followed on the same build (run 12 in
-[runs/runs.rst](runs/runs.rst)). The figures below come from that build,
-whose layouts equal those of the recorded runs in runs/signoff.csv, and the
-records of the release run were committed after it, with no change to an
-input of the layouts. A first release run, at commit 9928fb6, failed the
-project's mutant proofs because two harness files were missing from the
-commit; a6d16b0 adds them. Release 1.1 (commit ace0a9c) gives the column
-before.
+`make instance-count` followed on the same build (run 13 in
+[runs/runs.rst](runs/runs.rst)). The figures below come from that build. The
+records and documents were committed after it, with no change to an input
+of the layouts. Release 1.2 (commit a6d16b0) gives the column before.
 
-The RTL gates every register bank of eight or more flip-flops that holds
-under a common enable, and every SRAM clock pin, by the plan of the
-specification, section 2.5, which was reviewed before the RTL
-([doc/design_review.rst](doc/design_review.rst), section 3). The function
-did not change, and the locked bench passes unchanged on the gated design.
+The clock plan of the specification, section 2.6, was reviewed before the
+layout ([doc/design_review.rst](doc/design_review.rst), section 4). The
+function did not change: the RTL differs from release 1.2 only in
+`clk_core_out`'s output stage, two inverters in place of a buffer, and the
+locked bench passes unchanged.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Source |
+| Target | Specification | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Core clock, SS | 0.8889 ns | partition setup +8.8 ps, hold +13.0 ps; top setup +43.0 ps, hold +9.4 ps | partition +12.2 / +12.6 ps; top +39.7 / +10.9 ps | sign-off |
-| Flat timing, all modes | no negative slack | setup +28.0 ps (SS), hold +10.2 ps (FF) | +27.3 ps, +12.3 ps | own flat timing check |
-| Scan capture, flat | no negative hold | +37.6 ps (SS), +12.1 ps (FF) | +46.5 ps, +13.6 ps | own scan capture check |
-| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +129.2 ps (filter gates, SS), worst hold +17.1 ps (AXI gates, FF) | three gates | own path class check |
-| Power, workload at TT | at most 122.1 mW for the whole block | 105.17 mW, goal met (partition 17.65 mW, top's own logic 15.13 mW) | 135.69 mW (17.12, 20.16) | sign-off's power_mw |
-| Power, SRAMs at their fixed figures alone | | 101.73 mW | 104.65 mW | same, less the SRAM views' power |
-| Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.2% (21 gates), top 51.4% (119 gates, and 10 on SRAM clock pins) | 21.1%, 5.7% | own gated share check |
+| Core clock, SS | 0.8889 ns | partition setup +15.5 ps, hold +10.1 ps; top setup +24.1 ps, hold +12.3 ps | partition +8.8 / +13.0 ps; top +43.0 / +9.4 ps | sign-off |
+| Flat timing, all modes | no negative slack | setup +8.7 ps (SS), hold +13.0 ps (FF) | +28.0 ps, +10.2 ps | own flat timing check |
+| Scan capture, flat | no negative hold | +35.9 ps (SS), +13.0 ps (FF) | +37.6 ps, +12.1 ps | own scan capture check |
+| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +135.0 ps (SRAM gates, SS), worst hold +38.1 ps (coefficient gates, FF) | +129.2 ps, +17.1 ps | own path class check |
+| Clock polarity | true clock at every sink | every register, gate, SRAM, partition pin and forwarded clock of both levels | (buffer trees) | own clock polarity check |
+| Power, workload at TT | at most 122.1 mW for the whole block | 106.33 mW (partition 17.85 mW, top's own logic 15.51 mW) | 105.17 mW (17.65, 15.13) | sign-off's power_mw |
+| Power, SRAMs at their fixed figures alone | | 102.89 mW | 101.73 mW | same, less the SRAM views' power |
+| Partition clock power | | 2.78 mW | 3.01 mW | sign-off |
+| Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.2% (21 gates), top 51.4% (119 gates, and 10 on SRAM clock pins) | the same | own gated share check |
 | Throughput | 4 samples per cycle | 4.000 | 4.000 | bench workload run |
 | Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | the same | bench; filter specification |
-| Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output 0.445/0.444 ns (SS), 0.444/0.445 ns (FF); 48 cycles; no overflow | 0.444/0.445 ns at both | own rate switch run |
-| `clk_core_out` and `aclk_out` pulses | reported | `clk_core_out` 0.462/0.427 ns (SS), 0.450/0.439 ns (FF); `aclk_out` high 0.465 ns (SS), 0.451 ns (FF) | 0.464/0.425, 0.451/0.438 ns | own rate switch run; listed miss at `clk_core_out` |
-| Partition utilization | 58% | 59.1% | 58.8% | own floorplan check |
-| Top utilization | 52% | 55.0%, SRAMs upright | 53.7% | own floorplan check |
-| Die | outline goals 7,782 and 46,291 um2 | partition 168.750 x 45.900 um (7,745.6 um2), die 173.880 x 260.820 um (45,351 um2) | 7,780.3 and 45,784 um2 | sign-off goals |
-| Channels | at most 12 um | 4.02 to 5.41 um between partitions and to the north edge | 4.02 to 4.59 um | own floorplan check |
-| SLVT share | at most 32% | 5.2% partition, 6.0% top | 6.5%, 4.8% | own floorplan check |
-| Core insertion and skew | 600 ps, 100 ps | 371.0 ps, 70.2 ps at SS | 351.8, 58.1 ps | own clock-tree check, flat |
-| adc_clk insertion and skew | 550 ps, 80 ps | 183.9 ps, 22.4 ps at SS | 187.2, 25.5 ps | same |
-| Static IR drop | 1% partition, 2% top | 0.37%; 1.28% top | 0.30%, 1.27% | sign-off |
+| Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output at least 0.444 ns at SS and FF; 48 cycles; no overflow | the same, with delays rounded to 1 ps | own rate switch run, 1 fs precision |
+| `clk_core_out` pulses | at least 0.444 ns (the run's monitor) | 0.444/0.444 ns (SS), 0.445/0.443 ns (FF): low pulse 443.97 ps at FF, a listed miss | 0.462/0.427 ns (SS), 0.450/0.439 ns (FF) | own rate switch run |
+| Shortest pulse at a flip-flop clock pin, static | reported | 434.9 ps (SS), 440.3 ps (FF) | 424.7 ps, 438.8 ps | clock path report |
+| Partition utilization | 58% | 60.4% | 59.1% | own floorplan check |
+| Top utilization | 52% | 55.6%, SRAMs upright | 55.0% | own floorplan check |
+| Die | outline goals 7,782 and 46,291 um2 | partition 168.750 x 45.900 um (7,745.6 um2), die 173.880 x 260.820 um (45,351 um2) | the same | sign-off goals |
+| Channels | at most 12 um | 4.02 to 5.41 um between partitions and to the north edge | the same | own floorplan check |
+| SLVT share | at most 32% | 10.0% partition, 8.5% top | 5.2%, 6.0% | own floorplan check |
+| Core insertion and skew | 600 ps, 100 ps | 372.1 ps, 74.0 ps at SS | 371.0, 70.2 ps | own clock-tree check, flat |
+| adc_clk insertion and skew | 550 ps, 80 ps | 172.1 ps, 26.5 ps at SS | 183.9, 22.4 ps | same |
+| Static IR drop | 1% partition, 2% top | 0.39%; 1.29% top | 0.37%, 1.28% | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | the same | sign-off |
-| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20, the three survivors proved unobservable | partition 28/30, 20/20; top 30/30, 18/20 | sign-off; `make prove-mutants` |
-| Placed cells, whole block | about 119,000 and six SRAMs | 153,069 logic cells (the top's 37,589 and 4 x 28,870) and six SRAMs, fill, decap and tap cells apart | 155,214 | `make instance-count` |
+| Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20, the three survivors proved unobservable | the same | sign-off; `make prove-mutants` |
+| Placed cells, whole block | about 119,000 and six SRAMs | 161,627 logic cells (the top's 41,459 and 4 x 30,042) and six SRAMs, fill, decap and tap cells apart | 153,069 | `make instance-count` |
 
-The whole block holds 29% more cells than the requirements' estimate, for
-the reasons per unit in the specification's section 3.6. Most of the power
-saving is the SRAM views' clock-pin power, which the SRAM clock gates stop
-between accesses; the SRAMs' fixed figures stand for the arrays and do not
-change. The specification's section 3.8 and run 12 give the table by part
-and unit.
+The inverter trees cancel most of the clock path's rise and fall difference:
+`clk_core_out` went from 17.8 ps (SS) and 6.9 ps (FF) of it to 0.1 ps and
+1.03 ps, and the shortest pulse at a flip-flop from 424.7 to 434.9 ps at
+SS. The trees are deeper than the buffer trees, so the top needs about
+6,900 of the library's delay cells for hold, the block holds 5.6% more
+cells and draws 1.1% more power (specification, section 3.8).
 
 Closed: RTL, reference model, the locked twelve-run bench and a partition
-bench; the gating plan, its review and the gated RTL; constraints for three
-modes and a capture view; both levels routed to GDS with no router or DRC
-violation and signed off with the release bars; the power goal; the rate
-switch's pulse limit at the mux output on the routed netlist with SDF
-delays; the project's own checks (scan shift through all 18 chains,
-four-state reset, flat timing, scan capture, clock trees, floorplan
-targets, worst paths by class with a gating row for every gate class, the
-top's hand-off LEF and Liberty against its layout and flat timing, the
-gated share and the mutant proofs), each seen to fail on its bad input; the
-hand-off views with the capture constraints (`make handoff`); CI (`make
-ci`).
+bench; the clock tree plan, its review and the inverter trees at both
+levels; constraints for three modes and a capture view; both levels routed
+to GDS with no router or DRC violation and signed off with the release
+bars; the power goal; the rate switch's pulse limit at the mux output on
+the routed netlist with SDF delays; the traces of release 1.2's partition
+clock power and top area growth (run 13, section 4); the project's own
+checks (scan shift through all 18 chains, four-state reset, flat timing,
+scan capture, clock trees, clock polarity, floorplan targets, worst paths
+by class with a gating row for every gate class, the top's hand-off LEF and
+Liberty against its layout and flat timing, the gated share and the mutant
+proofs), each seen to fail on its bad input; the hand-off views with the
+capture constraints (`make handoff`); CI (`make ci`).
 
-Open: `clk_core_out` in the rate switch run (above), a listed miss of the
-project's own run: the core tree's buffers and the output buffers fall more
-slowly than they rise; a tree of inverters and inverting output stages were
-not tried. Three of the top's drawn mutants survive the bench and are
-proved unobservable by `make prove-mutants`: a sum-bank shift of band 3,
-whose bits are always zero because band 3's neighbour input is tied to 0;
-an accumulator's window-open flag, set only while a sum is in the input
-stage, when no filter read can be served; and the reset value of an
-accumulator's restart flag, which the hold answer of each band's writer sets
-a few cycles after a core reset. The last proof assumes that the writer
-answers a hold within 16 core cycles, so the mutant is observable if a
-band's adc clock stops while its reset is released and the core is then
-reset alone, a case that the integration notes exclude and no test runs.
-The partition's clock tree came out with larger leaf buffers than in
-release 1.1, which raised its power by 0.53 mW, and the top's cell area
-grew by 3.2% between the layouts of runs 11 and 12 at an equal synthesized
-cell count; neither was traced further. The partition's setup margin of
-+8.8 ps is the smallest of the block. The SRAMs have only a typical timing
-view, derated 10% each way, and their power is the specification's figure,
-so paths through them and the drop at them are estimates. The flow's timer
-gives long resistive nets about half the slew that OpenROAD's timer, which
-sign-off runs, gives them, so the flow's repair can miss such a net; the
-top's scan_en leaves are split for that reason (run 11). The SPEF of the
-hand-off holds the one extraction that ASAP7's rules give, under each
-corner's name.
+Open: `clk_core_out` in the rate switch run, a listed miss of the project's
+own run (signoff/pending): its low pulse at FF is 443.97 ps, 0.03 ps short
+of 0.444 ns, while SS meets. No choice of the output pair's cells kept both
+corners within the 1 ps window, since a pair moves the SS figure five to ten
+times as far as the FF one; a third attempt, which would also choose the
+leaf inverter that feeds the pair, was not made. The SRAM clock pins show
+their gates' own rise and fall difference (426.1 ps at SS), which the
+inverters do not cancel. The partition's registers draw 0.19 mW more than
+in release 1.2, which was not traced. The repair options that took 5.1% off
+the run 12 top cost setup on this design and were not taken. Three of the
+top's drawn mutants survive the bench and are proved unobservable by `make
+prove-mutants`; the proof of the restart flag's reset value assumes that
+each band's writer answers a hold within 16 core cycles, so that mutant is
+observable if a band's adc clock stops while its reset is released and the
+core is then reset alone, a case that the integration notes exclude and no
+test runs. The SRAMs have only a typical timing view, derated 10% each way,
+and their power is the specification's figure, so paths through them and
+the drop at them are estimates. The layout's timer misjudges the slew of
+the library's delay cells and of long resistive nets against sign-off's
+timer; the flow keeps delay cells off nets over 20 um and splits the top's
+scan_en leaves for that reason (run 13, run 11). The SPEF of the hand-off
+holds the one extraction that ASAP7's rules give, under each corner's name.
 
 ## Using the repository
 
@@ -129,6 +129,8 @@ Only a `SIGNOFF PASS` of that command counts as signed off.
 | `make handoff` | the hand-off views of both levels with a manifest (doc/integration.rst, section 7) |
 | `make rate-switch-sdf` | the rate switch run on the routed netlist with SDF delays at SS and FF, with the clock path's stages and the pulses of the forwarded clocks |
 | `make clock-mux-choice` | every pair of NAND2 cells for the clock mux timed at its held places at SS and FF, and ranked |
+| `make clock-out-choice` | every pair of inverters for `clk_core_out`'s output stage timed at its held places at SS and FF, and ranked; a choice goes into flow/langur_aln/clock_out_pair.tcl |
+| `make check-clock-polarity` | the inverter count from each clock root to every clock sink of both routed levels |
 | `make instance-count` | the whole block's placed cells by level |
 | `make check-gated-share` | the share of each level's flip-flops behind a clock gate on the routed netlists, with every ungated bank of eight or more and its reason |
 | `make power-table POWER_BEFORE='BAND TOP'` | sign-off's power of both levels against an earlier layout's sign-off folders, by level, part and unit |
