@@ -39,6 +39,24 @@ if {[file exists $pair_file]} {
       incr swapped
     }
   }
+  # The tree's inverter that feeds the pair alone may take a chosen cell too.
+  if {[info exists clock_out_leaf_cell]} {
+    set feed   [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    set loads  [expr {[llength [$feed getITerms]] - 1}]
+    if {$driver eq "NULL" || $loads != 1 || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
+      error "clock output pair: the net in front of the pair has no inverter of its own"
+    }
+    set leaf [$driver getInst]
+    if {[[$leaf getMaster] getName] ne $clock_out_leaf_cell} {
+      set held [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      $leaf swapMaster [[ord::get_db] findMaster $clock_out_leaf_cell]
+      $leaf setDoNotTouch $held
+      incr swapped
+    }
+    puts "clock output pair: [$leaf getName] in front of it ([[$leaf getMaster] getName])"
+  }
   if {$swapped} {
     foreach name $clock_out_cells {
       [$block findInst $name] setPlacementStatus PLACED

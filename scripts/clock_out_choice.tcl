@@ -132,21 +132,40 @@ proc edge_arrivals {pin} {
   return $found
 }
 
+# With LEAF_CANDIDATES, the tree's inverter that feeds the pair alone is
+# swapped too, and its cell leads the first field.
+set leaf_cells {""}
+set leaf ""
+if {[info exists ::env(LEAF_CANDIDATES)]} {
+  set leaf_cells $::env(LEAF_CANDIDATES)
+  set leaf_pin [get_pins -of_objects [get_nets -of_objects [get_pins $first/A]] -filter "direction == output"]
+  set leaf [get_cells -of_objects $leaf_pin]
+  if {[llength [get_pins -of_objects [get_nets -of_objects $leaf_pin] -filter "direction == input"]] != 1} {
+    choice_fail "the inverter in front of $first drives more than the pair"
+  }
+}
+
 set out [open $::env(OUT) w]
 puts $out "# corner first second pin edge transition early late"
 set count 0
-foreach first_cell $::env(CANDIDATES) {
-  replace_cell [get_cells $first] $first_cell
-  foreach second_cell $::env(CANDIDATES) {
-    replace_cell [get_cells $second] $second_cell
-    foreach pin $pins {
-      foreach {edge transition early late} [edge_arrivals $pin] {
-        puts $out "$corner $first_cell $second_cell $pin $edge $transition $early $late"
-      }
-    }
-    incr count
+foreach leaf_cell $leaf_cells {
+  if {$leaf_cell ne ""} {
+    replace_cell $leaf $leaf_cell
   }
-  flush $out
+  foreach first_cell $::env(CANDIDATES) {
+    replace_cell [get_cells $first] $first_cell
+    set label [expr {$leaf_cell eq "" ? $first_cell : "$leaf_cell+$first_cell"}]
+    foreach second_cell $::env(CANDIDATES) {
+      replace_cell [get_cells $second] $second_cell
+      foreach pin $pins {
+        foreach {edge transition early late} [edge_arrivals $pin] {
+          puts $out "$corner $label $second_cell $pin $edge $transition $early $late"
+        }
+      }
+      incr count
+    }
+    flush $out
+  }
 }
 close $out
 puts "clock_out_choice: PASS $corner: $count pairs over [llength $pins] pins written to $::env(OUT)"
