@@ -113,7 +113,9 @@ FF      0.445 / 0.443                   0.668 / 0.664
 
 No pulse during a rate switch is shorter than these. The low pulse at FF is
 443.97 ps, 0.03 ps short of the 0.444 ns that this block's own run asks of
-it. The reconstruction block's registers on ``clk_core_out`` must accept these
+it. A later layout with the tree's last inverter chosen with the pair keeps
+0.444 ns high and low at both corners (run 13, section 7); it has not been
+released. The reconstruction block's registers on ``clk_core_out`` must accept these
 pulses, with its own tree's distortion on top, in their minimum pulse
 width.
 

@@ -71,6 +71,8 @@ Run      Change                                              SS fall - rise   FF
 13f      attempt 2: pair INVx1 RVT and INVx1 LVT, chosen     -4.76 ps         +0.08 ps
          by make clock-out-choice
 13g      attempt 2 again: pair INVx1 RVT and INVx2 LVT       +0.11 ps         +1.03 ps
+13h      attempt 3: the feeding tree inverter INVx6 SLVT     +0.10 ps         +0.92 ps
+         chosen with the pair INVx1 and INVx2 (RVT)
 =======  ==================================================  ===============  ===============
 
 Attempt 1 met the limit at both corners on 13a and 13c, and the rate switch
@@ -85,9 +87,16 @@ offset is the same for every pair (4.8 ps at SS, 0.7 ps at FF), and with it
 no pair keeps both corners within 0 to 1 ps, since a pair moves the SS
 figure five to ten times as far as the FF one. The pair of 13g is the best
 compromise: 0.444/0.445 ns at SS, and a low pulse of 443.97 ps at FF, 0.03 ps
-short. The goal is missed there, and the pending row stays with that figure.
-A third attempt, which would take the one leaf inverter that feeds the pair
-into the choice as a third stage, was not made.
+short. The goal is missed there, and release 1.3 (layout 13g) keeps the
+pending row with that figure.
+
+Attempt 3 takes the tree's inverter that feeds the pair, which drives the
+pair alone, into the choice as a third stage (commit f426933): 2,592 choices
+of eight cells for it and the 324 pairs, ranked with the same offset, which
+matched layout 13g to 0.002 ps. INVx6 SLVT in front of INVx1 and INVx2 (RVT)
+leaves 0.10 ps at SS and 0.92 ps at FF on the routed top (13h), so both
+pulses meet the limit by the SDF's exact delays. Layout 13h came after the
+release run and is not part of release 1.3 (section 7).
 
 The shortest pulses at the core clock pins, from the same SDF with exact
 delays (the static estimate), are below.
@@ -276,9 +285,23 @@ pulse alone (section 2), the listed miss.
    SIGNOFF PASS langur_aln: 30 passed; not applicable: frozen, antenna,
    rebuilt, faults
 
-7 Not checked
+7 After the release: layout 13h
+===============================
+
+Layout 13h (commit f426933) differs from the release's only in the cells of
+``clk_core_out``'s last three stages, swapped at the detailed route. ``make
+rate-switch-sdf`` passes on it at both corners: ``clk_core_out`` keeps
+0.444/0.444 ns at SS and at FF, the mux output 0.444 ns, output resumes 48
+cycles after the new clock and no FIFO overflows. ``make signoff-top
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (setup +23.9 ps, hold +12.0 ps,
+106.33 mW), and ``make own-checks`` passed every check (flat setup +7.8 ps
+at SS, hold +13.0 ps at FF; core insertion 372.4 ps, skew 74.2 ps). The
+partition did not change. The pending row of ``clk_core_out`` goes with this
+layout. It was not taken through a release run from a clean checkout.
+
+8 Not checked
 =============
 
 * The SRAMs have typical views only.
 * The sequential power rise of the partition was not traced.
-* A third attempt at ``clk_core_out`` was not made.
+* Layout 13h was not taken through a release run (section 7).

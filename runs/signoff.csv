@@ -16,16 +16,16 @@ aln_band,timed_endpoints,29913
 aln_band,wire_length_um,92948.9
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,6094.86
+langur_aln,cell_area_um2,6094.89
 langur_aln,core_area_um2,44883.1
 langur_aln,die_area_um2,45351.4
 langur_aln,excepted_endpoints,1134
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.01227
+langur_aln,hold_slack_ns,0.012014
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,106.329
-langur_aln,setup_slack_ns,0.024149
+langur_aln,power_mw,106.33
+langur_aln,setup_slack_ns,0.023896
 langur_aln,synth_cells,25736
 langur_aln,timed_endpoints,44068
-langur_aln,wire_length_um,422421
+langur_aln,wire_length_um,420353

@@ -32,6 +32,14 @@ project's own checks passed; `make handoff`, `make rate-switch-sdf` and
 records and documents were committed after it, with no change to an input
 of the layouts. Release 1.2 (commit a6d16b0) gives the column before.
 
+After the release, commit f426933 chooses the tree inverter that feeds
+`clk_core_out`'s pair together with the pair (attempt 3 of run 13). On that
+layout `make rate-switch-sdf` passes at SS and FF, `clk_core_out` keeping
+0.444/0.444 ns at both, `make signoff-top SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (setup +23.9 ps, hold +12.0 ps, 106.33 mW) and every own check
+passed; its pending row is gone. That layout has not been through a release
+run from a clean checkout, so release 1.3 stays 33d68d6.
+
 The clock plan of the specification, section 2.6, was reviewed before the
 layout ([doc/design_review.rst](doc/design_review.rst), section 4). The
 function did not change: the RTL differs from release 1.2 only in
@@ -87,12 +95,12 @@ Liberty against its layout and flat timing, the gated share and the mutant
 proofs), each seen to fail on its bad input; the hand-off views with the
 capture constraints (`make handoff`); CI (`make ci`).
 
-Open: `clk_core_out` in the rate switch run, a listed miss of the project's
-own run (signoff/pending): its low pulse at FF is 443.97 ps, 0.03 ps short
-of 0.444 ns, while SS meets. No choice of the output pair's cells kept both
-corners within the 1 ps window, since a pair moves the SS figure five to ten
-times as far as the FF one; a third attempt, which would also choose the
-leaf inverter that feeds the pair, was not made. The SRAM clock pins show
+Open: in release 1.3, `clk_core_out` in the rate switch run, a miss of the
+project's own run that the release listed: its low pulse at FF is 443.97 ps,
+0.03 ps short of 0.444 ns, while SS meets. No choice of the output pair's
+cells alone kept both corners within the 1 ps window. The later layout of
+f426933 meets at both corners, by 0.10 ps at SS and 0.08 ps at FF with the
+SDF's exact delays, and awaits a release run. The SRAM clock pins show
 their gates' own rise and fall difference (426.1 ps at SS), which the
 inverters do not cancel. The partition's registers draw 0.19 mW more than
 in release 1.2, which was not traced. The repair options that took 5.1% off
