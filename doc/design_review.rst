@@ -415,7 +415,8 @@ share or the clock power room, and it found that no port buffer stands on
        route stage, on the same tree, and the RTL keeps the first cells. The
        rate switch run now takes the SDF's delays unrounded. No pair kept
        both corners within the window on the release layout, whose
-       ``clk_core_out`` low pulse at FF is 0.03 ps short (listed).
+       ``clk_core_out`` low pulse at FF is 0.03 ps short (listed). With the
+       feeding tree inverter chosen too, a later layout meets at both.
      - ``make rate-switch-sdf`` at SS and FF on the layout that carries the
        pair (run r13)
    * - T3

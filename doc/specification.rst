@@ -526,9 +526,12 @@ swapped into the layout in the detailed route stage, on the same tree. The
 aim is the fall 0 to 1 ps behind the rise over the path from clk_fast, with
 the SDF's delays unrounded, as the rate switch run takes them at 1 fs
 precision. A pair moves the SS figure five to ten times as far as the FF one,
-so it cannot always bring both within that window. The release's pair is
+so it cannot always bring both within that window. Release 1.3's pair is
 INVx1 (RVT) and INVx2 (LVT), which leaves 0.1 ps at SS and 1.03 ps at FF (run
-13). The clock gates are not inverting and are not cancelled. Their share shows at the registers behind them and at
+13). The tree's inverter that feeds the pair drives it alone, so it can be
+chosen with the pair as a third stage: INVx6 (SLVT) in front of INVx1 and
+INVx2 (RVT) leaves 0.10 ps and 0.92 ps, within the window at both corners
+(run 13, section 7). The clock gates are not inverting and are not cancelled. Their share shows at the registers behind them and at
 ``aclk_out``, whose pulses the integration notes give.
 
 The partition's timing views give the insertion from its pins to its
