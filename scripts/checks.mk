@@ -224,8 +224,13 @@ FLOORPLAN_TARGETS_BAD = $(FLOORPLAN_TARGETS) --lef tests/cases/floorplan_targets
                         --def langur_aln=tests/cases/floorplan_targets_bad.def \
                         --report $(CHECKS)/floorplan_targets_bad.txt
 
+# A partition whose cells fill 60% of its rows lies above the band.
+FLOORPLAN_TARGETS_FULL = $(FLOORPLAN_TARGETS) --def aln_band=tests/cases/floorplan_targets_full.def \
+                         --report $(CHECKS)/floorplan_targets_full.txt
+
 check-floorplan-targets-bad:
 	$(call expect_failure,$(FLOORPLAN_TARGETS_BAD),$(CHECKS)/floorplan_targets_bad.log,floorplan_targets,misses)
+	$(call expect_failure,$(FLOORPLAN_TARGETS_FULL),$(CHECKS)/floorplan_targets_full.log,floorplan_targets,aln_band utilization 60.0%)
 
 # -----------------------------------------------------------------------------
 # 6 Flip-flops behind clock gates
@@ -260,3 +265,46 @@ check-gated-share-bad:
 power-table:
 	@test -n "$(POWER_BEFORE)" || { echo "power-table: give POWER_BEFORE='BAND_FOLDER TOP_FOLDER'"; exit 1; }
 	python3 scripts/power_table.py --before $(POWER_BEFORE) --after $(BUILD)/signoff/aln_band $(BUILD)/signoff/langur_aln
+
+# -----------------------------------------------------------------------------
+# Growth from synthesis to layout
+# -----------------------------------------------------------------------------
+# Cells and area that the layout added to each level's synthesized netlist,
+# by kind, and the hold cells by class of path and clock branches. The hold
+# paths are read one mode and corner a session.
+GROWTH_MODES   = full_rate scan_shift scan_capture
+GROWTH_CORNERS := FF SS
+GROWTH_TABLE = python3 scripts/growth_table.py $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
+               --block fakeregfile_64x64 --block fakeram7_256x32 --block aln_band
+
+# $(1) level, $(2) build folder, $(3) Liberty beside the cells', $(4) corner
+define growth_hold
+	@pids=""; \
+	for mode in $(GROWTH_MODES); do \
+	  DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=constraints/$(1)_$$mode.sdc EXTRA_LIBS="$(3)" CORNER=$(4) \
+	    OUT=$(CHECKS)/growth/$(1)_$${mode}_$(4).tsv $(PNR) scripts/growth_hold.tcl > $(CHECKS)/growth/$(1)_$${mode}_$(4).log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(GROWTH_MODES); do grep '^growth_hold' $(CHECKS)/growth/$(1)_$${mode}_$(4).log || status=1; done; \
+	exit $$status
+endef
+growth_records = $(foreach mode,$(GROWTH_MODES),$(foreach corner,$(GROWTH_CORNERS),--hold $(mode):$(corner)=$(CHECKS)/growth/$(1)_$(mode)_$(corner).tsv))
+
+.PHONY: growth-table growth-table-bad
+growth-table growth-table-bad: override THREADS = $(OWN_CHECK_THREADS)
+growth-table: $(BAND)/final.odb $(TOP)/final.odb
+	mkdir -p $(CHECKS)/growth
+	$(call growth_hold,aln_band,$(BAND),,FF)
+	$(call growth_hold,aln_band,$(BAND),,SS)
+	$(call growth_hold,langur_aln,$(TOP),$(SRAM_LIBS) $(BAND)/views/aln_band_FF.lib,FF)
+	$(call growth_hold,langur_aln,$(TOP),$(SRAM_LIBS) $(BAND)/views/aln_band_SS.lib,SS)
+	$(GROWTH_TABLE) --level aln_band --synth $(BAND)/synth.v --final $(BAND)/final.v \
+	  $(call growth_records,aln_band) --report $(CHECKS)/growth/aln_band.txt
+	$(GROWTH_TABLE) --lef $(BAND)/views/aln_band.lef --level langur_aln --synth $(TOP)/synth.v --final $(TOP)/final.v \
+	  $(call growth_records,langur_aln) --report $(CHECKS)/growth/langur_aln.txt
+
+# The bad input adds a cell that no step of the flow names so.
+growth-table-bad:
+	$(call expect_failure,$(GROWTH_TABLE) --level aln_band --synth tests/cases/growth_synth.v --final tests/cases/growth_unknown_cell.v --report $(CHECKS)/growth_bad/aln_band.txt,$(CHECKS)/growth_bad.log,growth_table,fit no kind)

@@ -10,6 +10,7 @@ from pathlib import Path
 
 SLVT_LIMIT = 32.0
 UTILIZATION_TARGET = {"aln_band": 58.0, "langur_aln": 52.0}
+UTILIZATION_BAND = 0.5
 CHANNEL_LIMIT = 12.0
 PARTITION = "aln_band"
 
@@ -91,7 +92,7 @@ def core_box(rows, scale, site_height):
     boxes = []
     for x, y, across, up, step_x, step_y in rows:
         width = across * step_x if across > 1 else step_x
-        height = up * step_y if up > 1 else site_height
+        height = up * step_y / scale if up > 1 else site_height
         boxes.append((x / scale, y / scale, (x + width) / scale, y / scale + height))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
@@ -153,8 +154,11 @@ def measure(level, path, macros, site_height, lines):
     else:
         utilization = 100.0 * (cell_area + sram_area) / core_area
     target = UTILIZATION_TARGET[level]
-    verdict = "ok" if utilization >= target else "MISS"
-    lines.append(f"{level:<11} {'utilization':<32} {utilization:8.1f} %   at least {target:.0f} %   {verdict}")
+    # The figure is rounded to the report's tenth before it is judged.
+    shown = round(utilization, 1)
+    verdict = "ok" if abs(shown - target) <= UTILIZATION_BAND else "MISS"
+    lines.append(f"{level:<11} {'utilization':<32} {utilization:8.1f} %   {target - UTILIZATION_BAND:.1f} to "
+                 f"{target + UTILIZATION_BAND:.1f} %   {verdict}")
     if verdict != "ok":
         misses.append(f"{level} utilization {utilization:.1f}%")
 
