@@ -87,8 +87,13 @@ $(1)/stamps/detail_route: $(1)/7_global_route.odb FORCE
 $(1)/8_route.odb: $(1)/stamps/detail_route
 	$(2) $$(PNR) flow/detail_route.tcl 2>&1 | tee $(1)/reports/detail_route.log
 
-$(1)/stamps/finish: $(1)/8_route.odb FORCE
-	$$(call stamp,$(1)/8_route.odb $(3) $$(CLOSING) flow/finish.tcl,$$(PNR_STAMP))
+$(1)/stamps/eco: $(1)/8_route.odb FORCE
+	$$(call stamp,$(1)/8_route.odb $(3) $$(CLOSING) flow/eco.tcl $(4),$$(PNR_STAMP))
+$(1)/9_eco.odb: $(1)/stamps/eco
+	$(2) $$(PNR) flow/eco.tcl 2>&1 | tee $(1)/reports/eco.log
+
+$(1)/stamps/finish: $(1)/9_eco.odb FORCE
+	$$(call stamp,$(1)/9_eco.odb $(3) $$(CLOSING) flow/finish.tcl,$$(PNR_STAMP))
 $(1)/final.odb: $(1)/stamps/finish
 	$(2) $$(PNR) flow/finish.tcl 2>&1 | tee $(1)/reports/finish.log
 endef
@@ -130,7 +135,7 @@ $(BAND)/5_place.odb: $(BAND)/stamps/detail_place
 	$(BAND_ENV) $(PNR) flow/aln_band/detail_place.tcl 2>&1 | tee $(BAND)/reports/detail_place.log
 
 $(BAND)/stamps/cts: $(BAND)/5_place.odb FORCE
-	$(call stamp,$(BAND)/5_place.odb $(BAND_CONSTRAINTS) $(CLOSING) flow/aln_band/cts.tcl,$(PNR_STAMP))
+	$(call stamp,$(BAND)/5_place.odb $(BAND_CONSTRAINTS) $(CLOSING) flow/aln_band/cts.tcl flow/scan/restitch.tcl,$(PNR_STAMP))
 $(BAND)/6_cts.odb: $(BAND)/stamps/cts
 	$(BAND_ENV) $(PNR) flow/aln_band/cts.tcl 2>&1 | tee $(BAND)/reports/cts.log
 
@@ -223,7 +228,7 @@ $(TOP)/5_place.odb: $(TOP)/stamps/detail_place
 	$(TOP_ENV) $(PNR) flow/langur_aln/detail_place.tcl 2>&1 | tee $(TOP)/reports/detail_place.log
 
 $(TOP)/stamps/cts: $(TOP)/5_place.odb FORCE
-	$(call stamp,$(TOP)/5_place.odb $(TOP_CONSTRAINTS) $(BAND)/views/aln_band_FF.lib $(CLOSING) flow/langur_aln/cts.tcl,$(PNR_STAMP))
+	$(call stamp,$(TOP)/5_place.odb $(TOP_CONSTRAINTS) $(BAND)/views/aln_band_FF.lib $(CLOSING) flow/langur_aln/cts.tcl flow/scan/restitch.tcl,$(PNR_STAMP))
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts
 	$(TOP_ENV) $(PNR) flow/langur_aln/cts.tcl 2>&1 | tee $(TOP)/reports/cts.log
 

@@ -88,12 +88,12 @@ proc repair_test_strap {} {
 # -----------------------------------------------------------------------------
 # Delay cells on long nets
 # -----------------------------------------------------------------------------
-# The top's hold repair may use the library's delay cells, and it also turns
-# buffers on the scan_en and test_mode trees into them. Their tables give an
-# HB1xp67 about 400 ps of slew into 19 fF at SS, against a 320 ps limit, but
-# the layout's timer read 44 ps there, so no repair saw it. Each delay cell
-# whose net spans more than hold_cell_span across its pins becomes a BUFx2
-# again, and hold is repaired once more with buffers alone.
+# Hold repair may use the library's delay cells, and at the top it also
+# turns buffers on the scan_en and test_mode trees into them. Their tables
+# give an HB1xp67 about 400 ps of slew into 19 fF at SS, against a 320 ps
+# limit, but the layout's timer read 44 ps there, so no repair saw it. Each
+# delay cell whose net spans more than hold_cell_span across its pins becomes
+# a BUFx2 again, and hold is repaired once more with buffers alone.
 proc restore_hold_cell_drive {estimate} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -128,7 +128,7 @@ proc restore_hold_cell_drive {estimate} {
     }
   }
   puts "delay cells on nets over $::hold_cell_span um: $swapped made $::hold_cell_driver again"
-  set_dont_use $::top_hold_cells
+  set_dont_use $::hold_cells
   if {$swapped} {
     estimate_parasitics $estimate
     repair_design

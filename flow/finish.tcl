@@ -4,7 +4,7 @@
 
 source flow/closing.tcl
 
-read_db $::env(OUT)/8_route.odb
+read_db $::env(OUT)/9_eco.odb
 set ::clock_tree_built 1
 read_main_mode
 read_hold_modes

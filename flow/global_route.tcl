@@ -32,14 +32,15 @@ global_route -start_incremental
 repair_test_strap
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set top [expr {[[ord::get_db_block] getName] eq "langur_aln"}]
-if {$top} {
-  unset_dont_use $top_hold_cells
-}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-if {$top} {
-  restore_hold_cell_drive -global_routing
-}
+restore_hold_cell_drive -global_routing
+
+# Hold cells on multiplexers that a late path shares take its setup slack,
+# and cells that made room for them moved; at the top the coefficient
+# registers then missed setup by 50 ps (run 14, section 2). Setup is
+# repaired once more, hold cells kept.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion.rpt
 check_placement -verbose

@@ -25,11 +25,18 @@ set top_clock_skew     40.0
 set setup_margin 15.0
 set hold_margin  15.0
 
-# The top's hold repair may use the library's delay cells, which give more
-# delay for their area than buffers. With the inverter trees the top's scan
-# and pass-through inputs wanted about 3,900 hold cells, and buffers alone
-# ran out of room in the south strip and the channels.
-set top_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The repair on the routed layout aims at what sign-off needs, with the few
+# ps that flat timing reads worse.
+set eco_hold_margin 5.0
+set eco_hold_cell   HB2xp67_ASAP7_75t_R
+set eco_hold_passes 3
+set eco_setup_guard 60.0
+
+# Hold repair may use the library's delay cells, which give about twice the
+# delay of a buffer of the same area. At the top, buffers alone ran out of
+# room in the south strip and the channels (run 13); in the partition, the
+# band inputs and the FIFO's capture paths took 1,500 buffers (run 14).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_cell_span   20.0
 set hold_cell_driver BUFx2_ASAP7_75t_R
 

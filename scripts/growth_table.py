@@ -21,6 +21,7 @@ NAME_KINDS = [
     (r"^test_clock_\w+$", "clock tree"),
     (r"^sram_clock_\w+$", "clock tree"),
     (r"^hold\d+$", "hold buffers and delay cells"),
+    (r"^eco_hold_\d+$", "hold buffers and delay cells"),
     (r"^(rebuffer|split)\d+$", "setup repair buffers"),
     (r"^remap\d+$", "setup repair, rebuilt logic"),
     (r"^(load_slew|max_length|max_cap|fanout|wire)\d+$", "electrical repair buffers"),

@@ -21,6 +21,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 check_clock_polarity {clk_core adc_clk}
 
+source flow/scan/restitch.tcl
+
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -34,9 +36,11 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Repair at both corners
 # -----------------------------------------------------------------------------
+# Hold waits for the global routes. On placement estimates a chain of hold
+# buffers read about 30 ps faster than routed, so the band inputs and the
+# FIFO's test paths were padded far past the margin (run 14, section 2).
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

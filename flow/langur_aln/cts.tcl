@@ -178,6 +178,8 @@ foreach port $top_mux_ports {
 insert_buffer -buffer_cell $top_root_buffer -load_pins [get_pins u_clk_ctrl.u_pt_tmux.u_mux/A1] \
   -buffer_name pt_clk_port_buffer -net_name pt_clk_port
 
+source flow/scan/restitch.tcl
+
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -210,11 +212,10 @@ foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/B2] {
 check_clock_polarity $clock_roots
 repair_test_strap
 read_main_mode
+# Hold waits for the global routes, where the estimates of long nets and of
+# chains of hold cells meet the routed figures (run 14, section 2).
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $top_hold_cells
-repair_timing -hold -hold_margin $hold_margin
-restore_hold_cell_drive -placement
 
 # -----------------------------------------------------------------------------
 # Test clock balance at the partitions

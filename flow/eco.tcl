@@ -1,0 +1,111 @@
+# =============================================================================
+# eco.tcl : hold and setup repair on the routed layout
+# =============================================================================
+
+source flow/closing.tcl
+
+read_db $::env(OUT)/8_route.odb
+set ::clock_tree_built 1
+read_main_mode
+read_hold_modes
+set_dont_use $dont_use
+
+set level [[ord::get_db_block] getName]
+lassign [split $signal_layers($level) -] low_layer high_layer
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Cells that stay
+# -----------------------------------------------------------------------------
+# clk_core_out's pair and the inverter in front of it were chosen for their
+# rise and fall delays, so the repair leaves them as they are.
+set pair_file flow/$level/clock_out_pair.tcl
+if {[file exists $pair_file]} {
+  source $pair_file
+  foreach name $clock_out_cells {
+    set_dont_touch [get_cells $name]
+  }
+  set feed [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
+  set_dont_touch [get_cells [[[$feed getFirstOutput] getInst] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# -----------------------------------------------------------------------------
+# The SRAM data inputs want about 50 ps of hold at FF, and on global routes
+# their setup left no room for it. The routed layout gains setup, so the few
+# ends that still miss hold are mended here, on extracted wires, with
+# buffers alone.
+set drc_report $::env(OUT)/reports/eco_drc.rpt
+file delete -force $drc_report
+repair_routed_timing -hold_margin $eco_hold_margin -setup_margin 0 \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -route_args "-bottom_routing_layer $low_layer -top_routing_layer $high_layer -droute_end_iter $route_iterations -output_drc $drc_report"
+
+# -----------------------------------------------------------------------------
+# Ends that the repair left
+# -----------------------------------------------------------------------------
+# The repair can leave an end that still misses hold (RSZ-0064), such as a
+# scan input's path into its chain's first register, whose buffers it counts
+# as done. Each such pin gets one delay cell of its own in front of it where
+# its setup has room for the cell, and the changed nets are routed again.
+set index 0
+for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set misses {}
+  foreach scene [lmap scene [sta::scenes] {get_name $scene}] {
+    foreach path [find_timing_paths -scene $scene -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string first / $end] >= 0} {
+        lappend misses $end
+      }
+    }
+  }
+  set misses [lsort -unique $misses]
+  puts "hold ends left, pass $pass: [llength $misses]"
+  if {[llength $misses] == 0} break
+  global_route -start_incremental
+  set added 0
+  foreach pin $misses {
+    set setup ""
+    foreach scene [lmap scene [sta::scenes] {get_name $scene}] {
+      foreach path [find_timing_paths -scene $scene -to [get_pins $pin] -path_delay max] {
+        set slack [get_property $path slack]
+        if {$setup eq "" || $slack < $setup} {
+          set setup $slack
+        }
+      }
+    }
+    if {$setup ne "" && $setup < $eco_setup_guard} {
+      puts [format "hold end %s left: setup slack %.1f ps leaves no room for a delay cell" $pin $setup]
+      continue
+    }
+    puts "delay cell eco_hold_$index in front of $pin"
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+    incr added
+  }
+  if {$added == 0} break
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $low_layer -top_routing_layer $high_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+}
+
+write_db  $::env(OUT)/9_eco.odb
+write_def $::env(OUT)/9_eco.def
+
+set violations 0
+if {[file exists $drc_report]} {
+  set text [read [open $drc_report]]
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "no violation found in the non-empty report $drc_report"
+  }
+}
+puts "router violations after the repair: $violations"
+if {$violations} {
+  error "$violations routing violations remain, see $drc_report"
+}
