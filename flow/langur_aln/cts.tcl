@@ -57,10 +57,11 @@ estimate_parasitics -placement
 # AXI status registers stand beside the partitions whose status they take,
 # along the west edge, and one leaf of the aclk tree gathered 19 of them over
 # 60 um, which routed to 88 ps at TT while the builder's estimate was 38 ps.
-# Its clusters are therefore kept to 30 um across. The test muxes stay
+# Its clusters are therefore kept to 35 um across; at 30 um the builder
+# stopped on later placements with CTS-0900 (run 14). The test muxes stay
 # single: the builder had copied pt_clk's twice, whose outputs the polarity
 # check does not start from, and the pin then met three cells unbuffered.
-set top_clock_cluster_span 30.0
+set top_clock_cluster_span 35.0
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $top_clock_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $top_clock_cluster_span -no_gate_clones
