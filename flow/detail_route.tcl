@@ -40,13 +40,15 @@ if {[file exists $pair_file]} {
     }
   }
   # The tree's inverter that feeds the pair alone may take a chosen cell too.
-  if {[info exists clock_out_leaf_cell]} {
-    set feed   [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
-    set driver [$feed getFirstOutput]
-    set loads  [expr {[llength [$feed getITerms]] - 1}]
-    if {$driver eq "NULL" || $loads != 1 || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
-      error "clock output pair: the net in front of the pair has no inverter of its own"
-    }
+  # A tree that gives the pair no inverter of its own keeps its leaf.
+  set feed   [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  set loads  [expr {[llength [$feed getITerms]] - 1}]
+  set own_leaf [expr {$driver ne "NULL" && $loads == 1 && [string match INV* [[[$driver getInst] getMaster] getName]]}]
+  if {[info exists clock_out_leaf_cell] && !$own_leaf} {
+    puts "clock output pair: the net in front of the pair has no inverter of its own, its leaf stays"
+  }
+  if {[info exists clock_out_leaf_cell] && $own_leaf} {
     set leaf [$driver getInst]
     if {[[$leaf getMaster] getName] ne $clock_out_leaf_cell} {
       set held [$leaf isDoNotTouch]

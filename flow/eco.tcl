@@ -35,10 +35,13 @@ if {[file exists $pair_file]} {
 # The SRAM data inputs want about 50 ps of hold at FF, and on global routes
 # their setup left no room for it. The routed layout gains setup, so the few
 # ends that still miss hold are mended here, on extracted wires, with
-# buffers alone.
+# buffers alone. Slew and load limits stay with sign-off's electrical
+# check: the layout's timer reads long resistive nets slower than sign-off's
+# (run 13), and on the routed top it buffered 182 nets for 403 pins and gave
+# up 29 ps of setup (run 14).
 set drc_report $::env(OUT)/reports/eco_drc.rpt
 file delete -force $drc_report
-repair_routed_timing -hold_margin $eco_hold_margin -setup_margin 0 \
+repair_routed_timing -skip_design -hold_margin $eco_hold_margin -setup_margin 0 \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer $low_layer -top_routing_layer $high_layer -droute_end_iter $route_iterations -output_drc $drc_report"
 

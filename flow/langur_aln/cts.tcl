@@ -145,6 +145,39 @@ foreach item $sram_clocks {
           [$best getName] $place [expr {$best_distance / double($dbu)}]]
 }
 
+# -----------------------------------------------------------------------------
+# clk_core_out's own leaf
+# -----------------------------------------------------------------------------
+# The pair's cells and the inverter in front of it are chosen together for
+# their rise and fall delays, which needs an inverter that drives the pair
+# alone. Where the builder hangs the pair on a leaf of registers, the pair
+# gets an inverter of its own beside it, a copy of that leaf fed from the
+# leaf's input, so the clock's polarity stays.
+set pair_input [[$block findInst [lindex $clock_out_cells 0]] findITerm A]
+set shared_leaf [[[$pair_input getNet] getFirstOutput] getInst]
+if {![string match INV* [[$shared_leaf getMaster] getName]]} {
+  error "clk_core_out's pair hangs on [$shared_leaf getName], which is no inverter"
+}
+if {[llength [[$pair_input getNet] getITerms]] > 2} {
+  set own_leaf [odb::dbInst_create $block [$shared_leaf getMaster] clock_out_leaf]
+  set own_net  [odb::dbNet_create $block clock_out_leaf_net]
+  $own_net setSigType CLOCK
+  [$own_leaf findITerm A] connect [[$shared_leaf findITerm A] getNet]
+  [$own_leaf findITerm Y] connect $own_net
+  set pair_first [$block findInst [lindex $clock_out_cells 0]]
+  set held [$pair_first isDoNotTouch]
+  $pair_first setDoNotTouch 0
+  $pair_input disconnect
+  $pair_input connect $own_net
+  $pair_first setDoNotTouch $held
+  lassign [[$block findInst [lindex $clock_out_cells 0]] getLocation] pair_x pair_y
+  $own_leaf setLocation [expr {$pair_x - [[$own_leaf getMaster] getWidth]}] $pair_y
+  $own_leaf setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  puts "clk_core_out's pair: inverter clock_out_leaf of its own, fed beside [$shared_leaf getName]"
+}
+
 # Each ungated SRAM clock pin gets a buffer of its own, because its load
 # alone slowed the leaf's edge at the registers beside it past the slew
 # limit. A gate drives its pin alone.
@@ -179,8 +212,6 @@ foreach port $top_mux_ports {
 insert_buffer -buffer_cell $top_root_buffer -load_pins [get_pins u_clk_ctrl.u_pt_tmux.u_mux/A1] \
   -buffer_name pt_clk_port_buffer -net_name pt_clk_port
 
-source flow/scan/restitch.tcl
-
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -213,10 +244,16 @@ foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/B2] {
 check_clock_polarity $clock_roots
 repair_test_strap
 read_main_mode
-# Hold waits for the global routes, where the estimates of long nets and of
-# chains of hold cells meet the routed figures (run 14, section 2).
+# The top keeps its chains stitched by location and repairs hold here too.
+# Reordered chains and hold repaired on global routes alone, as in the
+# partition, left the top's global route over its tracks in the west margin
+# beside band 0, and without the reordering its rows had no room for the
+# hold cells on global routes (run 14, section 4).
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+restore_hold_cell_drive -placement
 
 # -----------------------------------------------------------------------------
 # Test clock balance at the partitions
