@@ -100,29 +100,31 @@ reset of the core domain. In scan_shift it carries scan_clk.
 
 Every clock tree of the block is built of inverters, so that the unequal rise
 and fall delays of its stages cancel. On the routed netlist with delays (run
-13), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
+14), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
 high and 0.667 ns low, the steady pulses at ``clk_core_out`` are the
 following, cut down to whole picoseconds.
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.444 / 0.444                   0.666 / 0.666
-FF      0.445 / 0.443                   0.668 / 0.664
+SS      0.443 / 0.445                   0.665 / 0.667
+FF      0.441 / 0.447                   0.664 / 0.668
 ======  ==============================  ==============================
 
-No pulse during a rate switch is shorter than these. The low pulse at FF is
-443.97 ps, 0.03 ps short of the 0.444 ns that this block's own run asks of
-it. A later layout with the tree's last inverter chosen with the pair keeps
-0.444 ns high and low at both corners (run 13, section 7); it has not been
-released. The reconstruction block's registers on ``clk_core_out`` must accept these
-pulses, with its own tree's distortion on top, in their minimum pulse
-width.
+No pulse during a rate switch is shorter than these. The high pulse is 0.6
+ps (SS) and 2.7 ps (FF) short of the 0.444 ns that this block's own run
+asks of it, and no choice of the output stage's cells on this tree met it
+(run 14, section 4). The reconstruction block's registers on
+``clk_core_out`` must accept these pulses, with its own tree's distortion
+on top, in their minimum pulse width.
 
 The rising edge reaches the pin after the following delays from the
 clk_fast pin, beside the clock pins of the east port registers, which sit in
 the partitions and launch ``aln_data_b`` and ``aln_valid_b`` (run 13, one
-corner at a time, without derates).
+corner at a time, without derates). In release 1.4 the pin's rising edge
+comes 373.3 ps (SS) and 218.7 ps (FF) after the clk_fast pin, by the SDF's
+exact delays, since the pair now has an inverter of its own; the
+registers' figures were not taken again.
 
 =============================  ==============  ==============
 Point                          SS (ps)         FF (ps)

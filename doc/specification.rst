@@ -545,10 +545,20 @@ all edges with derates rose from 41.6 to 46.9 ps.
 The top's trees are deeper than the buffer trees were, about twice as many
 stages, and the builder balances the gated branches with chains of small
 inverters. The spread between registers behind different gates therefore
-grew, and with it the hold repair on short paths between them, mostly scan
-inputs in the south strip and the pass-through inputs. The top's hold repair
-may use the library's delay cells (HB1xp67 to HB4xp67, RVT) as well as
-buffers, since buffers alone found no more room in the rows there.
+grew, and with it the hold repair on short paths between them. In the
+partition three steps keep that repair small (run 14). Its scan chains are
+reordered along the built tree (section 5), so that a shift hop rarely joins
+two gates. Its hold is repaired on global routes only, because placement
+estimates read chains of hold cells up to 30 ps faster than the routed
+layout does. Hold repair at both levels may use the library's delay cells
+(HB1xp67 to HB4xp67, RVT), which give about twice the delay of a buffer of
+the same area, except on nets over 20 um. The top keeps its chains stitched
+by location and repairs hold after the tree as well as on global routes:
+with the partition's two steps its global route ran out of tracks in the
+west margin beside band 0. At both levels setup is repaired again after
+hold on global routes, and the few ends that still miss hold after the
+detailed route are repaired on the extracted layout with buffers, and an
+end that this leaves gets a delay cell where its setup has room.
 
 3 Sizes and margins
 ===================
@@ -739,7 +749,17 @@ release 1.2 took about 2,300 cells from the top's synthesis (the feedback
 muxes of the gated banks), so the derivation
 gives the narrower partition and die above, and the channel between bands 0
 and 1 was widened to 5.4 um (section 4.4; run 11). The layout of release 1.2
-measures 59.1% in the partition and 55.0% at the top (run 12).
+measures 59.1% in the partition and 55.0% at the top (run 12), and that of
+release 1.3 60.4% and 55.6% (run 13). Release 1.4 reorders the partition's
+scan chains along the built tree and repairs its hold on global routes with
+delay cells (section 2.6), which brings the partition's growth from 9.7% to
+6.3% against the scan netlist; its layout measures 58.6% and the top's
+55.2% (run 14). The same steps took the top's growth to about 29% on one
+layout, and with that figure the derivation gives a partition of 169.452 um
+and a die of 174.582 x 261.900 um, within both outline goals. On that
+outline, and with those steps on the outline above, the top's global route
+ran out of tracks in the west margin beside band 0, so the outline above
+stands and the top keeps release 1.3's steps and a growth of 32.9%.
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
@@ -796,20 +816,20 @@ SRAM at its view's power plus its fixed figure (3 mW per 64x64 and 2 mW per
 256x32 macro). Release 1.1 drew 135.7 mW. Release 1.2 gates the clocks by the
 plan of section 2.5, with the goal of at most 122.1 mW, 10% less, and release
 1.3 builds the clock trees of inverters (section 2.6). The figures of runs 12
-and 13, on the released layouts, are below, in mW.
+to 14, on the released layouts, are below, in mW.
 
-==========================================  ===========  ===========  ===========
-Part                                        Release 1.1  Release 1.2  Release 1.3
-==========================================  ===========  ===========  ===========
-Partition (one of four)                     17.12        17.65        17.85
-Partition's clock                           2.45         3.01         2.78
-Top's own logic                             20.16        15.13        15.51
-Top's own clock                             4.63         3.50         4.08
-SRAMs, views' power                         31.04        3.44         3.44
-SRAMs, fixed figures                        16.00        16.00        16.00
-Whole block                                 135.69       105.17       106.33
-Whole block, SRAMs at fixed figures alone   104.65       101.73       102.89
-==========================================  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========
+Part                                        Release 1.1  Release 1.2  Release 1.3  Release 1.4
+==========================================  ===========  ===========  ===========  ===========
+Partition (one of four)                     17.12        17.65        17.85        17.17
+Partition's clock                           2.45         3.01         2.78         2.76
+Top's own logic                             20.16        15.13        15.51        14.61
+Top's own clock                             4.63         3.50         4.08         4.27
+SRAMs, views' power                         31.04        3.44         3.44         3.43
+SRAMs, fixed figures                        16.00        16.00        16.00        16.00
+Whole block                                 135.69       105.17       106.33       102.71
+Whole block, SRAMs at fixed figures alone   104.65       101.73       102.89       99.28
+==========================================  ===========  ===========  ===========  ===========
 
 The goal is met. Most of the saving of release 1.2 is the SRAM views'
 clock-pin power, which the SRAM clock gates stop between accesses; the fixed
@@ -818,8 +838,17 @@ than release 1.2. The partition's clock draws 0.23 mW less, since its leaves
 are no longer sized up for one fast gated branch (run 13, section 4), but the
 deeper inverter tree spreads the registers' clocks further, and about 1,000
 more hold buffers add 0.24 mW of combinational power. Its registers draw
-0.19 mW more, which was not traced further. The top's tree has about twice the cells of the buffer tree and draws
-0.58 mW more.
+0.19 mW more (8.15 against 8.34 mW, the same 4,986 registers and the same
+activity). Repair on global routes sized 855 of them anew, mostly up
+(SDFHx4 from 36 to 250, SDFHx2 from 648 to 908), which adds 0.23 mW of
+internal power; the inverter tree's slower clock edges at the registers
+(22 against 17 ps) save 0.05 mW, since the flip-flops' clock-pin energy is
+lowest between 20 and 40 ps, and the loads on their outputs add 0.01 mW
+(run 14, section 3). The top's tree has about twice the cells of the buffer tree and draws
+0.58 mW more. Release 1.4 draws 3.4% less than release 1.3. The partition's
+combinational power fell by 0.46 mW with its hold cells (1,479 against
+2,725) and its registers' by 0.20 mW, and the top's own logic by 0.90 mW,
+while the top's tree, with clusters up to 35 um across, draws 0.19 mW more.
 
 4 Floorplan
 ===========
@@ -965,7 +994,12 @@ shift (section 2.5). The gates' latches are not scanned; in capture each gate
 follows its functional enable, which scan flip-flops drive. Each partition has four chains and
 the top two, so the top has 18 scan inputs and 18 scan outputs, declared in the
 RTL. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through the
-top. They are stitched by location after the first global placement.
+top. They are stitched by location after the first global placement. In
+the partition, once the clock trees are built, each run of a chain between
+its scan input, a lockup latch and its scan output keeps its cells and its
+first and last cell, and takes the others gate by gate and leaf by leaf,
+nearest first, so that a shift hop seldom joins registers behind different
+clock gates. The top's two chains keep the order of their stitching.
 
 In scan_shift all domains run on scan_clk, but each through its test mux and
 tree, and the trees of different domains are not balanced against each other. A

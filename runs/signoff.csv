@@ -1,31 +1,31 @@
 name,figure,value
 aln_band,bench_samples_per_cycle,4
 aln_band,bench_update_cycles,506
-aln_band,cell_area_um2,4542.11
+aln_band,cell_area_um2,4401.1
 aln_band,core_area_um2,7514.97
 aln_band,die_area_um2,7745.62
 aln_band,excepted_endpoints,465
 aln_band,exceptions,15
-aln_band,hold_slack_ns,0.010068
+aln_band,hold_slack_ns,0.002993
 aln_band,max_delays_ns,7.2222
 aln_band,period_ns,0.8889
-aln_band,power_mw,17.8464
-aln_band,setup_slack_ns,0.015468
+aln_band,power_mw,17.1679
+aln_band,setup_slack_ns,0.011408
 aln_band,synth_cells,25913
 aln_band,timed_endpoints,29913
-aln_band,wire_length_um,92948.9
+aln_band,wire_length_um,93766.9
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,6094.89
+langur_aln,cell_area_um2,6028.47
 langur_aln,core_area_um2,44883.1
 langur_aln,die_area_um2,45351.4
 langur_aln,excepted_endpoints,1134
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.012014
+langur_aln,hold_slack_ns,0.013069
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,106.33
-langur_aln,setup_slack_ns,0.023896
-langur_aln,synth_cells,25736
+langur_aln,power_mw,102.712
+langur_aln,setup_slack_ns,0.058287
+langur_aln,synth_cells,25638
 langur_aln,timed_endpoints,44068
-langur_aln,wire_length_um,420353
+langur_aln,wire_length_um,405460
