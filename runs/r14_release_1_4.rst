@@ -262,13 +262,13 @@ SDF's exact delays (4.8 and 0.7 ps in run 13, 5.3 ps at SS here), is 4.8 to
 stay, with the leaf of their own. Over all 972 combinations the fall led
 the rise at FF by at least 1.29 ps by the ranking's timer. On the routed
 netlist with SDF delays ``clk_core_out`` keeps 0.443/0.445 ns at SS and
-0.441/0.447 ns at FF (the clean checkout's run of section 6), a miss of the
+0.441/0.447 ns at FF (the clean checkout's run of section 5), a miss of the
 project's own run at both corners, while the mux output keeps 0.444 ns,
 output resumes 48 cycles after each switch and no FIFO overflows. The
 shortest static pulse at a flip-flop's clock pin is 436.8 ps at SS and
 439.9 ps at FF (run 13: 434.9 and 440.3 ps).
 
-``make growth-table`` on the clean checkout's layouts (section 6) gives the
+``make growth-table`` on the clean checkout's layouts (section 5) gives the
 growth below, in um2, against release 1.3's of section 1.
 
 ==============================  =========  =========  =========  =========
@@ -297,7 +297,45 @@ Whole block                                 106.33       102.71
 Whole block, SRAMs at fixed figures alone   102.89       99.28
 ==========================================  ===========  ===========
 
-5 Open
+5 Release run
+=============
+
+From a clean checkout of commit 13a1344, built with ``make THREADS=5
+views-band`` and ``make THREADS=6 route views`` in 9 minutes, both final
+DEF files equal the work tree's byte for byte. On that build the commands
+below ran; commit b88548e, which adds the records of run 14 and changes no
+input of the layouts, was then checked out beside the locked limits for the
+release bars of sign-off.
+
+================================================  ==========================================
+Command                                           Verdict
+================================================  ==========================================
+``make own-checks``                               every check passes but the utilization
+                                                  targets (58.6% and 55.2%)
+``make rate-switch-sdf``                          fails at SS and FF on ``clk_core_out``
+                                                  (0.443 and 0.441 ns high); mux output
+                                                  0.444 ns, 48 cycles, no overflow
+``make growth-table``                             the tables of section 4
+``make instance-count``                           155,546 logic cells and six SRAMs
+``make signoff-band SIGNOFF_FLAGS=--release``     SIGNOFF PASS, 28 checks
+``make signoff-top SIGNOFF_FLAGS=--release``      SIGNOFF PASS, 30 checks
+``make handoff``                                  see below
+================================================  ==========================================
+
+The build folder of that run was lost with its machine before ``make
+handoff`` had finished. The layouts were built again on a new machine from
+a clean checkout of b88548e, with the same commands and thread counts, in 7
+minutes. Their figures equal the first build's: 4,401.1 and 6,028.5 um2 of
+cells, 58.6% and 55.2% by the own floorplan check, 155,546 logic cells by
+``make instance-count``, the same growth table, and the same pulses in
+``make rate-switch-sdf`` (high pulse of ``clk_core_out`` 443.437 ps at SS
+and 441.307 ps at FF, from the SDF's delays). On that build ``make
+handoff`` passed (both levels' constraints read back, all 16 figures agree
+at each level), ``make own-checks`` gave the verdict of the table, and
+``make signoff-band SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with 28
+checks and the figures of run 61.
+
+6 Open
 ======
 
 * ``clk_core_out``'s pulses in the rate switch run miss 0.444 ns on the new

@@ -19,17 +19,19 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.4 is the commit that adds run 14's records (see the runs table in
-[runs/runs.rst](runs/runs.rst)); its layouts are those of commit 13a1344,
-which no later commit changes. From a clean checkout of 13a1344 built with
-`make THREADS=5 views-band` and `make THREADS=6 route views` (the layouts
-repeat exactly only at these thread counts), both final DEF files equal the
-work tree's byte for byte, and on that build every one of the project's own
-checks but the utilization targets passed. In the work tree, `make
-signoff-band` and `make signoff-top` with `SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT
-and FF. The run of the release bars on the clean checkout is recorded in run
-14, section 6. Release 1.3 (commit 33d68d6) gives the column before.
+Release 1.4 is commit b88548e; its layouts are those of commit 13a1344,
+which no later commit changes. From a clean checkout built with `make
+THREADS=5 views-band` and `make THREADS=6 route views` (the layouts repeat
+exactly only at these thread counts, and both final DEF files equal the
+work tree's byte for byte), `make signoff-band` and `make signoff-top` with
+`SIGNOFF_FLAGS=--release`, on b88548e beside the locked limits, gave SIGNOFF
+PASS for `aln_band` and `langur_aln` in all three modes at SS, TT and FF.
+Every one of the project's own checks passed but the utilization targets,
+`make rate-switch-sdf` failed on `clk_core_out` alone, and `make
+growth-table` and `make instance-count` followed on the same build. `make
+handoff` passed on a second build of b88548e, made the same way on a new
+machine, whose figures equal the first's (run 14, section 5, in
+[runs/runs.rst](runs/runs.rst)). The figures below come from those builds. Release 1.3 (commit 33d68d6) gives the column before.
 
 Release 1.4 accounts for the layouts' growth beyond the outline's plan.
 `make growth-table` sorts every cell that the layout added by kind, and
