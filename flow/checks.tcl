@@ -139,6 +139,22 @@ proc check_macros {} {
 # them from its clock's root: register and SRAM clock pins, clock gates,
 # partition pins and output ports. The walk goes through buffers, inverters
 # and the gates' clock pins, and stops at any other cell.
+# A NAND or NOR gate whose signal inputs all sit on one net acts as an
+# inverter in a clock path (clk_core_out's chain uses one).
+proc tied_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return 0
+      }
+      lappend nets [$net getName]
+    }
+  }
+  return [expr {[llength $nets] > 1 && [llength [lsort -unique $nets]] == 1}]
+}
+
 proc clock_sink_parities {net} {
   set sinks {}
   set queue [list [list $net 0]]
@@ -157,7 +173,7 @@ proc clock_sink_parities {net} {
       if {![$iterm isInputSignal]} continue
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^INV} $master]} {
+      if {[regexp {^INV} $master] || [regexp {^(NAND|NOR)[23]x} $master] && [tied_inputs $inst]} {
         set step 1
       } elseif {[regexp {^(BUF|HB)} $master]} {
         set step 0

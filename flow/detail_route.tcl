@@ -19,25 +19,74 @@ lassign [split $signal_layers($level) -] low_layer high_layer
 # -----------------------------------------------------------------------------
 # The pair takes the cells chosen for their rise and fall delays on a routed
 # layout of the same tree, since a new synthesis would rebuild the tree that
-# they were chosen against. Only the two cells move if they have to.
+# they were chosen against. Only the chain's cells move if they have to.
+#
+# A cell of the chain takes its chosen cell in place. An inverter takes
+# another inverter's; a NAND or NOR gate stands in for one with all its
+# inputs on the inverter's input net, and is made anew in its place.
+proc clock_out_set_cell {inst cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock output pair: no cell $cell"
+  }
+  if {[[$inst getMaster] getName] eq $cell} {
+    return 0
+  }
+  if {![regexp {^(INV|NAND[23]|NOR[23])x} $cell]} {
+    error "clock output pair: $cell stands in for no inverter"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[string match INV* $cell] && [string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    return 1
+  }
+  set block [ord::get_db_block]
+  set name  [$inst getName]
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set inst [clock_out_make $name $cell $input_net $output_net $x $y]
+  $inst setOrient $orient
+  $inst setDoNotTouch $held
+  return 1
+}
+
+# A cell of the chain made at x, y, its inputs all on one net.
+proc clock_out_make {name cell input_net output_net x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst   [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $input_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $output_net
+    }
+  }
+  global_connect
+  return $inst
+}
+
 set pair_file flow/$level/clock_out_pair.tcl
 if {[file exists $pair_file]} {
   source $pair_file
   set block [ord::get_db_block]
   set swapped 0
+  global_route -start_incremental
   foreach name $clock_out_cells cell $clock_out_pair {
-    set inst   [$block findInst $name]
-    set master [[ord::get_db] findMaster $cell]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "clock output pair: no instance $name or cell $cell"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock output pair: no instance $name"
     }
-    if {[[$inst getMaster] getName] ne $cell} {
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $master
-      $inst setDoNotTouch $held
-      incr swapped
-    }
+    incr swapped [clock_out_set_cell $inst $cell]
   }
   # The tree's inverter that feeds the pair alone may take a chosen cell too.
   # A tree that gives the pair no inverter of its own keeps its leaf.
@@ -49,15 +98,36 @@ if {[file exists $pair_file]} {
     puts "clock output pair: the net in front of the pair has no inverter of its own, its leaf stays"
   }
   if {[info exists clock_out_leaf_cell] && $own_leaf} {
-    set leaf [$driver getInst]
-    if {[[$leaf getMaster] getName] ne $clock_out_leaf_cell} {
-      set held [$leaf isDoNotTouch]
-      $leaf setDoNotTouch 0
-      $leaf swapMaster [[ord::get_db] findMaster $clock_out_leaf_cell]
-      $leaf setDoNotTouch $held
+    set leaf_name [[$driver getInst] getName]
+    # The tree inverter in front of that leaf drives other leaves too, and
+    # its load skews its rise and fall unequally at the two corners: on the
+    # tree of release 1.4 it moved the fall against the rise by 3.2 ps at SS
+    # and 1.0 ps at FF, which left no choice of the three cells behind it
+    # within the pulse window at FF (run 15). With a chosen feed the leaf
+    # gets a feeding cell of its own, fed from that inverter's input and
+    # placed beside it, so that the clock's polarity and the number of
+    # stages stay. Its nets are routed globally here, and the tree before it
+    # stays as built.
+    if {[info exists clock_out_feed_cell]} {
+      set leaf_input [[$block findInst $leaf_name] findITerm A]
+      set shared_feed [[[$leaf_input getNet] getFirstOutput] getInst]
+      if {![string match INV* [[$shared_feed getMaster] getName]]} {
+        error "clock output pair: $leaf_name hangs on [$shared_feed getName], which is no inverter"
+      }
+      set feed_net [odb::dbNet_create $block clock_out_feed_net]
+      $feed_net setSigType CLOCK
+      lassign [$shared_feed getLocation] feed_x feed_y
+      clock_out_make clock_out_feed $clock_out_feed_cell [[$shared_feed findITerm A] getNet] $feed_net \
+        [expr {$feed_x + [[$shared_feed getMaster] getWidth]}] $feed_y
+      $leaf_input disconnect
+      $leaf_input connect $feed_net
+      lappend clock_out_cells clock_out_feed
       incr swapped
+      puts "clock output pair: clock_out_feed of its own ($clock_out_feed_cell), beside [$shared_feed getName]"
     }
-    puts "clock output pair: [$leaf getName] in front of it ([[$leaf getMaster] getName])"
+    incr swapped [clock_out_set_cell [$driver getInst] $clock_out_leaf_cell]
+    lappend clock_out_cells $leaf_name
+    puts "clock output pair: $leaf_name in front of it ([[[$block findInst $leaf_name] getMaster] getName])"
   }
   if {$swapped} {
     foreach name $clock_out_cells {
@@ -69,6 +139,7 @@ if {[file exists $pair_file]} {
     }
     check_placement -verbose
   }
+  global_route -end_incremental
   foreach name $clock_out_cells {
     set inst [$block findInst $name]
     set dbu  [$block getDbUnitsPerMicron]

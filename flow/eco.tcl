@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Cells that stay
 # -----------------------------------------------------------------------------
-# clk_core_out's pair and the inverter in front of it were chosen for their
+# clk_core_out's pair and the two inverters in front of it were chosen for their
 # rise and fall delays, so the repair leaves them as they are.
 set pair_file flow/$level/clock_out_pair.tcl
 if {[file exists $pair_file]} {
@@ -27,6 +27,9 @@ if {[file exists $pair_file]} {
   }
   set feed [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
   set_dont_touch [get_cells [[[$feed getFirstOutput] getInst] getName]]
+  if {[$block findInst clock_out_feed] ne "NULL"} {
+    set_dont_touch [get_cells clock_out_feed]
+  }
 }
 
 # -----------------------------------------------------------------------------
