@@ -122,3 +122,45 @@ $(CLOCK_OUT_WORK)/arrivals_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.sp
 clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_FF.txt scripts/clock_mux_choice.py
 	python3 scripts/clock_mux_choice.py --label clock_out_choice --exact --pins-file $(CLOCK_OUT_WORK)/arrivals_SS.txt.path \
 	  --arrivals $(filter %.txt,$^) | tee $(CLOCK_OUT_WORK)/ranking.txt
+
+# -----------------------------------------------------------------------------
+# Choice of clk_core_out's chain
+# -----------------------------------------------------------------------------
+# Every combination of cells for clk_core_out's own feeding inverter, its
+# leaf (an inverter, or a NAND or NOR gate with tied inputs) and the pair,
+# swapped in place on the routed top, timed at SS and FF from the tree
+# inverter in front of the chain, and ranked by the pulses left at
+# clk_core_out against the held cells' exact pulses from the SDF. One timer
+# session runs for each feed cell, all of a corner side by side. The chosen
+# cells go into flow/langur_aln/clock_out_pair.tcl.
+CHAIN_FEEDS   = $(foreach size,x1 x2 x3 x4 x6 x8,$(foreach vt,R SL,INV$(size)_ASAP7_75t_$(vt)))
+CHAIN_LEAFS   = $(foreach cell,NOR2x1 NOR2x2 NAND2x1 NAND2x2,$(foreach vt,R L SL,$(cell)_ASAP7_75t_$(vt)))
+CHAIN_FIRSTS  = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL \
+                INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_L
+CHAIN_SECONDS = INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R
+CHAIN_WORK    = $(BUILD)/checks/clock_out_chain
+CHAIN_TIMER   = openroad -no_init -no_splash -threads 1 -exit scripts/clock_out_chain.tcl
+
+.PHONY: clock-out-chain-choice
+
+$(CHAIN_WORK)/clock_path_%.txt: $(RATE_SWITCH_WORK)/langur_aln_%.sdf scripts/clock_path_sdf.py
+	mkdir -p $(@D)
+	$(CLOCK_PATH) --sdf $< --pick $(RATE_SWITCH_PICK_$*) --label $* > $@ || { cat $@; exit 1; }
+
+$(CHAIN_WORK)/delays_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/clock_out_chain.tcl flow/settings.tcl
+	mkdir -p $(@D)/$*
+	@status=0; pids=""; \
+	for feed in $(CHAIN_FEEDS); do \
+	  $(SDF_INPUTS) CORNER=$* OUT=$(@D)/$*/$$feed.txt FEEDS=$$feed LEAFS="$(CHAIN_LEAFS)" FIRSTS="$(CHAIN_FIRSTS)" \
+	    SECONDS="$(CHAIN_SECONDS)" $(CHAIN_TIMER) > $(@D)/$*/$$feed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for feed in $(CHAIN_FEEDS); do \
+	  grep -q '^clock_out_chain: PASS' $(@D)/$*/$$feed.log || { tail -n 3 $(@D)/$*/$$feed.log; status=1; }; \
+	done; \
+	test $$status = 0 && cat $(foreach feed,$(CHAIN_FEEDS),$(@D)/$*/$(feed).txt) > $@
+
+clock-out-chain-choice: $(CHAIN_WORK)/delays_SS.txt $(CHAIN_WORK)/delays_FF.txt \
+                        $(CHAIN_WORK)/clock_path_SS.txt $(CHAIN_WORK)/clock_path_FF.txt scripts/clock_out_chain_rank.py
+	python3 scripts/clock_out_chain_rank.py --delays $(CHAIN_WORK)/delays_SS.txt $(CHAIN_WORK)/delays_FF.txt \
+	  --exact $(CHAIN_WORK)/clock_path_SS.txt $(CHAIN_WORK)/clock_path_FF.txt | tee $(CHAIN_WORK)/ranking.txt
