@@ -20,7 +20,7 @@ NAME_KINDS = [
     (r"^pt_clk_port_buffer\d+$", "clock tree"),
     (r"^test_clock_\w+$", "clock tree"),
     (r"^sram_clock_\w+$", "clock tree"),
-    (r"^clock_out_leaf$", "clock tree"),
+    (r"^clock_out_(leaf|feed)$", "clock tree"),
     (r"^hold\d+$", "hold buffers and delay cells"),
     (r"^eco_hold_\d+$", "hold buffers and delay cells"),
     (r"^(rebuffer|split)\d+$", "setup repair buffers"),
