@@ -416,9 +416,12 @@ share or the clock power room, and it found that no port buffer stands on
        rate switch run now takes the SDF's delays unrounded. No pair kept
        both corners within the window on the release layout, whose
        ``clk_core_out`` low pulse at FF is 0.03 ps short (listed). With the
-       feeding tree inverter chosen too, a later layout meets at both.
+       feeding tree inverter chosen too, a later layout meets at both. On
+       the tree of release 1.4 none did; release 1.4.1 gives the leaf a
+       feeding inverter of its own and a NOR gate with tied inputs, and
+       meets at both corners (run r15).
      - ``make rate-switch-sdf`` at SS and FF on the layout that carries the
-       pair (run r13)
+       pair (runs r13 and r15)
    * - T3
      - The integration notes let the neighbours rely on the high pulses that
        the buffers' slow fall stretched (0.451 ns on ``clk_core_out`` and

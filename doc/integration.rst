@@ -93,8 +93,9 @@ reset in place of its acknowledge, and the band restarts when its reset ends.
 ----------------
 
 ``clk_core_out`` is generated from the root of the core tree and leaves the
-block as a leaf of that tree, balanced with the core registers, through two
-inverters beside its east pin. It carries clk_fast or clk_slow as the mux
+block as a leaf of that tree, balanced with the core registers: a feeding
+inverter of its own beside the last tree inverter, a NOR gate with tied
+inputs as its leaf, and two inverters beside its east pin. It carries clk_fast or clk_slow as the mux
 selects, stops briefly while the mux changes over, and keeps running through a
 reset of the core domain. In scan_shift it carries scan_clk.
 
@@ -102,28 +103,27 @@ Every clock tree of the block is built of inverters, so that the unequal rise
 and fall delays of its stages cancel. On the routed netlist with delays (run
 14), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
 high and 0.667 ns low, the steady pulses at ``clk_core_out`` are the
-following, cut down to whole picoseconds.
+following in release 1.4.1, cut down to whole picoseconds (run 15).
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.443 / 0.445                   0.665 / 0.667
-FF      0.441 / 0.447                   0.664 / 0.668
+SS      0.444 / 0.444                   0.666 / 0.666
+FF      0.444 / 0.444                   0.667 / 0.665
 ======  ==============================  ==============================
 
-No pulse during a rate switch is shorter than these. The high pulse is 0.6
-ps (SS) and 2.7 ps (FF) short of the 0.444 ns that this block's own run
-asks of it, and no choice of the output stage's cells on this tree met it
-(run 14, section 4). The reconstruction block's registers on
+No pulse during a rate switch is shorter than these. The chain's cells were
+chosen so that the fall trails the rise by 0 to 1 ps at both corners
+(run 15, section 3). The reconstruction block's registers on
 ``clk_core_out`` must accept these pulses, with its own tree's distortion
 on top, in their minimum pulse width.
 
 The rising edge reaches the pin after the following delays from the
 clk_fast pin, beside the clock pins of the east port registers, which sit in
 the partitions and launch ``aln_data_b`` and ``aln_valid_b`` (run 13, one
-corner at a time, without derates). In release 1.4 the pin's rising edge
-comes 373.3 ps (SS) and 218.7 ps (FF) after the clk_fast pin, by the SDF's
-exact delays, since the pair now has an inverter of its own; the
+corner at a time, without derates). In release 1.4.1 the pin's rising
+edge comes 379.4 ps (SS) and 219.4 ps (FF) after the clk_fast pin, by the
+SDF's exact delays through the leaf's first input (run 15, section 3); the
 registers' figures were not taken again.
 
 =============================  ==============  ==============

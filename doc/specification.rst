@@ -848,7 +848,11 @@ lowest between 20 and 40 ps, and the loads on their outputs add 0.01 mW
 0.58 mW more. Release 1.4 draws 3.4% less than release 1.3. The partition's
 combinational power fell by 0.46 mW with its hold cells (1,479 against
 2,725) and its registers' by 0.20 mW, and the top's own logic by 0.90 mW,
-while the top's tree, with clusters up to 35 um across, draws 0.19 mW more.
+while the top's tree, with clusters up to 35 um across, draws 0.19 mW more. Release 1.4.1
+changes only the chain in front of ``clk_core_out`` (integration notes,
+section 2.4; run 15): the whole block draws 102.83 mW
+and 99.40 mW with the SRAMs at their fixed figures alone, 0.12 mW more
+than release 1.4, the top's own logic 14.72 mW and its clock 4.28 mW.
 
 4 Floorplan
 ===========

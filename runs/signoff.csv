@@ -16,16 +16,16 @@ aln_band,timed_endpoints,29913
 aln_band,wire_length_um,93766.9
 langur_aln,bench_samples_per_cycle,4
 langur_aln,bench_update_cycles,506
-langur_aln,cell_area_um2,6028.47
+langur_aln,cell_area_um2,6028.82
 langur_aln,core_area_um2,44883.1
 langur_aln,die_area_um2,45351.4
 langur_aln,excepted_endpoints,1134
 langur_aln,exceptions,23
-langur_aln,hold_slack_ns,0.013069
+langur_aln,hold_slack_ns,0.014093
 langur_aln,max_delays_ns,8.2222
 langur_aln,period_ns,0.8889
-langur_aln,power_mw,102.712
-langur_aln,setup_slack_ns,0.058287
+langur_aln,power_mw,102.83
+langur_aln,setup_slack_ns,0.058686
 langur_aln,synth_cells,25638
 langur_aln,timed_endpoints,44068
-langur_aln,wire_length_um,405460
+langur_aln,wire_length_um,406367

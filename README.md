@@ -19,19 +19,23 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.4 is commit b88548e; its layouts are those of commit 13a1344,
-which no later commit changes. From a clean checkout built with `make
-THREADS=5 views-band` and `make THREADS=6 route views` (the layouts repeat
-exactly only at these thread counts, and both final DEF files equal the
-work tree's byte for byte), `make signoff-band` and `make signoff-top` with
-`SIGNOFF_FLAGS=--release`, on b88548e beside the locked limits, gave SIGNOFF
-PASS for `aln_band` and `langur_aln` in all three modes at SS, TT and FF.
-Every one of the project's own checks passed but the utilization targets,
-`make rate-switch-sdf` failed on `clk_core_out` alone, and `make
-growth-table` and `make instance-count` followed on the same build. `make
-handoff` passed on a second build of b88548e, made the same way on a new
-machine, whose figures equal the first's (run 14, section 5, in
-[runs/runs.rst](runs/runs.rst)). The figures below come from those builds. Release 1.3 (commit 33d68d6) gives the column before.
+Release 1.4.1 is the commit that adds run 15's records. It changes release 1.4 (commit b88548e)
+in one place: the chain in front of `clk_core_out`, which now has a feeding
+inverter of its own and a NOR gate with tied inputs as its leaf, so that
+the pin keeps 0.444 ns high and low at SS and FF in the rate switch run
+(run 15 in [runs/runs.rst](runs/runs.rst)). The change is made in the
+detailed route stage, on release 1.4's tree, placement and global routes,
+and the partition's layout is release 1.4's. From a clean checkout built
+with `make THREADS=5 views-band` and `make THREADS=6 route views` (the
+layouts repeat exactly only at these thread counts, and both final DEF
+files equal the work tree's byte for byte), `make signoff-band` and `make
+signoff-top` with `SIGNOFF_FLAGS=--release`, beside the locked limits, gave
+SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT
+and FF; `make rate-switch-sdf` passed at both corners, `make handoff`
+passed, and every one of the project's own checks passed but the
+utilization targets (run 15, section 5). The figures below come from that
+build. Release 1.4 gives the column before; its layouts, those of commit
+13a1344, differ only in that chain.
 
 Release 1.4 accounts for the layouts' growth beyond the outline's plan.
 `make growth-table` sorts every cell that the layout added by kind, and
@@ -52,41 +56,42 @@ signoff/pending. Power fell 3.4% with the hold cells.
 The function did not change: the RTL is that of release 1.3, and the locked
 bench passes unchanged.
 
-| Target | Specification | Release 1.4 | Release 1.3 | Source |
+| Target | Specification | Release 1.4.1 | Release 1.4 | Source |
 |---|---|---|---|---|
-| Core clock, SS | 0.8889 ns | partition setup +11.4 ps, hold +3.0 ps; top setup +58.3 ps, hold +13.1 ps | partition +15.5 / +10.1 ps; top +24.1 / +12.3 ps | sign-off |
-| Flat timing, all modes | no negative slack | setup +24.5 ps (SS), hold +12.7 ps (FF) | +8.7 ps, +13.0 ps | own flat timing check |
-| Scan capture, flat | no negative hold | +43.4 ps (SS), +12.7 ps (FF) | +35.9 ps, +13.0 ps | own scan capture check |
-| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +119.1 ps (filter gates, SS), worst hold +17.0 ps (AXI register gates, FF) | +135.0 ps, +38.1 ps | own path class check |
+| Core clock, SS | 0.8889 ns | partition setup +11.4 ps, hold +3.0 ps; top setup +58.7 ps, hold +14.1 ps | partition the same; top +58.3 / +13.1 ps | sign-off |
+| Flat timing, all modes | no negative slack | setup +24.5 ps (SS), hold +13.4 ps (FF) | +24.5 ps, +12.7 ps | own flat timing check |
+| Scan capture, flat | no negative hold | +43.0 ps (SS), +13.4 ps (FF) | +43.4 ps, +12.7 ps | own scan capture check |
+| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +120.1 ps (filter gates, SS), worst hold +16.6 ps (AXI register gates, FF) | +119.1 ps, +17.0 ps | own path class check |
 | Clock polarity | true clock at every sink | every register, gate, SRAM, partition pin and forwarded clock of both levels | the same | own clock polarity check |
-| Power, workload at TT | at most 122.1 mW for the whole block | 102.71 mW (partition 17.17 mW, top's own logic 14.61 mW) | 106.33 mW (17.85, 15.51) | sign-off's power_mw |
-| Power, SRAMs at their fixed figures alone | | 99.28 mW | 102.89 mW | same, less the SRAM views' power |
-| Partition clock power | | 2.76 mW | 2.78 mW | sign-off |
+| Power, workload at TT | at most 122.1 mW for the whole block | 102.83 mW (partition 17.17 mW, top's own logic 14.72 mW) | 102.71 mW (17.17, 14.61) | sign-off's power_mw |
+| Power, SRAMs at their fixed figures alone | | 99.40 mW | 99.28 mW | same, less the SRAM views' power |
+| Partition clock power | | 2.76 mW | the same | sign-off |
 | Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.2%, top 51.4% | the same | own gated share check |
 | Throughput | 4 samples per cycle | 4.000 | 4.000 | bench workload run |
 | Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | the same | bench; filter specification |
 | Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output at least 0.444 ns at SS and FF; 48 cycles; no overflow | the same | own rate switch run, 1 fs precision |
-| `clk_core_out` pulses | at least 0.444 ns (the run's monitor) | 0.443/0.445 ns (SS), 0.441/0.447 ns (FF), a listed miss | 0.444/0.444 ns (SS), 0.445/0.443 ns (FF) | own rate switch run |
-| Shortest pulse at a flip-flop clock pin, static | reported | 436.8 ps (SS), 439.9 ps (FF) | 434.9 ps, 440.3 ps | clock path report |
-| Partition utilization | 58%, judged 57.5 to 58.5% | 58.6%, a miss by 0.1 point | 60.4% | own floorplan check |
-| Top utilization | 52%, judged 51.5 to 52.5% | 55.2%, SRAMs upright, a miss | 55.6% | own floorplan check |
-| Growth from the scan netlist | 6% partition, 25% top (outline) | 6.3%, 32.9% | 9.7%, 34.6% | `make growth-table` |
+| `clk_core_out` pulses | at least 0.444 ns (the run's monitor) | 0.444/0.444 ns (SS), 0.444/0.444 ns (FF) | 0.443/0.445 ns (SS), 0.441/0.447 ns (FF), a miss | own rate switch run |
+| Shortest pulse at a flip-flop clock pin, static | reported | 436.8 ps (SS), 440.0 ps (FF) | 436.8 ps, 439.9 ps | clock path report |
+| Partition utilization | 58%, judged 57.5 to 58.5% | 58.6%, a miss by 0.1 point | the same | own floorplan check |
+| Top utilization | 52%, judged 51.5 to 52.5% | 55.2%, SRAMs upright, a miss | the same | own floorplan check |
+| Growth from the scan netlist | 6% partition, 25% top (outline) | 6.3%, 32.9% | the same | `make growth-table` |
 | Die | outline goals 7,782 and 46,291 um2 | partition 168.750 x 45.900 um (7,745.6 um2), die 173.880 x 260.820 um (45,351 um2) | the same | sign-off goals |
 | Channels | at most 12 um | 4.02 to 5.41 um between partitions and to the north edge | the same | own floorplan check |
-| SLVT share | at most 32% | 6.2% partition, 9.8% top | 10.0%, 8.5% | own floorplan check |
-| Core insertion and skew | 600 ps, 100 ps | 373.0 ps, 72.3 ps at SS | 372.1, 74.0 ps | own clock-tree check, flat |
-| adc_clk insertion and skew | 550 ps, 80 ps | 169.9 ps, 25.2 ps at SS | 172.1, 26.5 ps | same |
-| Static IR drop | 1% partition, 2% top | 0.37%; 1.24% top | 0.39%, 1.29% | sign-off |
+| SLVT share | at most 32% | 6.2% partition, 9.8% top | the same | own floorplan check |
+| Core insertion and skew | 600 ps, 100 ps | 372.0 ps, 71.1 ps at SS | 373.0, 72.3 ps | own clock-tree check, flat |
+| adc_clk insertion and skew | 550 ps, 80 ps | 169.9 ps, 25.2 ps at SS | the same | same |
+| Static IR drop | 1% partition, 2% top | 0.37%; 1.24% top | the same | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | the same | sign-off |
 | Mutants | 85% and 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20, the three survivors proved unobservable | the same | sign-off; `make prove-mutants` |
-| Placed cells, whole block | about 119,000 and six SRAMs | 155,546 logic cells (the top's 40,246 and 4 x 28,825) and six SRAMs, fill, decap and tap cells apart | 161,627 | `make instance-count` |
+| Placed cells, whole block | about 119,000 and six SRAMs | 155,547 logic cells (the top's 40,247 and 4 x 28,825) and six SRAMs, fill, decap and tap cells apart | 155,546 | `make instance-count` |
 
 Closed: RTL, reference model, the locked twelve-run bench and a partition
 bench; the clock tree plan, its review and the inverter trees at both
 levels; constraints for three modes and a capture view; both levels routed
 to GDS with no router or DRC violation and signed off; the power goal; the
 rate switch's pulse limit at the mux output on the routed netlist with SDF
-delays; the account of the layouts' growth and the trace of the partition
+delays, and `clk_core_out`'s pulses of 0.444 ns at SS and FF in the same
+run (run 15); the account of the layouts' growth and the trace of the partition
 registers' power (run 14, sections 1 and 3); the project's own checks (scan
 shift through all 18 chains in the layout's order, four-state reset, flat
 timing, scan capture, clock trees, clock polarity, floorplan targets, worst
@@ -99,12 +104,13 @@ point over at 58.6%; the top is at 55.2%. The top's hold cells sit mostly
 on paths from aclk registers into core registers and on scan hops between
 clock gates; the partition's remedies, and an outline derived with the
 top's measured growth, each left the top's global route over its tracks in
-the west margin beside band 0 (run 14, sections 2 and 4). `clk_core_out`
-misses 0.444 ns in the rate switch run at both corners (0.443 ns high at
-SS, 0.441 ns at FF), a miss of the project's own run: on the new tree no
-choice of its leaf and pair kept the fall within 1 ps behind the rise at
-FF (run 14, section 4). The mux output, which the requirement judges, keeps
-0.444 ns. The partition's sign-off hold is +3.0 ps against +10.1 ps in
+the west margin beside band 0 (run 14, sections 2 and 4). `clk_core_out`'s
+leaf is a NOR gate with tied inputs, whose two input arcs differ by about
+1 ps; the timer takes the worse one and the simulator the arc of the input
+whose wire is the later by femtoseconds, so the chain's ranking stands up
+to about 1 ps off the rate switch run, which decides, and a layout that
+reroutes that net must have its chain chosen and run again (run 15). The
+partition's sign-off hold is +3.0 ps against +10.1 ps in
 release 1.3, since the layout's timer reads the delay cells more
 pessimistically than sign-off's, and the routed repair left its one short
 end, whose setup has 13.7 ps. The SRAM clock pins show their gates' own
@@ -144,6 +150,7 @@ Only a `SIGNOFF PASS` of that command counts as signed off.
 | `make rate-switch-sdf` | the rate switch run on the routed netlist with SDF delays at SS and FF, with the clock path's stages and the pulses of the forwarded clocks |
 | `make clock-mux-choice` | every pair of NAND2 cells for the clock mux timed at its held places at SS and FF, and ranked |
 | `make clock-out-choice` | every pair of inverters for `clk_core_out`'s output stage timed at its held places at SS and FF, and ranked; a choice goes into flow/langur_aln/clock_out_pair.tcl |
+| `make clock-out-chain-choice` | every combination of cells for `clk_core_out`'s own feeding inverter, its tied-input leaf and its pair, timed in place at SS and FF from the tree inverter in front of the chain, and ranked against the held cells' exact pulses; a choice goes into flow/langur_aln/clock_out_pair.tcl and is confirmed by `make rate-switch-sdf` |
 | `make check-clock-polarity` | the inverter count from each clock root to every clock sink of both routed levels |
 | `make instance-count` | the whole block's placed cells by level |
 | `make check-gated-share` | the share of each level's flip-flops behind a clock gate on the routed netlists, with every ungated bank of eight or more and its reason |
