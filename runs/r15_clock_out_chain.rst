@@ -123,8 +123,26 @@ rate-switch-sdf`` passed at SS and FF (pulses of section 3; output resumes
 every check but the utilization targets (58.6% and 55.2%), ``make
 growth-table`` gave the top 6,028.8 um2 of cells with 875 clock tree cells
 (release 1.4: 874), and ``make instance-count`` 155,547 logic cells and six
-SRAMs. The release run with the release bars, on the commit that adds this
-record, follows in the next commit's record.
+SRAMs. Commit 4498613, which adds this record and changes no input of the
+layouts, was then checked out beside the locked limits on that build for
+the release bars of sign-off.
+
+================================================  ==========================================
+Command                                           Verdict
+================================================  ==========================================
+``make own-checks``                               every check passes but the utilization
+                                                  targets (58.6% and 55.2%)
+``make rate-switch-sdf``                          passes at SS and FF; ``clk_core_out``
+                                                  0.444/0.444 ns at both corners
+``make growth-table``                             partition as in release 1.4; top 6,028.8
+                                                  um2, 875 clock tree cells
+``make instance-count``                           155,547 logic cells and six SRAMs
+``make handoff``                                  passes; both levels' constraints read
+                                                  back, all 16 figures agree at each level
+``make signoff-band SIGNOFF_FLAGS=--release``     SIGNOFF PASS, 28 checks
+``make signoff-top SIGNOFF_FLAGS=--release``      SIGNOFF PASS, 30 checks
+================================================  ==========================================
+
 
 6 Open
 ======

@@ -19,7 +19,7 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.4.1 is the commit that adds run 15's records. It changes release 1.4 (commit b88548e)
+Release 1.4.1 is commit 4498613. It changes release 1.4 (commit b88548e)
 in one place: the chain in front of `clk_core_out`, which now has a feeding
 inverter of its own and a NOR gate with tied inputs as its leaf, so that
 the pin keeps 0.444 ns high and low at SS and FF in the rate switch run
@@ -33,8 +33,8 @@ signoff-top` with `SIGNOFF_FLAGS=--release`, beside the locked limits, gave
 SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT
 and FF; `make rate-switch-sdf` passed at both corners, `make handoff`
 passed, and every one of the project's own checks passed but the
-utilization targets (run 15, section 5). The figures below come from that
-build. Release 1.4 gives the column before; its layouts, those of commit
+utilization targets (run 15, section 5; runs 66 and 67). The figures
+below come from that build. Release 1.4 gives the column before; its layouts, those of commit
 13a1344, differ only in that chain.
 
 Release 1.4 accounts for the layouts' growth beyond the outline's plan.
