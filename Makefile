@@ -32,6 +32,10 @@ TOP_SDC    ?= constraints/langur_aln_full_rate.sdc
 # Hold is also repaired in the scan views, shift and capture.
 BAND_HOLD_SDCS := constraints/aln_band_scan_shift.sdc constraints/aln_band_scan_capture.sdc
 TOP_HOLD_SDCS  := constraints/langur_aln_scan_shift.sdc constraints/langur_aln_scan_capture.sdc
+# The trim of hold cells on the routed layout times every mode that sign-off
+# times.
+BAND_MODE_SDCS := $(foreach mode,full_rate reduced_rate scan_shift scan_capture,constraints/aln_band_$(mode).sdc)
+TOP_MODE_SDCS  := $(foreach mode,full_rate reduced_rate scan_shift scan_capture,constraints/langur_aln_$(mode).sdc)
 BAND_CONSTRAINTS := $(sort $(wildcard constraints/aln_band_*.sdc)) constraints/margins.sdc
 TOP_CONSTRAINTS  := $(sort $(wildcard constraints/langur_aln_*.sdc)) constraints/margins.sdc
 
@@ -87,8 +91,13 @@ $(1)/stamps/detail_route: $(1)/7_global_route.odb FORCE
 $(1)/8_route.odb: $(1)/stamps/detail_route
 	$(2) $$(PNR) flow/detail_route.tcl 2>&1 | tee $(1)/reports/detail_route.log
 
-$(1)/stamps/eco: $(1)/8_route.odb FORCE
-	$$(call stamp,$(1)/8_route.odb $(3) $$(CLOSING) flow/eco.tcl $(4),$$(PNR_STAMP))
+$(1)/stamps/trim: $(1)/8_route.odb FORCE
+	$$(call stamp,$(1)/8_route.odb $(3) $$(CLOSING) flow/hold_trim.tcl,$$(PNR_STAMP))
+$(1)/8_trim.odb: $(1)/stamps/trim
+	$(2) $$(PNR) flow/hold_trim.tcl 2>&1 | tee $(1)/reports/trim.log
+
+$(1)/stamps/eco: $(1)/8_trim.odb FORCE
+	$$(call stamp,$(1)/8_trim.odb $(3) $$(CLOSING) flow/eco.tcl $(4),$$(PNR_STAMP))
 $(1)/9_eco.odb: $(1)/stamps/eco
 	$(2) $$(PNR) flow/eco.tcl 2>&1 | tee $(1)/reports/eco.log
 
@@ -102,7 +111,8 @@ endef
 # Band partition
 # -----------------------------------------------------------------------------
 BAND_ENV = OUT=$(BAND) SDC=$(BAND_SDC) NETLIST=$(BAND)/synth.v EXTRA_LEFS="$(SRAM_LEFS)" \
-           SCAN_CHAINS=$(BAND)/scan_chains.txt TOP_NETLIST=$(TOP)/sizing/synth.v HOLD_SDCS="$(BAND_HOLD_SDCS)"
+           SCAN_CHAINS=$(BAND)/scan_chains.txt TOP_NETLIST=$(TOP)/sizing/synth.v HOLD_SDCS="$(BAND_HOLD_SDCS)" \
+           MODE_SDCS="$(BAND_MODE_SDCS)"
 
 $(BAND)/stamps/synth: $(BAND_RTL) $(BAND_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(BAND_RTL) $(BAND_SDC) tools/synth.tcl,$(SYNTH_STAMP) $(SS_LIBS) $(SYNTH_DONT_USE))
@@ -194,7 +204,8 @@ views:      views-band
 BAND_VIEWS = $(BAND)/views/aln_band.lef $(BAND)/views/aln_band_SS.lib
 TOP_ENV = OUT=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v SCAN_CHAINS=$(TOP)/scan_chains.txt \
           EXTRA_LEFS="$(SRAM_LEFS) $(BAND)/views/aln_band.lef" EXTRA_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_SS.lib" \
-          FAST_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_FF.lib" HOLD_SDCS="$(TOP_HOLD_SDCS)"
+          FAST_LIBS="$(SRAM_LIBS) $(BAND)/views/aln_band_FF.lib" HOLD_SDCS="$(TOP_HOLD_SDCS)" \
+          MODE_SDCS="$(TOP_MODE_SDCS)"
 
 $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BAND)/views/aln_band.lef FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BAND_VIEWS),$(SYNTH_STAMP) $(SS_LIBS) $(SYNTH_DONT_USE))

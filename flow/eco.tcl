@@ -4,7 +4,7 @@
 
 source flow/closing.tcl
 
-read_db $::env(OUT)/8_route.odb
+read_db $::env(OUT)/8_trim.odb
 set ::clock_tree_built 1
 read_main_mode
 read_hold_modes
@@ -42,10 +42,14 @@ if {[file exists $pair_file]} {
 # check: the layout's timer reads long resistive nets slower than sign-off's
 # (run 13), and on the routed top it buffered 182 nets for 403 pins and gave
 # up 29 ps of setup (run 14).
+#
+# The extracted coupling capacitance is counted in the delays (-for_timing),
+# as sign-off counts it. Without it the repair read hold cells' nets at a
+# tenth of their load and padded paths that sign-off finds met (run 16).
 set drc_report $::env(OUT)/reports/eco_drc.rpt
 file delete -force $drc_report
 repair_routed_timing -skip_design -hold_margin $eco_hold_margin -setup_margin 0 \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -extract_args "-for_timing -ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer $low_layer -top_routing_layer $high_layer -droute_end_iter $route_iterations -output_drc $drc_report"
 
 # -----------------------------------------------------------------------------
@@ -57,7 +61,7 @@ repair_routed_timing -skip_design -hold_margin $eco_hold_margin -setup_margin 0 
 # its setup has room for the cell, and the changed nets are routed again.
 set index 0
 for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set misses {}
   foreach scene [lmap scene [sta::scenes] {get_name $scene}] {
     foreach path [find_timing_paths -scene $scene -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
