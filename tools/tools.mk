@@ -18,7 +18,7 @@ EQUIV_TOOL   := eqcheck
 # synthesis:  $(SYNTH) TOP FILELIST SDC OUTDIR
 # layout:     $(PNR) STAGE.tcl
 SYNTH        = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
-PNR          = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+PNR          = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 SYNTH_REF    = $(SYNTH_TOOL) ref --threads $(THREADS)
 EQUIV        = $(EQUIV_TOOL) --config
 
