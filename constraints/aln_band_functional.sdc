@@ -9,9 +9,16 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name adc_clk  -period $adc_period  [get_ports adc_clk]
 
 # test_mode is a strap and scan_en stays low in functional operation, so the
-# scan muxes take D and the clock gates follow their enables.
+# scan muxes take D and the clock gates follow their enables. scan_in then
+# carries no data and is held too, as at the top, whose functional
+# constraints hold its scan_in ports, which drive these pins, at 0. Timed at
+# 65% of the period into the first register of chain 0, which adc_clk
+# clocks, the pin left that register's scan-shift hold path 12 to 14 ps of
+# full_rate setup, too little for the delay that its hold needs (run 16).
+# The timing views keep the pins' arcs for the top's scan modes.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in*]
 
 source $constraints/margins.sdc
 
@@ -59,12 +66,9 @@ set_output_delay {*}$core_reference -min 0.0                          $aligned
 # -----------------------------------------------------------------------------
 # Scan ports (clk_core)
 # -----------------------------------------------------------------------------
-# The chains run from the top's pins into the partition and back without a
-# register at the top, so they take the core-side share too.
-set scan_inputs  [get_ports scan_in*]
+# The chains run from the partition back to the top's pins without a
+# register at the top, so the scan outputs take the core-side share too.
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_reference -max [expr {0.65 * $core_period}] $scan_inputs
-set_input_delay  {*}$core_reference -min 0.0                          $scan_inputs
 set_output_delay {*}$core_reference -max [expr {0.65 * $core_period}] $scan_outputs
 set_output_delay {*}$core_reference -min 0.0                          $scan_outputs
 

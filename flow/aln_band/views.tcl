@@ -19,6 +19,10 @@ read_db $::env(OUT)/final.odb
 set writing_views 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+# The functional constraints hold the scan inputs at 0, which would leave
+# their arcs out of the view, and the top's scan modes time its scan inputs
+# into the partition through them.
+unset_case_analysis [get_ports scan_in*]
 read_spef $::env(OUT)/final.spef
 
 file mkdir $::env(OUT)/views
