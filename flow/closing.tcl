@@ -94,7 +94,10 @@ proc repair_test_strap {} {
 # limit, but the layout's timer read 44 ps there, so no repair saw it. Each
 # delay cell whose net spans more than hold_cell_span across its pins becomes
 # a BUFx2 again, and hold is repaired once more with buffers alone.
-proc restore_hold_cell_drive {estimate} {
+proc restore_hold_cell_drive {estimate {margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set span  [expr {$::hold_cell_span * $dbu}]
@@ -132,6 +135,6 @@ proc restore_hold_cell_drive {estimate} {
   if {$swapped} {
     estimate_parasitics $estimate
     repair_design
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $margin
   }
 }

@@ -43,12 +43,16 @@ if {[file exists $pair_file]} {
 # (run 13), and on the routed top it buffered 182 nets for 403 pins and gave
 # up 29 ps of setup (run 14).
 #
+# Only the ends that miss the margin are padded (-hold_missed_only): padding
+# every end to the repair's own aim put back 1,818 of the hold cells that the
+# trim had taken out, for five ends that missed (run 16).
+#
 # The extracted coupling capacitance is counted in the delays (-for_timing),
 # as sign-off counts it. Without it the repair read hold cells' nets at a
 # tenth of their load and padded paths that sign-off finds met (run 16).
 set drc_report $::env(OUT)/reports/eco_drc.rpt
 file delete -force $drc_report
-repair_routed_timing -skip_design -hold_margin $eco_hold_margin -setup_margin 0 \
+repair_routed_timing -skip_design -hold_margin $eco_hold_margin -setup_margin 0 -hold_args -hold_missed_only \
   -extract_args "-for_timing -ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer $low_layer -top_routing_layer $high_layer -droute_end_iter $route_iterations -output_drc $drc_report"
 

@@ -237,6 +237,31 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 }
 puts [format "hold cells taken out: %d, %.1f um2" $total $total_area]
 
+# -----------------------------------------------------------------------------
+# Ends left under the routed repair's margin
+# -----------------------------------------------------------------------------
+# Two cells taken out for different worst paths can both lie on a third
+# path, which then loses both delays. The routed repair times the scan views
+# at FF alone and leaves reduced_rate out, so such ends are padded here, in
+# every mode at both corners.
+set misses 0
+foreach scene $trim_scenes {
+  incr misses [llength [find_timing_paths -scene $scene -path_delay min -slack_max $eco_hold_margin \
+                          -group_path_count 10000 -endpoint_path_count 1]]
+}
+puts "hold ends under $eco_hold_margin ps after the trim, over all scenes: $misses"
+if {$misses} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $low_layer -top_routing_layer $high_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+  trim_extract
+  puts "worst hold after the repair: [trim_worst_hold]"
+}
+
 write_db  $::env(OUT)/8_trim.odb
 write_def $::env(OUT)/8_trim.def
 

@@ -25,6 +25,15 @@ set top_clock_skew     40.0
 set setup_margin 15.0
 set hold_margin  15.0
 
+# The top repairs hold right after its tree as well, on placement estimates,
+# which read a chain of hold cells about 30 ps faster than the global routes
+# and the extracted layout do (run 14, section 2). With the margin above the
+# tree stage padded paths that kept over 40 ps on the routed layout, and the
+# trim of the routed layout took out 3,900 to 5,300 of its cells (run 16).
+# Its margin is therefore the global route's less those 30 ps, and the
+# repair on global routes adds what the paths still need.
+set tree_hold_margin [expr {$hold_margin - 30.0}]
+
 # The repair on the routed layout aims at what sign-off needs, with the few
 # ps that flat timing reads worse.
 set eco_hold_margin 5.0

@@ -212,6 +212,8 @@ foreach port $top_mux_ports {
 insert_buffer -buffer_cell $top_root_buffer -load_pins [get_pins u_clk_ctrl.u_pt_tmux.u_mux/A1] \
   -buffer_name pt_clk_port_buffer -net_name pt_clk_port
 
+source flow/scan/restitch.tcl
+
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
@@ -252,8 +254,8 @@ read_main_mode
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-restore_hold_cell_drive -placement
+repair_timing -hold -hold_margin $tree_hold_margin
+restore_hold_cell_drive -placement $tree_hold_margin
 
 # -----------------------------------------------------------------------------
 # Test clock balance at the partitions
