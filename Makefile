@@ -53,7 +53,7 @@ CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 LAYER_TECH := $(PLATFORM)/KLayout/asap7.lyt
 
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL
-FLOW_COMMON    := flow/settings.tcl flow/load.tcl flow/checks.tcl
+FLOW_COMMON    := flow/settings.tcl flow/load.tcl flow/checks.tcl tools/pnr_hooks.tcl
 CLOSING        := flow/settings.tcl flow/checks.tcl flow/settings_closing.tcl flow/closing.tcl flow/report_closing.tcl
 
 # The SRAMs ship no layout, so they stay empty cells in the GDS and count as

@@ -4,6 +4,9 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 foreach lib [corner_libs SS] {
   read_liberty $lib
