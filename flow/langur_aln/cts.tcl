@@ -246,11 +246,10 @@ foreach pin [get_pins u_clk_ctrl.u_*tmux*.u_mux/B2] {
 check_clock_polarity $clock_roots
 repair_test_strap
 read_main_mode
-# The top keeps its chains stitched by location and repairs hold here too.
-# Reordered chains and hold repaired on global routes alone, as in the
-# partition, left the top's global route over its tracks in the west margin
-# beside band 0, and without the reordering its rows had no room for the
-# hold cells on global routes (run 14, section 4).
+# Unlike the partition, the top repairs hold here too: with hold on global
+# routes alone its rows had no room for the hold cells (run 14, section 4).
+# Its aim is the global route's less the 30 ps by which placement estimates
+# read a chain of hold cells fast (tree_hold_margin).
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -125,7 +125,7 @@ repair_design
 
 # Setup repair and every later repair leave out the buffering against
 # crosstalk into and over the partitions, which no limit asks for: on one
-# placement it took setup repair from 404 to 2,951 buffers (run 16). The
+# placement it took setup repair from 373 to 2,951 buffers (run 16). The
 # electrical repair above keeps it, since without its buffers the tree
 # builder stopped with CTS-0900 on that placement.
 if {[info procs hook_repair_settings] ne ""} {
