@@ -18,9 +18,12 @@ EQUIV_TOOL   := eqcheck
 # synthesis:  $(SYNTH) TOP FILELIST SDC OUTDIR
 # layout:     $(PNR) STAGE.tcl
 SYNTH        = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
-PNR          = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+PNR          = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 SYNTH_REF    = $(SYNTH_TOOL) ref --threads $(THREADS)
 EQUIV        = $(EQUIV_TOOL) --config
+
+# The layout stages source the router's own settings from this file.
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Stage stamps hold the tool and script but not the thread count, so that a
 # run with fewer threads reuses the stages already built.
