@@ -485,3 +485,96 @@ share or the clock power room, and it found that no port buffer stands on
      - minor
      - Fixed in the specification, sections 2.6 and 3.5.
      - flat clock-tree check (run r13)
+
+5 Area recovery review
+======================
+
+The revised hold repair, the partition's scan inputs, the outline and the
+margins beside the partition stack (Langur-ALN specification, sections 2.6,
+3.4, 3.6 and 4.1) were reviewed against the requirements before the release
+layout, from the revised plan with the figures of run 16's first layouts and
+the kit's technology LEF and Liberty. The review worked the vertical tracks
+and sites of each margin and channel, the aclk branch at both corners, the
+trim's rule against sign-off's hold and setup, the views' arcs in the scan
+modes and the outline's arithmetic. The faults found are listed below. It
+found no fault in the tree stage's hold margin or in holding the partition's
+scan inputs in the functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - The west margin, 2.592 um from die edge to partition, has 71 usable
+       M3 tracks and the routed layout used all 71, 118% of the 60 the
+       global route is given. Its width was not derived.
+     - serious
+     - A west margin of 3.078 um, which holds that use within 85% of M3,
+       overflowed in global route because the climbs' repeaters filled it,
+       and was taken back. Without the router's crosstalk buffering the
+       routed top uses 49 of the 71 M3 tracks, and the margin stays at
+       2 um with its tracks given (specification, section 4.1). The climbs
+       were not moved onto M7.
+     - global route without overflow and the router's zero violations on
+       release 1.5's layout; the margins' track use (run r16)
+   * - A2
+     - The partitions' pitch is no multiple of the M6 pitch, so bands 1 to
+       3 stand off the top's M6 tracks by up to 0.048 um.
+     - minor
+     - No change. The partitions' side pins are on M4 and M5, and each copy
+       stands on the M4 grid (origins at multiples of 0.048 um). The top
+       crosses a partition on M7 alone.
+     - the router's zero violations at the top (run r16)
+   * - A3
+     - The aclk registers spread over 61 ps at SS and 41.5 ps at FF. The
+       earliest aclk register against the latest core register wants up to
+       57.9 ps of hold padding at FF, while the branch's mean is already
+       within 2 to 4 ps of the core registers'.
+     - minor
+     - No change in this release. A skew target of its own for the aclk
+       branch would save about one hold cell on each padded path; the
+       cells left on aclk paths are counted by class.
+     - hold cells by clock in ``make growth-table`` (run r16, section 4)
+   * - A4
+     - Two cells taken out for different worst paths can both lie on a
+       third path, which then loses both delays, in a mode or corner that
+       the routed repair does not time.
+     - serious
+     - Fixed. After its rounds the trim stage pads every end under the
+       routed repair's 5 ps margin in all four modes at SS and FF.
+     - trim stage's report of ends under 5 ps; sign-off hold in every
+       mode at SS and FF (run r16, section 5)
+   * - A5
+     - A hold cell taken out hands its net's load to the driver. At SS
+       3.4 fF more costs an SDFHx1 about 27 ps, more than the 15 ps setup
+       guard.
+     - serious
+     - The routed repair after the trim repairs setup too, on extracted
+       parasitics, and the routed layout is signed off for setup at SS.
+     - sign-off setup (run r16, section 5)
+   * - A6
+     - The partition's views are written in full_rate, where ``scan_en``
+       is held at 0, so they carry no arc on ``scan_en``, and nothing times
+       the top's ``scan_en`` route into the partitions.
+     - serious
+     - No change. ``scan_en`` is held by case analysis in every mode at
+       both levels (1 in shift, 0 in capture and the functional modes), so
+       no mode times it at speed, with or without arcs. Its slew and load
+       are judged by sign-off's electrical check, and the gate-level scan
+       shift run drives it through all 18 chains.
+     - sign-off electrical check; ``make check-scan-shift``
+   * - A7
+     - The outline aims the top at 52.5%, the band's upper edge, so any
+       growth over 25% misses it, and the release outline was measured at
+       54.1%.
+     - serious
+     - Outlines derived from the measured growth (26%, then 11%) with the
+       top aimed at the target itself did not route, so the derivation and
+       the outline of release 1.4.1 stand. On that outline release 1.5's
+       top measures 47.9%, under its band, which stays open.
+     - ``make check-floorplan-targets`` (run r16, sections 2 and 4)

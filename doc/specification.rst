@@ -545,20 +545,42 @@ all edges with derates rose from 41.6 to 46.9 ps.
 The top's trees are deeper than the buffer trees were, about twice as many
 stages, and the builder balances the gated branches with chains of small
 inverters. The spread between registers behind different gates therefore
-grew, and with it the hold repair on short paths between them. In the
-partition three steps keep that repair small (run 14). Its scan chains are
-reordered along the built tree (section 5), so that a shift hop rarely joins
-two gates. Its hold is repaired on global routes only, because placement
-estimates read chains of hold cells up to 30 ps faster than the routed
-layout does. Hold repair at both levels may use the library's delay cells
-(HB1xp67 to HB4xp67, RVT), which give about twice the delay of a buffer of
-the same area, except on nets over 20 um. The top keeps its chains stitched
-by location and repairs hold after the tree as well as on global routes:
-with the partition's two steps its global route ran out of tracks in the
-west margin beside band 0. At both levels setup is repaired again after
-hold on global routes, and the few ends that still miss hold after the
-detailed route are repaired on the extracted layout with buffers, and an
-end that this leaves gets a delay cell where its setup has room.
+grew, and with it the hold repair on short paths between them. At both
+levels the scan chains are reordered along the built tree (section 5), so
+that a shift hop rarely joins two gates. Hold repair may use the library's
+delay cells (HB1xp67 to HB4xp67, RVT), which give about twice the delay of a
+buffer of the same area, except on nets over 20 um.
+
+Placement estimates read a chain of hold cells about 30 ps faster than the
+global routes and the extracted layout do, so hold is repaired in four steps,
+each on the parasitics that it can trust.
+
+=========================  ==============================  ======================================
+Step                       Parasitics                      Hold aim
+=========================  ==============================  ======================================
+after the tree (top only)  placement estimates             -15 ps, the global route's aim less
+                                                           the estimates' 30 ps
+global route               global routes                   15 ps; setup is repaired again after
+                                                           it, hold cells kept
+trim of the routed layout  extracted, coupling to ground   a hold cell goes where its paths keep
+                                                           10 ps without it
+routed repair              extracted, coupling to ground   5 ps, at ends that miss it alone
+=========================  ==============================  ======================================
+
+The trim times full_rate, reduced_rate, scan_shift and scan_capture at SS and
+FF. It takes out a cell only where every worst hold path through it, for
+either edge, keeps 10 ps without the cell's delay: the routed repair's 5 ps
+and 5 ps for the nets that are routed again. Cells of one worst path count
+each other's delays, a cell whose driver has less than 15 ps of setup slack
+stays, and the layout is routed and extracted again after each round. Ends
+that the rounds leave under 5 ps in any of the eight scenes are padded before
+the stage ends. The routed repair then mends setup and the few hold ends under
+5 ps in full_rate at both corners and in the scan views at FF, and an end
+that it leaves gets a delay cell where its setup keeps 60 ps. Both stages
+count the extracted coupling capacitance in the delays, as sign-off's reading
+of the written parasitics does. Without it a hold cell's input net read
+0.27 fF where sign-off reads 3.70 fF, and the path through it 25.9 ps of hold
+slack against sign-off's 47.5 ps (run 16).
 
 3 Sizes and margins
 ===================
@@ -664,6 +686,18 @@ setup budget, but the data path must also exceed that insertion plus 8 ps for
 hold. The capture registers and the FIFO's write side are therefore placed next
 to the west edge, and the adc tree is kept short.
 
+In full_rate and reduced_rate ``scan_en`` is 0, the scan muxes take D, and
+the scan inputs carry no data. Both levels hold ``scan_in`` at 0 by case
+analysis there, since the top's ``scan_in`` ports drive the partitions'
+pins. Scan inputs are timed in the scan views alone, with their budget of
+section 5. The partition's timing views are written with that case analysis
+lifted, so they keep the pins' arcs for the top's scan views. Until release
+1.4.1 the partition timed its scan inputs at 65% of the core period in the
+functional modes, which left the scan-shift hold path from ``scan_in[0]``
+into the first register of chain 0, an adc_clk register, 12 to 14 ps of
+full_rate setup, too little for the delay that its hold needs, and its
+sign-off hold at +3.0 ps (run 16).
+
 3.5 Clock insertion and skew
 ----------------------------
 
@@ -761,6 +795,18 @@ outline, and with those steps on the outline above, the top's global route
 ran out of tracks in the west margin beside band 0, so the outline above
 stands and the top keeps release 1.3's steps and a growth of 32.9%.
 
+Release 1.5 removes most of the top's growth (run 16). The routed layout's
+loose hold cells are taken out, hold is repaired after the tree with a
+margin that allows for the estimates' error, the top's chains follow the
+built tree, and its repairs leave out the router's buffering against
+crosstalk, which no limit asks for. The top's growth fell to about 11%, and
+it measures 47.9% in the outline above. Outlines derived from the measured
+growth, 26% after the first two steps and 11% after all four, with the top
+aimed at its target itself, did not route: the first overflowed in the
+west margin, the second in the channel between bands 0 and 1 and in the
+west margin. The outline above therefore stands, and the top lies under
+its target.
+
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
 2,400 um2. The size by unit is listed below. The units were synthesized in
@@ -816,20 +862,20 @@ SRAM at its view's power plus its fixed figure (3 mW per 64x64 and 2 mW per
 256x32 macro). Release 1.1 drew 135.7 mW. Release 1.2 gates the clocks by the
 plan of section 2.5, with the goal of at most 122.1 mW, 10% less, and release
 1.3 builds the clock trees of inverters (section 2.6). The figures of runs 12
-to 14, on the released layouts, are below, in mW.
+to 16, on the released layouts, are below, in mW.
 
-==========================================  ===========  ===========  ===========  ===========
-Part                                        Release 1.1  Release 1.2  Release 1.3  Release 1.4
-==========================================  ===========  ===========  ===========  ===========
-Partition (one of four)                     17.12        17.65        17.85        17.17
-Partition's clock                           2.45         3.01         2.78         2.76
-Top's own logic                             20.16        15.13        15.51        14.61
-Top's own clock                             4.63         3.50         4.08         4.27
-SRAMs, views' power                         31.04        3.44         3.44         3.43
-SRAMs, fixed figures                        16.00        16.00        16.00        16.00
-Whole block                                 135.69       105.17       106.33       102.71
-Whole block, SRAMs at fixed figures alone   104.65       101.73       102.89       99.28
-==========================================  ===========  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========  ===========
+Part                                        Release 1.1  Release 1.2  Release 1.3  Release 1.4  Release 1.5
+==========================================  ===========  ===========  ===========  ===========  ===========
+Partition (one of four)                     17.12        17.65        17.85        17.17        17.06
+Partition's clock                           2.45         3.01         2.78         2.76         2.68
+Top's own logic                             20.16        15.13        15.51        14.61        12.33
+Top's own clock                             4.63         3.50         4.08         4.27         3.44
+SRAMs, views' power                         31.04        3.44         3.44         3.43         3.43
+SRAMs, fixed figures                        16.00        16.00        16.00        16.00        16.00
+Whole block                                 135.69       105.17       106.33       102.71       99.99
+Whole block, SRAMs at fixed figures alone   104.65       101.73       102.89       99.28        96.56
+==========================================  ===========  ===========  ===========  ===========  ===========
 
 The goal is met. Most of the saving of release 1.2 is the SRAM views'
 clock-pin power, which the SRAM clock gates stop between accesses; the fixed
@@ -853,6 +899,9 @@ changes only the chain in front of ``clk_core_out`` (integration notes,
 section 2.4; run 15): the whole block draws 102.83 mW
 and 99.40 mW with the SRAMs at their fixed figures alone, 0.12 mW more
 than release 1.4, the top's own logic 14.72 mW and its clock 4.28 mW.
+Release 1.5 draws 2.8% less than release 1.4.1: the top's own logic fell
+by 2.40 mW with its hold cells and repair buffers (0.84 mW of it in the
+clock tree), and each partition by 0.11 mW (run 16, section 4).
 
 4 Floorplan
 ===========
@@ -862,9 +911,28 @@ than release 1.4, the top's own logic 14.72 mW and its clock 4.28 mW.
 
 The die is a rectangle 1.5 times as tall as wide, estimated at 160 x 240 um
 (section 3.6). The four partitions stand in a column, band 0 at the bottom, and
-each copy is placed R0. Each spans the die's width less a margin of about 1 um
-on each side for the port buffers. The top's logic and the six SRAMs lie in a
-strip along the south edge.
+each copy is placed R0. Each spans the die's width less a margin of 2 um on
+each side, beside the 0.54 um core margin, for the port buffers. The top's
+logic and the six SRAMs lie in a strip along the south edge.
+
+The margins' vertical tracks are listed below, with the most that the routed
+top used in any 5 um of height, in an early layout of run 16 and in release
+1.5's flow (rows 69 and 76 of the runs table). The west margin carries the
+adc pins' nets and the repeaters of the climbs from the strip to bands 1 to
+3. In row 69 it used
+every M3 track that it has. A west margin of 3.078 um, which 84 M3 tracks
+would give at the global route's 85%, did not route (row 73), because the
+repeaters of the climbs filled it. Without the crosstalk buffering the
+margins keep room on every layer.
+
+======  ==========  ======  =================  =================  =================  ======
+Margin  Width (um)  Row     M3 used / tracks   M5 used / tracks   M7 used / tracks   Cells
+======  ==========  ======  =================  =================  =================  ======
+West    2.592       69      71 / 71            42 / 53            25 / 40            888
+West    2.592       76      49 / 71            43 / 53            18 / 40            603
+East    2.538       69      47 / 69            37 / 52            12 / 40            403
+East    2.538       76      41 / 69            16 / 52            5 / 40             312
+======  ==========  ======  =================  =================  =================  ======
 
 The regions from south to north are listed below, with their estimated heights.
 
@@ -998,12 +1066,13 @@ shift (section 2.5). The gates' latches are not scanned; in capture each gate
 follows its functional enable, which scan flip-flops drive. Each partition has four chains and
 the top two, so the top has 18 scan inputs and 18 scan outputs, declared in the
 RTL. Chains 4b to 4b + 3 run through band b, and chains 16 and 17 through the
-top. They are stitched by location after the first global placement. In
-the partition, once the clock trees are built, each run of a chain between
+top. They are stitched by location after the first global placement. At
+both levels, once the clock trees are built, each run of a chain between
 its scan input, a lockup latch and its scan output keeps its cells and its
 first and last cell, and takes the others gate by gate and leaf by leaf,
 nearest first, so that a shift hop seldom joins registers behind different
-clock gates. The top's two chains keep the order of their stitching.
+clock gates. At the top this took the hold cells on shift hops from 1,439
+to 59 (run 16).
 
 In scan_shift all domains run on scan_clk, but each through its test mux and
 tree, and the trees of different domains are not balanced against each other. A
