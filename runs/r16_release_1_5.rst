@@ -17,9 +17,9 @@ bench and the model are unchanged.
 ========
 
 **Coupling left out of the routed repair's delays.** The routed repair
-extracted its parasitics without ``-for_timing``, which leaves the coupling
-capacitance out of the delays. Sign-off reads the written SPEF, whose
-coupling capacitance the timer grounds. On the layout of release 1.4.1 the
+extracted its parasitics in a way that leaves the coupling capacitance out
+of the delays. Sign-off reads the written SPEF, whose coupling capacitance
+the timer grounds. On the layout of release 1.4.1 the
 same hold path read as below.
 
 ===================================================  ==================  ==================
@@ -43,15 +43,16 @@ then at +10.1 ps.
 hardened blocks against crosstalk, which no limit asks for. On the top's
 placement its setup repair inserted 2,951 buffers and resized 24,019 cells
 with it, and 373 buffers and 10,172 cells without it, both closing every end
-but the clock mux's gating check, which reads ideal clocks before the tree. On one global route its electrical repair put 3,468 buffers into
-3,159 nets for it.
+but the clock mux's gating check, which reads ideal clocks before the tree.
+On one global route its electrical repair put 3,468 buffers into 3,159
+nets for it.
 
 2 Attempts
 ==========
 
 Each attempt was built from a clean folder with ``make THREADS=5
-views-band`` and ``make THREADS=6 route views`` on a work tree of commit
-43c419b with the changes named, and judged after placement, after the tree
+views-band`` and ``make THREADS=6 route views`` on a work tree of the
+commit that the runs table names, and judged after placement, after the tree
 and on global routes before the detailed route. The figures are the flow's
 own report on the routed layout (setup at SS, hold at FF) and the own
 floorplan check.
