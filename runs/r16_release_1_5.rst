@@ -214,7 +214,32 @@ setup +35.4 ps, hold +9.1 ps (+11.4 and +3.0 ps).
 5 Release run
 =============
 
-{{RELEASE}}
+Both levels were built from a clean checkout of commit c11cb61 with ``make
+THREADS=5 views-band`` and ``make THREADS=6 route views`` in 8 minutes, and
+both final DEF files equal the work tree's byte for byte. Later commits
+change no input of the layouts. On that build the commands below ran, with
+the commit named checked out beside the locked limits for the sign-off.
+
+==================================================  ==========================================
+Command                                             Verdict
+==================================================  ==========================================
+``make rate-switch-sdf``                            passes at SS; fails at FF on
+                                                    ``clk_core_out``'s high pulse (0.443 ns);
+                                                    mux output 0.444 ns, 48 cycles, no
+                                                    overflow at both corners
+``make own-checks``                                 every check passes but the floorplan
+                                                    targets (top 47.9%), flat timing and path
+                                                    classes (-2.2 ps at SS, section 4)
+``make growth-table``                               the tables of sections 2 and 4
+``make instance-count``                             142,267 logic cells and six SRAMs
+``make handoff``                                    passes, both levels' constraints read
+                                                    back, all 16 figures agree at each level
+``make signoff-band SIGNOFF_FLAGS=--release``       SIGNOFF PASS, 28 checks (commit b5499b8,
+                                                    whose partition record equals the
+                                                    release commit's)
+``make signoff-top SIGNOFF_FLAGS=--release``        SIGNOFF PASS, 30 checks (commit 862b4d7)
+==================================================  ==========================================
+
 
 6 Open
 ======

@@ -19,9 +19,10 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.5 is commit the commit that adds this text, on the layouts of commit df2e7b9. It recovers the top's area: its cells fell from
-6,028.8 to 5,022.2 um2 and its growth over the scan netlist from 32.9% to
-11.7%, the partition's from 6.3% to 4.7% (run 16 in
+Release 1.5 is commit 862b4d7, on the layouts of commit df2e7b9. It
+recovers the top's area: its cells fell from 6,028.8 to 5,022.2 um2 and its
+growth over the scan netlist from 32.9% to 11.7%, the partition's from 6.3%
+to 4.7% (run 16 in
 [runs/runs.rst](runs/runs.rst)). Four causes were removed. A new stage on
 the routed layout takes out every hold cell whose paths keep 10 ps without
 it in all four modes at SS and FF, and the routed repair counts the
@@ -35,14 +36,16 @@ do, which brought its sign-off hold from +3.0 to +9.1 ps. The outline is
 release 1.4.1's: outlines derived from the new growth did not route, so the
 top now lies under its utilization target instead of over it.
 
-Both levels were built from a clean folder with `make THREADS=5 views-band`
-and `make THREADS=6 route views` (the layouts repeat exactly only at these
-thread counts) and signed off in the work tree with `SIGNOFF_FLAGS=--record`:
-SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT and
-FF (runs 78 and 79). A clean checkout builds both final DEF files byte for
-byte. On that build `make rate-switch-sdf` passes at SS and fails at FF on
-`clk_core_out` alone, `make handoff` and the project's own checks run as
-given in run 16, section 5, and the figures below come from that build.
+From a clean checkout built with `make THREADS=5 views-band` and `make
+THREADS=6 route views` (the layouts repeat exactly only at these thread
+counts, and both final DEF files equal the work tree's byte for byte),
+`make signoff-band` and `make signoff-top` with `SIGNOFF_FLAGS=--release`,
+beside the locked limits, gave SIGNOFF PASS for `aln_band` and `langur_aln`
+in all three modes at SS, TT and FF (run 16, section 5; runs 80 and 81).
+On that build `make handoff` passed, `make rate-switch-sdf` passed at SS
+and failed at FF on `clk_core_out` alone, and the project's own checks
+passed but the floorplan targets, flat timing and path classes. The figures
+below come from that build.
 
 The function did not change: the RTL is that of release 1.3, and the locked
 bench passes unchanged.
