@@ -253,7 +253,10 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 	  -rd gds_files="$(CELL_GDS) $(BAND)/final.gds" 2>&1 | tee $(TOP)/reports/gds.log
 
 # The partition's own drop is computed with its feed points where the top's
-# M7 straps cross its M6 supply pins, as sign-off power sources.
+# M7 straps cross its M6 supply pins, as sign-off power sources. The points
+# follow the top's placement, so sign-off reads a committed copy, and the
+# own checks compare it with the points of the layout built.
+IR_SOURCES := signoff/aln_band_ir_sources.toml
 $(BAND)/ir_sources.toml: $(TOP)/5_place.odb flow/langur_aln/ir_sources.tcl
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(BAND)/views/aln_band.lef" DEF=$(TOP)/5_place.def SOURCES=$@ \
 	  openroad -no_init -no_splash -threads 1 -exit flow/langur_aln/ir_sources.tcl

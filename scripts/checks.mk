@@ -9,7 +9,7 @@ endif
 
 OWN_CHECK_THREADS := 4
 CHECKS            := $(BUILD)/checks
-OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree clock-polarity floorplan-targets path-classes views mutant-proofs gated-share
+OWN_CHECKS        := scan-shift reset-x flat-timing scan-capture clock-tree clock-polarity floorplan-targets path-classes views mutant-proofs gated-share ir-sources
 
 # -----------------------------------------------------------------------------
 # Layout stage
@@ -308,3 +308,20 @@ growth-table: $(BAND)/final.odb $(TOP)/final.odb
 # The bad input adds a cell that no step of the flow names so.
 growth-table-bad:
 	$(call expect_failure,$(GROWTH_TABLE) --level aln_band --synth tests/cases/growth_synth.v --final tests/cases/growth_unknown_cell.v --report $(CHECKS)/growth_bad/aln_band.txt,$(CHECKS)/growth_bad.log,growth_table,fit no kind)
+
+# -----------------------------------------------------------------------------
+# Partition feed points against the top's layout
+# -----------------------------------------------------------------------------
+# The partition's sign-off takes its IR-drop feed points from a committed
+# copy, which must equal the points of the top built here.
+# Comment lines are left out of the comparison.
+IR_SOURCES_CHECK = bash -c 'diff <(grep -v "^\#" "$$0") <(grep -v "^\#" "$$1") > /dev/null \
+                   || { echo "ir_sources: $$1 differs from the points of the built layout"; exit 1; }; \
+                   echo "ir_sources: $$1 equals the points of the built layout"' $(BAND)/ir_sources.toml
+
+.PHONY: check-ir-sources check-ir-sources-bad
+check-ir-sources: $(BAND)/ir_sources.toml
+	@$(IR_SOURCES_CHECK) $(IR_SOURCES)
+
+check-ir-sources-bad: $(BAND)/ir_sources.toml
+	$(call expect_failure,$(IR_SOURCES_CHECK) tests/cases/ir_sources_moved.toml,$(CHECKS)/ir_sources_bad.log,ir_sources,differs)

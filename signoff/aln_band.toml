@@ -2,7 +2,9 @@
 # aln_band.toml : sign-off configuration of the band partition
 # =============================================================================
 
-include = "signoff/aln_band.limits.toml"
+# The drop is computed with feed points where the top's M7 straps cross the
+# partition's M6 supply pins, from a file that make ir-sources generates.
+include = ["signoff/aln_band.limits.toml", "signoff/aln_band_ir_sources.toml"]
 design  = "designs/aln_band.json"
 
 [files]
