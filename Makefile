@@ -321,9 +321,9 @@ picture: $(BAND)/final.odb $(TOP)/final.odb
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level is built to GDS, then judged whole, the partition first, since
-# the top's run reads the partition's. The project's own checks run last.
-# Each part runs even when an earlier one fails, and any failure fails the
-# target.
+# the top's run reads the partition's. The project's own checks and the rate
+# switch run on the routed netlist with delays follow. Each part runs even
+# when an earlier one fails, and any failure fails the target.
 SIGNOFF_JOBS  ?= 4
 # --record renews runs/signoff.csv, --release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -346,6 +346,7 @@ signoff: route views
 	$(MAKE) --no-print-directory signoff-band || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory rate-switch-sdf || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

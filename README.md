@@ -136,7 +136,7 @@ Only a `SIGNOFF PASS` of that command counts as signed off.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the band's flow through global placement, its floorplan and scan check, its equivalence to the RTL, and early sign-off of both levels |
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS, with the partition's views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels, the project's own checks and the rate switch run with delays at SS and FF |
 | `make own-checks` | the project's own checks on the routed layouts; `make own-checks-bad` shows each failing on its bad input |
 | `make handoff` | the hand-off views of both levels with a manifest (doc/integration.rst, section 7) |
 | `make rate-switch-sdf` | the rate switch run on the routed netlist with SDF delays at SS and FF, with the clock path's stages and the pulses of the forwarded clocks |
