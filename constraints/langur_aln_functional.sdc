@@ -149,7 +149,7 @@ set_false_path -to [get_ports scan_out*]
 # Each reset is asserted asynchronously and released through a synchronizer
 # of its domain, and pilot_start passes a two-stage synchronizer. Each is
 # bounded to one period of the fastest clock that it meets, which for
-# core_rst_n and aresetn is clk_fast at the clock mux's control flops.
+# core_rst_n and aresetn is clk_fast at the clock mux's request flop.
 set_max_delay -ignore_clock_latency 888.9        -from [get_ports {core_rst_n aresetn}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports pilot_start]
 set_max_delay -ignore_clock_latency $adc_period  -from [get_ports adc_rst_n_*]
@@ -163,14 +163,31 @@ set_false_path -hold -from [get_ports {core_rst_n aresetn pilot_start adc_rst_n_
 # -----------------------------------------------------------------------------
 # Mux control (clk_fast and clk_slow)
 # -----------------------------------------------------------------------------
-set mux_from_core [get_pins $clock_mux.u_${idle_branch}_meta/D]
-set mux_from_idle [get_pins "$clock_mux.u_${core_branch}_meta/D u_rate_ctrl.u_${idle_branch}_sync.sync_q1*/D"]
+set mux_from_core [get_pins $clock_mux.u_${idle_branch}_*meta/D]
+set mux_from_idle [get_pins "$clock_mux.u_${core_branch}_*meta/D u_rate_ctrl.u_${idle_branch}_sync.sync_q1*/D"]
 
-# The two clocks meet only at the first stage of each branch's synchronizer
-# and at the rate controller's copy of the idle branch's enable. Each path is
-# bounded to one clk_fast period, so that a change reaches the synchronizer
-# within one cycle of either clock, and its hold check is cut.
+# The two clocks meet only at the first stages of the branch synchronizers,
+# of which the fast branch has two, and at the rate controller's copy of the
+# idle branch's enable. Each path is bounded to one clk_fast period, so that a
+# change reaches the synchronizer within one cycle of either clock, and its
+# hold check is cut.
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks $core_clock] -to $mux_from_core
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks $idle_clock] -to $mux_from_idle
 set_false_path -hold -from [get_clocks $core_clock] -to $mux_from_core
 set_false_path -hold -from [get_clocks $idle_clock] -to $mux_from_idle
+
+# The power-up reset's forced select is a core register that the slow
+# branch's clear chain takes on clk_fast, through a first stage that serves
+# as its synchronizer, so the path is bounded like the others above.
+set mux_force       [get_pins u_clk_ctrl.u_fast_force/CLK]
+set mux_clear_start [get_pins $clock_mux.u_slow_clear_1/D]
+set_max_delay -ignore_clock_latency 888.9 -from $mux_force -to $mux_clear_start
+set_false_path -hold -from $mux_force -to $mux_clear_start
+
+# The clear reaches the slow branch's set and reset pins from clk_fast. It
+# changes a flop only while clk_slow is stopped, and it is released with every
+# flop already at its cleared value, so it is bounded to one clk_fast period
+# and its hold and removal checks are cut.
+set mux_clear [get_pins $clock_mux.u_slow_clear_6/CLK]
+set_max_delay -ignore_clock_latency 888.9 -from $mux_clear -to [get_clocks clk_slow]
+set_false_path -hold -from $mux_clear -to [get_clocks clk_slow]

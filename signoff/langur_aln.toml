@@ -58,7 +58,7 @@ lib  = { slow = "build/aln_band/views/aln_band_SS.lib", typical = "build/aln_ban
 scheme = "reset"
 from   = ["core_rst_n", "aresetn", "pt_rst_n"]
 modes  = ["full_rate", "reduced_rate"]
-reason = "each reset is asserted asynchronously and released through a reset synchronizer of its own domain, and core_rst_n with aresetn also clears the clock mux's control flops at power-up"
+reason = "each reset is asserted asynchronously and released through a reset synchronizer of its own domain, and core_rst_n with aresetn together also set the clock mux's request flop at once"
 
 [[crossing]]
 scheme = "other"
@@ -74,16 +74,22 @@ reason = "the pilot start is a level from outside, taken through a two-stage syn
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clk_ctrl.u_clk_mux.u_fast_enable", "u_clk_ctrl.u_clk_mux.u_slow_enable"]
-gated_by = ["u_rate_ctrl.select_fast"]
+from     = ["u_clk_ctrl.u_clk_mux.u_fast_enable", "u_clk_ctrl.u_clk_mux.u_slow_enable", "u_clk_ctrl.u_clk_mux.u_slow_meta", "u_clk_ctrl.u_clk_mux.u_slow_sync"]
+gated_by = ["u_rate_ctrl.select_fast", "u_clk_ctrl.u_fast_force"]
 modes    = ["full_rate", "reduced_rate"]
-reason   = "each branch enable of the clock mux reaches the other branch's synchronizer, gated by the mux select, and the rate controller's copy in the core domain"
+reason   = "each branch enable of the clock mux, and the slow branch's synchronizer stages, reach the other branch's first stages, gated by the mux request, and the rate controller's copy in the core domain"
 
 [[crossing]]
 scheme = "other"
-from   = ["u_rate_ctrl.select_fast"]
+from   = ["u_rate_ctrl.select_fast", "u_clk_ctrl.u_fast_force"]
 modes  = ["full_rate", "reduced_rate"]
-reason = "the mux select reaches the idle branch's synchronizer through an OR with the other branch's enable, changes once a rate switch while every band is on hold, and the OR passes a single edge of the two"
+reason = "the mux request (the select, or the request flop that a power-up reset sets and that holds clk_fast until the select follows) reaches the idle branch's synchronizer through an OR with the other branch's state, changes once a rate switch while every band is on hold or once a power-up reset, and the OR passes a single edge of the two"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clk_ctrl.u_clk_mux.u_slow_clear_6"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "the power-up clear of the slow branch comes from clk_fast 5 to 6 cycles after the request is forced, changes a slow flop only while clk_slow is stopped, and is released with every slow flop at its cleared value"
 
 # -----------------------------------------------------------------------------
 # Netlist structure

@@ -29,6 +29,10 @@ module clk_ctrl (
 );
 
   logic power_rst_n;
+  logic tie_high;
+  logic fast_forced;
+  logic force_next;
+  logic fast_request;
   logic clk_muxed;
   logic clk_core_out_n;
   logic aclk_phase;
@@ -37,14 +41,32 @@ module clk_ctrl (
   // Power-up reset: core and AXI resets both asserted
   assign power_rst_n = core_rst_n | aresetn;
 
+  assign tie_high = 1'b1;
+
   // ---------------------------------------------------------------------------
   // Core clock
   // ---------------------------------------------------------------------------
+  // The power-up reset asks the mux for clk_fast at once and keeps asking
+  // until rate_ctrl, which takes the reset only on core clock edges, selects
+  // clk_fast itself. The request therefore never falls back while the mux
+  // changes over, and the mux leaves a stopped clk_slow however short the
+  // reset is. The flop is not a scan cell.
+  assign force_next   = select_fast | ~fast_forced;
+  assign fast_request = select_fast | fast_forced;
+
+  DFFASRHQNx1_ASAP7_75t_R u_fast_force (
+    .CLK    (clk_core),
+    .D      (force_next),
+    .RESETN (power_rst_n),
+    .SETN   (tie_high),
+    .QN     (fast_forced)
+  );
+
   clk_mux u_clk_mux (
     .clk_fast    (clk_fast),
     .clk_slow    (clk_slow),
-    .select_fast (select_fast),
-    .power_rst_n (power_rst_n),
+    .select_fast (fast_request),
+    .fast_forced (fast_forced),
     .clk_out     (clk_muxed),
     .fast_on     (fast_on),
     .slow_on     (slow_on)

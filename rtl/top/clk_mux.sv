@@ -6,7 +6,7 @@ module clk_mux (
   input  logic clk_fast,
   input  logic clk_slow,
   input  logic select_fast,
-  input  logic power_rst_n,
+  input  logic fast_forced,
   output logic clk_out,
   output logic fast_on,
   output logic slow_on
@@ -14,11 +14,15 @@ module clk_mux (
 
   // The control flops are QN-only cells with asynchronous set and reset.
   // Each stage stores the inverse of its D pin, so the polarity alternates
-  // along the chain and no inverter is needed between the stages.
+  // along the chain and no inverter is needed between the stages. They are
+  // not scan cells, so the scan swap leaves them alone.
 
   logic tie_high;
+  logic slow_busy;
   logic fast_want_n;
   logic fast_meta;
+  logic fast_confirm_n;
+  logic fast_confirmed;
   logic fast_sync_n;
   logic clk_fast_n;
   logic fast_gclk_n;
@@ -27,27 +31,52 @@ module clk_mux (
   logic slow_sync_n;
   logic clk_slow_n;
   logic slow_gclk_n;
+  logic clk_clear_n;
+  logic clear_wanted_n;
+  logic clear_1;
+  logic clear_2_n;
+  logic clear_3;
+  logic clear_4_n;
+  logic clear_5;
+  logic slow_clear_n;
 
   assign tie_high = 1'b1;
 
   // ---------------------------------------------------------------------------
-  // Fast branch, on at power-up
+  // Fast branch
   // ---------------------------------------------------------------------------
-  assign fast_want_n = ~select_fast | slow_on;
+  // A power-up reset can raise the select just after the slow branch has
+  // taken the old one, with its turn-on still in its synchronizer. The fast
+  // branch therefore waits until no stage of the slow branch holds a turn-on,
+  // and it must see that on two clk_fast edges in a row, because the slow
+  // branch's first stage shows a new value only some time after its edge and
+  // the stages hand over on one clk_slow edge. The slow branch needs no second
+  // look, because the select never falls while the mux changes over.
+  assign slow_busy      = slow_on | slow_meta | ~slow_sync_n;
+  assign fast_want_n    = ~select_fast | slow_busy;
+  assign fast_confirm_n = fast_want_n | ~fast_meta;
 
   DFFASRHQNx1_ASAP7_75t_R u_fast_meta (
     .CLK    (clk_fast),
     .D      (fast_want_n),
-    .RESETN (power_rst_n),
+    .RESETN (tie_high),
     .SETN   (tie_high),
     .QN     (fast_meta)
   );
 
+  DFFASRHQNx1_ASAP7_75t_R u_fast_confirm_meta (
+    .CLK    (clk_fast),
+    .D      (fast_confirm_n),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (fast_confirmed)
+  );
+
   DFFASRHQNx1_ASAP7_75t_R u_fast_sync (
     .CLK    (clk_fast),
-    .D      (fast_meta),
+    .D      (fast_confirmed),
     .RESETN (tie_high),
-    .SETN   (power_rst_n),
+    .SETN   (tie_high),
     .QN     (fast_sync_n)
   );
 
@@ -60,7 +89,7 @@ module clk_mux (
   DFFASRHQNx1_ASAP7_75t_R u_fast_enable (
     .CLK    (clk_fast_n),
     .D      (fast_sync_n),
-    .RESETN (power_rst_n),
+    .RESETN (tie_high),
     .SETN   (tie_high),
     .QN     (fast_on)
   );
@@ -72,7 +101,7 @@ module clk_mux (
   );
 
   // ---------------------------------------------------------------------------
-  // Slow branch, off at power-up
+  // Slow branch
   // ---------------------------------------------------------------------------
   assign slow_want_n = select_fast | fast_on;
 
@@ -80,14 +109,14 @@ module clk_mux (
     .CLK    (clk_slow),
     .D      (slow_want_n),
     .RESETN (tie_high),
-    .SETN   (power_rst_n),
+    .SETN   (slow_clear_n),
     .QN     (slow_meta)
   );
 
   DFFASRHQNx1_ASAP7_75t_R u_slow_sync (
     .CLK    (clk_slow),
     .D      (slow_meta),
-    .RESETN (power_rst_n),
+    .RESETN (slow_clear_n),
     .SETN   (tie_high),
     .QN     (slow_sync_n)
   );
@@ -101,7 +130,7 @@ module clk_mux (
     .CLK    (clk_slow_n),
     .D      (slow_sync_n),
     .RESETN (tie_high),
-    .SETN   (power_rst_n),
+    .SETN   (slow_clear_n),
     .QN     (slow_on)
   );
 
@@ -109,6 +138,72 @@ module clk_mux (
     .A (clk_slow),
     .B (slow_on),
     .Y (slow_gclk_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Slow branch clear, power-up reset
+  // ---------------------------------------------------------------------------
+  // A power-up reset forces the select to clk_fast, and a running clk_slow
+  // then turns its branch off within 2.5 of its periods (3.33 ns). A stopped
+  // clk_slow cannot, so the forced select also clears the slow flops once it
+  // has passed this chain, at least five clk_fast periods (4.44 ns) after it
+  // rose. A running branch is already off by then and the clear changes
+  // nothing, and a stopped clock holds its level, so its branch can be cut
+  // off at any time. The chain has an inverter of its own, so that the fast
+  // enable's clock keeps its load.
+  assign clear_wanted_n = ~fast_forced;
+
+  INVx2_ASAP7_75t_R u_clear_clk_inv (
+    .A (clk_fast),
+    .Y (clk_clear_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_1 (
+    .CLK    (clk_clear_n),
+    .D      (clear_wanted_n),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (clear_1)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_2 (
+    .CLK    (clk_clear_n),
+    .D      (clear_1),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (clear_2_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_3 (
+    .CLK    (clk_clear_n),
+    .D      (clear_2_n),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (clear_3)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_4 (
+    .CLK    (clk_clear_n),
+    .D      (clear_3),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (clear_4_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_5 (
+    .CLK    (clk_clear_n),
+    .D      (clear_4_n),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (clear_5)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_slow_clear_6 (
+    .CLK    (clk_clear_n),
+    .D      (clear_5),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (slow_clear_n)
   );
 
   // ---------------------------------------------------------------------------
