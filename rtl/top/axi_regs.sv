@@ -313,13 +313,16 @@ module axi_regs
   // ---------------------------------------------------------------------------
   // Sticky status flags
   // ---------------------------------------------------------------------------
-  // The delay limit can be a single core cycle long. It is stretched over two
-  // core cycles here so that the next aclk edge always samples it.
-  logic [3:0]  limit_last;
-  logic [3:0]  limit_stretched;
-  logic [3:0]  overflow_seen;
-  logic [3:0]  underflow_seen;
-  logic [3:0]  limit_seen;
+  // Each rise of a condition is found in the core domain and held for two
+  // core cycles, so that exactly one aclk edge takes it, since aclk edges are
+  // every second core edge. A condition may be high or low for a single core
+  // cycle and every rise still counts once. The rise finder has no reset, so
+  // a condition that lasts across an AXI reset sets nothing afterwards.
+  logic [11:0] condition;
+  logic [11:0] condition_last;
+  logic [11:0] rise;
+  logic [11:0] rise_last;
+  logic [11:0] rise_event;
   logic [3:0]  overflow_sticky;
   logic [3:0]  underflow_sticky;
   logic [3:0]  limit_sticky;
@@ -328,34 +331,30 @@ module axi_regs
   logic [3:0]  clear_underflow;
   logic [3:0]  clear_limit;
 
+  assign condition = {delay_limit, underflow, overflow};
+  assign rise      = condition & ~condition_last;
+
   always_ff @(posedge clk_core) begin
-    limit_last <= delay_limit;
+    condition_last <= condition;
+    rise_last      <= rise;
   end
 
-  assign limit_stretched = delay_limit | limit_last;
+  assign rise_event      = rise | rise_last;
   assign clear_status    = write_main & (main_word == REG_STATUS[7:2]);
   assign clear_overflow  = w_data[7:4] & {4{clear_status & w_strobe[0]}};
   assign clear_underflow = w_data[19:16] & {4{clear_status & w_strobe[2]}};
   assign clear_limit     = w_data[23:20] & {4{clear_status & w_strobe[2]}};
 
-  // Flags are set on a new event, and setting wins over clearing. The
-  // conditions are followed through an AXI reset, so that one which lasts
-  // across it sets nothing afterwards.
-  always_ff @(posedge aclk) begin
-    overflow_seen  <= overflow;
-    underflow_seen <= underflow;
-    limit_seen     <= limit_stretched;
-  end
-
+  // Setting wins over clearing
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       overflow_sticky  <= '0;
       underflow_sticky <= '0;
       limit_sticky     <= '0;
     end else begin
-      overflow_sticky  <= (overflow_sticky & ~clear_overflow) | (overflow & ~overflow_seen);
-      underflow_sticky <= (underflow_sticky & ~clear_underflow) | (underflow & ~underflow_seen);
-      limit_sticky     <= (limit_sticky & ~clear_limit) | (limit_stretched & ~limit_seen);
+      overflow_sticky  <= (overflow_sticky & ~clear_overflow) | rise_event[3:0];
+      underflow_sticky <= (underflow_sticky & ~clear_underflow) | rise_event[7:4];
+      limit_sticky     <= (limit_sticky & ~clear_limit) | rise_event[11:8];
     end
   end
 
