@@ -91,6 +91,7 @@ set crossing_bound [expr {min($core_period, $adc_period)}]
 set into_core [get_pins {u_fifo.g_write_ptr_sync*.u_sync.sync_q1*/D
                          u_fifo.u_ack_sync.sync_q1*/D
                          u_fifo.u_reset_sync.sync_q1*/D
+                         u_fifo.u_adc_reset_sync.sync_q1*/D
                          u_fifo.u_overflow_sync.sync_q1*/D
                          u_fifo.word_valid*/D
                          u_fifo.word_data*/D}]

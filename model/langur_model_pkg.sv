@@ -394,6 +394,37 @@ package langur_model_pkg;
     longint lags [COARSE_LAGS];
   } filter_sums_t;
 
+  // A measurement asks for a mean pilot amplitude of 2^3 output steps, over
+  // the whole window or at the coarse peak
+  localparam int FLOOR_LOG = 3;
+
+  function automatic longint filter_cycles(input filter_sums_t sums, input int window_log);
+    return longint'(sums.windows) << (8 + window_log);
+  endfunction
+
+  // Smallest lag index whose sum is at least every other
+  function automatic int coarse_peak(input filter_sums_t sums);
+    int peak;
+    peak = 0;
+    for (int k = 1; k < COARSE_LAGS; k++)
+      if (sums.lags[k] > sums.lags[peak]) peak = k;
+    return peak;
+  endfunction
+
+  function automatic bit fine_valid(input filter_sums_t sums, input int window_log);
+    longint cycles;
+    cycles = filter_cycles(sums, window_log);
+    return !sums.coarse && sums.windows > 0
+        && sums.early + sums.on_time + sums.late >= (cycles << FLOOR_LOG);
+  endfunction
+
+  // A coarse band that finds no peak keeps its delay and is not acquired
+  function automatic bit peak_found(input filter_sums_t sums, input int window_log);
+    longint cycles;
+    cycles = filter_cycles(sums, window_log);
+    return sums.coarse && sums.windows > 0 && sums.lags[coarse_peak(sums)] >= (cycles << FLOOR_LOG);
+  endfunction
+
   function automatic filter_band_t filter_initial();
     filter_band_t band;
     foreach (band.cov[i]) band.cov[i] = FP32_ZERO;
@@ -456,22 +487,19 @@ package langur_model_pkg;
                                       32'hC080_0000, 32'hC100_0000};
 
     // Extraction
-    cycles = longint'(sums.windows) << (8 + window_log);
+    cycles = filter_cycles(sums, window_log);
     s_int  = 0;
     d_int  = 0;
-    peak   = 0;
-    if (sums.coarse) begin
-      for (int k = 1; k < COARSE_LAGS; k++)
-        if (sums.lags[k] > sums.lags[peak]) peak = k;
-    end else if (sums.windows > 0) begin
+    peak   = coarse_peak(sums);
+    if (!sums.coarse && sums.windows > 0) begin
       s_int = sums.early + sums.on_time + sums.late;
       d_int = 4 * (sums.early - sums.late);
     end
-    fine = !sums.coarse && sums.windows > 0 && s_int >= cycles;
+    fine = fine_valid(sums, window_log);
     t    = fp32_from_int(cycles);
     s    = fp32_from_int(s_int);
     d4   = fp32_from_int(d_int);
-    off  = sums.coarse ? offsets[peak] : FP32_ZERO;
+    off  = peak_found(sums, window_log) ? offsets[peak] : FP32_ZERO;
 
     // Prediction
     xgd = copy(band.state[S_XGD]);

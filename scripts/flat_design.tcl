@@ -110,6 +110,7 @@ if {$mode in {full_rate reduced_rate}} {
     set into_core [get_pins [list $band/u_fifo.g_write_ptr_sync*.u_sync.sync_q1*/D \
                                   $band/u_fifo.u_ack_sync.sync_q1*/D \
                                   $band/u_fifo.u_reset_sync.sync_q1*/D \
+                                  $band/u_fifo.u_adc_reset_sync.sync_q1*/D \
                                   $band/u_fifo.u_overflow_sync.sync_q1*/D \
                                   $band/u_fifo.word_valid*/D \
                                   $band/u_fifo.word_data*/D]]

@@ -75,8 +75,8 @@ reason = "FIFO pointers in Gray code, each bit through a two-stage synchronizer,
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ctrl.state_q[1]", "u_fifo.hold_ack_q", "u_fifo.restart_q", "u_fifo.overflow_q"]
-reason = "levels through two-stage synchronizers: hold (bit 1 of the hold state code) into the adc side, and its acknowledge, the adc reset state and the sticky overflow flag back into the core"
+from   = ["u_ctrl.state_q[1]", "u_fifo.hold_ack_q", "u_fifo.restart_q", "u_fifo.reset_q", "u_fifo.overflow_q"]
+reason = "levels through two-stage synchronizers: hold (bit 1 of the hold state code) into the adc side, and its acknowledge, the writer's restart state, the adc side's reset and the sticky overflow flag back into the core"
 
 [[crossing]]
 scheme = "reset"

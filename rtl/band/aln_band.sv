@@ -85,6 +85,11 @@ module aln_band
   localparam int PILOT_OFFSET  = 24;
   localparam int CHIP_LAG      = ALIGN_STAGES + PILOT_OFFSET - 3;
 
+  // A generator reload fills the correlators' chip history CHIP_LAG +
+  // COARSE_LAGS cycles later and reaches the window sums two cycles after
+  // that. The count leaves two more cycles before a coarse window begins.
+  localparam int RELOAD_CYCLES = CHIP_LAG + COARSE_LAGS + 3;
+
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
@@ -107,6 +112,7 @@ module aln_band
   logic [ADC_WORD-1:0] word_data;
   logic                hold_ack;
   logic                adc_in_reset;
+  logic                adc_side_reset;
   logic                overflow;
 
   band_capture u_capture (
@@ -120,23 +126,24 @@ module aln_band
   );
 
   band_fifo u_fifo (
-    .adc_clk      (adc_clk),
-    .adc_reset    (adc_reset),
-    .write_valid  (capture_valid),
-    .write_data   (capture_data),
-    .scan_en      (scan_en),
-    .clk_core     (clk_core),
-    .core_reset   (core_reset),
-    .hold         (hold),
-    .read_run     (read_run),
-    .read_flush   (read_flush),
-    .read_start   (read_start),
-    .underflow    (underflow),
-    .word_valid   (word_valid),
-    .word_data    (word_data),
-    .hold_ack     (hold_ack),
-    .adc_in_reset (adc_in_reset),
-    .overflow     (overflow)
+    .adc_clk        (adc_clk),
+    .adc_reset      (adc_reset),
+    .write_valid    (capture_valid),
+    .write_data     (capture_data),
+    .scan_en        (scan_en),
+    .clk_core       (clk_core),
+    .core_reset     (core_reset),
+    .hold           (hold),
+    .read_run       (read_run),
+    .read_flush     (read_flush),
+    .read_start     (read_start),
+    .underflow      (underflow),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .hold_ack       (hold_ack),
+    .adc_in_reset   (adc_in_reset),
+    .adc_side_reset (adc_side_reset),
+    .overflow       (overflow)
   );
 
   // ---------------------------------------------------------------------------
@@ -144,12 +151,15 @@ module aln_band
   // ---------------------------------------------------------------------------
 
   logic delay_limit;
+  logic pilot_reload;
   logic window_start;
   logic window_end;
   logic coarse;
   logic next_coarse;
 
-  band_ctrl u_ctrl (
+  band_ctrl #(
+    .RELOAD_CYCLES (RELOAD_CYCLES)
+  ) u_ctrl (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .cfg_enable       (cfg_enable),
@@ -163,9 +173,11 @@ module aln_band
     .read_start       (read_start),
     .hold_ack         (hold_ack),
     .adc_in_reset     (adc_in_reset),
+    .adc_side_reset   (adc_side_reset),
     .overflow         (overflow),
     .underflow        (underflow),
     .delay_limit      (delay_limit),
+    .pilot_reload     (pilot_reload),
     .window_start     (window_start),
     .window_end       (window_end),
     .coarse           (coarse),
@@ -304,6 +316,7 @@ module aln_band
     .clk_core        (clk_core),
     .core_reset      (core_reset),
     .cfg_pilot_start (cfg_pilot_start),
+    .reload          (pilot_reload),
     .sample          (aligned_sample),
     .sample_valid    (aligned_valid),
     .early_terms     (early_pilot_terms),

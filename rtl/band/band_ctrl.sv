@@ -2,7 +2,9 @@
 // band_ctrl.sv : band enable, hold handshake, windows and status
 // =============================================================================
 
-module band_ctrl (
+module band_ctrl #(
+  parameter int RELOAD_CYCLES = 35
+) (
   input  logic       clk_core,
 
   // Configuration pins
@@ -21,11 +23,13 @@ module band_ctrl (
   input  logic       read_start,
   input  logic       hold_ack,
   input  logic       adc_in_reset,
+  input  logic       adc_side_reset,
   input  logic       overflow,
   input  logic       underflow,
   input  logic       delay_limit,
 
   // Correlation windows
+  input  logic       pilot_reload,
   output logic       window_start,
   output logic       window_end,
   output logic       coarse,
@@ -117,13 +121,43 @@ module band_ctrl (
   assign read_run   = (state_q == RUN) && !adc_in_reset;
 
   // ---------------------------------------------------------------------------
+  // Pilot restart
+  // ---------------------------------------------------------------------------
+
+  // A coarse window may pair words only with chips of a reload that came
+  // after the last hold or core reset, since both break the common count with
+  // the pilot source. The reload takes RELOAD_CYCLES to pass through the
+  // correlators' chip history.
+  localparam int RELOAD_BITS = $clog2(RELOAD_CYCLES + 1);
+
+  logic [RELOAD_BITS-1:0] reload_count;
+  logic                   pilot_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || hold_request_q) begin
+      reload_count <= '0;
+      pilot_ready  <= 1'b0;
+    end else if (pilot_reload) begin
+      reload_count <= RELOAD_BITS'(RELOAD_CYCLES);
+      pilot_ready  <= 1'b0;
+    end else if (reload_count == RELOAD_BITS'(1)) begin
+      reload_count <= '0;
+      pilot_ready  <= 1'b1;
+    end else if (reload_count != '0) begin
+      reload_count <= reload_count - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Correlation windows
   // ---------------------------------------------------------------------------
 
   logic [10:0] window_count;
   logic [1:0]  size_q;
   logic [2:0]  size_mask;
-  logic        coarse_pending;
+  logic        fifo_started;
+  logic        coarse_due;
+  logic        coarse_begin;
 
   assign size_mask    = (3'b001 << size_q) - 3'b001;
   assign window_start = (window_count == '0);
@@ -143,13 +177,35 @@ module band_ctrl (
     end
   end
 
-  // The window after a FIFO start is a coarse acquisition window. The
-  // correlators choose their terms a cycle ahead, so they read next_coarse.
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !enable || read_flush) begin
+      fifo_started <= 1'b0;
+    end else if (read_start) begin
+      fifo_started <= 1'b1;
+    end
+  end
+
+  // Every FIFO stop, FIFO start and pilot reload of an enabled band makes a
+  // coarse window due. It begins at a window boundary once the FIFO runs and
+  // the reload has passed the chip history.
+  assign coarse_begin = window_end && pilot_ready && !pilot_reload && !read_flush
+                     && (read_start || (coarse_due && fifo_started));
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !enable || coarse_begin) begin
+      coarse_due <= 1'b0;
+    end else if (read_flush || read_start || pilot_reload) begin
+      coarse_due <= 1'b1;
+    end
+  end
+
+  // The correlators choose their terms a cycle ahead, so they read
+  // next_coarse
   always_comb begin
     if (core_reset || !enable) begin
       next_coarse = 1'b0;
     end else if (window_end) begin
-      next_coarse = coarse_pending || read_start;
+      next_coarse = coarse_begin;
     end else begin
       next_coarse = coarse;
     end
@@ -159,24 +215,16 @@ module band_ctrl (
     coarse <= next_coarse;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (core_reset || !enable || window_end) begin
-      coarse_pending <= 1'b0;
-    end else if (read_start) begin
-      coarse_pending <= 1'b1;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Status pin registers
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_core) begin
     stat_hold_ack    <= hold_ack;
-    stat_adc_reset   <= adc_in_reset;
+    stat_adc_reset   <= adc_side_reset;
     stat_overflow    <= overflow;
     stat_underflow   <= underflow;
-    stat_coarse      <= coarse;
+    stat_coarse      <= coarse || coarse_due;
     stat_delay_limit <= delay_limit;
   end
 

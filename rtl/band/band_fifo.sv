@@ -26,6 +26,7 @@ module band_fifo
   // Writer state in the core domain
   output logic                hold_ack,
   output logic                adc_in_reset,
+  output logic                adc_side_reset,
   output logic                overflow
 );
 
@@ -66,6 +67,7 @@ module band_fifo
   logic                write_ptr_clock;
   logic                overflow_q;
   logic                hold_ack_q;
+  logic                reset_q;
 
   sync_2ff u_hold_sync (
     .clk (adc_clk),
@@ -133,6 +135,12 @@ module band_fifo
     hold_ack_q <= hold_sync;
   end
 
+  // The adc reset is registered again so that its crossing starts at a
+  // flip-flop
+  always_ff @(posedge adc_clk) begin
+    reset_q <= adc_reset;
+  end
+
   // Storage, one clock gate a word
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_word
     logic                 word_select;
@@ -179,6 +187,12 @@ module band_fifo
     .clk (clk_core),
     .d   (restart_q),
     .q   (adc_in_reset)
+  );
+
+  sync_2ff u_adc_reset_sync (
+    .clk (clk_core),
+    .d   (reset_q),
+    .q   (adc_side_reset)
   );
 
   sync_2ff u_overflow_sync (

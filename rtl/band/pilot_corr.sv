@@ -10,6 +10,7 @@ module pilot_corr
   input  logic                              clk_core,
   input  logic                              core_reset,
   input  logic                              cfg_pilot_start,
+  output logic                              reload,
 
   input  logic [ALN_BITS-1:0]               sample,
   input  logic                              sample_valid,
@@ -34,6 +35,8 @@ module pilot_corr
       start_q <= cfg_pilot_start;
     end
   end
+
+  assign reload = start_q;
 
   // PRBS15, x^15 + x^14 + 1, output from the last stage
   always_ff @(posedge clk_core) begin

@@ -84,6 +84,7 @@ module ekf
   logic [3:0]  drain_count;
   logic        extract_done;
   logic [3:0]  fine;
+  logic [3:0]  peak_found;
   logic [3:0]  coarse;
   logic [1:0]  window;
 
@@ -187,6 +188,7 @@ module ekf
     .acc_rd_data  (acc_rd_data),
     .done         (extract_done),
     .fine         (fine),
+    .peak_found   (peak_found),
     .reg_write    (extract_write),
     .reg_band     (extract_band),
     .reg_addr     (extract_addr),
@@ -614,13 +616,15 @@ module ekf
     end
   end
 
+  // A coarse step without a pilot peak, or one that lands after the band has
+  // stopped or reloaded again, does not make the band acquired
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_coarse_q <= 4'd0;
       acquired      <= 4'd0;
     end else begin
       band_coarse_q <= band_coarse;
-      acquired      <= (acquired | (coarse & {4{load_outputs}})) & ~coarse_start;
+      acquired      <= (acquired | (coarse & peak_found & ~band_coarse_q & {4{load_outputs}})) & ~coarse_start;
     end
   end
 

@@ -17,6 +17,7 @@ module ekf_extract (
   input  logic [63:0]     acc_rd_data,
   output logic            done,
   output logic [3:0]      fine,
+  output logic [3:0]      peak_found,
   output logic            reg_write,
   output logic [1:0]      reg_band,
   output logic [4:0]      reg_addr,
@@ -259,26 +260,37 @@ module ekf_extract (
     endcase
   end
 
+  // A measurement needs a mean pilot amplitude of 8 output steps, an eighth
+  // of A_REF, over the window or at the coarse peak. Noise without a pilot
+  // stays far below it, and a pilot stays above it through the dip of the
+  // gain loop's overshoot.
+  logic signed [65:0] floor_int;
+
+  assign floor_int = $signed({44'd0, cycles_int, 3'd0});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fine <= 4'd0;
+      fine       <= 4'd0;
+      peak_found <= 4'd0;
     end else if ((state == X_CONVERT) & (convert_cycle == 3'd0)) begin
-      fine[band] <= ~band_coarse & (|cycles_int) & (sum_int >= $signed({47'd0, cycles_int}));
+      fine[band]       <= ~band_coarse & (|cycles_int) & (sum_int >= floor_int);
+      peak_found[band] <= band_coarse & (|cycles_int) & (peak_value >= floor_int);
     end
   end
 
-  assign reg_write = (state == X_CONVERT) & ((convert_cycle == 3'd0) | (convert_cycle >= 3'd5));
+  assign reg_write = (state == X_CONVERT) & ((convert_cycle == 3'd1) | (convert_cycle >= 3'd5));
   assign reg_band  = band;
 
   always_comb begin
     case (convert_cycle)
-      3'd0:    reg_addr = REG_OFF;
+      3'd1:    reg_addr = REG_OFF;
       3'd5:    reg_addr = REG_T;
       3'd6:    reg_addr = REG_S;
       default: reg_addr = REG_D4;
     endcase
   end
 
-  assign reg_data = (convert_cycle == 3'd0) ? (offset & {32{band_coarse}}) : converted;
+  // The whole-word step follows the registered peak check by a cycle
+  assign reg_data = (convert_cycle == 3'd1) ? (offset & {32{peak_found[band]}}) : converted;
 
 endmodule
