@@ -106,11 +106,13 @@ The ports of ``ekf`` are listed below. All are synchronous to the core clock.
    * - ``acquired``
      - out
      - 4
-     - band b has completed coarse acquisition since its last FIFO start
+     - set by a coarse step of band b that found the pilot, applied while
+       ``band_coarse[b]`` is 0 (section 3.4)
    * - ``band_coarse``
      - in
      - 4
-     - ``stat_coarse`` of band b, clears ``acquired[b]`` when it rises
+     - ``stat_coarse`` of band b. Its rise clears ``acquired[b]``, and while
+       it is 1 no coarse step sets it
    * - ``busy``
      - out
      - 1
@@ -175,8 +177,10 @@ other of the five (signed comparison). ``T_int`` is formed in every band, and
 are not read.
 
 The measurement is valid (``fine[b]`` is 1) when the band is not coarse,
-``W`` > 0 and ``S_int >= T_int``, which asks for a mean pilot amplitude of at
-least one output step. The neighbour lag sums of a fine window are not read.
+``W`` > 0 and ``S_int >= 8 T_int``. A coarse band finds its peak when ``W`` > 0
+and the peak sum is at least ``8 T_int`` too. Both tests ask for a mean pilot
+amplitude of at least 8 output steps, an eighth of ``A_REF``. The neighbour lag
+sums of a fine window are not read.
 
 Three values are then converted to FP32 and written to the band's working
 registers: ``T`` from ``T_int``, ``S`` from ``S_int`` and ``D4`` from
@@ -212,10 +216,52 @@ peak:
      - 0xC100_0000
 
 A peak at lag 0 or 1 means that the band's samples lead the pilot, so the delay
-grows by 4 samples a word. ``OFF`` is 0 in bands that are not coarse.
+grows by 4 samples a word. ``OFF`` is 0 in bands that are not coarse and in
+coarse bands whose peak is not found.
 
 Extraction of one band takes 1 setup cycle, ``L + 2`` cycles per read and 8
 conversion cycles.
+
+The factor 8 of the validity tests lies between the weakest pilot that the gain
+loop meets and the noise that a missing pilot leaves, and as a power of two it
+keeps each test a shift. One converter step is ``4 g`` output steps at gain
+``g`` (Langur-ALN interface, sections 4.4 and 4.5), so a pilot of ``a``
+converter steps gives lane 0 the amplitude ``A = 4 g a``, and ``S_int = A
+T_int`` (section 5.2). The loop drives ``A`` to ``A_REF`` whatever the pilot. At
+the initial gain of 1.0 a pilot of 15 converter steps, the weakest in the
+testbench, gives ``S_int = 60 T_int``. Because a measurement lags the state by
+one correction (section 5.2), a large first correction is followed by one
+undershoot, in which the testbench's windows fell to ``22 T_int``, and to
+``16.2 T_int`` with gaps in the input. A window that fails leaves the gain to
+the drift prediction, so a threshold inside such a dip could stop the loop for
+good. The factor 8 leaves a margin of two below the deepest dip.
+
+Without a pilot, ``S_int`` is a sum of ``T_int`` products of lane 0 noise with
+the sum of three chips, whose square has a mean of 3, and a coarse lag sum is a
+sum of ``T_int`` products with one chip. The noise of the testbench's
+pilot-loss case is uniform over the integers -6 to +6 converter steps, 3.74
+steps rms. At the gain of 1.07 that a 15-step pilot asks for it gives lane 0 at
+most 16.0 output steps rms, because interpolation only lowers it. ``S_int`` then
+has a standard deviation of ``16.0 √(3 T_int)`` and a coarse lag sum one of
+``16.0 √T_int``. The margins of a bank of one window are listed below, with the
+chance in the normal approximation that a window without a pilot passes.
+
+=========  ========  ===========  ===========  =========  =============  ===========
+``T_int``  σ(S_int)  ``8 T_int``  Fine margin  Fine pass  Coarse margin  Coarse pass
+                                                                         (5 lags)
+=========  ========  ===========  ===========  =========  =============  ===========
+256        442       2,048        4.6σ         1.8e-6     8.0σ           2.7e-15
+512        626       4,096        6.5σ         2.9e-11    11.3σ          < 1e-20
+1,024      885       8,192        9.3σ         1.0e-20    16.0σ          < 1e-20
+2,048      1,251     16,384       13.1σ        < 1e-20    22.7σ          < 1e-20
+=========  ========  ===========  ===========  =========  =============  ===========
+
+Without a pilot the fine windows therefore fail, so gain and delay follow the
+drift prediction alone, and a coarse window finds no peak. A coarse window with
+the pilot holds at least ``A T_int / 2`` at its peak, because the nearest lag
+lies within half a word of the pilot, which is ``30 T_int`` at gain 1.0 with a
+15-step pilot. A pilot weaker than 15 converter steps asks for a higher gain,
+which raises the noise and shrinks the margins in proportion.
 
 3.3 Program
 -----------
@@ -248,7 +294,8 @@ Nine cycles after the last dispatch ``updates`` increments, ``update_cycles_last
 takes the length of the update in cycles from cycle 0 to the strobe, both
 included, and ``update_cycles_max`` takes the larger of itself and that length.
 Both saturate at 0xFFFF. ``acquired[b]`` is set in the same cycle for every
-band with ``coarse[b]`` = 1. ``coef_strobe`` is asserted in the next cycle, the
+band with ``coarse[b]`` = 1 whose peak was found, unless ``band_coarse[b]`` was
+1 in the cycle before. ``coef_strobe`` is asserted in the next cycle, the
 last cycle of the update, together with ``coarse_applied[b]`` for every band
 with ``coarse[b]`` = 1, and ``busy`` falls in the cycle after it.
 
@@ -294,13 +341,17 @@ that rule by a word or more and would undo the step, so each band's
 band's ``stat_coarse`` and its FIFO stop (``stat_hold_ack`` or
 ``stat_adc_reset``) once, and three rules apply to every band:
 
-- A restart begins with a FIFO stop (and with reset) and lasts until the
-  registered ``stat_coarse`` falls. During a restart the fill bank counts as
-  empty, also for a swap in its first cycle, and is emptied, and every window
-  whose first sum arrives is discarded, coarse or fine. The registered
-  ``stat_coarse`` is still 1 when a coarse window arrives only if the band has
-  started another coarse window after a further FIFO start, and that later
-  window replaces it.
+- A restart begins with a FIFO stop, with reset and whenever the registered
+  ``stat_coarse`` is 1, and lasts until the registered ``stat_coarse`` falls.
+  ``stat_coarse`` is 1 from a FIFO stop, FIFO start or pilot restart of the
+  enabled band until the end of the coarse window that follows, however long
+  that window waits for the pilot (Langur-ALN specification, section 1.2), so
+  no window summed before it reaches the filter bank. During a restart the
+  fill bank counts as empty, also for a swap in its first cycle, and is
+  emptied, and every window whose first sum arrives is discarded, coarse or
+  fine. The registered ``stat_coarse`` is still 1 when a coarse window arrives
+  only if another coarse window has become due since that one began, and the
+  later window replaces it.
 - In the cycle of ``coarse_applied[b]`` and the ``N + 63`` cycles after it,
   with ``N = 256 << cfg_window`` taken in that cycle, the fine windows in the
   fill bank are discarded, and so is every fine window whose first sum arrives.
@@ -319,6 +370,12 @@ window can then pass the hold-back.
 Holding windows back does not change the length of an update. The first fine
 window after a coarse step reaches the fill bank at most ``2N + 64`` cycles
 after the strobe. Reset ends the hold-back and begins a restart.
+
+Note that a coarse window is kept even when a coarse step of its band is
+broadcast while it is summed, which happens when a FIFO restart or a pilot
+restart follows the earlier coarse window by less than about one update. The
+later window then holds sums at two delays, and its step can leave the band off
+by as much as the earlier step while the band reads acquired.
 
 4 Number formats
 ================
@@ -448,9 +505,9 @@ and ``m`` is the other (or ``j``). The program states every operand.
 ----------------------
 
 In a coarse band the predicted delay is moved by the whole-word step of the
-peak (``XD = XD + OFF``), the delay variance ``P11`` is set to ``P0_C``, and
-``P01``, ``P12`` and ``P13`` are set to +0. The delay is not clamped in the
-state. The band clamps the broadcast value to 0 .. 16 samples.
+peak (``XD = XD + OFF``), which is 0 where no peak was found. The delay
+variance ``P11`` is set to ``P0_C`` in either case, and ``P01``, ``P12`` and
+``P13`` are set to +0. The delay is not clamped in the state. The band clamps the broadcast value to 0 .. 16 samples.
 
 5.5 Constants and initial values
 --------------------------------

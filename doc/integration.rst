@@ -81,7 +81,7 @@ core clock before it releases hold. Each deserializer must therefore deliver
 changes at the pin. The mux change itself only adds time. SETTLE resets to 16
 cycles (14.2 ns at full rate, 21.3 ns at reduced rate) and can be set to 255.
 The output resumes within the specification's 64 cycles only while SETTLE is at
-most 36.
+most 30.
 
 While it changes rate, ``adc_clk_b`` must give no pulse shorter than 0.444 ns,
 because the band's adc side keeps its state through the switch. A deserializer
@@ -205,12 +205,12 @@ edge that samples ``pilot_start`` high, 5 to 6 core cycles after its rising edge
 at the pin (Langur-ALN specification, section 1.4).
 
 The pilot source must keep a fixed latency such that chip k of its sequence
-arrives in lane 0 of ``adc_data_b`` in the adc cycle in which the generators
-give chip k, to within one word (four samples) in every band. This latency
-includes the pilot source, the analog path, the converter and the deserializer.
-The rest of the acquisition search, which spans 2 words either way, covers the
-block's own one-cycle synchronizer uncertainty and the one-word FIFO
-uncertainty.
+arrives in lane 0 of the word that ``adc_clk_b`` captures in the core cycle
+after the one in which the generators give chip k, to within one word (four
+samples) of that word in every band. This latency includes the pilot source,
+the analog path, the converter and the deserializer. The rest of the
+acquisition search, which spans 2 words either way, covers the block's own
+one-cycle synchronizer uncertainty and the one-word FIFO uncertainty.
 
 The pilot chip lasts one core word (four samples) at the rate in use.
 ``pilot_start`` must stay high for at least 4 ns and low for at least 4 ns
@@ -220,6 +220,15 @@ The generators and the pilot source cannot keep a common count while the core
 domain is in reset or while the clocks change over. ``pilot_start`` must
 therefore be raised again after power-up, after every reset of the core domain
 and after every rate switch, once RATE bit 9 reads 0.
+
+Until then the enabled bands acquire nothing. Each reads 1 in STATUS 15:12 and 0
+in STATUS 3:0, and while every band waits no window reaches the filter and
+UPDATES stands still. There is no deadline for the pilot start. Every
+``pilot_start`` makes each enabled band acquire again, and its STATUS 3:0 bit
+reads 0 until the filter has applied that coarse window. A coarse window summed
+without a pilot moves no delay and leaves the band not acquired until a later
+coarse window finds the pilot. The next ``pilot_start``, or clearing and
+setting the band's CTRL enable bit, makes one due.
 
 5 Resets and power-up
 =====================
@@ -236,14 +245,21 @@ The power-up sequence is as follows.
    while the supplies come up.
 #. Start clk_fast, pt_clk and the four adc_clk at full rate, since ``adc_rate``
    reads full rate during the reset.
-#. Keep ``core_rst_n`` and ``aresetn`` low together for at least 16 clk_fast
+#. Keep ``core_rst_n`` and ``aresetn`` low together for at least 26 clk_fast
    cycles. This is the power-up reset, which also sets the requested rate, the
-   clock mux, ``adc_rate`` and the aclk divider.
+   clock mux, ``adc_rate`` and the aclk divider. The mux reaches clk_fast
+   through its synchronizers and can keep the core clock stopped for the first
+   10 of these cycles. The reset synchronizers, the aclk divider phase and the
+   AXI4-Lite reset need the other 16 on running core edges.
 #. Release ``core_rst_n`` and ``aresetn``. aclk starts after the release, and
    the AXI4-Lite domain completes its reset on the first aclk edges.
 #. Release each ``adc_rst_n_b`` once its deserializer delivers data, and
    ``pt_rst_n`` at any time.
 #. Enable the bands and the filter through CTRL, and raise ``pilot_start``.
+
+A power-up reset may also be applied later, at either rate and out of a switch
+to a clock that does not run, with the same minimum length. clk_slow must not
+start during its first 6 clk_fast cycles.
 
 After power-up each reset may be asserted alone. What each does is specified in
 the Langur-ALN interface, section 8. A reset of one domain alone never changes

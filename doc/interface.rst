@@ -203,8 +203,8 @@ receives as ``aclk_out``.
 ======================
 
 Every input and output of ``aln_band`` is registered inside the partition next
-to its pin. The core-side inputs come from the top's core clock domain and are
-synchronous to ``clk_core``.
+to its pin, the ``stat_*`` outputs included. The core-side inputs come from the
+top's core clock domain and are synchronous to ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,8 @@ synchronous to ``clk_core``.
      - 1, 12
      - clk_core
      - south
-     - lane 0 of this band, to the band below
+     - lane 0 of ``aln_data`` and ``aln_valid`` in the same cycle, to the
+       band below
    * - ``clk_core``
      - in
      - 1
@@ -262,7 +263,10 @@ synchronous to ``clk_core``.
      - 1
      - clk_core
      - south
-     - synchronous core reset from the top's synchronizer
+     - synchronous core reset from the top's synchronizer. Like every input
+       it is registered at the pin, so the core side leaves reset one cycle
+       after the pin rises and ignores a ``coef_load`` or
+       ``cfg_pilot_start`` in that cycle, which the top never drives then
    * - ``coef_load``
      - in
      - 1
@@ -310,13 +314,16 @@ synchronous to ``clk_core``.
      - 1
      - clk_core
      - south
-     - the adc side has seen hold and stores nothing
+     - the adc side has seen hold and stores nothing, 2 to 3 core cycles
+       after the adc side, through a two-stage synchronizer and the pin
+       register
    * - ``stat_adc_reset``
      - out
      - 1
      - clk_core
      - south
-     - the adc side is in reset
+     - the adc side is in reset. Its synchronized reset passes one adc_clk
+       register and then has the delay of ``stat_hold_ack`` (section 8)
    * - ``stat_overflow``
      - out
      - 1
@@ -334,13 +341,19 @@ synchronous to ``clk_core``.
      - 1
      - clk_core
      - south
-     - the current window is a coarse acquisition window
+     - high while a coarse acquisition window is due or running (Langur-ALN
+       specification, section 1.2). It rises two cycles after a FIFO stop, a
+       FIFO start or a pilot restart of the enabled band makes one due (three
+       after ``cfg_pilot_start`` at the pin), stays high through the window's
+       cycles, 4 + floor(CORR_LAGS/2) cycles behind their words on
+       ``aln_data``, and is low from the third cycle after ``cfg_enable`` or
+       ``core_rst_n`` falls at the pins
    * - ``stat_delay_limit``
      - out
      - 1
      - clk_core
      - south
-     - the delay accumulator has reached 0 or 16 samples
+     - the delay accumulator has reached 0 or 16 samples (section 4.2)
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
@@ -368,9 +381,9 @@ the read pointer. When that view shows 16 words the word is dropped and the
 sticky overflow flag is set.
 
 The reader is held with its pointer at 0 while ``hold`` is set, while the band
-is disabled and while the adc side is in reset. After release it starts when
-its synchronized copy of the write pointer shows at least 4 words (the start
-offset), and then pops one word every core cycle. If its view shows an empty
+is disabled, and from an adc reset until the writer has started again. After
+release it starts when its synchronized copy of the write pointer shows at
+least 4 words (the start offset), and then pops one word every core cycle. If its view shows an empty
 FIFO it produces an invalid word, keeps its pointer and sets the sticky
 underflow flag. Both flags clear at the next FIFO start. Before a start both
 pointers return to 0. The reader never reads past the write pointer, so words
@@ -378,7 +391,9 @@ left from before a start are never read.
 
 ``hold`` in the adc domain is the synchronized OR of ``cfg_hold``, not
 ``cfg_enable``, and the core side's own reset. ``stat_hold_ack`` is the
-synchronized copy of the writer's hold state.
+synchronized copy of the writer's hold state and ``stat_adc_reset`` that of the
+adc side's own reset, so a writer held past the end of its adc reset shows
+``stat_hold_ack`` alone.
 
 4.2 Delay accumulator
 ---------------------
@@ -388,8 +403,10 @@ word offset ``A[28:26]``, lane offset ``A[25:24]`` and fraction ``A[23:0]``.
 Its range is 0 to 16.0 samples (``0x1000_0000``). In every core cycle in which
 the band runs, ``A`` becomes ``A + sext(drift)``, clamped to that range. A
 coefficient load sets ``A`` to ``coef_delay`` (clamped), the drift to
-``coef_drift`` and the gain to ``coef_gain``. ``stat_delay_limit`` is set while
-``A`` sits at either end of its range.
+``coef_drift`` and the gain to ``coef_gain``. A core reset sets ``A`` to 8.0
+samples (``0x0800_0000``), the drift to 0 and the gain to 1.0 (``0x4000``).
+``stat_delay_limit`` is high in the cycle after each cycle in which ``A`` sits at
+either end of its range.
 
 4.3 Sample window and taps
 --------------------------
@@ -440,8 +457,9 @@ with the delay and the gain held in the cycle in which its taps were selected.
 
 The core-side pipeline from the FIFO read to ``aln_data`` has a fixed latency,
 given in the specification. The FIFO's own latency is fixed only to within one
-word at each start, so after every FIFO start the band marks its next window as
-a coarse acquisition window.
+word at each start, so every FIFO stop and start and every pilot restart make a
+coarse acquisition window due, which begins as the Langur-ALN specification,
+section 1.2, gives.
 
 5 Correlation and partial sums
 ==============================
@@ -461,35 +479,42 @@ rising edge of ``pilot_start``.
 5.2 Sums
 --------
 
-Only lane 0 of each valid aligned word, ``x(t)``, takes part. Over a window of
-``N = 256 x 2^cfg_window`` core cycles each band accumulates, in 40-bit
-signed sums:
+Only lane 0 of each valid aligned word takes part. ``x(t)`` is lane 0 as it
+leaves on ``aln_data`` in cycle t, and ``n(t)`` is ``nbr_in_data`` at the pins
+in cycle t. Windows follow each other while the band is enabled, each taking
+``N = 256 x 2^cfg_window`` core cycles from ``cfg_window`` at its start, and a
+disable or a core reset ends the window in progress without sums. Over a
+window each band accumulates, in 40-bit signed sums:
 
 - pilot early, on time and late: ``x(t) * c(t - P + 1)``, ``x(t) * c(t - P)``
   and ``x(t) * c(t - P - 1)``, with ``c`` the local chip and ``P`` the fixed
   pipeline offset given in the specification.
 - neighbour lags ``k = 0 .. CORR_LAGS - 1``: ``x(t) * n(t - k + CORR_LAGS/2)``,
-  with ``n`` lane 0 of the band above as received on ``nbr_in``, counted only
-  while ``nbr_in_valid`` is 1.
+  with ``n`` lane 0 of the band above, counted only while ``nbr_in_valid`` is
+  1.
 
 In a coarse window the first five lag sums hold the pilot at
 ``c(t - P + 2)`` to ``c(t - P - 2)`` instead, and the others are 0.
 
 At the end of each window the sums are shipped on ``sum_data``, one per cycle
 with ``sum_valid``, in the order early, on time, late, lag 0 to lag
-CORR_LAGS - 1. ``sum_first`` marks the first and ``sum_coarse`` marks every sum
-of a coarse window.
+CORR_LAGS - 1. The first sum leaves ``5 + floor(CORR_LAGS/2)`` core cycles
+after the window's last cycle on ``aln_data`` (7, 9 and 10 cycles for
+``CORR_LAGS`` of 5, 8 and 10). ``sum_first`` marks the first and
+``sum_coarse`` marks every sum of a coarse window.
 
 6 Registers
 ===========
 
 The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32-bit, and
 bits 1:0 of the address are ignored, so every access reaches its aligned word.
-``wstrb`` is honoured per byte on read-write fields. A word that is not in the
-table returns ``DECERR`` and writes nothing. Read-only fields ignore writes,
-and write-only and unused bits read as 0. A sticky STATUS flag is set when its
-band's condition rises, and a write of 1 clears it even while the condition
-lasts.
+``wstrb`` is honoured per byte on every writable field, read-write, W1C and
+write-only alike, so a COEF_STROBE write needs ``wstrb[0]``. A write's latency
+is counted from the aclk edge that takes the later of its address and its data.
+A word that is not in the table returns ``DECERR`` and writes nothing.
+Read-only fields ignore writes, and write-only and unused bits read as 0. A
+sticky STATUS flag is set when its band's condition rises, and a write of 1
+clears it even while the condition lasts.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +536,9 @@ lasts.
      - 3:0
      - RW
      - 0
-     - band enable, one bit a band
+     - band enable, one bit a band. The bands act on a write from the fourth
+       core edge after it, and an AXI reset clears the bits on the third aclk
+       edge after ``aresetn`` falls
    * -
      -
      - 4
@@ -559,7 +586,9 @@ lasts.
      - 3:0
      - RO
      - 0
-     - band acquired
+     - band acquired, set when the filter applies a coarse step that found the
+       pilot and cleared when ``stat_coarse`` rises (Langur-ALN filter,
+       section 3.4)
    * -
      -
      - 7:4
@@ -571,13 +600,13 @@ lasts.
      - 11:8
      - RO
      - --
-     - adc side in reset
+     - adc side in reset (``stat_adc_reset``)
    * -
      -
      - 15:12
      - RO
      - 0
-     - coarse acquisition pending
+     - coarse acquisition due or running (``stat_coarse``)
    * -
      -
      - 19:16
@@ -620,7 +649,8 @@ lasts.
      - 0
      - WO
      - --
-     - writing 1 broadcasts the manual coefficients to all bands
+     - writing 1 broadcasts the manual coefficients to all bands, which take
+       them 6 core cycles after the write
    * - 0x040 + 0x10 b
      - BAND_GAIN
      - 15:0
@@ -722,9 +752,13 @@ asserted.
    * - ``core_rst_n``
      - bands' core sides, correlators, filter, corr_accum, coef_bcast and
        rate_ctrl return to reset. Every band is held (no FIFO write), aligned
-       outputs are invalid, acquisition restarts after release. The rate,
+       outputs are invalid, and after release each enabled band's coarse
+       window waits for the next ``pilot_start``. The rate,
        ``adc_rate``, the clock mux and the aclk divider are unchanged. If a
-       rate switch was interrupted, rate_ctrl completes it after release.
+       rate switch was interrupted, rate_ctrl completes it after release. A
+       COEF_STROBE write taken while ``core_rst_n`` is low broadcasts
+       nothing, and one taken after it rises is broadcast once the domain
+       leaves reset.
    * - ``aresetn``
      - the AXI4-Lite slave, the sticky STATUS flags and every read-write
        register except RATE return to reset values. The read-only fields that
@@ -734,14 +768,22 @@ asserted.
    * - ``adc_rst_n_b``
      - band b's capture registers and FIFO writer return to reset, the reader
        is held, ``aln_valid_b`` falls, and after release the FIFO restarts with
-       its start offset and a coarse window follows.
+       its start offset and a coarse window follows. ``stat_adc_reset`` and
+       STATUS bit 8 + b read 1 from the third or fourth core edge after the
+       third ``adc_clk`` edge after the fall, and 0 from the third or fourth
+       core edge after the fifth ``adc_clk`` edge after the rise.
    * - ``pt_rst_n``
      - both pass-through stages clear their valid bits. ``pt_out_valid`` is
        low while the pass-through domain is in reset and until the first word
        taken after it has passed both stages.
    * - power-up (``core_rst_n`` and ``aresetn``)
      - everything above, and also the requested rate (full), ``adc_rate``
-       (full), the clock mux (clk_fast) and the aclk divider phase. Until it
+       (full), the clock mux (clk_fast) and the aclk divider phase. The mux
+       changes over to clk_fast through its synchronizers at either rate, also
+       out of a switch to a clock that does not run, and ``clk_core_out``
+       gives no pulse shorter than 0.444 ns. The core clock can stop for up to
+       8.44 ns at the start of the reset, and aligned words held in the bands
+       when it stopped can still leave on its first edges. Until the reset
        ends ``aclk_out`` runs at the core clock's rate. The AXI4-Lite slave
        stays in reset until four ``aclk_out`` cycles after the divider starts,
        so every cycle in which it can take a transfer is two core periods long.
@@ -755,6 +797,8 @@ controller sets ``cfg_hold`` on every band and waits until each band
 acknowledges from its adc domain or reports its adc side in reset. It then
 changes ``adc_rate``, requests the clock mux to change, and waits for the mux to
 report the new clock. After SETTLE further core cycles it releases hold, and
-each band restarts its FIFO and runs a coarse window. Aligned output resumes
-within 64 core cycles of the new clock's first edge at the mux output. A switch
-to a clock that does not run is left only by a power-up reset.
+each band restarts its FIFO, with its coarse window waiting for the next
+``pilot_start``. Aligned output resumes
+within 64 core cycles of the new clock's first edge at the mux output while
+SETTLE is at most 30 (Langur-ALN specification, section 2.3). A switch to a
+clock that does not run is left only by a power-up reset.

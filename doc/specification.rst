@@ -84,11 +84,29 @@ the two or three output words that use it, and the band keeps its place against
 the others.
 
 The FIFO latency is known only to within one word at each start, because the
-phase of the forwarded clock is unknown. After each FIFO start the band runs one
-coarse acquisition window, in which the first five lag sums correlate lane 0
-against the pilot at offsets of -2 to +2 words. The filter then sets the whole
-word delay from the peak, and the band reports itself acquired. Because coarse
-acquisition needs five lag sums, ``CORR_LAGS`` can range from 5 to 10.
+phase of the forwarded clock is unknown. A coarse acquisition window therefore
+becomes due in an enabled band at every FIFO stop, every FIFO start and every
+pilot restart. In it the first five lag sums correlate lane 0 against the pilot
+at offsets of -2 to +2 words. The filter then sets the whole word delay from the
+peak, and the band is reported acquired. A peak below the filter's threshold
+(Langur-ALN filter, section 3.2) moves no delay and leaves the band not
+acquired. Because coarse acquisition needs five lag sums, ``CORR_LAGS`` can
+range from 5 to 10.
+
+A coarse window must pair every word with the chip that the pilot source sent
+with it, which holds only while the generators and the pilot source keep a
+common count. A core reset and a rate switch break that count (section 1.3),
+and the band sees a rate switch as a hold. A due coarse window therefore begins
+at the first window boundary at which the band's FIFO runs and the last pilot
+restart came after the last core reset, after the end of the last hold, and at
+least ``floor(CORR_LAGS/2) + 31`` core cycles (35 at ``CORR_LAGS`` = 8) before
+the boundary, counted from the edge on which the generators reload. By then
+every chip in the correlators belongs to the new count. An adc reset alone keeps
+the count, so the FIFO start that follows it gets its coarse window at the next
+boundary. The band waits for the pilot restart without a deadline, and
+``stat_coarse`` is high while a coarse window is due or running. A FIFO stop or
+a pilot restart during a coarse window makes another one due, and the top
+discards the first (Langur-ALN filter, section 3.5).
 
 Each partition input and output is registered inside the partition next to its
 pin. No combinational path crosses the partition boundary.
@@ -142,8 +160,9 @@ The rising edge of ``pilot_start`` is synchronized into the core domain, and the
 top then restarts the pilot generators of all four bands in one core cycle
 through ``cfg_pilot_start``. The generators keep running through a band restart.
 A core reset clears them, and a rate switch breaks their common count with the
-pilot source, so ``pilot_start`` is raised again after either. Section 4 of the
-Langur-ALN integration notes gives the latency that the pilot source must keep.
+pilot source, so ``pilot_start`` is raised again after either, and no band
+acquires until it has been (section 1.2). Section 4 of the Langur-ALN
+integration notes gives the latency that the pilot source must keep.
 
 2 Clocks and modes
 ==================
@@ -178,10 +197,11 @@ that each clock edge passes one rising and one falling stage and the stages'
 unequal rise and fall delays cancel. The three gates and the test mux are
 placed by script beside the clk_fast pin and held from repair, and their cells
 were chosen from their rise and fall delays at those places (run 9), so that
-the mux output keeps the fast clock's pulses. The mux select comes from the rate register through
-rate_ctrl. In each functional mode the SDC holds the select by case analysis, so
-that one of clk_fast and clk_slow reaches the core registers under its name and
-the other clocks only the mux's control registers. One core tree is built below
+the mux output keeps the fast clock's pulses. The mux select comes from the
+rate register through rate_ctrl, and a power-up reset forces it to clk_fast
+(section 2.3). In each functional mode the SDC holds the idle branch's gate by
+case analysis, so that one of clk_fast and clk_slow reaches the core registers
+under its name and the other clocks only the mux's control registers. One core tree is built below
 the test mux and serves both functional modes.
 
 aclk is made by a clock gate on the core tree that passes every second core
@@ -221,11 +241,15 @@ adc_clk_b           core         FIFO words, read only where the synchronized
                                  write pointer shows them written
 core                adc_clk_b    hold (``cfg_hold``, band disabled or core
                                  reset), level, two-stage synchronizer
-adc_clk_b           core         hold acknowledge and adc reset state, levels,
-                                 two-stage synchronizers
+adc_clk_b           core         hold acknowledge, the writer's restart state
+                                 and the adc reset, levels, two-stage
+                                 synchronizers
 adc_clk_b           core         sticky overflow flag, two-stage synchronizer
 core                aclk         synchronous, because aclk edges are core edges
 clk_fast, clk_slow  mux control  synchronizers inside the mux
+power-up reset      mux control  request flop set asynchronously, taken by the
+                                 branch synchronizers and by the slow branch's
+                                 six-stage clear chain on clk_fast
 ``pilot_start``     core         asynchronous input, two-stage synchronizer
 reset inputs        its domain   asynchronous assertion, release through the
                                  domain's reset synchronizer (section 2.4)
@@ -245,7 +269,9 @@ Langur-ALN interface, section 9.
    mux is asked for the other clock.
 #. The mux reports the new clock. After SETTLE further core cycles, in which the
    deserializers must reach the new rate, hold is released.
-#. Each band restarts its FIFO and runs a coarse acquisition window.
+#. Each band restarts its FIFO. Its coarse acquisition window waits for the
+   pilot restart that must follow the switch (Langur-ALN integration notes,
+   section 4).
 
 The requested rate is held in a register that only a power-up reset clears.
 After a core reset, rate_ctrl checks whether a switch was left half-way or the
@@ -254,37 +280,89 @@ completes the switch before it releases hold. A core reset in the middle of a
 switch therefore cannot leave the deserializers and the core at different rates.
 A reset of one domain alone never changes the requested rate.
 
-The mux control is reset asynchronously at power-up to select clk_fast. A switch
-to a clock that does not run is left only by a power-up reset, because the mux
-waits for an edge of the new clock.
+A power-up reset takes the mux to clk_fast through the same changeover as a
+rate switch, so it cuts no pulse at whatever phase it arrives. The reset sets a
+request flop beside the mux (``u_fast_force``) at once. The flop asks for
+clk_fast until rate_ctrl, which takes the reset only on core clock edges,
+selects clk_fast itself, so the request never falls back during a changeover,
+however short the reset is. The slow branch turns off on a falling edge of
+clk_slow. The fast branch turns on on a falling edge of clk_fast once it has
+seen every stage of the slow branch empty on two clk_fast edges in a row. The
+second look covers a reset that arrives just after the slow branch's first
+stage has taken a turn-on that its output does not show yet. The fast branch
+has no asynchronous set or reset.
+
+A stopped clk_slow cannot turn its branch off, so the forced request also clears
+the three slow flops asynchronously after a chain of six flops on the falling
+edge of clk_fast. The clear comes 5 to 6 clk_fast periods (4.44 to 5.33 ns)
+after the reset starts. A running clk_slow with a period of up to 1.78 ns has
+turned its branch off within 2.5 of its periods by then, so the clear changes
+nothing, and a stopped clock holds its level, so the clear cuts none of its
+pulses. clk_slow must therefore not start during the first 6 clk_fast cycles
+of a power-up reset. The clear is released six clk_fast cycles after the
+request flop falls, when every slow flop already holds its cleared value.
+
+The latest times of the changeover, counted from the start of the reset, are
+listed below.
+
+=============================================  ==============================
+Event                                          Latest
+=============================================  ==============================
+slow branch off, clk_slow running              2.5 clk_slow periods (3.33 ns)
+slow branch cleared, clk_slow stopped          6 clk_fast periods (5.33 ns)
+first clk_fast pulse at the mux output         9.5 clk_fast periods (8.44 ns)
+=============================================  ==============================
+
+A switch to a clock that does not run is left only by a power-up reset, because
+the mux waits for an edge of the new clock.
 
 Aligned output must resume within 64 core cycles of the new clock's first edge
-at the mux output. The steps after that edge are estimated below in core cycles.
+at the mux output. The steps from that edge to the edge at which ``aln_valid``
+rises in every band are listed below, with every word from the deserializers
+valid. A total of n cycles means that ``aln_valid`` is registered high on the
+n-th core edge after the first edge of the new clock.
 
-=================================================  ===========
-Step                                               Core cycles
-=================================================  ===========
-mux status through its synchronizer                3
-settling time (SETTLE at its reset value)          16
-hold release through the adc-side synchronizer     3
-FIFO fill to the start offset, seen by the reader  8
-FIFO read to ``aln_valid`` (section 1.4)           14
-Total                                              44
-=================================================  ===========
+==============================================================  =================
+Step                                                            Core cycles
+==============================================================  =================
+mux status through the synchronizer into the current rate       2
+WAIT_MUX to SETTLE, count loaded with SETTLE                    1
+settling count                                                  SETTLE
+SETTLE to RUN, ``cfg_hold`` falls                               1
+``cfg_hold`` pin register and the band's hold state             2
+round trip to the FIFO writer                                   8 or 9
+first word popped into the window                               1
+window fill until that word is the oldest with a tap            3 to 5
+tap selection, 9 Farrow stages, 2 gain stages, pin register     13
+Total                                                           SETTLE + 31 to 34
+==============================================================  =================
 
-The 20 cycles left allow SETTLE up to 36 before the 64-cycle bound is missed. A
-larger SETTLE delays the output by the excess.
+Two steps carry the spread. The round trip passes hold through two adc-side
+synchronizer stages, starts the writer, writes the 4 words of the start offset
+and passes the write pointer back through two core-side stages. The adc edges
+trail the core edges by a fixed fraction of a cycle, which the hold crossing
+waits for and the pointer crossing gets back, so the round trip takes 8 core
+cycles. It takes 9 when one of the two crossings samples its input within the
+setup window of the other clock's change, which at a fixed phase can happen to
+only one of them. The window fill takes ``5 - floor((16 - I) / 4)`` cycles,
+with ``I`` as in the Langur-ALN interface, section 4.3: 3 for a delay above 4.0
+samples up to 8.0, the reset value, 4 up to 12.0 and 5 up to 16.0. At a delay
+of 4.0 samples or less it takes 1 or 2, and output resumes that much sooner.
 
-The 64-cycle bound covers a rate switch that no reset interrupts, counted from
-the new clock's first edge at the mux output to the cycle in which every band
-is valid again. These are the eight switches under traffic that the
-requirements name, and the bench judges each of them against 64. A core reset
-during a switch is outside the bound. The reset clears the core side of every
-band, so output can resume only after the reset's release, when rate_ctrl has
-completed the switch and the bands have acquired again, as after any core
-reset. The bench checks that such a switch completes and that the bands are
-aligned again, not its cycle count. The rate switch run on the routed netlist
-reports that count without judging it (66 cycles after the release in run 12).
+At SETTLE's reset value of 16 the total is 47 to 50 cycles, and the rate switch
+run on the routed netlist gives 48 (run 16). The 64-cycle bound therefore holds
+while SETTLE is at most 30, and each further cycle of SETTLE can delay the
+output one cycle past it.
+
+The 64-cycle bound covers a rate switch that no reset interrupts. These are the
+eight switches under traffic that the requirements name, and the bench judges
+each of them against 64. A core reset during a switch is outside the bound. The
+reset clears the core side of every band, so output can resume only after the
+reset's release, when rate_ctrl has completed the switch and the bands have
+acquired again, as after any core reset. The bench checks that such a switch
+completes and that the bands are aligned again, not its cycle count. The rate
+switch run on the routed netlist reports that count without judging it (66
+cycles after the release in run 12).
 
 2.4 Resets
 ----------
@@ -309,9 +387,9 @@ Reset            Domain                                Synchronizer clock
 ``adc_rst_n_b``  adc side of band b                    adc_clk, in the partition
 ``pt_rst_n``     pass-through pipe                     pt_clk, in the top
 power-up         requested rate, ``adc_rate``, clock   core clock, in the top,
-                 mux control, aclk divider phase,      with the mux control
-                 while ``core_rst_n`` and ``aresetn``  cleared asynchronously
-                 are both low
+                 mux request, aclk divider phase,      with the mux request set
+                 while ``core_rst_n`` and ``aresetn``  asynchronously (section
+                 are both low                          2.3)
 ===============  ====================================  =========================
 
 The partitions receive the core reset already synchronized on their
@@ -323,6 +401,11 @@ cleared while the synchronized power-up reset is asserted, and the AXI domain
 leaves reset four aclk cycles after the divider starts, with every aclk cycle
 two core periods long. Under test ``aresetn`` alone clears it, because the
 power-up reset comes from a scan flip-flop there.
+
+The core clock can stop for up to 9.5 clk_fast periods at the start of a
+power-up reset while the mux changes over. The synchronizers, the divider phase
+and the AXI4-Lite reset then need core edges inside the reset, so the minimum
+length in the Langur-ALN integration notes, section 5, counts both.
 
 2.5 Clock gating
 ----------------
