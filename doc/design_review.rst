@@ -50,8 +50,10 @@ The findings in ordinary operation are listed below.
        bands can end 8 samples apart after a rate switch, beyond the pilot's
        one lag either side.
      - serious
-     - Window of 6 words, coarse acquisition over 2 words either side after
-       every FIFO start, acquired bit in STATUS.
+     - Window of 6 words. Coarse acquisition over 2 words either side
+       becomes due at every FIFO stop, FIFO start and pilot restart, and
+       waits for a pilot restart after a core reset or a rate switch. The
+       acquired bit in STATUS is set only where the peak reaches 8 T_int.
      - rate_switch, reset_adc
    * - O4
      - Core to aclk paths planned as two-cycle paths. A status bit that
@@ -129,8 +131,9 @@ The findings at limits, on errors and in mode changes are listed below.
      - An adc reset of one band alone moves the Gray write pointer by several
        bits on one edge, and the reader runs through stale words.
      - serious
-     - The adc reset state is synchronized into the core, the reader is held
-       while it is set, and both pointers restart with the offset.
+     - The writer's restart state is synchronized into the core, the reader
+       is held from the adc reset until the writer starts again, and both
+       pointers restart with the offset.
      - reset_adc
    * - L5
      - A core reset alone stops aclk or runs it at the core rate, which
@@ -150,9 +153,10 @@ The findings at limits, on errors and in mode changes are listed below.
      - A switch to a clock that does not run hangs the core clock, aclk and
        the synchronous resets.
      - minor
-     - The mux control resets asynchronously at power-up to clk_fast, and
-       only a power-up reset leaves this state. Stated in the specification,
-       section 2.3.
+     - A power-up reset sets the mux's request for clk_fast asynchronously,
+       and the mux changes over to clk_fast also out of a switch to a stopped
+       clock. Only a power-up reset leaves this state. Stated in the
+       specification, section 2.3.
      - none, a stated limit of the design
 
 1.3 Budgets
@@ -578,3 +582,235 @@ scan inputs in the functional modes.
        the outline of release 1.4.1 stand. On that outline release 1.5's
        top measures 47.9%, under its band, which stays open.
      - ``make check-floorplan-targets`` (run r16, sections 2 and 4)
+
+6 Function repair review
+========================
+
+The revised mux power-up changeover, the coarse acquisition rule, the validity
+threshold, the adc reset status and the sticky flags (Langur-ALN specification,
+sections 1.2, 1.3, 2.3 and 2.4, Langur-ALN filter, sections 3.2, 3.4 and 3.5,
+Langur-ALN interface, sections 3, 4, 6, 8 and 9, and Langur-ALN integration
+notes, sections 4 and 5) were reviewed against the requirements before the
+release layout, from the revised plan. The review worked the mux's clear chain
+and the clk_slow period it allows, a running, a stopped and a stretched
+clk_slow at a power-up reset, a reset during a changeover, the minimum reset
+length, the start of a coarse window after a pilot restart, core reset, hold
+and disable, the noise margins of the threshold, the settling steps of a rate
+switch and the latency of the adc reset status and the sticky flags. The faults
+found are listed below. It found no fault in the following cases:
+
+- the clear, 5 to 6 clk_fast periods (4.44 to 5.33 ns) into the reset, against
+  a running clk_slow turned off within 2.5 of its periods (3.33 ns) at the
+  worst reset instant, which bounds its period at 1.78 ns;
+- a clean stop of clk_slow at its nominal period, whose last high pulse is at
+  least 1.77 ns, and a power-up reset during a changeover to clk_slow, which
+  passes one whole slow pulse;
+- the 26-cycle minimum reset, which gives 17 running core edges against the 16
+  needed;
+- the coarse window's start bound, ``reload + 30 + CORR_LAGS/2`` against the
+  plan's ``reload + 31 + CORR_LAGS/2``, and the timing of ``stat_coarse`` from
+  the band pin to the first sum at the accumulator;
+- the noise table of the threshold, reproduced at 15.96 output steps rms
+  (4.6σ for a fine window and 8.0σ for a coarse one at ``T_int`` = 256);
+- the settling total of SETTLE + 31 to 34 cycles, 47 to 50 at SETTLE = 16;
+- ``stat_adc_reset`` at the band pin, on the third or fourth core edge after
+  the third ``adc_clk`` edge after the fall and after the fifth after the rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A coarse window waited for a pilot restart after the end of the last
+       hold, and hold included a disabled band. Read that way, a
+       ``pilot_start`` before the CTRL enable at power-up, or a retry by
+       clearing and setting the enable bit, never acquires.
+     - serious
+     - The rule counts from the band's last core reset and the last fall of
+       ``cfg_hold``, which a rate switch raises, and not from a disable. A
+       band enabled after the pilot restart gets its coarse window at the
+       first boundary after its FIFO start (specification, section 1.2).
+     - workload and every other run that starts traffic with
+       ``pilot_start`` ahead of the CTRL enable, and the reset_adc run's
+       adc_reset_status phase, which enables band 2 again after the pilot
+       restart
+   * - F2
+     - A ``pilot_start`` soon after a core reset fell in the hold that the
+       plan let rate_ctrl keep after the reset, and was ignored without a
+       deadline.
+     - serious
+     - With no switch pending rate_ctrl releases hold on the first core edge
+       after the reset, so a ``pilot_start`` taken after the reset counts
+       (specification, section 2.3). A ``pilot_start`` that rises while the
+       core domain is in reset is ignored, also when it is still high as the
+       reset ends (integration notes, section 4).
+     - reset_core, whose short core reset and pilot wait phases raise
+       ``pilot_start`` after the release, and the rate_switch run's
+       interrupted switch. No run raises ``pilot_start`` within a core reset.
+   * - F3
+     - The filter said that both validity tests ask for 8 output steps. The
+       coarse peak is at least ``A T_int / 2``, so at a half-word offset the
+       coarse test needs ``A`` of 16. In the dip of ``16.2 T_int`` the peak
+       holds ``8.1 T_int``, and ``7.3 T_int`` in a window just after a FIFO
+       start, which loses about 24 of 256 cycles to invalid words. The band
+       then stays not acquired until the next ``pilot_start`` or enable
+       toggle.
+     - minor
+     - No change in this release. Testing the peak with its larger neighbour
+       against ``8 T_int`` is not made. The filter, section 3.2, gives the 16
+       output steps at a half-word offset and the case that misses, which
+       stays open.
+     - none. No run puts a weak pilot half a word off after a FIFO start.
+   * - F4
+     - A coarse window summed before the band's previous coarse step took
+       effect is kept, as when a second ``pilot_start`` or an adc reset
+       comes about 300 cycles after the first coarse window. The second
+       window then finds the step again, and the band can end up to two words
+       off while it reads acquired.
+     - minor
+     - No change in this release. Holding coarse windows back after
+       ``coarse_applied`` for ``N + 63`` cycles, as fine windows are, is not
+       made. The filter, section 3.5, states the case, which stays open.
+     - none
+   * - F5
+     - A later power-up reset at reduced rate changes ``adc_rate`` on its
+       third core edge while the band writers can still store words, against
+       the rule that ``adc_rate`` changes only while every band is held.
+     - minor
+     - Every ``adc_rst_n_b`` must be held low from before such a reset until
+       its deserializer delivers ``adc_clk_b`` at full rate (integration
+       notes, section 5). Section 2.3 of the notes limits its rule to rate
+       switches.
+     - none, a rule for the deserializers that no run checks
+   * - F6
+     - A clk_slow whose last period is stretched during a power-up reset
+       (edges at 0.1 and 4.3 ns, then stopped high) still has its branch on
+       when the clear comes at 4.44 to 5.33 ns, which cuts its high pulse to
+       0.14 to 1.03 ns. The plan forbade only a start of clk_slow.
+     - minor
+     - During the first 6 clk_fast cycles of a power-up reset clk_slow must
+       be stopped at either level or run with a period of at most 1.78 ns,
+       with no stretched cycle (specification, section 2.3, and integration
+       notes, section 5).
+     - the rate_switch run's power_reset phase, with clk_slow running and
+       stopped. No run stretches a clk_slow cycle.
+   * - F7
+     - ``stat_adc_reset`` needs ``adc_clk`` edges. A band whose ``adc_clk``
+       is stopped reports no adc reset and gives no hold acknowledge, so a
+       rate switch waits at its second step for good.
+     - minor
+     - ``adc_clk_b`` must run for at least 5 cycles after ``adc_rst_n_b``
+       falls, and in every band not in adc reset while a switch waits for the
+       acknowledges (integration notes, section 2.2).
+     - none
+   * - F8
+     - The latency of STATUS 11:8 named single ``adc_clk`` edges where a
+       reset edge can fall within a synchronizer's window, and left out the
+       edge on which a STATUS read takes the pin.
+     - minor
+     - The interface, section 8, gives the third or fourth ``adc_clk`` edge
+       after the fall and the fifth or sixth after the rise, and the first
+       aclk edge after a change of the pin for STATUS.
+     - the partition bench's adc_reset_status run, which bounds the pin's
+       fall after the release, and the reset_adc run's adc_reset_status
+       phase, which reads STATUS 24 core cycles after each release. The exact
+       edges are not checked.
+   * - F9
+     - The interface did not state that a sticky flag is set on every rise,
+       also after a drop of one core cycle, nor what a condition that lasts
+       across ``aresetn`` does.
+     - minor
+     - The interface, section 6, states both. Each rise is held for two core
+       cycles and taken by one aclk edge, and a condition that lasts across an
+       AXI reset leaves its flag at 0 until it rises again.
+     - the coef_update run's limit_rise phase, with a rise after a one-cycle
+       drop and band 2 held at the limit across an AXI reset
+   * - F10
+     - The integration notes, section 4, count the pilot source's latency
+       from the generators' chip, which moves by one cycle against the
+       ``pilot_start`` pin, and then let the search cover the synchronizer's
+       uncertainty, which counts that cycle twice.
+     - minor
+     - No change in this release to the wording set with the revised plan.
+       The double count stays open, and the pilot source's tolerance of one
+       word stands as stated.
+     - none for the wording. The phases run moves the pilot by one and two
+       words either way.
+   * - F11
+     - After a switch each FIFO restart can move a band by a word.
+       ``aln_valid`` returns within 64 cycles, but the bands are aligned
+       again only once the coarse step after the next ``pilot_start`` is
+       applied.
+     - minor
+     - The interface, section 9, and the integration notes, section 4, state
+       that the bands are aligned once STATUS 3:0 shows every enabled band
+       acquired.
+     - rate_switch, which checks alignment after each switch once every band
+       reads acquired
+
+The faults that the revised plan mends were worked as failing cases too, and
+are listed below with the repair that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A power-up reset cleared the fast enable and set the slow enable
+       straight from its inputs, at whatever phase each clock had, and cut
+       pulses of 42 to 423 ps at the mux output and on ``clk_core_out``.
+     - serious
+     - The reset sets a request flop for clk_fast and the branches change
+       over through their synchronizers, with a clear chain for a stopped
+       clk_slow (specification, section 2.3).
+     - the rate_switch run's power_reset phase, and ``make rate-switch-sdf``
+       (run 17)
+   * - M2
+     - After power-up, a core reset or a rate switch the coarse window was
+       summed before the ``pilot_start``, so the filter set the word delay
+       from sums of the old count, a word or more off, and reported the band
+       acquired.
+     - serious
+     - A coarse window begins only after a pilot restart that follows the
+       band's last core reset and the last fall of ``cfg_hold``, and
+       ``stat_coarse`` holds every window back until it ends (specification,
+       section 1.2).
+     - the phases run's late_pilot phase, the reset_core run's pilot wait
+       phase and the rate_switch run's switch_pilot phase
+   * - M3
+     - A fine window passed with ``S_int >= T_int``, which noise without a
+       pilot met in a tenth to a quarter of the windows, and one such update
+       saturated the gain.
+     - serious
+     - Fine windows and coarse peaks must reach ``8 T_int``, and a coarse
+       window without a peak moves no delay (filter, section 3.2).
+     - pilot_loss, and the phases run's late_pilot phase, whose first coarse
+       window holds no pilot
+   * - M4
+     - STATUS 11:8 showed the FIFO's restart flag, which a held writer keeps
+       set after its adc reset ends, so it reported an ended reset.
+     - minor
+     - STATUS 11:8 shows the adc side's reset through a synchronizer of its
+       own (interface, section 8).
+     - the partition bench's adc_reset_status run and the reset_adc run's
+       adc_reset_status phase
+   * - M5
+     - The delay limit was stretched over two core cycles for aclk, which
+       also filled a one-cycle drop, so a rise after the drop set no flag.
+       Overflow and underflow were sampled on aclk and could miss a pulse of
+       one core cycle.
+     - minor
+     - Each rise of the twelve conditions is found on the core clock and held
+       for two core cycles, so that exactly one aclk edge takes it
+       (interface, section 6).
+     - the coef_update run's limit_rise phase

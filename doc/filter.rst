@@ -178,9 +178,11 @@ are not read.
 
 The measurement is valid (``fine[b]`` is 1) when the band is not coarse,
 ``W`` > 0 and ``S_int >= 8 T_int``. A coarse band finds its peak when ``W`` > 0
-and the peak sum is at least ``8 T_int`` too. Both tests ask for a mean pilot
-amplitude of at least 8 output steps, an eighth of ``A_REF``. The neighbour lag
-sums of a fine window are not read.
+and the peak sum is at least ``8 T_int`` too. The fine test asks for a mean
+pilot amplitude of at least 8 output steps, an eighth of ``A_REF``. The coarse
+test asks for the same where the pilot lies on a lag, and for 16 output steps
+where it lies half a word from the nearest lag (below). The neighbour lag sums
+of a fine window are not read.
 
 Three values are then converted to FP32 and written to the band's working
 registers: ``T`` from ``T_int``, ``S`` from ``S_int`` and ``D4`` from
@@ -234,7 +236,7 @@ one correction (section 5.2), a large first correction is followed by one
 undershoot, in which the testbench's windows fell to ``22 T_int``, and to
 ``16.2 T_int`` with gaps in the input. A window that fails leaves the gain to
 the drift prediction, so a threshold inside such a dip could stop the loop for
-good. The factor 8 leaves a margin of two below the deepest dip.
+good. The factor 8 leaves the fine test a margin of two below the deepest dip.
 
 Without a pilot, ``S_int`` is a sum of ``T_int`` products of lane 0 noise with
 the sum of three chips, whose square has a mean of 3, and a coarse lag sum is a
@@ -260,8 +262,13 @@ Without a pilot the fine windows therefore fail, so gain and delay follow the
 drift prediction alone, and a coarse window finds no peak. A coarse window with
 the pilot holds at least ``A T_int / 2`` at its peak, because the nearest lag
 lies within half a word of the pilot, which is ``30 T_int`` at gain 1.0 with a
-15-step pilot. A pilot weaker than 15 converter steps asks for a higher gain,
-which raises the noise and shrinks the margins in proportion.
+15-step pilot. At a half-word offset the coarse test therefore asks for ``A``
+of at least 16. In the dip of ``16.2 T_int`` such a peak holds ``8.1 T_int``,
+and less in a window that follows a FIFO start, whose first words are invalid.
+That window can find no peak, and the band then stays not acquired until the
+next ``pilot_start`` or until its enable bit is cleared and set. A pilot weaker
+than 15 converter steps asks for a higher gain, which raises the noise and
+shrinks the margins in proportion.
 
 3.3 Program
 -----------
@@ -371,11 +378,12 @@ Holding windows back does not change the length of an update. The first fine
 window after a coarse step reaches the fill bank at most ``2N + 64`` cycles
 after the strobe. Reset ends the hold-back and begins a restart.
 
-Note that a coarse window is kept even when a coarse step of its band is
-broadcast while it is summed, which happens when a FIFO restart or a pilot
-restart follows the earlier coarse window by less than about one update. The
-later window then holds sums at two delays, and its step can leave the band off
-by as much as the earlier step while the band reads acquired.
+Note that a coarse window is kept even when it was summed, wholly or in part,
+before the band's previous coarse step took effect. This happens when a FIFO
+restart or a pilot restart follows the earlier coarse window by less than about
+one update. Summed wholly at the old delay, the later window finds the same
+step again, and summed across the step it holds sums at two delays. Either can
+leave the band up to two words off while it reads acquired.
 
 4 Number formats
 ================

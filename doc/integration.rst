@@ -60,6 +60,12 @@ free. After each FIFO start the phase may wander by less than two words (1.78 ns
 at full rate), which is the FIFO's margin before the reader's view runs empty. A
 band whose clock has lost lock must be restarted with ``adc_rst_n_b``.
 
+The band reports its adc reset and acknowledges hold from its adc domain, so
+both need ``adc_clk_b`` edges. ``adc_clk_b`` must run for at least 5 cycles
+after ``adc_rst_n_b`` falls, and while a rate switch waits for the acknowledges
+it must run in every band whose adc side is not in reset. A band whose clock
+stops before it reports its reset or acknowledges hold keeps the switch waiting.
+
 Data and valid must arrive at the pins no later than 40% of the period after the
 ``adc_clk_b`` edge at the pin (0.356 ns at full rate, 0.533 ns at reduced rate)
 and must not change before that edge.
@@ -69,9 +75,10 @@ and must not change before that edge.
 
 ``adc_rate`` is a level, 1 for full rate and 0 for reduced rate, and reads full
 rate after power-up. It is driven from the core clock, which changes at the same
-time, so the deserializers must synchronize it. It changes only while every band
-is held or has its adc side in reset, so no word is stored while the
-deserializers change over.
+time, so the deserializers must synchronize it. In a rate switch it changes only
+while every band is held or has its adc side in reset, so no word is stored
+while the deserializers change over. Section 5 gives the rule for a power-up
+reset at reduced rate.
 
 After ``adc_rate`` changes, the block asks the clock mux for the other clock,
 waits until the mux reports it, and then waits SETTLE further cycles of the new
@@ -230,6 +237,18 @@ without a pilot moves no delay and leaves the band not acquired until a later
 coarse window finds the pilot. The next ``pilot_start``, or clearing and
 setting the band's CTRL enable bit, makes one due.
 
+After a core reset with no switch pending, hold is released on the first core
+edge after the reset and RATE bit 9 reads 0, so a ``pilot_start`` taken after
+the reset counts. After a core reset that leaves a switch to complete, RATE
+bit 9 reads 1 from that edge until the switch ends. After a core reset a
+``pilot_start`` is taken only when the first core edge that samples it high is
+the third core edge after ``core_rst_n`` rises or a later one. One that rises
+earlier is ignored, also when it is still high as the reset ends, and must fall
+and rise again.
+
+Each FIFO restart can move a band by one word, so the bands are aligned with
+each other only once STATUS 3:0 shows every enabled band acquired.
+
 5 Resets and power-up
 =====================
 
@@ -258,8 +277,13 @@ The power-up sequence is as follows.
 #. Enable the bands and the filter through CTRL, and raise ``pilot_start``.
 
 A power-up reset may also be applied later, at either rate and out of a switch
-to a clock that does not run, with the same minimum length. clk_slow must not
-start during its first 6 clk_fast cycles.
+to a clock that does not run, with the same minimum length. During its first 6
+clk_fast cycles clk_slow must be stopped at either level or run with a period
+of at most 1.78 ns, with no stretched cycle. A power-up reset at reduced rate
+sets ``adc_rate`` to full rate on its third core edge, while the band writers
+can still store words. Every ``adc_rst_n_b`` must therefore be held low from
+before such a reset begins until its deserializer delivers ``adc_clk_b`` at full
+rate.
 
 After power-up each reset may be asserted alone. What each does is specified in
 the Langur-ALN interface, section 8. A reset of one domain alone never changes

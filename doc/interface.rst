@@ -513,8 +513,14 @@ write-only alike, so a COEF_STROBE write needs ``wstrb[0]``. A write's latency
 is counted from the aclk edge that takes the later of its address and its data.
 A word that is not in the table returns ``DECERR`` and writes nothing.
 Read-only fields ignore writes, and write-only and unused bits read as 0. A
-sticky STATUS flag is set when its band's condition rises, and a write of 1
-clears it even while the condition lasts.
+sticky STATUS flag is set on every rise of its band's condition, also where the
+condition is high for one core cycle or rises again after a drop of one core
+cycle. Each rise is found on the core clock and held for two core cycles, and
+exactly one aclk edge takes it. A write of 1 clears the flag even while the
+condition lasts. A rise that its aclk edge takes while the AXI domain is in
+reset sets nothing, so a condition that rises during an AXI reset or lasts
+across it leaves its flag at 0 after the reset until the condition rises
+again.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +606,7 @@ clears it even while the condition lasts.
      - 11:8
      - RO
      - --
-     - adc side in reset (``stat_adc_reset``)
+     - adc side in reset (``stat_adc_reset``, section 8)
    * -
      -
      - 15:12
@@ -753,7 +759,8 @@ asserted.
      - bands' core sides, correlators, filter, corr_accum, coef_bcast and
        rate_ctrl return to reset. Every band is held (no FIFO write), aligned
        outputs are invalid, and after release each enabled band's coarse
-       window waits for the next ``pilot_start``. The rate,
+       window waits for the next ``pilot_start`` taken after the reset
+       (Langur-ALN integration notes, section 4). The rate,
        ``adc_rate``, the clock mux and the aclk divider are unchanged. If a
        rate switch was interrupted, rate_ctrl completes it after release. A
        COEF_STROBE write taken while ``core_rst_n`` is low broadcasts
@@ -768,10 +775,16 @@ asserted.
    * - ``adc_rst_n_b``
      - band b's capture registers and FIFO writer return to reset, the reader
        is held, ``aln_valid_b`` falls, and after release the FIFO restarts with
-       its start offset and a coarse window follows. ``stat_adc_reset`` and
-       STATUS bit 8 + b read 1 from the third or fourth core edge after the
-       third ``adc_clk`` edge after the fall, and 0 from the third or fourth
-       core edge after the fifth ``adc_clk`` edge after the rise.
+       its start offset and a coarse window follows. ``stat_adc_reset`` reads
+       1 from the third or fourth core edge after the third or fourth
+       ``adc_clk`` edge after the fall, and 0 from the third or fourth core
+       edge after the fifth or sixth ``adc_clk`` edge after the rise. The
+       later edge applies where a synchronizer's input changes within its
+       setup window. A read of STATUS returns the pin's value from before the
+       aclk edge that registers its read data, which is the edge after the one
+       that takes its address. A change of the pin on core edge n therefore
+       reaches STATUS bit 8 + b on the first aclk edge after n, one or two
+       core edges later.
    * - ``pt_rst_n``
      - both pass-through stages clear their valid bits. ``pt_out_valid`` is
        low while the pass-through domain is in reset and until the first word
@@ -791,14 +804,15 @@ asserted.
 9 Rate switch
 =============
 
-A write of RATE that makes the requested rate differ from the current one
-starts a switch, as does a core reset that ended one half-way. The rate
-controller sets ``cfg_hold`` on every band and waits until each band
-acknowledges from its adc domain or reports its adc side in reset. It then
-changes ``adc_rate``, requests the clock mux to change, and waits for the mux to
-report the new clock. After SETTLE further core cycles it releases hold, and
-each band restarts its FIFO, with its coarse window waiting for the next
-``pilot_start``. Aligned output resumes
-within 64 core cycles of the new clock's first edge at the mux output while
-SETTLE is at most 30 (Langur-ALN specification, section 2.3). A switch to a
+A write of RATE that makes the requested rate differ from the current one starts
+a switch, as does a core reset that ended one half-way. The rate controller sets
+``cfg_hold`` on every band and waits until each band acknowledges from its adc
+domain or reports its adc side in reset. It then changes ``adc_rate``, requests
+the clock mux to change, and waits for the mux to report the new clock. After
+SETTLE further core cycles it releases hold, and each band restarts its FIFO,
+with its coarse window waiting for the next ``pilot_start``. Aligned output
+resumes within 64 core cycles of the new clock's first edge at the mux output
+while SETTLE is at most 30 (Langur-ALN specification, section 2.3). Each FIFO
+restart can move a band by one word, so the bands are aligned with each other
+again only once STATUS 3:0 shows every enabled band acquired. A switch to a
 clock that does not run is left only by a power-up reset.

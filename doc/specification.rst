@@ -95,18 +95,20 @@ range from 5 to 10.
 
 A coarse window must pair every word with the chip that the pilot source sent
 with it, which holds only while the generators and the pilot source keep a
-common count. A core reset and a rate switch break that count (section 1.3),
-and the band sees a rate switch as a hold. A due coarse window therefore begins
-at the first window boundary at which the band's FIFO runs and the last pilot
-restart came after the last core reset, after the end of the last hold, and at
-least ``floor(CORR_LAGS/2) + 31`` core cycles (35 at ``CORR_LAGS`` = 8) before
-the boundary, counted from the edge on which the generators reload. By then
-every chip in the correlators belongs to the new count. An adc reset alone keeps
-the count, so the FIFO start that follows it gets its coarse window at the next
-boundary. The band waits for the pilot restart without a deadline, and
-``stat_coarse`` is high while a coarse window is due or running. A FIFO stop or
-a pilot restart during a coarse window makes another one due, and the top
-discards the first (Langur-ALN filter, section 3.5).
+common count. A core reset and a rate switch break that count (section 1.3), and
+the band sees a rate switch as ``cfg_hold``. A due coarse window therefore
+begins at the first window boundary at which the band's FIFO runs and the last
+pilot restart came after the band's last core reset and after the last fall of
+``cfg_hold``, and at least ``floor(CORR_LAGS/2) + 31`` core cycles (35 at
+``CORR_LAGS`` = 8) before the boundary, counted from the edge on which the
+generators reload. By then every chip in the correlators belongs to the new
+count. A pilot restart while ``cfg_hold`` is set does not count. Disabling a
+band and an adc reset keep the count, so a band enabled after the pilot restart,
+and a FIFO start after an adc reset, get their coarse window at the first
+boundary after the FIFO start. The band waits for the pilot restart without a
+deadline, and ``stat_coarse`` is high while a coarse window is due or running. A
+FIFO stop or a pilot restart during a coarse window makes another one due, and
+the top discards the first (Langur-ALN filter, section 3.5).
 
 Each partition input and output is registered inside the partition next to its
 pin. No combinational path crosses the partition boundary.
@@ -276,9 +278,11 @@ Langur-ALN interface, section 9.
 The requested rate is held in a register that only a power-up reset clears.
 After a core reset, rate_ctrl checks whether a switch was left half-way or the
 requested rate differs from the rate that the mux reports, and if so it
-completes the switch before it releases hold. A core reset in the middle of a
-switch therefore cannot leave the deserializers and the core at different rates.
-A reset of one domain alone never changes the requested rate.
+completes the switch before it releases hold. With no switch pending it releases
+hold on the first core edge after the reset, so the bands see no ``cfg_hold``. A
+core reset in the middle of a switch therefore cannot leave the deserializers
+and the core at different rates. A reset of one domain alone never changes the
+requested rate.
 
 A power-up reset takes the mux to clk_fast through the same changeover as a
 rate switch, so it cuts no pulse at whatever phase it arrives. The reset sets a
@@ -298,8 +302,9 @@ edge of clk_fast. The clear comes 5 to 6 clk_fast periods (4.44 to 5.33 ns)
 after the reset starts. A running clk_slow with a period of up to 1.78 ns has
 turned its branch off within 2.5 of its periods by then, so the clear changes
 nothing, and a stopped clock holds its level, so the clear cuts none of its
-pulses. clk_slow must therefore not start during the first 6 clk_fast cycles
-of a power-up reset. The clear is released six clk_fast cycles after the
+pulses. During the first 6 clk_fast cycles of a power-up reset clk_slow must
+therefore be stopped at either level or run with a period of at most 1.78 ns,
+with no stretched cycle. The clear is released six clk_fast cycles after the
 request flop falls, when every slow flop already holds its cleared value.
 
 The latest times of the changeover, counted from the start of the reset, are
