@@ -139,20 +139,31 @@ proc check_macros {} {
 # them from its clock's root: register and SRAM clock pins, clock gates,
 # partition pins and output ports. The walk goes through buffers, inverters
 # and the gates' clock pins, and stops at any other cell.
-# A NAND or NOR gate whose signal inputs all sit on one net acts as an
-# inverter in a clock path (clk_core_out's chain uses one).
+# A NAND or NOR gate whose signal inputs all sit on one net, or on one net
+# and a tie cell that lets it through (high for a NAND, low for a NOR), acts
+# as an inverter in a clock path (clk_core_out's chain uses one).
 proc tied_inputs {inst} {
   set nets {}
+  set passing [expr {[string match NAND* [[$inst getMaster] getName]] ? "TIEHI*" : "TIELO*"}]
+  set tied 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         return 0
       }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        if {![string match $passing [[[$driver getInst] getMaster] getName]]} {
+          return 0
+        }
+        incr tied
+        continue
+      }
       lappend nets [$net getName]
     }
   }
-  return [expr {[llength $nets] > 1 && [llength [lsort -unique $nets]] == 1}]
+  return [expr {[llength $nets] + $tied > 1 && [llength [lsort -unique $nets]] == 1}]
 }
 
 proc clock_sink_parities {net} {

@@ -128,6 +128,29 @@ if {[file exists $pair_file]} {
     incr swapped [clock_out_set_cell [$driver getInst] $clock_out_leaf_cell]
     lappend clock_out_cells $leaf_name
     puts "clock output pair: $leaf_name in front of it ([[[$block findInst $leaf_name] getMaster] getName])"
+
+    # With all its inputs on one net, the leaf's output follows whichever
+    # input's wire the simulator finds the shorter, by femtoseconds: at FF
+    # the two inputs' arcs of run 16's NAND2x2 leaf differ by 1.4 ps, and the
+    # shorter wire, by 17 fs, took the faster one. A chosen input alone
+    # therefore switches, and a tie cell beside the leaf holds the others at
+    # the level that lets it through.
+    if {[info exists clock_out_leaf_input]} {
+      set leaf [$block findInst $leaf_name]
+      set tie_cell [expr {[string match NAND* $clock_out_leaf_cell] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+      set tie_net  [odb::dbNet_create $block clock_out_tie_net]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      clock_out_make clock_out_tie $tie_cell NULL $tie_net [expr {$leaf_x + [[$leaf getMaster] getWidth]}] $leaf_y
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $clock_out_leaf_input} {
+          $iterm disconnect
+          $iterm connect $tie_net
+        }
+      }
+      lappend clock_out_cells clock_out_tie
+      incr swapped
+      puts "clock output pair: $leaf_name switches on $clock_out_leaf_input alone, the other inputs on clock_out_tie ($tie_cell)"
+    }
   }
   if {$swapped} {
     foreach name $clock_out_cells {

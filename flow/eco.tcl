@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Cells that stay
 # -----------------------------------------------------------------------------
-# clk_core_out's pair and the two inverters in front of it were chosen for their
-# rise and fall delays, so the repair leaves them as they are.
+# clk_core_out's pair, its leaf and the leaf's own feed were chosen for their
+# rise and fall delays, so the repair leaves them as they are, with the tie
+# cell that holds the leaf's other input.
 set pair_file flow/$level/clock_out_pair.tcl
 if {[file exists $pair_file]} {
   source $pair_file
@@ -27,8 +28,10 @@ if {[file exists $pair_file]} {
   }
   set feed [[[$block findInst [lindex $clock_out_cells 0]] findITerm A] getNet]
   set_dont_touch [get_cells [[[$feed getFirstOutput] getInst] getName]]
-  if {[$block findInst clock_out_feed] ne "NULL"} {
-    set_dont_touch [get_cells clock_out_feed]
+  foreach name {clock_out_feed clock_out_tie} {
+    if {[$block findInst $name] ne "NULL"} {
+      set_dont_touch [get_cells $name]
+    }
   }
 }
 

@@ -9,6 +9,11 @@
 # early at FF, as the rate switch run takes them from the SDF. The wires keep
 # their routed parasitics. The ranking is made by
 # scripts/clock_out_chain_rank.py.
+#
+# INPUTS names the leaf's inputs that stay on clock_out_feed's net; the
+# others are taken off it, as a tie cell holds them in the layout. A pin put
+# on that net has no parasitics, so a set of inputs that the routed top does
+# not have there is not timed, and the file says so.
 
 source flow/settings.tcl
 
@@ -17,7 +22,7 @@ proc chain_fail {text} {
   exit 1
 }
 
-foreach name {TOP_NETLIST BAND_NETLIST TOP_SPEF BAND_SPEF CORNER OUT FEEDS LEAFS FIRSTS SECONDS} {
+foreach name {TOP_NETLIST BAND_NETLIST TOP_SPEF BAND_SPEF CORNER OUT FEEDS LEAFS FIRSTS SECONDS INPUTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     chain_fail "$name is not set"
   }
@@ -84,9 +89,39 @@ if {[llength $reference] != 1} {
 set port [get_ports clk_core_out]
 set pick [expr {$corner eq "SS" ? 1 : 0}]
 
-# Arrivals of the clk_fast rise and fall at an object, early or late.
-proc edge_arrivals {object} {
+# Leaf inputs on the feed's net
+set feed_net [get_nets -of_objects [get_pins clock_out_feed/Y]]
+set held_inputs {}
+foreach pin [get_pins -of_objects [get_cells clock_out_leaf] -filter "direction == input"] {
+  if {[get_full_name [get_nets -quiet -of_objects $pin]] eq [get_full_name $feed_net]} {
+    lappend held_inputs [get_property $pin lib_pin_name]
+  }
+}
+set inputs [split $::env(INPUTS) ,]
+foreach name $inputs {
+  if {$name ni $held_inputs} {
+    set out [open $::env(OUT) w]
+    puts $out "# not timed: leaf inputs [join $inputs ,], as the routed top has only [join $held_inputs ,] of\
+               clock_out_leaf on [get_full_name $feed_net]"
+    close $out
+    puts "clock_out_chain: PASS $corner, leaf inputs [join $inputs ,] not timed: only [join $held_inputs ,] on the feed's net"
+    exit 0
+  }
+}
+foreach name $held_inputs {
+  if {$name ni $inputs} {
+    disconnect_pin [get_full_name $feed_net] [get_pins clock_out_leaf/$name]
+  }
+}
+
+# Arrivals of the clk_fast rise and fall at an object, early or late, and
+# the transition that each makes there.
+proc edge_arrivals {object {transitions_name ""}} {
   global pick
+  if {$transitions_name ne ""} {
+    upvar 1 $transitions_name transitions
+  }
+  set transitions {}
   sta::redirect_string_begin
   report_arrival -digits 4 $object
   set text [sta::redirect_string_end]
@@ -98,9 +133,10 @@ proc edge_arrivals {object} {
       chain_fail "no arrival of clk_fast $edge at [get_full_name $object]:\n$text"
     }
     set kept {}
-    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] transition {r f} {
       if {[string is double -strict $early] && [string is double -strict $late]} {
         lappend kept [expr {$pick ? $late : $early}]
+        lappend transitions $transition
       }
     }
     if {[llength $kept] != 1} {
@@ -111,23 +147,93 @@ proc edge_arrivals {object} {
   return $found
 }
 
+# Delay of the leaf from an input to its output's rise or fall.
+proc leaf_arc {pin transition} {
+  global pick
+  set name [expr {$transition eq "r" ? "rise" : "fall"}]
+  foreach edge [get_timing_edges -from [get_pins clock_out_leaf/$pin] -to [get_pins clock_out_leaf/Y]] {
+    foreach arc [$edge timing_arcs] {
+      if {[$arc to_edge_name] eq $name} {
+        return [expr {[$edge arc_delay $arc [sta::cmd_scene] [expr {$pick ? "max" : "min"}]] * 1e12}]
+      }
+    }
+  }
+  chain_fail "clock_out_leaf has no arc from $pin to the output's $name"
+}
+
+# The leaf's output arrival as the simulator takes it, and the gap between
+# the tied inputs that decided it. The simulator delays the output by the
+# input that made it change: the first input to arrive on the edge that a
+# controlling value makes (a NAND's rise, a NOR's fall) and the last one on
+# the other. It counts in whole femtoseconds, and of inputs that arrive in
+# the same one it takes the smaller delay. The timer takes the later or
+# earlier of the two arcs instead.
+proc tied_leaf {leaf_cell} {
+  global inputs
+  set found {}
+  set gaps {}
+  lassign [edge_arrivals [get_pins clock_out_feed/Y]] feed_rise feed_fall
+  lassign [edge_arrivals [get_pins clock_out_leaf/Y] transitions] output_rise output_fall
+  foreach edge {0 1} feed_arrival [list $feed_rise $feed_fall] transition $transitions {
+    set first [expr {($transition eq "r") == [string match NAND* $leaf_cell]}]
+    set options {}
+    foreach pin $inputs {
+      set wire [expr {[lindex [edge_arrivals [get_pins clock_out_leaf/$pin]] $edge] - $feed_arrival}]
+      set cell [leaf_arc $pin $transition]
+      set arrival [expr {round($wire * 1000.0)}]
+      lappend options [list [expr {$first ? $arrival : -$arrival}] [expr {round($cell * 1000.0)}] [expr {$wire + $cell}]]
+    }
+    set options [lsort -integer -index 0 [lsort -integer -index 1 $options]]
+    lappend gaps [expr {abs([lindex $options 1 0] - [lindex $options 0 0])}]
+    lappend found [expr {$feed_arrival + [lindex $options 0 2]}]
+  }
+  return [list [expr {[lindex $found 0] - $output_rise}] [expr {[lindex $found 1] - $output_fall}] \
+            [tcl::mathfunc::min {*}$gaps]]
+}
+
+# A leaf with one input on the feed's net is named with that input, as the
+# ranking and flow/langur_aln/clock_out_pair.tcl give it.
+proc leaf_name {pins} {
+  set leaf [get_cells clock_out_leaf]
+  set all [get_pins -of_objects $leaf -filter "direction == input"]
+  if {[llength $pins] == [llength $all]} {
+    return [get_property $leaf ref_name]
+  }
+  return [get_property $leaf ref_name]/[join $pins ,]
+}
+
+proc swap_cell {name cell} {
+  replace_cell [get_cells $name] $cell
+  if {[get_property [get_cells $name] ref_name] ne $cell} {
+    chain_fail "$name did not take $cell"
+  }
+}
+
 set out [open $::env(OUT) w]
-puts $out "# corner feed leaf first second rise_ps fall_ps (from [get_full_name $reference] to clk_core_out)"
+puts $out "# corner feed leaf first second rise_ps fall_ps race_fs (from [get_full_name $reference] to clk_core_out)"
 set count 0
 set held [lmap name $chain {get_property [get_cells $name] ref_name}]
+lset held 1 [leaf_name $held_inputs]
 puts $out "# held [join $held { }]"
 foreach feed_cell $::env(FEEDS) {
-  replace_cell [get_cells clock_out_feed] $feed_cell
+  swap_cell clock_out_feed $feed_cell
   foreach leaf_cell $::env(LEAFS) {
-    replace_cell [get_cells clock_out_leaf] $leaf_cell
+    swap_cell clock_out_leaf $leaf_cell
+    set leaf [leaf_name $inputs]
     foreach first_cell $::env(FIRSTS) {
-      replace_cell [get_cells [lindex $clock_out_cells 0]] $first_cell
+      swap_cell [lindex $clock_out_cells 0] $first_cell
       foreach second_cell $::env(SECONDS) {
-        replace_cell [get_cells [lindex $clock_out_cells 1]] $second_cell
+        swap_cell [lindex $clock_out_cells 1] $second_cell
         lassign [edge_arrivals $port] port_rise port_fall
         lassign [edge_arrivals $reference] ref_rise ref_fall
-        puts $out [format "%s %s %s %s %s %.4f %.4f" $corner $feed_cell $leaf_cell $first_cell $second_cell \
-                     [expr {$port_rise - $ref_rise}] [expr {$port_fall - $ref_fall}]]
+        set race -
+        if {[llength $inputs] > 1} {
+          lassign [tied_leaf $leaf_cell] shift_rise shift_fall race
+          set port_rise [expr {$port_rise + $shift_rise}]
+          set port_fall [expr {$port_fall + $shift_fall}]
+        }
+        puts $out [format "%s %s %s %s %s %.4f %.4f %s" $corner $feed_cell $leaf $first_cell $second_cell \
+                     [expr {$port_rise - $ref_rise}] [expr {$port_fall - $ref_fall}] $race]
         incr count
       }
     }
@@ -135,5 +241,5 @@ foreach feed_cell $::env(FEEDS) {
   }
 }
 close $out
-puts "clock_out_chain: PASS $corner: $count combinations written to $::env(OUT)"
+puts "clock_out_chain: PASS $corner, leaf inputs [join $inputs ,]: $count combinations written to $::env(OUT)"
 exit 0

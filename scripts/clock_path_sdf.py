@@ -13,7 +13,8 @@
 # --state decides; an undecided condition, a missing stage or a target that
 # the port does not reach fails the run. A clock gate is taken open: its
 # enabled arc is the SDF's plain one, since the open condition only repeats
-# the plain falling delay.
+# the plain falling delay. A NAND or NOR gate with tied inputs takes, at each
+# edge, the input that the simulator takes.
 
 import argparse
 import re
@@ -25,6 +26,7 @@ INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI|XNOR)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|fakeram|fakeregfile)")
 CLOCK_PINS = ("CLK", "clk", "wclk", "rclk")
 CLOCK_GATE = re.compile(r"^ICG")
+TIED_GATE = re.compile(r"^(NAND|NOR)\d")
 
 
 class Miss(Exception):
@@ -174,7 +176,7 @@ def find_path(start, target, wires, drivers, cells, arcs_by_input):
     return list(reversed(path))
 
 
-def stages(path, wires, cells, arcs, state):
+def stages(path, wires, drivers, cells, arcs, state):
     rows = []
     for source, sink in zip(path, path[1:]):
         if sink in wires and wires[sink][0] == source:
@@ -186,9 +188,50 @@ def stages(path, wires, cells, arcs, state):
             raise Miss(f"no wire delay from {source} to {sink} in the SDF")
         celltype = cells[instance]
         rise, fall, condition = arc_delay(instance, pin_in, pin_out, arcs, state, celltype)
-        rows.append(("cell", f"{instance} {pin_in}->{pin_out}", celltype, rise, fall, condition,
-                     bool(INVERTING.match(celltype))))
+        row = ("cell", f"{instance} {pin_in}->{pin_out}", celltype, rise, fall, condition,
+               bool(INVERTING.match(celltype)))
+        driver = wires[source][0] if source in wires else None
+        if driver is not None and TIED_GATE.match(celltype):
+            tied = sorted(load.rsplit("/", 1)[1] for load in drivers[driver]
+                          if load.rsplit("/", 1)[0] == instance and (instance, load.rsplit("/", 1)[1], pin_out) in arcs)
+            if len(tied) > 1:
+                rows[-1], row = tied_stage(instance, tied, pin_out, celltype, driver, wires, arcs, state)
+        rows.append(row)
     return rows
+
+
+# -----------------------------------------------------------------------------
+# Tied inputs
+# -----------------------------------------------------------------------------
+# The simulator delays a path output by the path of the input that made it
+# change. At a NAND or NOR gate whose inputs share one net, that is the first
+# input to arrive on the edge that a controlling value makes (a NAND's rise,
+# a NOR's fall) and the last one on the other. The inputs' wires differ by
+# femtoseconds, and the simulator counts in whole ones, so inputs whose wires
+# round to the same femtosecond arrive together and the smaller cell delay
+# is taken. The wire and cell rows give, for each output edge, the input
+# taken.
+def tied_stage(instance, pins, pin_out, celltype, driver, wires, arcs, state):
+    choice = {}
+    for output_rising in (True, False):
+        first = output_rising == celltype.startswith("NAND")
+        options = []
+        for pin in pins:
+            _, wire_rise, wire_fall = wires[f"{instance}/{pin}"]
+            cell_rise, cell_fall, _ = arc_delay(instance, pin, pin_out, arcs, state, celltype)
+            wire = wire_fall if output_rising else wire_rise
+            cell = cell_rise if output_rising else cell_fall
+            arrival = round(wire * 1000.0)
+            options.append(((arrival if first else -arrival, round(cell * 1000.0)), pin, wire, cell))
+        choice[output_rising] = min(options)
+    rise_pin, fall_pin = choice[True][1], choice[False][1]
+    inputs = "|".join(pins)
+    # The wire row is read with the input's direction, the opposite of the
+    # output's.
+    wire = ("wire", f"{driver} -> {instance}/{inputs}", "", choice[False][2], choice[True][2], "-", False)
+    cell = ("cell", f"{instance} {inputs}->{pin_out}", celltype, choice[True][3], choice[False][3],
+            f"tied: rises from {rise_pin}, falls from {fall_pin}", True)
+    return wire, cell
 
 
 # For an input edge of the given direction, the delay to the target and the
@@ -265,7 +308,7 @@ def report_sinks(arguments, wires, drivers, cells, arcs, arcs_by_input, state):
         if arguments.sinks_through not in path:
             continue
         counted += 1
-        rows = stages(list(reversed(path)), wires, cells, arcs, state)
+        rows = stages(list(reversed(path)), wires, drivers, cells, arcs, state)
         high, low, _, _ = pulses(rows, arguments.high_ps, arguments.low_ps, False)
         figure = (min(high, low), high, low, sink)
         shortest = figure if shortest is None or figure < shortest else shortest
@@ -321,7 +364,7 @@ def main():
               f"{arguments.start} with {arguments.high_ps:.0f} ps high and {arguments.low_ps:.0f} ps low")
         for target in arguments.target:
             path = find_path(arguments.start, target, wires, drivers, cells, arcs_by_input)
-            rows = stages(path, wires, cells, arcs, state)
+            rows = stages(path, wires, drivers, cells, arcs, state)
             print(f"\npath {arguments.start} -> {target}")
             print(f"  {'stage':<72} {'cell':<26} {'rise':>8} {'fall':>8}  condition")
             for kind, name, celltype, rise, fall, condition, _ in rows:

@@ -127,14 +127,17 @@ clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_F
 # Choice of clk_core_out's chain
 # -----------------------------------------------------------------------------
 # Every combination of cells for clk_core_out's own feeding inverter, its
-# leaf (an inverter, or a NAND or NOR gate with tied inputs) and the pair,
-# swapped in place on the routed top, timed at SS and FF from the tree
-# inverter in front of the chain, and ranked by the pulses left at
-# clk_core_out against the held cells' exact pulses from the SDF. One timer
-# session runs for each feed cell, all of a corner side by side. The chosen
-# cells go into flow/langur_aln/clock_out_pair.tcl.
+# leaf (a NAND or NOR gate, with its inputs tied or with one input switching
+# and the other on a tie cell) and the pair, swapped in place on the routed
+# top, timed at SS and FF from the tree inverter in front of the chain, and
+# ranked by the pulses left at clk_core_out against the held cells' exact
+# pulses from the SDF. One timer session runs for each set of leaf inputs on
+# the feed's net, the three of a corner side by side; a set needs those
+# inputs on that net in the routed top. The chosen cells go into
+# flow/langur_aln/clock_out_pair.tcl.
 CHAIN_FEEDS   = $(foreach size,x1 x2 x3 x4 x6 x8,$(foreach vt,R SL,INV$(size)_ASAP7_75t_$(vt)))
 CHAIN_LEAFS   = $(foreach cell,NOR2x1 NOR2x2 NAND2x1 NAND2x2,$(foreach vt,R L SL,$(cell)_ASAP7_75t_$(vt)))
+CHAIN_INPUTS  = A,B A B
 CHAIN_FIRSTS  = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL \
                 INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_L
 CHAIN_SECONDS = INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R
@@ -150,15 +153,15 @@ $(CHAIN_WORK)/clock_path_%.txt: $(RATE_SWITCH_WORK)/langur_aln_%.sdf scripts/clo
 $(CHAIN_WORK)/delays_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/clock_out_chain.tcl flow/settings.tcl
 	mkdir -p $(@D)/$*
 	@status=0; pids=""; \
-	for feed in $(CHAIN_FEEDS); do \
-	  $(SDF_INPUTS) CORNER=$* OUT=$(@D)/$*/$$feed.txt FEEDS=$$feed LEAFS="$(CHAIN_LEAFS)" FIRSTS="$(CHAIN_FIRSTS)" \
-	    SECONDS="$(CHAIN_SECONDS)" $(CHAIN_TIMER) > $(@D)/$*/$$feed.log 2>&1 & pids="$$pids $$!"; \
+	for inputs in $(CHAIN_INPUTS); do \
+	  $(SDF_INPUTS) CORNER=$* OUT=$(@D)/$*/$$inputs.txt FEEDS="$(CHAIN_FEEDS)" LEAFS="$(CHAIN_LEAFS)" INPUTS=$$inputs \
+	    FIRSTS="$(CHAIN_FIRSTS)" SECONDS="$(CHAIN_SECONDS)" $(CHAIN_TIMER) > $(@D)/$*/$$inputs.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for feed in $(CHAIN_FEEDS); do \
-	  grep -q '^clock_out_chain: PASS' $(@D)/$*/$$feed.log || { tail -n 3 $(@D)/$*/$$feed.log; status=1; }; \
+	for inputs in $(CHAIN_INPUTS); do \
+	  grep -q '^clock_out_chain: PASS' $(@D)/$*/$$inputs.log || { tail -n 3 $(@D)/$*/$$inputs.log; status=1; }; \
 	done; \
-	test $$status = 0 && cat $(foreach feed,$(CHAIN_FEEDS),$(@D)/$*/$(feed).txt) > $@
+	test $$status = 0 && cat $(foreach inputs,$(CHAIN_INPUTS),$(@D)/$*/$(inputs).txt) > $@
 
 clock-out-chain-choice: $(CHAIN_WORK)/delays_SS.txt $(CHAIN_WORK)/delays_FF.txt \
                         $(CHAIN_WORK)/clock_path_SS.txt $(CHAIN_WORK)/clock_path_FF.txt scripts/clock_out_chain_rank.py
