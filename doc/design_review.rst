@@ -814,3 +814,14 @@ are listed below with the repair that answers each.
        for two core cycles, so that exactly one aclk edge takes it
        (interface, section 6).
      - the coef_update run's limit_rise phase
+
+After the review, sign-off's crossing check found the slow branch's first
+stage feeding the fast branch's first stages, where the plan let the fast
+branch read every slow stage on two clk_fast edges. The fast branch now reads
+the slow branch's second stage and enable alone, on three clk_fast edges in a
+row (specification, section 2.3). That lengthened the longest stop of the core
+clock in a power-up reset from 9.5 to 10.5 clk_fast periods, the minimum
+power-up reset from 26 to 27 clk_fast cycles and tightened the clk_slow period
+allowed in its first 6 cycles from 1.78 to 1.7 ns. The change was not reviewed
+again. It is covered by sign-off's crossing check, the rate_switch run's
+power_reset phase and ``make rate-switch-sdf`` (run 17).

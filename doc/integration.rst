@@ -264,11 +264,11 @@ The power-up sequence is as follows.
    while the supplies come up.
 #. Start clk_fast, pt_clk and the four adc_clk at full rate, since ``adc_rate``
    reads full rate during the reset.
-#. Keep ``core_rst_n`` and ``aresetn`` low together for at least 26 clk_fast
+#. Keep ``core_rst_n`` and ``aresetn`` low together for at least 27 clk_fast
    cycles. This is the power-up reset, which also sets the requested rate, the
    clock mux, ``adc_rate`` and the aclk divider. The mux reaches clk_fast
    through its synchronizers and can keep the core clock stopped for the first
-   10 of these cycles. The reset synchronizers, the aclk divider phase and the
+   11 of these cycles. The reset synchronizers, the aclk divider phase and the
    AXI4-Lite reset need the other 16 on running core edges.
 #. Release ``core_rst_n`` and ``aresetn``. aclk starts after the release, and
    the AXI4-Lite domain completes its reset on the first aclk edges.
@@ -279,7 +279,7 @@ The power-up sequence is as follows.
 A power-up reset may also be applied later, at either rate and out of a switch
 to a clock that does not run, with the same minimum length. During its first 6
 clk_fast cycles clk_slow must be stopped at either level or run with a period
-of at most 1.78 ns, with no stretched cycle. A power-up reset at reduced rate
+of at most 1.7 ns, with no stretched cycle. A power-up reset at reduced rate
 sets ``adc_rate`` to full rate on its third core edge, while the band writers
 can still store words. Every ``adc_rst_n_b`` must therefore be held low from
 before such a reset begins until its deserializer delivers ``adc_clk_b`` at full

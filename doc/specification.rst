@@ -291,19 +291,23 @@ clk_fast until rate_ctrl, which takes the reset only on core clock edges,
 selects clk_fast itself, so the request never falls back during a changeover,
 however short the reset is. The slow branch turns off on a falling edge of
 clk_slow. The fast branch turns on on a falling edge of clk_fast once it has
-seen every stage of the slow branch empty on two clk_fast edges in a row. The
-second look covers a reset that arrives just after the slow branch's first
-stage has taken a turn-on that its output does not show yet. The fast branch
-has no asynchronous set or reset.
+seen the slow branch's second stage and enable both off on three clk_fast
+edges in a row. A reset can arrive just after the slow branch's first stage
+has taken a turn-on, which reaches the second stage one clk_slow period later,
+and the three looks span 1.78 ns, so that turn-on shows in one of them for a
+clk_slow period of up to 1.7 ns. The second stage and the enable change on
+opposite clk_slow edges, so the fast branch reads one signal that changes once
+a changeover, and the first stage feeds only its own next stage. The fast
+branch has no asynchronous set or reset.
 
 A stopped clk_slow cannot turn its branch off, so the forced request also clears
 the three slow flops asynchronously after a chain of six flops on the falling
 edge of clk_fast. The clear comes 5 to 6 clk_fast periods (4.44 to 5.33 ns)
-after the reset starts. A running clk_slow with a period of up to 1.78 ns has
+after the reset starts. A running clk_slow with a period of up to 1.7 ns has
 turned its branch off within 2.5 of its periods by then, so the clear changes
 nothing, and a stopped clock holds its level, so the clear cuts none of its
 pulses. During the first 6 clk_fast cycles of a power-up reset clk_slow must
-therefore be stopped at either level or run with a period of at most 1.78 ns,
+therefore be stopped at either level or run with a period of at most 1.7 ns,
 with no stretched cycle. The clear is released six clk_fast cycles after the
 request flop falls, when every slow flop already holds its cleared value.
 
@@ -315,7 +319,7 @@ Event                                          Latest
 =============================================  ==============================
 slow branch off, clk_slow running              2.5 clk_slow periods (3.33 ns)
 slow branch cleared, clk_slow stopped          6 clk_fast periods (5.33 ns)
-first clk_fast pulse at the mux output         9.5 clk_fast periods (8.44 ns)
+first clk_fast pulse at the mux output         10.5 clk_fast periods (9.33 ns)
 =============================================  ==============================
 
 A switch to a clock that does not run is left only by a power-up reset, because
@@ -407,7 +411,7 @@ leaves reset four aclk cycles after the divider starts, with every aclk cycle
 two core periods long. Under test ``aresetn`` alone clears it, because the
 power-up reset comes from a scan flip-flop there.
 
-The core clock can stop for up to 9.5 clk_fast periods at the start of a
+The core clock can stop for up to 10.5 clk_fast periods at the start of a
 power-up reset while the mux changes over. The synchronizers, the divider phase
 and the AXI4-Lite reset then need core edges inside the reset, so the minimum
 length in the Langur-ALN integration notes, section 5, counts both.

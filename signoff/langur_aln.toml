@@ -55,6 +55,13 @@ lib  = { slow = "build/aln_band/views/aln_band_SS.lib", typical = "build/aln_ban
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "aresetn"]
+to     = ["u_clk_ctrl.u_fast_force"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "the power-up reset sets the mux's request flop asynchronously, so that the mux is asked for clk_fast at once also while the core clock is stopped; the flop is released on a core edge once rate_ctrl selects clk_fast, and the branches take the request through their own synchronizers (specification, section 2.3)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "aresetn", "pt_rst_n"]
 modes  = ["full_rate", "reduced_rate"]
@@ -73,11 +80,18 @@ modes  = ["full_rate", "reduced_rate"]
 reason = "the pilot start is a level from outside, taken through a two-stage synchronizer in the core domain"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_clk_ctrl.u_clk_mux.u_slow_enable", "u_clk_ctrl.u_clk_mux.u_slow_sync"]
+to     = ["u_clk_ctrl.u_clk_mux.u_fast_meta", "u_clk_ctrl.u_clk_mux.u_fast_confirm_meta", "u_clk_ctrl.u_clk_mux.u_fast_recheck_meta"]
+modes  = ["full_rate", "reduced_rate"]
+reason = "the slow branch's second stage and enable reach the fast branch's three first stages through one OR; they change on opposite clk_slow edges, so the OR changes once a changeover, and the fast branch turns on only when all three stages have seen it low on three clk_fast edges in a row (specification, section 2.3)"
+
+[[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clk_ctrl.u_clk_mux.u_fast_enable", "u_clk_ctrl.u_clk_mux.u_slow_enable", "u_clk_ctrl.u_clk_mux.u_slow_meta", "u_clk_ctrl.u_clk_mux.u_slow_sync"]
+from     = ["u_clk_ctrl.u_clk_mux.u_fast_enable"]
 gated_by = ["u_rate_ctrl.select_fast", "u_clk_ctrl.u_fast_force"]
 modes    = ["full_rate", "reduced_rate"]
-reason   = "each branch enable of the clock mux, and the slow branch's synchronizer stages, reach the other branch's first stages, gated by the mux request, and the rate controller's copy in the core domain"
+reason   = "the fast branch's enable reaches the slow branch's synchronizer, gated by the mux request, and the rate controller's copy in the core domain"
 
 [[crossing]]
 scheme = "other"

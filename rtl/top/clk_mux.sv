@@ -23,6 +23,8 @@ module clk_mux (
   logic fast_meta;
   logic fast_confirm_n;
   logic fast_confirmed;
+  logic fast_recheck_n;
+  logic fast_rechecked;
   logic fast_sync_n;
   logic clk_fast_n;
   logic fast_gclk_n;
@@ -45,16 +47,19 @@ module clk_mux (
   // ---------------------------------------------------------------------------
   // Fast branch
   // ---------------------------------------------------------------------------
-  // A power-up reset can raise the select just after the slow branch has
-  // taken the old one, with its turn-on still in its synchronizer. The fast
-  // branch therefore waits until no stage of the slow branch holds a turn-on,
-  // and it must see that on two clk_fast edges in a row, because the slow
-  // branch's first stage shows a new value only some time after its edge and
-  // the stages hand over on one clk_slow edge. The slow branch needs no second
-  // look, because the select never falls while the mux changes over.
-  assign slow_busy      = slow_on | slow_meta | ~slow_sync_n;
+  // A power-up reset can raise the select just after the slow branch's first
+  // stage has taken a turn-on, which reaches its second stage one clk_slow
+  // period later. The fast branch reads only the second stage and the enable,
+  // since a first stage feeds nothing but its own next stage, and waits until
+  // it has seen both off on three clk_fast edges in a row. Those span 1.78 ns,
+  // more than a clk_slow period, so a turn-on held in the first stage shows
+  // in one of them. The two signals change on opposite clk_slow edges, so
+  // their OR changes once a changeover. The slow branch needs no such wait,
+  // because the select never falls while the mux changes over.
+  assign slow_busy      = slow_on | ~slow_sync_n;
   assign fast_want_n    = ~select_fast | slow_busy;
   assign fast_confirm_n = fast_want_n | ~fast_meta;
+  assign fast_recheck_n = fast_want_n | ~fast_confirmed;
 
   DFFASRHQNx1_ASAP7_75t_R u_fast_meta (
     .CLK    (clk_fast),
@@ -72,9 +77,17 @@ module clk_mux (
     .QN     (fast_confirmed)
   );
 
+  DFFASRHQNx1_ASAP7_75t_R u_fast_recheck_meta (
+    .CLK    (clk_fast),
+    .D      (fast_recheck_n),
+    .RESETN (tie_high),
+    .SETN   (tie_high),
+    .QN     (fast_rechecked)
+  );
+
   DFFASRHQNx1_ASAP7_75t_R u_fast_sync (
     .CLK    (clk_fast),
-    .D      (fast_confirmed),
+    .D      (fast_rechecked),
     .RESETN (tie_high),
     .SETN   (tie_high),
     .QN     (fast_sync_n)
