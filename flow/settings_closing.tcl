@@ -53,8 +53,11 @@ set hold_cell_driver BUFx2_ASAP7_75t_R
 # Routing
 # -----------------------------------------------------------------------------
 # Detailed routing starts only from a global route without overflow and with
-# setup missed by no more than this share of the core period.
-set route_gate_share 0.05
+# setup missed by no more than this share of the core period. The share
+# allows for the hold cells that the tree stage leaves on the top's SRAM
+# write paths, which the trim after routing takes out: one such end read
+# -30.8 ps at global route and +1.2 ps after the trim (run 17).
+set route_gate_share 0.07
 set route_iterations 64
 
 # -----------------------------------------------------------------------------
