@@ -138,9 +138,10 @@ clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_F
 CHAIN_FEEDS   = $(foreach size,x1 x2 x3 x4 x6 x8,$(foreach vt,R SL,INV$(size)_ASAP7_75t_$(vt)))
 CHAIN_LEAFS   = $(foreach cell,NOR2x1 NOR2x2 NAND2x1 NAND2x2,$(foreach vt,R L SL,$(cell)_ASAP7_75t_$(vt)))
 CHAIN_INPUTS  = A,B A B
-CHAIN_FIRSTS  = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL \
-                INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_L
-CHAIN_SECONDS = INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R
+CHAIN_FIRSTS  = $(foreach vt,R L SL,INVx1_ASAP7_75t_$(vt) INVx2_ASAP7_75t_$(vt)) INVx3_ASAP7_75t_R INVx3_ASAP7_75t_SL \
+                INVx4_ASAP7_75t_R INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_L
+CHAIN_SECONDS = INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx8_ASAP7_75t_L INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_R \
+                INVx13_ASAP7_75t_R INVx13_ASAP7_75t_L
 CHAIN_WORK    = $(BUILD)/checks/clock_out_chain
 CHAIN_TIMER   = openroad -no_init -no_splash -threads 1 -exit scripts/clock_out_chain.tcl
 
