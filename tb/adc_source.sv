@@ -21,6 +21,10 @@ module adc_source
   input  logic                fixed,
   input  logic [ADC_WORD-1:0] fixed_word,
   input  int                  pilot_index,
+  input  int                  pilot_from,
+  input  int                  pilot_level,
+  input  int                  common_range,
+  input  int                  noise_range,
   output bit                  adc_clk,
   output logic                adc_valid,
   output logic [ADC_WORD-1:0] adc_data,
@@ -31,10 +35,7 @@ module adc_source
   // ---------------------------------------------------------------------------
   // Signal content
   // ---------------------------------------------------------------------------
-  localparam int PILOT_LEVEL  = 160;    // a multiple of 8
-  localparam int LOUD_LEVEL   = 480;    // pilot in invalid words with loud_gaps
-  localparam int COMMON_RANGE = 96;
-  localparam int NOISE_RANGE  = 24;
+  localparam int LOUD_FACTOR  = 3;      // pilot in invalid words with loud_gaps
 
   logic [PRBS_BITS-1:0] pilot_state;
   int                   gap_run;
@@ -67,8 +68,8 @@ module adc_source
       side   = 2 * lane - 3;
       sample = level * ((8 - (side < 0 ? -side : side)) * chip
                         + (side < 0 ? -side * earlier : side * later)) / 8
-             + spread(mix(32'(index * 4 + lane) ^ 32'h5A5A_0000), COMMON_RANGE)
-             + spread(mix(32'(index * 4 + lane) ^ (32'(BAND + 1) << 24)), NOISE_RANGE);
+             + spread(mix(32'(index * 4 + lane) ^ 32'h5A5A_0000), common_range)
+             + spread(mix(32'(index * 4 + lane) ^ (32'(BAND + 1) << 24)), noise_range);
       if (sample > 511) sample = 511;
       if (sample < -512) sample = -512;
       word[lane * ADC_BITS +: ADC_BITS] = ADC_BITS'(sample);
@@ -101,10 +102,11 @@ module adc_source
   // own_period models a deserializer at the wrong rate: its clock then runs
   // free and its words are hidden from the checker. While paused is set the
   // clock stays low and the words of those cycles are lost. While fixed is
-  // set every word is fixed_word.
+  // set every word is fixed_word. Words before pilot_from carry no pilot.
   int next_index;
   int chip;
   int last_chip;
+  int level;
 
   initial begin
     adc_clk     = 1'b0;
@@ -138,10 +140,11 @@ module adc_source
       // Pilot restarts from its seed at the start index of all bands
       if (next_index + 1 == pilot_index) pilot_state = PRBS_SEED;
       chip = prbs_chip(pilot_state);
+      level = next_index + 1 >= pilot_from ? pilot_level : 0;
       adc_valid = next_valid(next_index + 1);
       adc_data  = fixed ? fixed_word
                         : make_word(next_index + 1, last_chip, chip, prbs_chip(prbs_next(pilot_state)),
-                                    loud_gaps && !adc_valid ? LOUD_LEVEL : PILOT_LEVEL);
+                                    loud_gaps && !adc_valid ? LOUD_FACTOR * level : level);
       last_chip   = chip;
       pilot_state = prbs_next(pilot_state);
     end

@@ -41,13 +41,18 @@ module band_checker
   localparam int OFFSET_SPAN    = 64;     // FIFO and pipeline latency searched, words
   localparam int RESOLVE_LIMIT  = 1500;   // core cycles an unexplained output may last
   localparam int CANDIDATES     = 8;
-  localparam int MAX_HYPOTHESES = 64;
+  localparam int MAX_HYPOTHESES = 512;
   localparam int REFINE_STEPS   = 1;      // Farrow fraction steps a restart hypothesis may be off
   localparam int REFINE_LIMIT   = 256;    // drift steps searched at most
   localparam int SEARCH_SPAN    = 256;    // output words kept for a search while a restart is allowed
 
   // The span counts the drift steps by which the delay is still unknown
   // after a restart, because no output word has yet told them apart.
+  //
+  // A load that moves the delay by less than the output resolves matches at
+  // every start word searched, up to (SWITCH_BACK + 1) x CANDIDATES +
+  // LOAD_BACK - SWITCH_BACK = 392 hypotheses for one offset. A shorter list
+  // can drop the true one, which then fails the band later.
   typedef struct {
     int     offset;
     delay_t delay;

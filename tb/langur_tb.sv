@@ -20,7 +20,6 @@ module langur_tb;
   // ---------------------------------------------------------------------------
   localparam int      RESUME_CYCLES       = 64;
   localparam int      PILOT_RESTART_EDGES = 5;       // first edge sampling pilot_start to the reload
-  localparam int      PILOT_RESET_EDGES   = 4;       // first edge sampling the core reset's release to the last reload
   localparam int      PILOT_PAIRING       = 24;      // P, chip given to its aligned word at aln_data
   localparam int      APPLY_CYCLES        = 4;       // broadcast strobe to the bands' load, at most
   localparam int      TAP_TO_OUTPUT       = 13;      // tap selection to aln_data
@@ -176,6 +175,7 @@ module langur_tb;
   realtime fast_period;
   realtime fast_high;
   realtime slow_high;
+  bit      slow_stopped;
 
   function automatic realtime high_part(input realtime period);
     return $floor(period * 1000.0 / 2.0) / 1000.0;
@@ -199,11 +199,14 @@ module langur_tb;
     end
   end
 
+  // PLL B stops after a whole cycle while slow_stopped is set
   initial begin
-    clk_slow  = 1'b0;
-    slow_high = high_part(SLOW_PERIOD);
+    clk_slow     = 1'b0;
+    slow_stopped = 1'b0;
+    slow_high    = high_part(SLOW_PERIOD);
     #0.7;
     forever begin
+      if (slow_stopped) wait (!slow_stopped);
       clk_slow = 1'b1;
       #(slow_high);
       clk_slow = 1'b0;
@@ -244,7 +247,14 @@ module langur_tb;
   logic [ADC_WORD-1:0] fixed_word;
   int      pilot_index;
   int      pilot_cycle;
+  int      pilot_from;
   realtime ref_rise;
+
+  // Pilot level in input steps (a multiple of 8), and the ranges of the
+  // part common to all bands and of each band's own noise
+  int      pilot_level  [4] = '{160, 160, 160, 160};
+  int      common_range [4] = '{96, 96, 96, 96};
+  int      noise_range  [4] = '{24, 24, 24, 24};
 
   initial begin
     adc_ref            = 1'b0;
@@ -293,22 +303,26 @@ module langur_tb;
 
   for (genvar b = 0; b < 4; b++) begin : g_band
     adc_source #(.BAND(b)) u_source (
-      .adc_ref     (adc_ref),
-      .ref_count   (ref_count),
-      .phase       (band_phase[b]),
-      .high_time   (ref_high),
-      .own_period  (own_period[b]),
-      .paused      (band_paused[b]),
-      .gaps        (band_gaps[b]),
-      .loud_gaps   (loud_gaps),
-      .fixed       (fixed_on),
-      .fixed_word  (fixed_word),
-      .pilot_index (pilot_index),
-      .adc_clk     (adc_clk[b]),
-      .adc_valid   (adc_valid[b]),
-      .adc_data    (adc_data[b]),
-      .last_word   (last_word[b]),
-      .word_count  (word_count[b])
+      .adc_ref      (adc_ref),
+      .ref_count    (ref_count),
+      .phase        (band_phase[b]),
+      .high_time    (ref_high),
+      .own_period   (own_period[b]),
+      .paused       (band_paused[b]),
+      .gaps         (band_gaps[b]),
+      .loud_gaps    (loud_gaps),
+      .fixed        (fixed_on),
+      .fixed_word   (fixed_word),
+      .pilot_index  (pilot_index),
+      .pilot_from   (pilot_from),
+      .pilot_level  (pilot_level[b]),
+      .common_range (common_range[b]),
+      .noise_range  (noise_range[b]),
+      .adc_clk      (adc_clk[b]),
+      .adc_valid    (adc_valid[b]),
+      .adc_data     (adc_data[b]),
+      .last_word    (last_word[b]),
+      .word_count   (word_count[b])
     );
 
     band_checker #(.BAND(b), .HISTORY(HISTORY)) u_checker (
@@ -351,12 +365,16 @@ module langur_tb;
   int      core_cycle;
   realtime core_rise;
   realtime core_fall;
+  int      span_high [2];
+  int      span_low  [2];
   int      shortest_pulse_ps;
   int      short_pulses;
   bit      switch_watch;
   logic    switch_rate;
   int      new_clock_cycle;
   int      new_clock_count;
+  bit      resume_watch;
+  int      resume_cycle;
   bit      late_deserializer;
   int      valid_count [4];
   logic    dropped     [4];
@@ -373,12 +391,78 @@ module langur_tb;
     shortest_pulse_ps = 1000000;
     short_pulses      = 0;
     switch_watch      = 1'b0;
+    resume_watch      = 1'b0;
     new_clock_count   = 0;
     late_deserializer = 1'b0;
   end
 
   function automatic int pulse_ps(input realtime width);
     return int'($floor(width * 1000.0 + 0.5));
+  endfunction
+
+  // Shortest and longest pulse since the last clear_spans
+  function automatic void widen(ref int span [2], input int width);
+    if (width < span[0]) span[0] = width;
+    if (width > span[1]) span[1] = width;
+  endfunction
+
+  function automatic void clear_spans();
+    span_high = '{1000000, 0};
+    span_low  = '{1000000, 0};
+  endfunction
+
+  // No band gives a valid word from QUIET_EDGES core edges after a power-up
+  // reset begins until CTRL enables a band again
+  localparam int QUIET_EDGES = 8;
+  bit      quiet_watch;
+  bit      quiet_seen;
+  int      quiet_from;
+
+  // ---------------------------------------------------------------------------
+  // Lane 0 against the generators' chips
+  // ---------------------------------------------------------------------------
+  // The generators give chip n of the sequence in core cycle pilot_cycle + n,
+  // and the word of cycle t pairs on time with the chip of cycle t - P.
+  // Lateness k sums lane 0 of valid words against the chip of t - P - k,
+  // for k from -2 to +2 words.
+  localparam int CHIP_PERIOD = (1 << PRBS_BITS) - 1;
+  int          chips [CHIP_PERIOD];
+  bit          corr_on;
+  int          corr_cycles;
+  longint      corr_sum [4][5];
+  longint      chip_sum [4];
+
+  initial begin
+    logic [PRBS_BITS-1:0] state;
+    state = PRBS_SEED;
+    for (int n = 0; n < CHIP_PERIOD; n++) begin
+      chips[n] = prbs_chip(state);
+      state    = prbs_next(state);
+    end
+    corr_on     = 1'b0;
+    quiet_watch = 1'b0;
+    quiet_seen  = 1'b0;
+    quiet_from  = 0;
+  end
+
+  function automatic int chip_at(input int cycle);
+    return cycle < pilot_cycle ? 0 : chips[(cycle - pilot_cycle) % CHIP_PERIOD];
+  endfunction
+
+  // chip_sum is E + O + L of a lane 0 that carries the on-time chip alone
+  // at unit amplitude
+  function automatic void correlate();
+    int on_time;
+    if (!corr_on) return;
+    corr_cycles++;
+    on_time = chip_at(core_cycle - PILOT_PAIRING);
+    for (int b = 0; b < 4; b++) begin
+      if (aln_valid[b] !== 1'b1) continue;
+      for (int k = -2; k <= 2; k++)
+        corr_sum[b][k + 2] += longint'($signed(aln_data[b][ALN_BITS-1:0])) * chip_at(core_cycle - PILOT_PAIRING - k);
+      chip_sum[b] += on_time * (chip_at(core_cycle - PILOT_PAIRING + 1) + on_time
+                                + chip_at(core_cycle - PILOT_PAIRING - 1));
+    end
   endfunction
 
   // A clock whose duty cycle is off repeats its short pulse every cycle, so
@@ -395,6 +479,7 @@ module langur_tb;
       short_pulse($sformatf("clk_core_out low pulse of %0d ps", pulse_ps(core_rise - core_fall)));
     if (known_watch && pulse_ps(core_rise - core_fall) < shortest_pulse_ps)
       shortest_pulse_ps = pulse_ps(core_rise - core_fall);
+    widen(span_low, pulse_ps(core_rise - core_fall));
   end
 
   // The new clock's first edge is the rise of the first pulse of its width
@@ -407,10 +492,21 @@ module langur_tb;
       valid_count[b] += int'(aln_valid[b]);
       if (!aln_valid[b]) dropped[b] = 1'b1;
     end
+    if (resume_watch && aln_valid == 4'hF && dropped[0] && dropped[1] && dropped[2] && dropped[3]) begin
+      resume_watch = 1'b0;
+      resume_cycle = core_cycle;
+    end
     if (known_watch && pulse_ps(core_fall - core_rise) < MIN_PULSE_PS)
       short_pulse($sformatf("clk_core_out high pulse of %0d ps", pulse_ps(core_fall - core_rise)));
     if (known_watch && pulse_ps(core_fall - core_rise) < shortest_pulse_ps)
       shortest_pulse_ps = pulse_ps(core_fall - core_rise);
+    widen(span_high, pulse_ps(core_fall - core_rise));
+    if (quiet_watch && core_cycle >= quiet_from && aln_valid !== 4'h0 && !quiet_seen) begin
+      quiet_seen = 1'b1;
+      fail($sformatf("aln_valid %b %0d core cycles after the power-up reset began, with no band enabled",
+                     aln_valid, core_cycle - quiet_from + QUIET_EDGES));
+    end
+    correlate();
 
     new_high = switch_rate ? fast_high : slow_high;
     if (switch_watch && pulse_ps(core_fall - core_rise) > pulse_ps(new_high) - NEW_CLOCK_TOLERANCE_PS
@@ -755,7 +851,19 @@ module langur_tb;
 
   realtime core_release;
 
-  task automatic power_up();
+  // The adc sides of adc_held stay in reset after the power-up. A later
+  // power-up in the same simulation is a power-up reset in mid-traffic, so
+  // the poll is stopped and every band may restart.
+  task automatic power_up(input logic [3:0] adc_held = 4'h0);
+    bit again;
+    again = known_watch;
+    if (again) begin
+      polling    = 1'b0;
+      axi_lock();
+      aclk_watch = 1'b0;
+      open_restart(4'hF);
+      for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+    end
     core_rst_n  = 1'b0;
     aresetn     = 1'b0;
     adc_rst_n   = '0;
@@ -765,10 +873,11 @@ module langur_tb;
     aresetn     = 1'b1;
     core_release = $realtime;
     #2.0;
-    adc_rst_n   = '1;
+    adc_rst_n   = ~adc_held;
     pt_rst_n    = 1'b1;
     core_cycles(12);
     #(SAMPLE_DELAY);
+    if (again) axi_unlock();
     aclk_watch  = 1'b1;
     known_watch = 1'b1;
     pt_compare  = 1'b1;
@@ -893,9 +1002,12 @@ module langur_tb;
     close_restart();
   endtask
 
-  // Requests a rate and waits for the switch; returns the core cycles from
-  // the new clock's first edge until every band is valid again
-  task automatic switch_rate_to(input logic rate, input string what, output int resume);
+  // Requests a rate and waits for the switch. Returns n when aln_valid is
+  // registered high in every band on the n-th core edge after the new
+  // clock's first edge. The pilot restarts once RATE bit 9 reads 0, unless
+  // restart is clear.
+  task automatic switch_rate_to(input logic rate, input string what, output int resume,
+                                input bit restart = 1'b1);
     int          count;
     int          waited;
     logic [31:0] value;
@@ -912,13 +1024,21 @@ module langur_tb;
       resume = -1;
       return;
     end
-    // Output counts as resumed once every band has dropped and is valid again
-    resume = 0;
+    // Output counts as resumed once every band has dropped and is valid
+    // again. The core clock monitor takes the cycle of that fall, because
+    // this task and the monitor wake on the same edge in no set order.
+    resume_watch = 1'b1;
+    resume       = 0;
     while (!(aln_valid == 4'hF && dropped[0] && dropped[1] && dropped[2] && dropped[3])
            && resume <= 4 * RESUME_CYCLES) begin
       core_cycles(1);
       resume = core_cycle - new_clock_cycle;
     end
+    if (resume <= 4 * RESUME_CYCLES) begin
+      wait (!resume_watch);
+      resume = resume_cycle - new_clock_cycle;
+    end
+    resume_watch = 1'b0;
     if (adc_rate !== rate) fail($sformatf("%s: adc_rate is %b", what, adc_rate));
     waited = 0;
     do begin
@@ -927,7 +1047,7 @@ module langur_tb;
     end while (value[9] && waited < 200);
     if (value[0] !== rate || value[9:8] !== {1'b0, rate})
       fail($sformatf("%s: RATE reads %h after the switch", what, value));
-    pulse_pilot(PILOT_OFFSET_WORDS);
+    if (restart) pulse_pilot(PILOT_OFFSET_WORDS);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1552,6 +1672,8 @@ module langur_tb;
     for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
   endtask
 
+  localparam int PILOT_WAIT_CYCLES = 600;   // over two windows
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [1:0]  response;
@@ -1619,8 +1741,8 @@ module langur_tb;
     check_aligned("after the short core reset");
     check_fifo_flags("after the short core reset");
 
-    // No pilot_start after this core reset. The reset itself reloads the
-    // generators, and the pilot source restarts in step with that reload.
+    // The enabled bands wait for pilot_start after a core reset, with no
+    // window reaching the filter, and acquire once it comes
     polling = 1'b0;
     axi_lock();
     open_restart(4'hF);
@@ -1629,15 +1751,18 @@ module langur_tb;
     core_cycles(12);
     #(SAMPLE_DELAY);
     core_rst_n = 1'b1;
-    restart_pilot_source(PILOT_RESET_EDGES, PILOT_OFFSET_WORDS);
     for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
     axi_unlock();
+    core_cycles(PILOT_WAIT_CYCLES);
+    expect_reg(REG_STATUS, 32'h0000_F00F, 32'h0000_F000, "bands waiting for pilot_start after the core reset");
+    expect_reg(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, "UPDATES while the bands wait for pilot_start");
+    pulse_pilot(PILOT_OFFSET_WORDS);
     polling = 1'b1;
-    settle_traffic("generators reloaded by the core reset", 1'b1, 4'hF);
-    check_aligned("generators reloaded by the core reset");
+    settle_traffic("pilot restarted after the core reset", 1'b1, 4'hF);
+    check_aligned("pilot restarted after the core reset");
     core_cycles(2048);
-    wait_updates(3, "generators reloaded by the core reset");
-    check_gain_estimates("generators reloaded by the core reset");
+    wait_updates(3, "pilot restarted after the core reset");
+    check_gain_estimates("pilot restarted after the core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2410,9 +2535,533 @@ module langur_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: power_reset
+  // ---------------------------------------------------------------------------
+  // A power-up reset at instants spread over a clk_slow and a clk_fast
+  // period, with the mux on clk_slow, and then out of a switch to a stopped
+  // clk_slow. The clk_core_out monitor judges every pulse across the resets.
+  localparam int POWER_RESET_CYCLES = 40;
+  localparam int QUIET_CYCLES       = 200;
+
+  task automatic expect_fast_clock(input string what);
+    int first;
+    clear_spans();
+    first = core_cycle;
+    #(32 * fast_period);
+    if (core_cycle - first < 31)
+      fail($sformatf("%s: %0d core cycles in 32 clk_fast periods", what, core_cycle - first));
+    else if (span_high[0] != pulse_ps(fast_high) || span_high[1] != pulse_ps(fast_high)
+             || span_low[0] != pulse_ps(fast_period - fast_high) || span_low[1] != pulse_ps(fast_period - fast_high))
+      fail($sformatf("%s: clk_core_out high %0d to %0d ps and low %0d to %0d ps, not clk_fast", what,
+                     span_high[0], span_high[1], span_low[0], span_low[1]));
+  endtask
+
+  task automatic to_reduced(input string what);
+    logic [31:0] value;
+    int          waited;
+    open_restart(4'hF);
+    write_reg(REG_RATE, 32'h0);
+    waited = 0;
+    do begin
+      core_cycles(8);
+      read_reg(REG_RATE, value);
+      waited++;
+    end while ((value[8] || value[9]) && waited < 200);
+    if (value[9:8] !== 2'b00) fail($sformatf("%s: RATE reads %h after the switch to reduced rate", what, value));
+  endtask
+
+  // Asserts both resets now, holds them for POWER_RESET_CYCLES clk_fast
+  // periods and releases them. The clock may stop meanwhile, so the hold
+  // is timed, not counted.
+  task automatic power_reset(input string what);
+    polling    = 1'b0;
+    aclk_watch = 1'b0;
+    open_restart(4'hF);
+    clear_spans();
+    quiet_from  = core_cycle + QUIET_EDGES;
+    quiet_seen  = 1'b0;
+    quiet_watch = 1'b1;
+    core_rst_n  = 1'b0;
+    aresetn     = 1'b0;
+    #(POWER_RESET_CYCLES * fast_period);
+    core_rst_n  = 1'b1;
+    aresetn     = 1'b1;
+    for (int b = 0; b < 4; b++) offer_coef(b, COEF_RESET);
+  endtask
+
+  // After the release the mux runs clk_fast, RATE and adc_rate read full
+  // rate, and no band is valid until CTRL enables the bands again
+  task automatic after_power_reset(input string what, input int cut_before);
+    int release_cycle;
+    if (short_pulses != cut_before)
+      note($sformatf("%s: %0d clk_core_out pulses under %0d ps, the shortest %0d ps high and %0d ps low", what,
+                     short_pulses - cut_before, MIN_PULSE_PS, span_high[0], span_low[0]));
+    expect_fast_clock(what);
+    release_cycle = core_cycle;
+    aclk_watch    = 1'b1;
+    axi_unlock();
+    expect_reg(REG_RATE, 32'h0000_0301, 32'h0000_0101, $sformatf("%s: RATE", what));
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: CTRL", what));
+    if (adc_rate !== 1'b1) fail($sformatf("%s: adc_rate %b after the power-up reset", what, adc_rate));
+    while (core_cycle - release_cycle < QUIET_CYCLES) core_cycles(1);
+    quiet_watch = 1'b0;
+    write_reg(REG_CTRL, 32'h0000_000F);
+  endtask
+
+  task automatic run_power_reset();
+    realtime slow_offsets [7] = '{0.02, 0.21, 0.40, 0.59, 0.68, 0.93, 1.17};
+    realtime fast_offsets [7] = '{0.01, 0.13, 0.26, 0.41, 0.47, 0.60, 0.76};
+    realtime offset;
+    int      first;
+    int      cut;
+    int      waited;
+    string   what;
+    power_up();
+    write_reg(REG_CTRL, 32'h0000_000F);
+
+    // Mux on clk_slow, reset at an instant after an edge of either clock
+    for (int i = 0; i < 16; i++) begin
+      what = $sformatf("power-up reset %0d at reduced rate", i);
+      to_reduced(what);
+      axi_lock();
+      if (i < 7) begin
+        @(posedge clk_slow);
+        offset = slow_offsets[i];
+      end else if (i < 14) begin
+        @(posedge clk_fast);
+        offset = fast_offsets[i - 7];
+      end else begin
+        offset = real'($urandom_range(1332)) / 1000.0;
+      end
+      #(offset);
+      note($sformatf("%s, clk_slow %b, clk_fast %b", what, clk_slow, clk_fast));
+      cut = short_pulses;
+      power_reset(what);
+      after_power_reset(what, cut);
+    end
+
+    // Switch to a clk_slow that has stopped, which only a power-up reset ends
+    for (int i = 0; i < 4; i++) begin
+      what = $sformatf("power-up reset %0d out of a switch to a stopped clk_slow", i);
+      slow_stopped = 1'b1;
+      open_restart(4'hF);
+      write_reg(REG_RATE, 32'h0);
+      axi_lock();
+      waited = 0;
+      do begin
+        first = core_cycle;
+        #(20.0);
+        waited++;
+      end while (core_cycle != first && waited < 100);
+      if (core_cycle != first) fail($sformatf("%s: clk_core_out still runs 2 us after the switch", what));
+      @(posedge clk_fast);
+      #(fast_offsets[2 * i]);
+      note($sformatf("%s, clk_core_out stopped, clk_fast %b", what, clk_fast));
+      cut = short_pulses;
+      power_reset(what);
+      after_power_reset(what, cut);
+      slow_stopped = 1'b0;
+    end
+    settle_traffic("after the power-up resets", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: late_pilot
+  // ---------------------------------------------------------------------------
+  // Lane 0 against the chips over the next cycles
+  task automatic correlate_span(input int cycles);
+    for (int b = 0; b < 4; b++) begin
+      chip_sum[b] = 0;
+      for (int k = 0; k < 5; k++) corr_sum[b][k] = 0;
+    end
+    corr_cycles = 0;
+    corr_on     = 1'b1;
+    core_cycles(cycles);
+    corr_on     = 1'b0;
+  endtask
+
+  // Lateness in words of the peak, which is 0 while lane 0 sits within
+  // half a word of the on-time chip
+  function automatic int peak_lateness(input int band);
+    int peak;
+    peak = -2;
+    for (int k = -1; k <= 2; k++)
+      if (corr_sum[band][k + 2] > corr_sum[band][peak + 2]) peak = k;
+    return peak;
+  endfunction
+
+  function automatic string lateness_sums(input int band);
+    return $sformatf("sums %0d %0d %0d %0d %0d at lateness -2 to +2", corr_sum[band][0], corr_sum[band][1],
+                     corr_sum[band][2], corr_sum[band][3], corr_sum[band][4]);
+  endfunction
+
+  // The first coarse window is summed without a pilot. The pilot then starts
+  // while the filter is stopped, and a band that reports itself acquired
+  // must already sit on it.
+  localparam int LATE_PILOT_CYCLES = 1000;
+
+  task automatic run_late_pilot();
+    logic [31:0] value;
+    int          start;
+    int          started;
+    pilot_from = 1 << 30;
+    power_up();
+    polling = 1'b1;
+    write_reg(REG_CTRL, 32'h0000_001F);
+    start = core_cycle;
+    do begin
+      core_cycles(64);
+      read_reg(REG_UPDATES, value);
+    end while (value == 0 && core_cycle - start < 4096);
+    note($sformatf("late_pilot: %0d filter updates without a pilot", value));
+    stop_filter(32'h0000_000F, "late_pilot");
+
+    // pilot_start high for 6 core cycles
+    @(negedge clk_core_out);
+    #(SAMPLE_DELAY);
+    pilot_start = 1'b1;
+    started     = core_cycle;
+    restart_pilot_source(PILOT_RESTART_EDGES, PILOT_OFFSET_WORDS);
+    pilot_from = pilot_index;
+    core_cycles(6);
+    pilot_start = 1'b0;
+
+    while (core_cycle < pilot_cycle + PILOT_PAIRING + 8) core_cycles(1);
+    correlate_span(started + LATE_PILOT_CYCLES - core_cycle);
+    read_reg(REG_STATUS, value);
+    for (int b = 0; b < 4; b++) begin
+      note($sformatf("late_pilot: band %0d acquired %b, lane 0 %0d words late, %s", b, value[b],
+                     peak_lateness(b), lateness_sums(b)));
+      if (value[b] && peak_lateness(b) != 0)
+        fail($sformatf("late_pilot: band %0d reports itself acquired with lane 0 %0d words late of the pilot (%s)",
+                       b, peak_lateness(b), lateness_sums(b)));
+    end
+
+    // With the filter running again every band ends on the pilot
+    write_reg(REG_CTRL, 32'h0000_001F);
+    settle_traffic("late_pilot", 1'b1);
+    wait_updates(2, "late_pilot");
+    correlate_span(1024);
+    for (int b = 0; b < 4; b++)
+      if (peak_lateness(b) != 0)
+        fail($sformatf("late_pilot: band %0d lane 0 %0d words late of the pilot with the filter running (%s)",
+                       b, peak_lateness(b), lateness_sums(b)));
+    check_aligned("late_pilot");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: switch_pilot
+  // ---------------------------------------------------------------------------
+  // Each band's latency against the on-time chip, within tolerance
+  task automatic check_on_chip(input longint tolerance, input string what);
+    longint expected;
+    longint offset;
+    wait_all_locked(3000, what);
+    core_cycles(4);
+    expected = (longint'(4 * (PILOT_PAIRING + pilot_cycle - pilot_index)) << FRAC_BITS)
+             - (longint'(3) << (FRAC_BITS - 1));
+    for (int b = 0; b < 4; b++) begin
+      offset = latency[b] - expected;
+      note($sformatf("%s: band %0d %.3f words from the on-time chip", what, b, real'(offset) / 67108864.0));
+      if (offset > tolerance || offset < -tolerance)
+        fail($sformatf("%s: band %0d %.3f words from the on-time chip, more than %.3f", what, b,
+                       real'(offset) / 67108864.0, real'(tolerance) / 67108864.0));
+    end
+  endtask
+
+  // The pilot source keeps its own count through each switch, and
+  // pilot_start comes up to 1,200 core cycles after RATE bit 9 reads 0. The
+  // deserializers take most of the settling time, so that the count slips
+  // by several words.
+  localparam longint SWITCH_TOLERANCE = (longint'(8) << FRAC_BITS) / 25;   // 0.08 word
+  localparam int     CONVERGE_UPDATES = 6;
+  localparam int     SETTLED_UPDATES  = 8;
+  localparam int     PILOT_PAUSE      = 1200;
+
+  task automatic run_switch_pilot();
+    int   resume;
+    int   pause;
+    logic rate;
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("switch_pilot", 1'b1);
+    wait_updates(CONVERGE_UPDATES, "switch_pilot");
+    check_on_chip(SWITCH_TOLERANCE, "switch_pilot before the switches");
+    rate              = 1'b1;
+    late_deserializer = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      rate  = !rate;
+      pause = i == 0 ? $urandom_range(PILOT_PAUSE) : PILOT_PAUSE / 4 + $urandom_range(PILOT_PAUSE * 3 / 4);
+      switch_rate_to(rate, $sformatf("switch_pilot switch %0d", i), resume, 1'b0);
+      core_cycles(pause);
+      pulse_pilot(PILOT_OFFSET_WORDS);
+      wait_updates(SETTLED_UPDATES, $sformatf("switch_pilot switch %0d", i));
+      check_on_chip(SWITCH_TOLERANCE, $sformatf("switch_pilot switch %0d, pilot %0d cycles after it", i, pause));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: pilot_loss
+  // ---------------------------------------------------------------------------
+  // Once the pilot is gone no measurement is valid, so each update only
+  // predicts. The drift stays as it was, the delay moves by the drift, and
+  // the gain by its own drift, whose variance starts at 2^-50 per cycle
+  // squared and keeps it well within GAIN_MOVE of its last value here.
+  localparam int     PILOT_UPDATES  = 15;
+  localparam int     LOSS_UPDATES   = 20;
+  localparam int     LOSS_SKIPPED   = 2;
+  localparam real    AMPLITUDE_SPAN = 0.12;
+  localparam int     AMPLITUDE_CYCLES = 1024;
+  localparam int     A_REF          = 64;
+  localparam longint DELAY_ON_CHIP  = (longint'(4) << FRAC_BITS) / 10;    // 0.1 word
+  localparam real    GAIN_MOVE      = 1.0 / 128.0;
+  localparam longint DELAY_MOVE     = longint'(1) << (FRAC_BITS - 8);
+  localparam int     DRIFT_SLACK_CYCLES = 2048;   // windows against read times
+
+  task automatic read_applied(output coef_t coefs [4]);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++) begin
+      read_reg(REG_APPLIED_BASE + 12'(16 * b), value);
+      coefs[b].gain = value[15:0];
+      read_reg(REG_APPLIED_BASE + 12'(16 * b + 4), value);
+      coefs[b].delay = value[28:0];
+      read_reg(REG_APPLIED_BASE + 12'(16 * b + 8), value);
+      coefs[b].drift = value[15:0];
+    end
+  endtask
+
+  task automatic run_pilot_loss();
+    int          levels [4] = '{16, 24, 32, 40};
+    coef_t       base  [4];
+    coef_t       now   [4];
+    int          base_cycle;
+    logic [31:0] first;
+    logic [31:0] value;
+    real         amplitude;
+    longint      predicted;
+    longint      moved;
+    longint      reach;
+    bit          reported [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+    for (int b = 0; b < 4; b++) begin
+      pilot_level[b]  = levels[b];
+      common_range[b] = 0;
+      noise_range[b]  = 2;
+    end
+    power_up();
+    start_traffic(1'b1);
+    settle_traffic("pilot_loss", 1'b1);
+    do begin
+      core_cycles(64);
+      read_reg(REG_UPDATES, value);
+    end while (value < PILOT_UPDATES - 3 && $realtime < RUN_LIMIT);
+
+    // The filter has brought every band onto the pilot at A_REF. Over a
+    // short span E + O + L also holds the chips' own correlation at lags 1
+    // and 2, about 9% over 512 cycles, so it is taken against the same sum
+    // of the chips alone.
+    correlate_span(AMPLITUDE_CYCLES);
+    check_on_chip(DELAY_ON_CHIP, "pilot_loss with the pilot");
+    for (int b = 0; b < 4; b++) begin
+      amplitude = real'(corr_sum[b][1] + corr_sum[b][2] + corr_sum[b][3]) / real'(chip_sum[b]);
+      note($sformatf("pilot_loss: band %0d pilot of %0d steps at %.2f output steps", b, levels[b], amplitude));
+      if (amplitude < A_REF * (1.0 - AMPLITUDE_SPAN) || amplitude > A_REF * (1.0 + AMPLITUDE_SPAN))
+        fail($sformatf("pilot_loss: band %0d pilot at %.2f output steps, not within 12%% of %0d", b, amplitude, A_REF));
+    end
+
+    // Pilot gone just after an update has started, noise of 6 steps. That
+    // update and the next may still hold windows of the pilot. The poll
+    // then stops, so that all applied values are read within one update.
+    // Each prediction moves the delay by a few parts in 10^5 of a sample,
+    // which can leave the output unchanged for longer than the checker
+    // searches back for a load, so the checker only follows the output
+    // until the filter stops and it locks again.
+    do begin
+      core_cycles(16);
+      read_reg(REG_UPDATES, first);
+    end while (first < PILOT_UPDATES && $realtime < RUN_LIMIT);
+    do begin
+      core_cycles(4);
+      read_reg(REG_UPDATES, value);
+    end while (value == first && $realtime < RUN_LIMIT);
+    for (int b = 0; b < 4; b++) begin
+      pilot_level[b] = 0;
+      noise_range[b] = 6;
+    end
+    polling = 1'b0;
+    open_restart(4'hF);
+    note($sformatf("pilot_loss: pilot stopped after %0d updates", value));
+    first = value;
+    read_applied(now);
+    for (int b = 0; b < 4; b++) offer_coef(b, now[b]);
+    for (int k = 1; k <= LOSS_UPDATES; k++) begin
+      do begin
+        core_cycles(16);
+        read_reg(REG_UPDATES, value);
+      end while (value - first < k && $realtime < RUN_LIMIT);
+      read_applied(now);
+      for (int b = 0; b < 4; b++) offer_coef(b, now[b]);
+      note($sformatf("pilot_loss: update %0d gains %h %h %h %h delays %h %h %h %h", k, now[0].gain, now[1].gain,
+                     now[2].gain, now[3].gain, now[0].delay, now[1].delay, now[2].delay, now[3].delay));
+      if (k == LOSS_SKIPPED) begin
+        base       = now;
+        base_cycle = core_cycle;
+      end
+      if (k <= LOSS_SKIPPED) continue;
+      for (int b = 0; b < 4; b++) begin
+        if (reported[b]) continue;
+        predicted = longint'(base[b].delay) + longint'($signed(base[b].drift)) * (core_cycle - base_cycle);
+        moved     = longint'(now[b].delay) - predicted;
+        reach     = DELAY_MOVE + longint'(abs_drift(base[b].drift)) * DRIFT_SLACK_CYCLES;
+        if (now[b].drift !== base[b].drift) begin
+          fail($sformatf("pilot_loss: update %0d after the pilot stopped: band %0d drift %h, was %h", k, b,
+                         now[b].drift, base[b].drift));
+          reported[b] = 1'b1;
+        end else if (moved > reach || -moved > reach) begin
+          fail($sformatf("pilot_loss: update %0d after the pilot stopped: band %0d delay %h, the drift predicts %h",
+                         k, b, now[b].delay, delay_t'(predicted)));
+          reported[b] = 1'b1;
+        end else if (real'(now[b].gain) > real'(base[b].gain) * (1.0 + GAIN_MOVE) + 4.0
+                     || real'(now[b].gain) < real'(base[b].gain) * (1.0 - GAIN_MOVE) - 4.0) begin
+          fail($sformatf("pilot_loss: update %0d after the pilot stopped: band %0d gain %h, was %h", k, b,
+                         now[b].gain, base[b].gain));
+          reported[b] = 1'b1;
+        end
+      end
+    end
+    stop_filter(32'h0000_000F, "pilot_loss");
+    read_applied(now);
+    for (int b = 0; b < 4; b++) offer_coef(b, now[b]);
+    settle_traffic("pilot_loss with the filter stopped", 1'b0);
+  endtask
+
+  function automatic int abs_drift(input logic [15:0] drift);
+    return drift[15] ? -int'($signed(drift)) : int'(drift);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run: adc_reset_status
+  // ---------------------------------------------------------------------------
+  // STATUS 11:8 shows each adc side in reset, and clears a few core cycles
+  // after the adc side leaves it, whether or not the band is enabled
+  localparam int ADC_STATUS_CYCLES = 24;
+
+  task automatic run_adc_reset_status();
+    logic [3:0] in_reset;
+    power_up(4'hF);
+    in_reset = 4'hF;
+    expect_reg(REG_STATUS, 32'h0000_0F00, 32'h0000_0F00, "adc resets held after power-up");
+    for (int b = 0; b < 4; b++) begin
+      @(negedge adc_clk[b]);
+      adc_rst_n[b] = 1'b1;
+      in_reset[b]  = 1'b0;
+      core_cycles(ADC_STATUS_CYCLES);
+      expect_reg(REG_STATUS, 32'h0000_0F00, {20'd0, in_reset, 8'd0},
+                 $sformatf("%0d core cycles after the adc reset of band %0d ended, CTRL 0", ADC_STATUS_CYCLES, b));
+    end
+    core_cycles(200);
+    expect_reg(REG_STATUS, 32'h0000_0F00, 32'h0, "200 core cycles after the adc resets ended, CTRL 0");
+
+    // The bands run, then band 2's adc side is reset alone while it is
+    // disabled
+    start_traffic(1'b0);
+    settle_traffic("adc_reset_status", 1'b0);
+    open_restart(4'h4);
+    write_reg(REG_CTRL, 32'h0000_000B);
+    @(negedge adc_clk[2]);
+    adc_rst_n[2] = 1'b0;
+    core_cycles(30);
+    expect_reg(REG_STATUS, 32'h0000_0F00, 32'h0000_0400, "adc reset of disabled band 2");
+    @(negedge adc_clk[2]);
+    adc_rst_n[2] = 1'b1;
+    core_cycles(ADC_STATUS_CYCLES);
+    expect_reg(REG_STATUS, 32'h0000_0F00, 32'h0,
+               $sformatf("%0d core cycles after the adc reset of disabled band 2 ended", ADC_STATUS_CYCLES));
+    write_reg(REG_CTRL, 32'h0000_000F);
+    settle_traffic("adc_reset_status, band 2 enabled again", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: limit_rise
+  // ---------------------------------------------------------------------------
+  // Band 2 sits at the upper delay limit with its sticky flag cleared. A
+  // load of 2^-24 samples with a drift of -12,576 leaves the limit for the
+  // load cycle alone and reaches the lower one in the next, which is a new
+  // rise. The flag is cleared once by an AXI reset and once by W1C.
+  localparam int LIMIT_READ_CYCLES = 350;
+
+  task automatic limit_after_drop(input string what);
+    write_reg(REG_BAND_BASE + 12'h24, 32'h0000_0001);
+    write_reg(REG_BAND_BASE + 12'h28, 32'h0000_CEE0);
+    offer_coef(2, '{gain: GAIN_RESET, delay: 29'h1, drift: 16'hCEE0});
+    write_reg(REG_COEF_STROBE, 32'h1);
+    core_cycles(LIMIT_READ_CYCLES);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0040_0000, $sformatf("%s: delay limit flags", what));
+    expect_reg(REG_APPLIED_BASE + 12'h24, 32'h1FFF_FFFF, 32'h0000_0001, $sformatf("%s: APPLIED_DELAY 2", what));
+    expect_reg(REG_APPLIED_BASE + 12'h28, 32'h0000_FFFF, 32'h0000_CEE0, $sformatf("%s: APPLIED_DRIFT 2", what));
+  endtask
+
+  task automatic run_limit_rise();
+    power_up();
+    start_traffic(1'b0);
+    settle_traffic("limit_rise", 1'b0);
+    write_reg(REG_CTRL, 32'h0000_002F);
+
+    // Cleared by the AXI reset
+    manual_coefs(2, GAIN_RESET, 29'h1000_0000, 16'h0);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0040_0000, "band 2 at the upper limit");
+    polling = 1'b0;
+    axi_lock();
+    axi_cycle();
+    aresetn = 1'b0;
+    hold_axi_reset(30, 1'b1, "limit_rise");
+    release_axi_reset("limit_rise");
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "AXI reset at the upper limit");
+    write_reg(REG_CTRL, 32'h0000_002F);
+    limit_after_drop("limit_rise after the AXI reset");
+
+    // Cleared by W1C
+    manual_coefs(2, GAIN_RESET, DELAY_RESET, 16'h0);
+    write_reg(REG_STATUS, 32'h00F0_0000);
+    manual_coefs(2, GAIN_RESET, 29'h1000_0000, 16'h0);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0040_0000, "band 2 at the upper limit again");
+    write_reg(REG_STATUS, 32'h0040_0000);
+    expect_reg(REG_STATUS, 32'h00F0_0000, 32'h0, "W1C at the upper limit");
+    limit_after_drop("limit_rise after the W1C");
+    settle_traffic("limit_rise", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start, watchdog and verdict
   // ---------------------------------------------------------------------------
   string test;
+  string also;
+
+  // Runs named by +also, separated by commas, follow the first in turn, each
+  // from a power-up reset
+  task automatic run_test(input string name);
+    note($sformatf("run %s, clk_fast period %.4f ns", name, fast_period));
+    case (name)
+      "workload":         run_workload();
+      "reduced":          run_reduced();
+      "axi":              run_axi();
+      "reset_core":       run_reset_core();
+      "reset_axi":        run_reset_axi();
+      "reset_adc":        run_reset_adc();
+      "reset_pt":         run_reset_pt();
+      "valid_gaps":       run_valid_gaps();
+      "coef_update":      run_coef_update();
+      "rate_switch":      run_rate_switch();
+      "passthrough":      run_passthrough();
+      "phases":           run_phases();
+      "power_reset":      run_power_reset();
+      "late_pilot":       run_late_pilot();
+      "switch_pilot":     run_switch_pilot();
+      "pilot_loss":       run_pilot_loss();
+      "adc_reset_status": run_adc_reset_status();
+      "limit_rise":       run_limit_rise();
+      default:            fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
 
   initial begin
     failures        = 0;
@@ -2427,6 +3076,7 @@ module langur_tb;
     pilot_start     = 1'b0;
     pilot_index     = 1 << 30;
     pilot_cycle     = 0;
+    pilot_from      = -(1 << 30);
     loud_gaps       = 1'b0;
     fixed_on        = 1'b0;
     fixed_word      = '0;
@@ -2465,23 +3115,16 @@ module langur_tb;
     end
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    note($sformatf("run %s, clk_fast period %.4f ns", test, fast_period));
-    case (test)
-      "workload":    run_workload();
-      "reduced":     run_reduced();
-      "axi":         run_axi();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "reset_adc":   run_reset_adc();
-      "reset_pt":    run_reset_pt();
-      "valid_gaps":  run_valid_gaps();
-      "coef_update": run_coef_update();
-      "rate_switch": run_rate_switch();
-      "passthrough": run_passthrough();
-      "phases":      run_phases();
-      default:       fail($sformatf("unknown run %s", test));
-    endcase
-
+    run_test(test);
+    if ($value$plusargs("also=%s", also)) begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= also.len(); i++) begin
+        if (i < also.len() && also[i] != ",") continue;
+        run_test(also.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     finish_run();
   end
 

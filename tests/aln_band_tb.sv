@@ -248,8 +248,12 @@ module aln_band_tb;
   bit                   open_coarse;
   longint               open_sums [$];
 
+  // Runs that restart the FIFO by its adc reset leave the window order to
+  // the sums run
+  bit watch_sums = 1'b1;
+
   always @(posedge clk_core) begin
-    if (cycle < MAX_CYCLES) begin
+    if (cycle < MAX_CYCLES && watch_sums) begin
       x[cycle]               = int'($signed(aln_data[ALN_BITS-1:0]));
       x_valid[cycle]         = (aln_valid === 1'b1);
       neighbour[cycle]       = int'($signed(nbr_in_data));
@@ -341,33 +345,7 @@ module aln_band_tb;
     wait (coarse_windows[run] >= 1 && fine_windows[run] >= fine);
   endtask
 
-  initial begin
-    string test;
-
-    if (!$value$plusargs("test=%s", test)) test = "sums";
-    if (test != "sums") begin
-      $display("BENCH FAIL unknown test %s", test);
-      $error("unknown test");
-      $finish;
-    end
-
-    core_rst_n      = 1'b0;
-    adc_rst_n       = 1'b0;
-    coef_load       = 1'b0;
-    coef_gain       = GAIN_RESET;
-    coef_delay      = DELAY_RESET;
-    coef_drift      = '0;
-    cfg_enable      = 1'b1;
-    cfg_hold        = 1'b0;
-    cfg_window      = 2'd0;
-    cfg_pilot_start = 1'b0;
-    test_mode       = 1'b0;
-    scan_en         = 1'b0;
-    scan_in         = '0;
-    coarse_windows  = '{0, 0};
-    fine_windows    = '{0, 0};
-    content_windows = '{0, 0};
-
+  task automatic run_sums();
     // Both resets, then the pilot restart before the first valid word
     core_cycles(16);
     core_rst_n = 1'b1;
@@ -392,11 +370,114 @@ module aln_band_tb;
     cfg_enable = 1'b1;
     wait_windows(1, 3);
     core_cycles(4);
-
     $display("%0d windows checked, first sum %0d cycles after the end of a window", windows, ship_delay);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Adc reset under hold
+  // ---------------------------------------------------------------------------
+  // The adc side leaves reset on the fourth adc_clk edge after adc_rst_n
+  // rises. stat_adc_reset follows through the two-stage synchronizer and the
+  // pin register, so it must fall within five core edges of that adc edge,
+  // whether or not the band is held.
+  localparam int STATUS_EDGES = 5;
+
+  task automatic wait_valid(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (aln_valid !== 1'b1 && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (aln_valid !== 1'b1) miss($sformatf("no valid aligned word %0d core cycles %s", limit, what));
+  endtask
+
+  task automatic run_adc_reset_status();
+    watch_sums = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    pulse_pilot();
+    core_cycles(8);
+    @(negedge adc_clk);
+    adc_rst_n = 1'b1;
+    wait_valid(200, "after the first FIFO start");
+    core_cycles(50);
+
+    // Band held, then its adc side reset
+    @(negedge clk_core);
+    cfg_hold = 1'b1;
+    repeat (50) if (stat_hold_ack !== 1'b1) core_cycles(1);
+    if (stat_hold_ack !== 1'b1) miss("no stat_hold_ack 50 core cycles after cfg_hold rose");
+    @(negedge clk_core);
+    adc_rst_n = 1'b0;
+    core_cycles(30);
+    if (stat_adc_reset !== 1'b1) miss($sformatf("stat_adc_reset %b with adc_rst_n low for 30 cycles", stat_adc_reset));
+
+    // Release shortly after an adc_clk fall, so that the fourth rising edge
+    // after it is known
+    @(negedge adc_clk);
+    #10ps;
+    adc_rst_n = 1'b1;
+    repeat (3) @(posedge adc_clk);
+    #10ps;
+    if (stat_adc_reset !== 1'b1)
+      miss($sformatf("stat_adc_reset %b before the fourth adc_clk edge after the release", stat_adc_reset));
+    @(posedge adc_clk);
+    repeat (STATUS_EDGES) @(posedge clk_core);
+    #10ps;
+    if (stat_adc_reset !== 1'b0)
+      miss($sformatf("stat_adc_reset %b %0d core edges after the adc side left reset", stat_adc_reset, STATUS_EDGES));
+    repeat (20) begin
+      @(negedge clk_core);
+      if (stat_adc_reset !== 1'b0) begin
+        miss("stat_adc_reset set in the 20 core cycles after the adc side left reset, with the band held");
+        break;
+      end
+    end
+
+    // Hold released, then the band runs again
+    cfg_hold = 1'b0;
+    wait_valid(200, "after the hold was released");
+    if (stat_adc_reset !== 1'b0) miss("stat_adc_reset set after the hold was released");
+    core_cycles(20);
+    $display("adc reset under hold checked");
+  endtask
+
+  initial begin
+    string test;
+
+    core_rst_n      = 1'b0;
+    adc_rst_n       = 1'b0;
+    coef_load       = 1'b0;
+    coef_gain       = GAIN_RESET;
+    coef_delay      = DELAY_RESET;
+    coef_drift      = '0;
+    cfg_enable      = 1'b1;
+    cfg_hold        = 1'b0;
+    cfg_window      = 2'd0;
+    cfg_pilot_start = 1'b0;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    coarse_windows  = '{0, 0};
+    fine_windows    = '{0, 0};
+    content_windows = '{0, 0};
+
+    if (!$value$plusargs("test=%s", test)) test = "sums";
+    case (test)
+      "sums":             run_sums();
+      "adc_reset_status": run_adc_reset_status();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $error("unknown test");
+        $finish;
+      end
+    endcase
+
     if (misses != 0) begin
       $display("BENCH FAIL %0d misses", misses);
-      $error("shipped sums differ from the specification");
+      $error("the band differs from the specification");
     end else begin
       $display("BENCH PASS");
     end
