@@ -101,8 +101,9 @@ reset in place of its acknowledge, and the band restarts when its reset ends.
 
 ``clk_core_out`` is generated from the root of the core tree and leaves the
 block as a leaf of that tree, balanced with the core registers: a feeding
-inverter of its own beside the last tree inverter, a NOR gate with tied
-inputs as its leaf, and two inverters beside its east pin. It carries clk_fast or clk_slow as the mux
+inverter of its own beside the last tree inverter, a NAND gate as its leaf,
+switching on one input with the other on a tie cell, and two inverters beside
+its east pin. It carries clk_fast or clk_slow as the mux
 selects, stops briefly while the mux changes over, and keeps running through a
 reset of the core domain. In scan_shift it carries scan_clk.
 
@@ -110,18 +111,19 @@ Every clock tree of the block is built of inverters, so that the unequal rise
 and fall delays of its stages cancel. On the routed netlist with delays (run
 14), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
 high and 0.667 ns low, the steady pulses at ``clk_core_out`` are the
-following in release 1.5, cut down to whole picoseconds (run 16).
+following in release 1.6, cut down to whole picoseconds (run 17).
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.444 / 0.444                   0.664 / 0.668
-FF      0.443 / 0.445                   0.667 / 0.665
+SS      0.444 / 0.444                   0.666 / 0.666
+FF      0.444 / 0.444                   0.667 / 0.665
 ======  ==============================  ==============================
 
 No pulse during a rate switch is shorter than these. The chain's cells were
-chosen for a fall 0 to 1 ps behind the rise at both corners, but the high
-pulse at FF is 0.443 ns, 1 ps short of the clock's own (run 16, section 4).
+chosen so that its exact high and low pulses stay within 0.65 ps of the
+clock's own at both corners (444.648 / 444.352 ps at SS and 444.377 /
+444.623 ps at FF, run 17).
 The reconstruction block's registers on
 ``clk_core_out`` must accept these pulses, with its own tree's distortion
 on top, in their minimum pulse width.
@@ -129,9 +131,9 @@ on top, in their minimum pulse width.
 The rising edge reaches the pin after the following delays from the
 clk_fast pin, beside the clock pins of the east port registers, which sit in
 the partitions and launch ``aln_data_b`` and ``aln_valid_b`` (run 13, one
-corner at a time, without derates). In release 1.5 the pin's rising
-edge comes 342.0 ps (SS) and 183.0 ps (FF) after the clk_fast pin, by the
-SDF's exact delays through the leaf's first input (run 16, section 4); the
+corner at a time, without derates). In release 1.6 the pin's rising
+edge comes 368.2 ps (SS) and 200.7 ps (FF) after the clk_fast pin, by the
+SDF's exact delays through the leaf's switching input (run 17); the
 registers' figures were not taken again.
 
 =============================  ==============  ==============
@@ -158,18 +160,18 @@ The AXI4-Lite fabric is clocked by ``aclk_out``, the core clock divided by two
 and is balanced with the AXI4-Lite port registers. Note that aclk is made by
 passing every second core pulse, so it is high for only one core high phase, a
 duty cycle of about 25%. The fabric must use its rising edge alone. On the
-routed netlist with delays of release 1.5 (run 16) its steady pulses are the
+routed netlist with delays of release 1.6 (run 17) its steady pulses are the
 following.
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.449 / 1.328                   0.669 / 1.996
-FF      0.443 / 1.334                   0.666 / 1.999
+SS      0.446 / 1.331                   0.668 / 1.997
+FF      0.444 / 1.333                   0.667 / 1.998
 ======  ==============================  ==============================
 
-The fabric's registers must accept a high pulse of 0.442 ns at full rate and
-0.666 ns at reduced rate in their minimum pulse width. The aclk gate is not
+The fabric's registers must accept a high pulse of 0.444 ns at full rate and
+0.667 ns at reduced rate in their minimum pulse width. The aclk gate is not
 inverting, so its own difference between rise and fall stays in these pulses.
 
 The fabric has 55% of the aclk period in each direction, which is 0.978 ns at
@@ -379,28 +381,28 @@ their power is the specification's figure (3 mW per 64x64 and 2 mW per
 256x32 macro), so the static drop near them is an estimate too.
 
 The rate switch was simulated on the routed netlist with delays at SS and FF
-(run 16). No switch cuts a pulse, output resumes 48 core cycles after the new
-clock, no FIFO overflows, and the mux output keeps the fast clock's pulses,
-0.444 ns cut down to whole picoseconds, at both corners. ``clk_core_out`` and
+(run 17). No switch cuts a pulse, output resumes 48 core cycles after the new
+clock, no FIFO overflows, and the mux output and ``clk_core_out`` keep the
+fast clock's pulses, 0.444 ns cut down to whole picoseconds, at both corners. ``clk_core_out`` and
 ``aclk_out`` carry the pulses given in sections 2.4 and 2.5.
 
 8 Power
 =======
 
-The block draws 100.0 mW at TT on the workload run at full rate, which is
-143 mA from the 0.7 V supply. The figure is the sign-off command's, with
+The block draws 100.8 mW at TT on the workload run at full rate, which is
+144 mA from the 0.7 V supply. The figure is the sign-off command's, with
 extracted parasitics and activity from the bench, and each SRAM counts with
-its view's power plus the specification's fixed figure (run 16). Its parts
+its view's power plus the specification's fixed figure (run 17). Its parts
 are given below.
 
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-Four partitions, 17.06 each         68.23
+Four partitions, 17.21 each         68.83
 SRAMs, fixed figures                16.00
 SRAMs, views' power                 3.43
-Top's own logic                     12.33
-Whole block                         99.99
+Top's own logic                     12.53
+Whole block                         100.79
 ==================================  ==========
 
 Leakage is 0.82 mW of the top's own logic and 0.03 mW of each partition at
@@ -409,6 +411,6 @@ registers of the filter, the accumulators and the SRAM clock pins between
 their updates and accesses, so the draw follows the traffic. The figure
 above is that of the workload, in which every band correlates and every
 filter updates. The static drop with the supply fed at the block's 16 M9
-pin shapes of each rail is 1.24% on VDD and 1.18% on VSS, within the top's
+pin shapes of each rail is at most 0.47% (run 17), within the top's
 share of 2% (specification, section 3.7); the chip's grid must feed every
 pin shape.

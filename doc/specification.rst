@@ -897,7 +897,7 @@ growth, 26% after the first two steps and 11% after all four, with the top
 aimed at its target itself, did not route: the first overflowed in the
 west margin, the second in the channel between bands 0 and 1 and in the
 west margin. The outline above therefore stands, and the top lies under
-its target.
+its target. Release 1.6's top measures 49.0% in it (run 17).
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
@@ -993,7 +993,9 @@ and 99.40 mW with the SRAMs at their fixed figures alone, 0.12 mW more
 than release 1.4, the top's own logic 14.72 mW and its clock 4.28 mW.
 Release 1.5 draws 2.8% less than release 1.4.1: the top's own logic fell
 by 2.40 mW with its hold cells and repair buffers (0.84 mW of it in the
-clock tree), and each partition by 0.11 mW (run 16, section 4).
+clock tree), and each partition by 0.11 mW (run 16, section 4). Release
+1.6 draws 0.8% more, 100.79 mW, with the partition at 17.21 mW and the top's
+own logic at 12.53 mW (run 17).
 
 4 Floorplan
 ===========
@@ -1210,46 +1212,65 @@ edge, which is when the tester drives them.
 
 The self-checking testbench drives ``langur_aln`` and compares each aligned
 word, sum and register read with the reference model. Each run is selected with
-``+test=NAME``, and the runs below cover the design.
+``+test=NAME``, and the runs below cover the design. A run named with
+``+also=NAME`` follows the first in the same simulation, and sign-off runs the
+twelve entries of the design's bench list, six of them with a second run.
 
-===========  ================================================================
-Run          What it covers
-===========  ================================================================
-workload     sustained full rate on all bands with several filter updates,
-             reports ``samples_per_cycle`` and ``update_cycles``, and gives
-             the activity for power
-reduced      the same traffic at reduced rate
-axi          every register and field, reset values, ``wstrb``, DECERR, W1C,
-             and each case of the Langur-ALN interface, section 7
-reset_core   ``core_rst_n`` alone in mid-traffic, with an access in the first
-             cycle after release
-reset_axi    ``aresetn`` alone in mid-traffic, including just before an aclk
-             edge that loads a RATE write, with the rate unchanged and an
-             access in the first cycle after release
-reset_adc    ``adc_rst_n_b`` of one band alone in mid-traffic, with a word in
-             the first adc cycle after release and alignment recovered
-reset_pt     ``pt_rst_n`` alone in mid-traffic, with a word in the first
-             pt_clk cycle after release
-valid_gaps   gaps in ``adc_valid`` of one band while the others stream, with
-             ``aln_valid`` low on exactly the words whose taps hold a gap,
-             and the filter stopped for 257 windows, with its registers
-             unchanged meanwhile and its estimates in bounds once it resumes
-coef_update  delay updates that cross word boundaries in both directions,
-             with the assertion that gain and delay change on the same word
-             in all bands within 4 cycles of the strobe
-rate_switch  eight switches under traffic and a core reset in the middle of
-             a switch, with no mux output pulse under 0.444 ns on
-             ``clk_core_out``, output resumed within 64 cycles, no FIFO
-             overflow, and the deserializer model switching at the edges of
-             the settling time
-passthrough  the 257-bit bus with gaps and a latency of two pt_clk cycles
-phases       several adc_clk phases against the core clock with the overflow
-             flag read back clear, a pilot offset by one and two whole words
-             either way from the start of the local generators, which
-             acquisition must find, once with lane 0 on a word edge, and two
-             band clocks paused, after which the underflow flag is set and
-             their latency drops by three words
-===========  ================================================================
+================  ================================================================
+Run               What it covers
+================  ================================================================
+workload          sustained full rate on all bands with several filter updates,
+                  reports ``samples_per_cycle`` and ``update_cycles``, and gives
+                  the activity for power
+reduced           the same traffic at reduced rate
+axi               every register and field, reset values, ``wstrb``, DECERR, W1C,
+                  and each case of the Langur-ALN interface, section 7
+reset_core        ``core_rst_n`` alone in mid-traffic, with an access in the first
+                  cycle after release
+reset_axi         ``aresetn`` alone in mid-traffic, including just before an aclk
+                  edge that loads a RATE write, with the rate unchanged and an
+                  access in the first cycle after release
+reset_adc         ``adc_rst_n_b`` of one band alone in mid-traffic, with a word in
+                  the first adc cycle after release and alignment recovered
+reset_pt          ``pt_rst_n`` alone in mid-traffic, with a word in the first
+                  pt_clk cycle after release
+valid_gaps        gaps in ``adc_valid`` of one band while the others stream, with
+                  ``aln_valid`` low on exactly the words whose taps hold a gap,
+                  and the filter stopped for 257 windows, with its registers
+                  unchanged meanwhile and its estimates in bounds once it resumes
+coef_update       delay updates that cross word boundaries in both directions,
+                  with the assertion that gain and delay change on the same word
+                  in all bands within 4 cycles of the strobe
+rate_switch       eight switches under traffic and a core reset in the middle of
+                  a switch, with no mux output pulse under 0.444 ns on
+                  ``clk_core_out``, output resumed within 64 cycles, no FIFO
+                  overflow, and the deserializer model switching at the edges of
+                  the settling time
+passthrough       the 257-bit bus with gaps and a latency of two pt_clk cycles
+phases            several adc_clk phases against the core clock with the overflow
+                  flag read back clear, a pilot offset by one and two whole words
+                  either way from the start of the local generators, which
+                  acquisition must find, once with lane 0 on a word edge, and two
+                  band clocks paused, after which the underflow flag is set and
+                  their latency drops by three words
+power_reset       power-up resets at either rate at many phases of both clocks,
+                  and out of a switch to a stopped clk_slow, with no
+                  ``clk_core_out`` pulse under 0.444 ns, the mux ending on
+                  clk_fast and no aligned word left over; after rate_switch
+late_pilot        bands and filter enabled before the pilot starts, with no band
+                  acquired off the on-time chip and every band on it after
+                  ``pilot_start``; after phases
+switch_pilot      ``pilot_start`` 0 to 1,200 cycles after a rate switch, with every
+                  band within 0.08 word of the on-time chip; after rate_switch
+pilot_loss        the pilot stopped under noise of 6 LSB for 20 updates, with gain
+                  and delay following the drift prediction alone; after
+                  valid_gaps
+adc_reset_status  STATUS 11:8 clear a few cycles after each adc side leaves reset,
+                  also with the band disabled; after reset_adc, and in the
+                  partition bench for ``stat_adc_reset`` under hold
+limit_rise        a delay-limit rise after a one-cycle drop, which sets its sticky
+                  flag; after coef_update
+================  ================================================================
 
 The rate_switch run is also the netlist test of the rate switch. The sign-off
 command repeats it on the synthesized and final netlists without delays, where a
@@ -1258,9 +1279,8 @@ routed top with all four partitions and SDF delays at SS and FF, where the
 limit is judged at the mux output; the pulses at ``clk_core_out``, at
 ``aclk_out`` and at the core registers' clock pins are reported beside it.
 The monitor and the testbench also hold ``clk_core_out`` to 0.444 ns, which
-the core tree's buffers do not keep (run 9, section 5), so that run fails
-there; the miss is listed in signoff/pending, and the pulses that the
-neighbours must accept stand in the integration notes, sections 2.4 and 2.5.
+that run meets at both corners (run 17), and the pulses that the neighbours
+must accept stand in the integration notes, sections 2.4 and 2.5.
 
 6.2 Coverage and mutants
 ------------------------
