@@ -411,6 +411,6 @@ registers of the filter, the accumulators and the SRAM clock pins between
 their updates and accesses, so the draw follows the traffic. The figure
 above is that of the workload, in which every band correlates and every
 filter updates. The static drop with the supply fed at the block's 16 M9
-pin shapes of each rail is at most 0.47% (run 17), within the top's
+pin shapes of each rail is at most 1.25% (run 17), within the top's
 share of 2% (specification, section 3.7); the chip's grid must feed every
 pin shape.
