@@ -2695,9 +2695,9 @@ module langur_tb;
                      corr_sum[band][2], corr_sum[band][3], corr_sum[band][4]);
   endfunction
 
-  // The first coarse window is summed without a pilot. The pilot then starts
-  // while the filter is stopped, and a band that reports itself acquired
-  // must already sit on it.
+  // The bands and the filter are enabled before the pilot starts, so no
+  // coarse window may begin yet. The pilot then starts while the filter is
+  // stopped, and a band that reports itself acquired must already sit on it.
   localparam int LATE_PILOT_CYCLES = 1000;
 
   task automatic run_late_pilot();
