@@ -37,8 +37,10 @@ drop is signed off with its feed points where the top's M7 straps cross its
 M6 pins.
 
 Release 1.6 is signed off: in the work tree of commit 34fcb35, on the
-layouts of commit 1dd2b10, built with `make THREADS=5 views-band` and `make THREADS=6 route views`
-(the layouts repeat exactly only at these thread counts), `make
+layouts of commit 1dd2b10, built with `make THREADS=5 views-band` and
+`make THREADS=6 route views` (the layouts repeat exactly only at these
+thread counts; a clean checkout's rebuild was not compared with them for
+this release), `make
 signoff-band` and `make signoff-top` with `SIGNOFF_FLAGS=--record` gave
 SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT
 and FF (runs 90 and 91). The run with the release bars from a clean
