@@ -265,7 +265,10 @@ The power-up sequence is as follows.
 #. Hold ``core_rst_n``, ``aresetn``, every ``adc_rst_n_b`` and ``pt_rst_n`` low
    while the supplies come up.
 #. Start clk_fast, pt_clk and the four adc_clk at full rate, since ``adc_rate``
-   reads full rate during the reset.
+   reads full rate during the reset. Keep clk_slow stopped, at either level,
+   until clk_fast has given six falling edges. The clock mux's flip-flops
+   start in unknown states, and a running clk_slow can give ``clk_core_out``
+   short pulses before then.
 #. Keep ``core_rst_n`` and ``aresetn`` low together for at least 27 clk_fast
    cycles. This is the power-up reset, which also sets the requested rate, the
    clock mux, ``adc_rate`` and the aclk divider. The mux reaches clk_fast

@@ -794,9 +794,11 @@ asserted.
        (full), the clock mux (clk_fast) and the aclk divider phase. The mux
        changes over to clk_fast through its synchronizers at either rate, also
        out of a switch to a clock that does not run, and ``clk_core_out``
-       gives no pulse shorter than 0.444 ns. The core clock can stop for up to
-       9.33 ns at the start of the reset, and aligned words held in the bands
-       when it stopped can still leave on its first edges. Until the reset
+       gives no pulse shorter than 0.444 ns. At power-on this holds only while
+       clk_slow stays stopped until clk_fast has given six falling edges
+       (Langur-ALN integration notes, section 5, step 2). The core clock can
+       stop for up to 9.33 ns at the start of the reset, and aligned words
+       held in the bands when it stopped can still leave on its first edges. Until the reset
        ends ``aclk_out`` runs at the core clock's rate. The AXI4-Lite slave
        stays in reset until four ``aclk_out`` cycles after the divider starts,
        so every cycle in which it can take a transfer is two core periods long.

@@ -303,13 +303,21 @@ branch has no asynchronous set or reset.
 A stopped clk_slow cannot turn its branch off, so the forced request also clears
 the three slow flops asynchronously after a chain of six flops on the falling
 edge of clk_fast. The clear comes 5 to 6 clk_fast periods (4.44 to 5.33 ns)
-after the reset starts. A running clk_slow with a period of up to 1.7 ns has
-turned its branch off within 2.5 of its periods by then, so the clear changes
-nothing, and a stopped clock holds its level, so the clear cuts none of its
-pulses. During the first 6 clk_fast cycles of a power-up reset clk_slow must
-therefore be stopped at either level or run with a period of at most 1.7 ns,
-with no stretched cycle. The clear is released six clk_fast cycles after the
-request flop falls, when every slow flop already holds its cleared value.
+after the reset starts. For a power-up reset applied after power-on, a running
+clk_slow with a period of up to 1.7 ns has turned its branch off within 2.5 of
+its periods by then, so the clear changes nothing, and a stopped clock holds
+its level, so the clear cuts none of its pulses. During the first 6 clk_fast
+cycles of such a reset clk_slow must therefore be stopped at either level or
+run with a period of at most 1.7 ns, with no stretched cycle. The clear is
+released six clk_fast cycles after the request flop falls, when every slow flop
+already holds its cleared value.
+
+At power-on the branch enables and the clear chain, which have no reset, start
+in unknown states. Both branches can then be on at once, and the chain can
+clear the slow branch on a falling clk_fast edge while clk_slow is high. After
+six falling clk_fast edges the chain holds the slow branch cleared for the rest
+of the reset, so clk_slow must stay stopped until then (Langur-ALN
+integration notes, section 5, step 2).
 
 The latest times of the changeover, counted from the start of the reset, are
 listed below.
