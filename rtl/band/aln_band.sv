@@ -35,6 +35,7 @@ module aln_band
   input  logic [GAIN_BITS-1:0]  coef_gain,
   input  logic [DELAY_BITS-1:0] coef_delay,
   input  logic [DRIFT_BITS-1:0] coef_drift,
+  input  logic                  coef_pending,
 
   // Configuration
   input  logic                  cfg_enable,
@@ -165,6 +166,7 @@ module aln_band
     .cfg_enable       (cfg_enable),
     .cfg_hold         (cfg_hold),
     .cfg_window       (cfg_window),
+    .coef_pending     (coef_pending),
     .core_reset       (core_reset),
     .enable           (enable),
     .hold             (hold),

@@ -12,6 +12,7 @@ module band_ctrl #(
   input  logic       cfg_enable,
   input  logic       cfg_hold,
   input  logic [1:0] cfg_window,
+  input  logic       coef_pending,
 
   output logic       core_reset,
   output logic       enable,
@@ -50,6 +51,7 @@ module band_ctrl #(
 
   logic       hold_request_q;
   logic [1:0] window_size_q;
+  logic       step_pending_q;
 
   always_ff @(posedge clk_core) begin
     core_reset <= !core_rst_n;
@@ -60,10 +62,12 @@ module band_ctrl #(
       enable         <= 1'b0;
       hold_request_q <= 1'b0;
       window_size_q  <= '0;
+      step_pending_q <= 1'b0;
     end else begin
       enable         <= cfg_enable;
       hold_request_q <= cfg_hold;
       window_size_q  <= cfg_window;
+      step_pending_q <= coef_pending;
     end
   end
 
@@ -186,9 +190,12 @@ module band_ctrl #(
   end
 
   // Every FIFO stop, FIFO start and pilot reload of an enabled band makes a
-  // coarse window due. It begins at a window boundary once the FIFO runs and
-  // the reload has passed the chip history.
+  // coarse window due. It begins at a window boundary once the FIFO runs, the
+  // reload has passed the chip history and no earlier coarse step is still
+  // on its way to the band (coef_pending), so that the filter moves the
+  // delay at which the window is summed.
   assign coarse_begin = window_end && pilot_ready && !pilot_reload && !read_flush
+                     && !step_pending_q
                      && (read_start || (coarse_due && fifo_started));
 
   always_ff @(posedge clk_core) begin

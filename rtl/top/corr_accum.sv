@@ -19,6 +19,7 @@ module corr_accum
   input  logic                coarse_applied,
   output logic                ready,
   output logic                coarse,
+  output logic                step_pending,
   output logic [7:0]          windows,
   input  logic                rd_en,
   input  logic [3:0]          rd_index,
@@ -73,6 +74,7 @@ module corr_accum
   logic                restart;
   logic [11:0]         guard;
   logic                guard_fine;
+  logic                step_taken;
   logic                guard_clock;
   logic                filter_windows_clock;
   logic                window_clock;
@@ -206,6 +208,25 @@ module corr_accum
   assign ready   = (fill_windows != 8'd0) & ~restart;
   assign coarse  = fill_coarse & ~restart;
   assign windows = filter_windows;
+
+  // ---------------------------------------------------------------------------
+  // Coarse step on its way
+  // ---------------------------------------------------------------------------
+  // From the cycle in which the fill bank keeps a coarse window until one
+  // window and 64 cycles after the strobe that applies it, the band begins
+  // no coarse window, so that every coarse window is summed at the delay
+  // that its step moves. The filter bank holds the window being applied
+  // from the swap that takes it until that strobe. A restart empties the
+  // fill bank and so ends a wait for a window that no update has taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_taken   <= 1'b0;
+      step_pending <= 1'b0;
+    end else begin
+      step_taken   <= (step_taken & ~coarse_applied) | (swap & coarse & ready);
+      step_pending <= coarse | step_taken | guard_fine;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Window in progress

@@ -158,6 +158,7 @@ module langur_aln
   logic [15:0]                 update_cycles_last;
   logic [15:0]                 update_cycles_max;
   logic [3:0]                  band_load;
+  logic [3:0]                  band_pending;
   logic [3:0][GAIN_BITS-1:0]   band_gain;
   logic [3:0][DELAY_BITS-1:0]  band_delay;
   logic [3:0][DRIFT_BITS-1:0]  band_drift;
@@ -244,6 +245,7 @@ module langur_aln
     .coef_gain        (band_gain[0]),
     .coef_delay       (band_delay[0]),
     .coef_drift       (band_drift[0]),
+    .coef_pending     (band_pending[0]),
     .cfg_enable       (band_enable[0]),
     .cfg_hold         (band_hold),
     .cfg_window       (window),
@@ -281,6 +283,7 @@ module langur_aln
     .coef_gain        (band_gain[1]),
     .coef_delay       (band_delay[1]),
     .coef_drift       (band_drift[1]),
+    .coef_pending     (band_pending[1]),
     .cfg_enable       (band_enable[1]),
     .cfg_hold         (band_hold),
     .cfg_window       (window),
@@ -318,6 +321,7 @@ module langur_aln
     .coef_gain        (band_gain[2]),
     .coef_delay       (band_delay[2]),
     .coef_drift       (band_drift[2]),
+    .coef_pending     (band_pending[2]),
     .cfg_enable       (band_enable[2]),
     .cfg_hold         (band_hold),
     .cfg_window       (window),
@@ -355,6 +359,7 @@ module langur_aln
     .coef_gain        (band_gain[3]),
     .coef_delay       (band_delay[3]),
     .coef_drift       (band_drift[3]),
+    .coef_pending     (band_pending[3]),
     .cfg_enable       (band_enable[3]),
     .cfg_hold         (band_hold),
     .cfg_window       (window),
@@ -419,6 +424,7 @@ module langur_aln
     .coarse_applied (coarse_applied[0]),
     .ready          (acc_ready[0]),
     .coarse         (acc_coarse[0]),
+    .step_pending   (band_pending[0]),
     .windows        (acc_windows[0]),
     .rd_en          (band_rd_en[0]),
     .rd_index       (acc_rd_index),
@@ -441,6 +447,7 @@ module langur_aln
     .coarse_applied (coarse_applied[1]),
     .ready          (acc_ready[1]),
     .coarse         (acc_coarse[1]),
+    .step_pending   (band_pending[1]),
     .windows        (acc_windows[1]),
     .rd_en          (band_rd_en[1]),
     .rd_index       (acc_rd_index),
@@ -463,6 +470,7 @@ module langur_aln
     .coarse_applied (coarse_applied[2]),
     .ready          (acc_ready[2]),
     .coarse         (acc_coarse[2]),
+    .step_pending   (band_pending[2]),
     .windows        (acc_windows[2]),
     .rd_en          (band_rd_en[2]),
     .rd_index       (acc_rd_index),
@@ -485,6 +493,7 @@ module langur_aln
     .coarse_applied (coarse_applied[3]),
     .ready          (acc_ready[3]),
     .coarse         (acc_coarse[3]),
+    .step_pending   (band_pending[3]),
     .windows        (acc_windows[3]),
     .rd_en          (band_rd_en[3]),
     .rd_index       (acc_rd_index),
