@@ -111,6 +111,91 @@ for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
     -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
 }
 
+# -----------------------------------------------------------------------------
+# Slew ends
+# -----------------------------------------------------------------------------
+# A repair buffer can end up driving a detoured net. On the routed top an
+# INVx1 from setup repair drove 31.8 um of scan link to an SI pin at 326 ps
+# against Liberty's 320 (run 18). Each pin that the extracted layout reads
+# over its limit gets its driver one drive strength larger, of the same
+# function and threshold flavor, and the changed nets are routed again.
+# Buffering is left out, for the reason given above.
+proc larger_drive {master_name} {
+  if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(_ASAP7_75t_[A-Z]+)$} $master_name -> base whole part flavor]} {
+    return ""
+  }
+  set strength [expr {$whole + ($part eq "" ? 0.0 : "0.[string range $part 1 end]")}]
+  set best ""
+  set best_strength 0.0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(_ASAP7_75t_[A-Z]+)$} $name -> other_base other_whole other_part other_flavor]} {
+        continue
+      }
+      if {$other_base ne $base || $other_flavor ne $flavor} {
+        continue
+      }
+      set other [expr {$other_whole + ($other_part eq "" ? 0.0 : "0.[string range $other_part 1 end]")}]
+      if {$other > $strength && ($best eq "" || $other < $best_strength)} {
+        set best $name
+        set best_strength $other
+      }
+    }
+  }
+  return $best
+}
+
+set resized 0
+for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set rows [regexp -all -line {\(VIOLATED\)} $text]
+  set pins 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    incr pins
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  if {$pins != $rows} {
+    error "read $pins of the $rows slew violations in the report"
+  }
+  set drivers [lsort -unique $drivers]
+  puts "slew drivers to resize, pass $pass: [llength $drivers]"
+  if {[llength $drivers] == 0} break
+  global_route -start_incremental
+  set changed 0
+  foreach name $drivers {
+    set master [[[$block findInst $name] getMaster] getName]
+    set larger [larger_drive $master]
+    if {$larger eq "" || [catch {replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]}]} {
+      puts "slew driver $name ($master) left as it is"
+      continue
+    }
+    puts "slew driver $name: $master to $larger"
+    incr resized
+    incr changed
+  }
+  if {$changed == 0} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $low_layer -top_routing_layer $high_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+}
+puts "slew drivers resized: $resized"
+
 write_db  $::env(OUT)/9_eco.odb
 write_def $::env(OUT)/9_eco.def
 
