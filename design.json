@@ -60,13 +60,13 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_adc +also=adc_reset_status",
+      "+test=reset_adc +also=adc_reset_status,coarse_adc_reset",
       "+test=reset_pt",
       "+test=valid_gaps +also=pilot_loss",
       "+test=coef_update +also=limit_rise",
       "+test=rate_switch +also=switch_pilot,power_reset",
       "+test=passthrough",
-      "+test=phases +also=late_pilot"
+      "+test=phases +also=late_pilot,coarse_restart"
     ]
   },
   "spec": "doc/specification.rst",

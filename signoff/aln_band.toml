@@ -112,7 +112,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [[extra_bench]]
 top      = "aln_band_tb"
 files    = ["model/langur_model_pkg.sv", "tests/aln_band_tb.sv"]
-plusargs = ["+test=sums", "+test=adc_reset_status"]
+plusargs = ["+test=sums", "+test=adc_reset_status", "+test=coarse_pending"]
 
 # -----------------------------------------------------------------------------
 # Memories of the top's bench

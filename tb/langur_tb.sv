@@ -256,6 +256,10 @@ module langur_tb;
   int      common_range [4] = '{96, 96, 96, 96};
   int      noise_range  [4] = '{24, 24, 24, 24};
 
+  // Words by which each band's pilot source lies late of the latency that
+  // the integration notes ask for
+  int      pilot_shift  [4] = '{0, 0, 0, 0};
+
   initial begin
     adc_ref            = 1'b0;
     ref_count          = 0;
@@ -313,7 +317,7 @@ module langur_tb;
       .loud_gaps    (loud_gaps),
       .fixed        (fixed_on),
       .fixed_word   (fixed_word),
-      .pilot_index  (pilot_index),
+      .pilot_index  (pilot_index + pilot_shift[b]),
       .pilot_from   (pilot_from),
       .pilot_level  (pilot_level[b]),
       .common_range (common_range[b]),
@@ -2668,13 +2672,17 @@ module langur_tb;
   // ---------------------------------------------------------------------------
   // Run: late_pilot
   // ---------------------------------------------------------------------------
-  // Lane 0 against the chips over the next cycles
-  task automatic correlate_span(input int cycles);
+  function automatic void clear_correlation();
     for (int b = 0; b < 4; b++) begin
       chip_sum[b] = 0;
       for (int k = 0; k < 5; k++) corr_sum[b][k] = 0;
     end
     corr_cycles = 0;
+  endfunction
+
+  // Lane 0 against the chips over the next cycles
+  task automatic correlate_span(input int cycles);
+    clear_correlation();
     corr_on     = 1'b1;
     core_cycles(cycles);
     corr_on     = 1'b0;
@@ -3031,6 +3039,202 @@ module langur_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: coarse_restart
+  // ---------------------------------------------------------------------------
+  // Each band's pilot source is placed so that, at the reset delay, lane 0
+  // leads the on-time chip by a word in bands 0 and 2 and trails it by a word
+  // in bands 1 and 3, whatever latency the FIFO start gave. Every band then
+  // takes a whole-word step from its first coarse window. Another coarse
+  // window falls due while that step is still on its way from the filter,
+  // and it must not add the step a second time.
+  localparam int COARSE_UPDATES   = 6;      // updates followed after the second restart
+  localparam int BROADCAST_CYCLES = 24;     // UPDATES moving to the new delay on aln_data
+  localparam int COARSE_WAIT      = 1500;
+  localparam int UPDATE_WAIT      = 4096;
+
+  int coarse_lateness [4] = '{-1, 1, -1, 1};
+  int coarse_levels   [4] = '{16, 40, 24, 32};
+
+  // Latency that puts lane 0 of a band on the on-time chip of the last
+  // pilot restart
+  function automatic longint on_time_latency(input int band);
+    return (longint'(4 * (PILOT_PAIRING + pilot_cycle - pilot_index - pilot_shift[band])) << FRAC_BITS)
+         - (longint'(3) << (FRAC_BITS - 1));
+  endfunction
+
+  // pilot_start high for 6 core cycles. With place set, each band's source
+  // first moves by whole words from the latency that the checker found.
+  task automatic hold_pilot_start(input bit place);
+    longint offset;
+    @(negedge clk_core_out);
+    #(SAMPLE_DELAY);
+    pilot_start = 1'b1;
+    restart_pilot_source(PILOT_RESTART_EDGES, PILOT_OFFSET_WORDS);
+    if (place) begin
+      for (int b = 0; b < 4; b++) begin
+        pilot_shift[b] = 0;
+        offset         = latency[b] - on_time_latency(b) + (longint'(2) << FRAC_BITS);
+        pilot_shift[b] = coarse_lateness[b] - int'(offset >>> (FRAC_BITS + 2));
+      end
+    end
+    core_cycles(6);
+    pilot_start = 1'b0;
+  endtask
+
+  // Power-up, bands and filter enabled, then pilot_start. Returns once every
+  // band's coarse window has run and before any update has taken one.
+  task automatic first_coarse_windows(input string what);
+    logic [31:0] status;
+    int          start;
+    for (int b = 0; b < 4; b++) begin
+      pilot_level[b]  = coarse_levels[b];
+      common_range[b] = 0;
+      noise_range[b]  = 2;
+    end
+    power_up();
+    polling = 1'b1;
+    write_reg(REG_CTRL, 32'h0000_001F);
+
+    // A lock kept from before the power-up lasts only until the first valid
+    // words, so the latency is taken once every band has given some
+    start = core_cycle;
+    while (aln_valid !== 4'hF && core_cycle - start < 3000) core_cycles(1);
+    core_cycles(8);
+    wait_all_locked(3000, what);
+    core_cycles(64);
+    close_restart();
+    hold_pilot_start(1'b1);
+    note($sformatf("%s: pilot sources %0d %0d %0d %0d words late", what, pilot_shift[0], pilot_shift[1],
+                   pilot_shift[2], pilot_shift[3]));
+
+    // Lane 0 at the reset delay while the windows run
+    while (core_cycle < pilot_cycle + PILOT_PAIRING + 8) core_cycles(1);
+    clear_correlation();
+    corr_on = 1'b1;
+    start   = core_cycle;
+    do read_reg(REG_STATUS, status);
+    while (status[15:12] != 4'h0 && core_cycle - start < COARSE_WAIT);
+    corr_on = 1'b0;
+    if (status[15:12] != 4'h0)
+      fail($sformatf("%s: coarse windows still due %0d core cycles after pilot_start (STATUS %h)", what,
+                     COARSE_WAIT, status));
+    expect_reg(REG_UPDATES, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: UPDATES once the first coarse windows have run", what));
+    for (int b = 0; b < 4; b++)
+      if (peak_lateness(b) != coarse_lateness[b])
+        fail($sformatf("%s: band %0d lane 0 %0d words late at the reset delay, expected %0d (%s)", what, b,
+                       peak_lateness(b), coarse_lateness[b], lateness_sums(b)));
+  endtask
+
+  task automatic wait_update(inout logic [31:0] seen, input string what);
+    logic [31:0] count;
+    int          start;
+    start = core_cycle;
+    do read_reg(REG_UPDATES, count);
+    while (count == seen && core_cycle - start < UPDATE_WAIT);
+    if (count == seen) fail($sformatf("%s: no filter update in %0d core cycles", what, UPDATE_WAIT));
+    seen = count;
+  endtask
+
+  // After each update STATUS and APPLIED_DELAY are read, and lane 0 is
+  // correlated until the next broadcast. The first update applies the first
+  // windows' steps, and the span after it shows the word that a FIFO
+  // restart may still have moved each band. With fixed_step set no FIFO has
+  // restarted, so that word must be 0.
+  task automatic follow_coarse_steps(input bit fixed_step, input string what);
+    logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      delay   [4];
+    longint      settled [4];
+    longint      first_step;
+    longint      word;
+    word = longint'(4) << FRAC_BITS;
+    seen = 0;
+    wait_update(seen, what);
+    for (int k = 1; k <= COARSE_UPDATES; k++) begin
+      core_cycles(BROADCAST_CYCLES);
+      clear_correlation();
+      corr_on = 1'b1;
+      read_reg(REG_STATUS, status);
+      for (int b = 0; b < 4; b++) begin
+        read_reg(REG_APPLIED_BASE + 12'(16 * b + 4), value);
+        delay[b] = longint'(value[28:0]);
+      end
+      wait_update(seen, what);
+      corr_on = 1'b0;
+      note($sformatf("%s: update %0d STATUS %h, delays %h %h %h %h, lane 0 %0d %0d %0d %0d words late", what, k,
+                     status, delay[0], delay[1], delay[2], delay[3], peak_lateness(0), peak_lateness(1),
+                     peak_lateness(2), peak_lateness(3)));
+
+      for (int b = 0; b < 4; b++) begin
+        if (status[b] && peak_lateness(b) != 0)
+          fail($sformatf("%s: band %0d reads acquired after update %0d with lane 0 %0d words late of the pilot (%s)",
+                         what, b, k, peak_lateness(b), lateness_sums(b)));
+        if (k == 1) begin
+          first_step = longint'(DELAY_RESET) - coarse_lateness[b] * word;
+          if (delay[b] - first_step >= ALIGN_TOLERANCE || first_step - delay[b] >= ALIGN_TOLERANCE)
+            fail($sformatf("%s: band %0d APPLIED_DELAY %h after the first coarse windows, expected %h", what, b,
+                           delay[b], first_step));
+          if (fixed_step && peak_lateness(b) != 0)
+            fail($sformatf("%s: band %0d lane 0 %0d words late after its whole-word step (%s)", what, b,
+                           peak_lateness(b), lateness_sums(b)));
+          settled[b] = delay[b] - peak_lateness(b) * word;
+        end else if (delay[b] - settled[b] >= ALIGN_TOLERANCE || settled[b] - delay[b] >= ALIGN_TOLERANCE) begin
+          fail($sformatf("%s: band %0d APPLIED_DELAY %h after update %0d, its steps lead to %h", what, b,
+                         delay[b], k, settled[b]));
+        end
+
+        // Only a band whose own steps reach a limit may set its flag
+        if (status[20 + b] && settled[b] > word / 4 && settled[b] < longint'(16) * (word / 4) - word / 4)
+          fail($sformatf("%s: band %0d delay limit flag set after update %0d (STATUS %h)", what, b, k, status));
+      end
+    end
+    if (status[3:0] != 4'hF)
+      fail($sformatf("%s: not every band acquired %0d updates after the restart (STATUS %h)", what,
+                     COARSE_UPDATES, status));
+  endtask
+
+  task automatic end_coarse_run(input string what);
+    settle_traffic(what, 1'b1);
+    for (int b = 0; b < 4; b++) begin
+      pilot_shift[b]  = 0;
+      pilot_level[b]  = 160;
+      common_range[b] = 96;
+      noise_range[b]  = 24;
+    end
+  endtask
+
+  task automatic run_coarse_restart();
+    first_coarse_windows("coarse_restart");
+    hold_pilot_start(1'b0);
+    follow_coarse_steps(1'b1, "coarse_restart");
+    end_coarse_run("coarse_restart");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: coarse_adc_reset
+  // ---------------------------------------------------------------------------
+  // Every adc side is reset for 12 to 21 core cycles just after the first
+  // coarse windows, so each FIFO restarts while the step is on its way.
+  task automatic run_coarse_adc_reset();
+    int length [4];
+    first_coarse_windows("coarse_adc_reset");
+    open_restart(4'hF);
+    for (int b = 0; b < 4; b++) length[b] = $urandom_range(21, 12);
+    note($sformatf("coarse_adc_reset: adc resets of %0d %0d %0d %0d core cycles", length[0], length[1],
+                   length[2], length[3]));
+    @(negedge clk_core_out);
+    adc_rst_n = 4'h0;
+    for (int cycle = 1; cycle <= 21; cycle++) begin
+      core_cycles(1);
+      for (int b = 0; b < 4; b++)
+        if (cycle == length[b]) adc_rst_n[b] = 1'b1;
+    end
+    follow_coarse_steps(1'b0, "coarse_adc_reset");
+    end_coarse_run("coarse_adc_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start, watchdog and verdict
   // ---------------------------------------------------------------------------
   string test;
@@ -3059,6 +3263,8 @@ module langur_tb;
       "pilot_loss":       run_pilot_loss();
       "adc_reset_status": run_adc_reset_status();
       "limit_rise":       run_limit_rise();
+      "coarse_restart":   run_coarse_restart();
+      "coarse_adc_reset": run_coarse_adc_reset();
       default:            fail($sformatf("unknown run %s", name));
     endcase
   endtask

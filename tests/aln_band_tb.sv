@@ -42,6 +42,7 @@ module aln_band_tb;
   logic [GAIN_BITS-1:0]  coef_gain;
   logic [DELAY_BITS-1:0] coef_delay;
   logic [DRIFT_BITS-1:0] coef_drift;
+  logic                  coef_pending;
   logic                  cfg_enable;
   logic                  cfg_hold;
   logic [1:0]            cfg_window;
@@ -146,6 +147,7 @@ module aln_band_tb;
   int coarse_windows [2];
   int fine_windows [2];
   int content_windows [2];
+  int coarse_start = -1;
 
   function automatic bit window_content(input int first, input int length);
     for (int t = first - SHIP_MAX - length + 1; t <= first - SHIP_MIN; t++)
@@ -219,13 +221,14 @@ module aln_band_tb;
     if (content) content_windows[epoch]++;
     if (coarse) begin
       coarse_windows[epoch]++;
+      coarse_start = first - (found >= 0 ? found : SHIP_MIN) - length + 1;
       if (coarse_windows[epoch] > 1)
         miss($sformatf("second coarse window after one FIFO start, shipped at cycle %0d", first));
-      if (content_windows[epoch] > 2)
+      if (watch_order && content_windows[epoch] > 2)
         miss($sformatf("coarse window shipped at cycle %0d comes late after the FIFO start", first));
     end else if (content) begin
       fine_windows[epoch]++;
-      if (coarse_windows[epoch] == 0 && content_windows[epoch] > 1)
+      if (watch_order && coarse_windows[epoch] == 0 && content_windows[epoch] > 1)
         miss($sformatf("fine window shipped at cycle %0d where the coarse window was due", first));
     end
     if (found >= 0)
@@ -249,8 +252,9 @@ module aln_band_tb;
   longint               open_sums [$];
 
   // Runs that restart the FIFO by its adc reset leave the window order to
-  // the sums run
-  bit watch_sums = 1'b1;
+  // the sums run, and a run that holds coef_pending checks the order itself
+  bit watch_sums  = 1'b1;
+  bit watch_order = 1'b1;
 
   always @(posedge clk_core) begin
     if (cycle < MAX_CYCLES && watch_sums) begin
@@ -444,6 +448,69 @@ module aln_band_tb;
     $display("adc reset under hold checked");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Coarse window held back by coef_pending
+  // ---------------------------------------------------------------------------
+  // The FIFO start makes a coarse window due while coef_pending is high. The
+  // windows stay fine and stat_coarse stays high until coef_pending falls,
+  // and the coarse window then begins at the next window boundary. Its
+  // words reach aln_data a few cycles ahead of the band's own window count,
+  // which the bounds allow for.
+  localparam int PENDING_CYCLES = 3 * 256 + 100;
+  localparam int PENDING_SLACK  = 16;
+
+  task automatic run_coarse_pending();
+    int  fall;
+    int  waited;
+    bit  shipped;
+    bit  low;
+    watch_order = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    coef_pending = 1'b1;
+    pulse_pilot();
+    core_cycles(8);
+    @(negedge adc_clk);
+    adc_rst_n = 1'b1;
+
+    shipped = 1'b0;
+    low     = 1'b0;
+    for (int i = 0; i < PENDING_CYCLES; i++) begin
+      @(negedge clk_core);
+      if (!shipped && coarse_windows[0] != 0) begin
+        miss($sformatf("coarse window shipped at cycle %0d while coef_pending was high", cycle));
+        shipped = 1'b1;
+      end
+      if (!low && i >= 100 && stat_coarse !== 1'b1) begin
+        miss($sformatf("stat_coarse %b at cycle %0d with a coarse window due and coef_pending high",
+                       stat_coarse, cycle));
+        low = 1'b1;
+      end
+    end
+    if (fine_windows[0] < 2)
+      miss($sformatf("%0d fine windows while coef_pending was high for %0d cycles", fine_windows[0], PENDING_CYCLES));
+
+    @(negedge clk_core);
+    coef_pending = 1'b0;
+    fall         = cycle;
+    waited       = 0;
+    while (coarse_windows[0] == 0 && waited < 2 * 256 + 64) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (coarse_windows[0] == 0) begin
+      miss($sformatf("no coarse window %0d cycles after coef_pending fell", waited));
+    end else if (coarse_start < fall - PENDING_SLACK || coarse_start > fall + 256 + PENDING_SLACK) begin
+      miss($sformatf("coarse window from cycle %0d, coef_pending fell at cycle %0d", coarse_start, fall));
+    end
+    core_cycles(20);
+    if (stat_coarse !== 1'b0) miss($sformatf("stat_coarse %b after the coarse window", stat_coarse));
+    wait_windows(0, fine_windows[0] + 2);
+    core_cycles(4);
+    $display("coarse window from cycle %0d, coef_pending fell at cycle %0d", coarse_start, fall);
+  endtask
+
   initial begin
     string test;
 
@@ -453,6 +520,7 @@ module aln_band_tb;
     coef_gain       = GAIN_RESET;
     coef_delay      = DELAY_RESET;
     coef_drift      = '0;
+    coef_pending    = 1'b0;
     cfg_enable      = 1'b1;
     cfg_hold        = 1'b0;
     cfg_window      = 2'd0;
@@ -468,6 +536,7 @@ module aln_band_tb;
     case (test)
       "sums":             run_sums();
       "adc_reset_status": run_adc_reset_status();
+      "coarse_pending":   run_coarse_pending();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $error("unknown test");
