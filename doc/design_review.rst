@@ -673,10 +673,13 @@ found are listed below. It found no fault in the following cases:
        window then finds the step again, and the band can end up to two words
        off while it reads acquired.
      - minor
-     - No change in this release. Holding coarse windows back after
-       ``coarse_applied`` for ``N + 63`` cycles, as fine windows are, is not
-       made. The filter, section 3.5, states the case, which stays open.
-     - none
+     - Mended in release 1.7. The accumulator holds the band's
+       ``coef_pending`` high from keeping a coarse window until ``N + 64``
+       cycles after the strobe that applies it, and a due coarse window
+       waits for it to fall (specification, section 1.2, and filter,
+       section 3.5).
+     - coarse_restart and coarse_adc_reset, after phases and reset_adc, and
+       the partition bench's coarse_pending run
    * - F5
      - A later power-up reset at reduced rate changes ``adc_rate`` on its
        third core edge while the band writers can still store words, against

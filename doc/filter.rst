@@ -352,7 +352,8 @@ band's ``stat_coarse`` and its FIFO stop (``stat_hold_ack`` or
   ``stat_coarse`` is 1, and lasts until the registered ``stat_coarse`` falls.
   ``stat_coarse`` is 1 from a FIFO stop, FIFO start or pilot restart of the
   enabled band until the end of the coarse window that follows, however long
-  that window waits for the pilot (Langur-ALN specification, section 1.2), so
+  that window waits for the pilot or for ``coef_pending`` (Langur-ALN
+  specification, section 1.2), so
   no window summed before it reaches the filter bank. During a restart the
   fill bank counts as empty, also for a swap in its first cycle, and is
   emptied, and every window whose first sum arrives is discarded, coarse or
@@ -378,12 +379,19 @@ Holding windows back does not change the length of an update. The first fine
 window after a coarse step reaches the fill bank at most ``2N + 64`` cycles
 after the strobe. Reset ends the hold-back and begins a restart.
 
-Note that a coarse window is kept even when it was summed, wholly or in part,
-before the band's previous coarse step took effect. This happens when a FIFO
-restart or a pilot restart follows the earlier coarse window by less than about
-one update. Summed wholly at the old delay, the later window finds the same
-step again, and summed across the step it holds sums at two delays. Either can
-leave the band up to two words off while it reads acquired.
+Each ``corr_accum`` also keeps the band from summing a coarse window before
+its previous coarse step has taken effect, since the program adds ``OFF`` to a
+delay that already holds that step (section 5.4). It drives the band's
+``coef_pending`` from a register, high from the cycle after the fill bank
+keeps a coarse window until the guard of the strobe that applies it has run
+out, ``N + 64`` cycles after that strobe. The filter bank holds the window
+from the swap that takes it until the strobe. A restart empties the fill
+bank, so a kept coarse window that no update has taken lets
+``coef_pending`` fall within two cycles of the band's next ``stat_coarse``.
+A coarse window that falls due while ``coef_pending`` is high begins at the
+first window boundary after it falls (Langur-ALN specification, section 1.2),
+so it is summed entirely at the new delay, and the coarse step of each window
+is applied once.
 
 4 Number formats
 ================

@@ -279,6 +279,13 @@ top's core clock domain and are synchronous to ``clk_core``.
      - clk_core
      - south
      - coefficients, valid with coef_load
+   * - ``coef_pending``
+     - in
+     - 1
+     - clk_core
+     - south
+     - a coarse step of the band is on its way from the filter. A due coarse
+       window waits until it is low (Langur-ALN specification, section 1.2)
    * - ``cfg_enable``
      - in
      - 1
@@ -775,7 +782,8 @@ asserted.
    * - ``adc_rst_n_b``
      - band b's capture registers and FIFO writer return to reset, the reader
        is held, ``aln_valid_b`` falls, and after release the FIFO restarts with
-       its start offset and a coarse window follows. ``stat_adc_reset`` reads
+       its start offset and a coarse window follows, once a coarse step still
+       on its way has reached the band (``coef_pending``). ``stat_adc_reset`` reads
        1 from the third or fourth core edge after the third or fourth
        ``adc_clk`` edge after the fall, and 0 from the third or fourth core
        edge after the fifth or sixth ``adc_clk`` edge after the rise. The

@@ -110,6 +110,17 @@ deadline, and ``stat_coarse`` is high while a coarse window is due or running. A
 FIFO stop or a pilot restart during a coarse window makes another one due, and
 the top discards the first (Langur-ALN filter, section 3.5).
 
+A due coarse window also waits while the band's ``coef_pending`` is high, that
+is while the step of its previous coarse window is still on its way from the
+filter. The top holds the pin high from the cycle after it keeps a coarse
+window until ``N + 64`` core cycles after the strobe that applies the step,
+``N`` being the window length, and lowers it when it discards the window. A
+FIFO restart or a pilot restart shortly after a coarse window therefore gets
+its coarse window after that step has reached the band. The window is summed
+at the new delay and moves it only by its own peak, so each whole-word step is
+applied once, and a band that reads acquired lies within half a word of its
+pilot.
+
 Each partition input and output is registered inside the partition next to its
 pin. No combinational path crosses the partition boundary.
 
@@ -1222,7 +1233,7 @@ The self-checking testbench drives ``langur_aln`` and compares each aligned
 word, sum and register read with the reference model. Each run is selected with
 ``+test=NAME``, and the runs below cover the design. A run named with
 ``+also=NAME`` follows the first in the same simulation, and sign-off runs the
-twelve entries of the design's bench list, six of them with a second run.
+twelve entries of the design's bench list, six of them with further runs.
 
 ================  ================================================================
 Run               What it covers
@@ -1278,6 +1289,15 @@ adc_reset_status  STATUS 11:8 clear a few cycles after each adc side leaves rese
                   partition bench for ``stat_adc_reset`` under hold
 limit_rise        a delay-limit rise after a one-cycle drop, which sets its sticky
                   flag; after coef_update
+coarse_restart    a second ``pilot_start`` just after the first coarse windows,
+                  with every band a whole word early or late, and over six
+                  updates each step applied once, no acquired band off the
+                  on-time chip and no delay-limit flag; after phases
+coarse_adc_reset  the same with every ``adc_rst_n_b`` low for 12 to 21 cycles in
+                  place of the second ``pilot_start``; after reset_adc
+coarse_pending    in the partition bench, a coarse window due while
+                  ``coef_pending`` is high, which begins at the first window
+                  boundary after it falls while fine windows go on
 ================  ================================================================
 
 The rate_switch run is also the netlist test of the rate switch. The sign-off
