@@ -114,6 +114,23 @@ foreach name $held_inputs {
   }
 }
 
+# The leaf's other inputs come off the tie cell, which holds the value of
+# the leaf in the layout, and take each candidate's own non-controlling
+# value by case analysis: 1 on a NAND and 0 on a NOR. A NOR behind the
+# layout's tie-high would pass no edge.
+set tied_pins {}
+foreach pin [get_pins -of_objects [get_cells clock_out_leaf] -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {$name in $inputs} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    disconnect_pin [get_full_name $net] $pin
+  }
+  lappend tied_pins $name
+}
+
 # Arrivals of the clk_fast rise and fall at an object, early or late, and
 # the transition that each makes there.
 proc edge_arrivals {object {transitions_name ""}} {
@@ -219,6 +236,9 @@ foreach feed_cell $::env(FEEDS) {
   swap_cell clock_out_feed $feed_cell
   foreach leaf_cell $::env(LEAFS) {
     swap_cell clock_out_leaf $leaf_cell
+    foreach name $tied_pins {
+      set_case_analysis [expr {[string match NAND* $leaf_cell] ? 1 : 0}] [get_pins clock_out_leaf/$name]
+    }
     set leaf [leaf_name $inputs]
     foreach first_cell $::env(FIRSTS) {
       swap_cell [lindex $clock_out_cells 0] $first_cell

@@ -132,8 +132,8 @@ clock-out-choice: $(CLOCK_OUT_WORK)/arrivals_SS.txt $(CLOCK_OUT_WORK)/arrivals_F
 # top, timed at SS and FF from the tree inverter in front of the chain, and
 # ranked by the pulses left at clk_core_out against the held cells' exact
 # pulses from the SDF. One timer session runs for each set of leaf inputs on
-# the feed's net, the three of a corner side by side; a set needs those
-# inputs on that net in the routed top. The chosen cells go into
+# the feed's net and each feed cell, OWN_CHECK_THREADS at a time; a set needs
+# those inputs on that net in the routed top. The chosen cells go into
 # flow/langur_aln/clock_out_pair.tcl.
 CHAIN_FEEDS   = $(foreach size,x1 x2 x3 x4 x6 x8,$(foreach vt,R SL,INV$(size)_ASAP7_75t_$(vt)))
 CHAIN_LEAFS   = $(foreach cell,NOR2x1 NOR2x2 NAND2x1 NAND2x2,$(foreach vt,R L SL,$(cell)_ASAP7_75t_$(vt)))
@@ -152,17 +152,17 @@ $(CHAIN_WORK)/clock_path_%.txt: $(RATE_SWITCH_WORK)/langur_aln_%.sdf scripts/clo
 	$(CLOCK_PATH) --sdf $< --pick $(RATE_SWITCH_PICK_$*) --label $* > $@ || { cat $@; exit 1; }
 
 $(CHAIN_WORK)/delays_%.txt: $(TOP)/final.v $(BAND)/final.v $(TOP)/final.spef $(BAND)/final.spef scripts/clock_out_chain.tcl flow/settings.tcl
+	rm -rf $(@D)/$*
 	mkdir -p $(@D)/$*
-	@status=0; pids=""; \
-	for inputs in $(CHAIN_INPUTS); do \
-	  $(SDF_INPUTS) CORNER=$* OUT=$(@D)/$*/$$inputs.txt FEEDS="$(CHAIN_FEEDS)" LEAFS="$(CHAIN_LEAFS)" INPUTS=$$inputs \
-	    FIRSTS="$(CHAIN_FIRSTS)" SECONDS="$(CHAIN_SECONDS)" $(CHAIN_TIMER) > $(@D)/$*/$$inputs.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for inputs in $(CHAIN_INPUTS); do \
-	  grep -q '^clock_out_chain: PASS' $(@D)/$*/$$inputs.log || { tail -n 3 $(@D)/$*/$$inputs.log; status=1; }; \
-	done; \
-	test $$status = 0 && cat $(foreach inputs,$(CHAIN_INPUTS),$(@D)/$*/$(inputs).txt) > $@
+	@for inputs in $(CHAIN_INPUTS); do for feed in $(CHAIN_FEEDS); do echo "$$inputs $$feed"; done; done | \
+	  xargs -P $(OWN_CHECK_THREADS) -L 1 sh -c '$(SDF_INPUTS) CORNER=$* OUT=$(@D)/$*/$$0.$$1.txt FEEDS=$$1 \
+	    LEAFS="$(CHAIN_LEAFS)" INPUTS=$$0 FIRSTS="$(CHAIN_FIRSTS)" SECONDS="$(CHAIN_SECONDS)" \
+	    $(CHAIN_TIMER) > $(@D)/$*/$$0.$$1.log 2>&1' || true
+	@status=0; \
+	for inputs in $(CHAIN_INPUTS); do for feed in $(CHAIN_FEEDS); do \
+	  grep -q '^clock_out_chain: PASS' $(@D)/$*/$$inputs.$$feed.log || { tail -n 3 $(@D)/$*/$$inputs.$$feed.log; status=1; }; \
+	done; done; \
+	test $$status = 0 && cat $(foreach inputs,$(CHAIN_INPUTS),$(foreach feed,$(CHAIN_FEEDS),$(@D)/$*/$(inputs).$(feed).txt)) > $@
 
 clock-out-chain-choice: $(CHAIN_WORK)/delays_SS.txt $(CHAIN_WORK)/delays_FF.txt \
                         $(CHAIN_WORK)/clock_path_SS.txt $(CHAIN_WORK)/clock_path_FF.txt scripts/clock_out_chain_rank.py
