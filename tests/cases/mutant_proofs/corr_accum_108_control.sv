@@ -64,6 +64,7 @@ module corr_accum_108_control
     .cfg_enable       (1'b1),
     .cfg_hold         (1'b0),
     .cfg_window       (2'd0),
+    .coef_pending     (1'b0),
     .core_reset       (core_reset),
     .enable           (enable),
     .hold             (hold),
@@ -116,6 +117,7 @@ module corr_accum_108_control
   // ---------------------------------------------------------------------------
   logic        ready      [2];
   logic        acc_coarse [2];
+  logic        step_pending [2];
   logic [7:0]  windows    [2];
   logic        rd_valid   [2];
   logic [63:0] rd_data    [2];
@@ -135,6 +137,7 @@ module corr_accum_108_control
     .coarse_applied (coarse_applied),
     .ready          (ready[0]),
     .coarse         (acc_coarse[0]),
+    .step_pending   (step_pending[0]),
     .windows        (windows[0]),
     .rd_en          (rd_en),
     .rd_index       (rd_index),
@@ -157,6 +160,7 @@ module corr_accum_108_control
     .coarse_applied (coarse_applied),
     .ready          (ready[1]),
     .coarse         (acc_coarse[1]),
+    .step_pending   (step_pending[1]),
     .windows        (windows[1]),
     .rd_en          (rd_en),
     .rd_index       (rd_index),
@@ -171,6 +175,7 @@ module corr_accum_108_control
     if (settled) begin
       assert (ready[0] == ready[1]);
       assert (acc_coarse[0] == acc_coarse[1]);
+      assert (step_pending[0] == step_pending[1]);
       assert (windows[0] == windows[1]);
       assert (rd_valid[0] == rd_valid[1]);
       assert (rd_data[0] == rd_data[1]);

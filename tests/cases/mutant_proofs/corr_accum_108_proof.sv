@@ -10,6 +10,7 @@ module corr_accum_108_proof
   input  logic                               cfg_enable,
   input  logic                               cfg_hold,
   input  logic [1:0]                         cfg_window,
+  input  logic                               coef_pending,
   input  logic                               read_start,
   input  logic                               hold_ack,
   input  logic                               adc_in_reset,
@@ -80,6 +81,7 @@ module corr_accum_108_proof
     .cfg_enable       (cfg_enable),
     .cfg_hold         (cfg_hold),
     .cfg_window       (cfg_window),
+    .coef_pending     (coef_pending),
     .core_reset       (core_reset),
     .enable           (enable),
     .hold             (hold),
@@ -132,6 +134,7 @@ module corr_accum_108_proof
   // ---------------------------------------------------------------------------
   logic        ready      [2];
   logic        acc_coarse [2];
+  logic        step_pending [2];
   logic [7:0]  windows    [2];
   logic        rd_valid   [2];
   logic [63:0] rd_data    [2];
@@ -151,6 +154,7 @@ module corr_accum_108_proof
     .coarse_applied (coarse_applied),
     .ready          (ready[0]),
     .coarse         (acc_coarse[0]),
+    .step_pending   (step_pending[0]),
     .windows        (windows[0]),
     .rd_en          (rd_en),
     .rd_index       (rd_index),
@@ -173,6 +177,7 @@ module corr_accum_108_proof
     .coarse_applied (coarse_applied),
     .ready          (ready[1]),
     .coarse         (acc_coarse[1]),
+    .step_pending   (step_pending[1]),
     .windows        (windows[1]),
     .rd_en          (rd_en),
     .rd_index       (rd_index),
@@ -187,6 +192,7 @@ module corr_accum_108_proof
     if (settled) begin
       assert (ready[0] == ready[1]);
       assert (acc_coarse[0] == acc_coarse[1]);
+      assert (step_pending[0] == step_pending[1]);
       assert (windows[0] == windows[1]);
       assert (rd_valid[0] == rd_valid[1]);
       assert (rd_data[0] == rd_data[1]);
@@ -234,6 +240,7 @@ module corr_accum_108_proof
       assert (u_ref.band_coarse_q == u_mut.band_coarse_q);
       assert (u_ref.restart_pending == u_mut.restart_pending);
       assert (u_ref.guard == u_mut.guard);
+      assert (u_ref.step_taken == u_mut.step_taken);
       assert (u_ref.rd_pending == u_mut.rd_pending);
       assert (u_ref.pending_index == u_mut.pending_index);
       assert (u_ref.served == u_mut.served);

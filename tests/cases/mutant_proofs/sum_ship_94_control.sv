@@ -55,6 +55,7 @@ module sum_ship_94_control
     .cfg_enable       (1'b1),
     .cfg_hold         (1'b0),
     .cfg_window       (2'd0),
+    .coef_pending     (1'b0),
     .core_reset       (core_reset),
     .enable           (enable),
     .hold             (hold),
