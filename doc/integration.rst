@@ -101,7 +101,7 @@ reset in place of its acknowledge, and the band restarts when its reset ends.
 
 ``clk_core_out`` is generated from the root of the core tree and leaves the
 block as a leaf of that tree, balanced with the core registers: a feeding
-inverter of its own beside the last tree inverter, a NAND gate as its leaf,
+inverter of its own beside the last tree inverter, a NOR gate as its leaf,
 switching on one input with the other on a tie cell, and two inverters beside
 its east pin. It carries clk_fast or clk_slow as the mux
 selects, stops briefly while the mux changes over, and keeps running through a
@@ -111,7 +111,7 @@ Every clock tree of the block is built of inverters, so that the unequal rise
 and fall delays of its stages cancel. On the routed netlist with delays (run
 14), with clk_fast at 0.444 ns high and 0.445 ns low and clk_slow at 0.666 ns
 high and 0.667 ns low, the steady pulses at ``clk_core_out`` are the
-following in release 1.6, cut down to whole picoseconds (run 17).
+following in release 1.7, cut down to whole picoseconds (run 18).
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
@@ -121,9 +121,9 @@ FF      0.444 / 0.444                   0.667 / 0.665
 ======  ==============================  ==============================
 
 No pulse during a rate switch is shorter than these. The chain's cells were
-chosen so that its exact high and low pulses stay within 0.65 ps of the
-clock's own at both corners (444.648 / 444.352 ps at SS and 444.377 /
-444.623 ps at FF, run 17).
+chosen so that its exact high and low pulses stay within 0.6 ps of the
+clock's own at both corners (444.582 / 444.418 ps at SS and 444.481 /
+444.519 ps at FF, run 18).
 The reconstruction block's registers on
 ``clk_core_out`` must accept these pulses, with its own tree's distortion
 on top, in their minimum pulse width.
@@ -131,9 +131,9 @@ on top, in their minimum pulse width.
 The rising edge reaches the pin after the following delays from the
 clk_fast pin, beside the clock pins of the east port registers, which sit in
 the partitions and launch ``aln_data_b`` and ``aln_valid_b`` (run 13, one
-corner at a time, without derates). In release 1.6 the pin's rising
-edge comes 368.2 ps (SS) and 200.7 ps (FF) after the clk_fast pin, by the
-SDF's exact delays through the leaf's switching input (run 17); the
+corner at a time, without derates). In release 1.7 the pin's rising
+edge comes 368.1 ps (SS) and 203.2 ps (FF) after the clk_fast pin, by the
+SDF's exact delays through the leaf's switching input (run 18); the
 registers' figures were not taken again.
 
 =============================  ==============  ==============
@@ -160,13 +160,13 @@ The AXI4-Lite fabric is clocked by ``aclk_out``, the core clock divided by two
 and is balanced with the AXI4-Lite port registers. Note that aclk is made by
 passing every second core pulse, so it is high for only one core high phase, a
 duty cycle of about 25%. The fabric must use its rising edge alone. On the
-routed netlist with delays of release 1.6 (run 17) its steady pulses are the
+routed netlist with delays of release 1.7 (run 18) its steady pulses are the
 following.
 
 ======  ==============================  ==============================
 Corner  Full rate, high / low (ns)      Reduced rate, high / low (ns)
 ======  ==============================  ==============================
-SS      0.446 / 1.331                   0.668 / 1.997
+SS      0.449 / 1.328                   0.672 / 1.993
 FF      0.444 / 1.333                   0.667 / 1.998
 ======  ==============================  ==============================
 
@@ -384,7 +384,7 @@ their power is the specification's figure (3 mW per 64x64 and 2 mW per
 256x32 macro), so the static drop near them is an estimate too.
 
 The rate switch was simulated on the routed netlist with delays at SS and FF
-(run 17). No switch cuts a pulse, output resumes 48 core cycles after the new
+(run 18). No switch cuts a pulse, output resumes 48 core cycles after the new
 clock, no FIFO overflows, and the mux output and ``clk_core_out`` keep the
 fast clock's pulses, 0.444 ns cut down to whole picoseconds, at both corners. ``clk_core_out`` and
 ``aclk_out`` carry the pulses given in sections 2.4 and 2.5.
@@ -392,20 +392,20 @@ fast clock's pulses, 0.444 ns cut down to whole picoseconds, at both corners. ``
 8 Power
 =======
 
-The block draws 100.8 mW at TT on the workload run at full rate, which is
-144 mA from the 0.7 V supply. The figure is the sign-off command's, with
+The block draws 101.8 mW at TT on the workload run at full rate, which is
+145 mA from the 0.7 V supply. The figure is the sign-off command's, with
 extracted parasitics and activity from the bench, and each SRAM counts with
-its view's power plus the specification's fixed figure (run 17). Its parts
+its view's power plus the specification's fixed figure (run 18). Its parts
 are given below.
 
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-Four partitions, 17.21 each         68.83
+Four partitions, 17.30 each         69.20
 SRAMs, fixed figures                16.00
 SRAMs, views' power                 3.43
-Top's own logic                     12.53
-Whole block                         100.79
+Top's own logic                     13.13
+Whole block                         101.76
 ==================================  ==========
 
 Leakage is 0.82 mW of the top's own logic and 0.03 mW of each partition at
@@ -414,6 +414,6 @@ registers of the filter, the accumulators and the SRAM clock pins between
 their updates and accesses, so the draw follows the traffic. The figure
 above is that of the workload, in which every band correlates and every
 filter updates. The static drop with the supply fed at the block's 16 M9
-pin shapes of each rail is at most 1.25% (run 17), within the top's
+pin shapes of each rail is at most 1.26% (run 18), within the top's
 share of 2% (specification, section 3.7); the chip's grid must feed every
 pin shape.

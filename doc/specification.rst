@@ -916,7 +916,8 @@ growth, 26% after the first two steps and 11% after all four, with the top
 aimed at its target itself, did not route: the first overflowed in the
 west margin, the second in the channel between bands 0 and 1 and in the
 west margin. The outline above therefore stands, and the top lies under
-its target. Release 1.6's top measures 49.0% in it (run 17).
+its target. Release 1.6's top measures 49.0% in it (run 17), and release
+1.7's 47.9% (run 18).
 
 The top's own logic synthesizes to 28,342 cells and 4,178.6 um2 with the
 partitions as boxes, against a first estimate of about 15,000 instances and
@@ -1014,7 +1015,9 @@ Release 1.5 draws 2.8% less than release 1.4.1: the top's own logic fell
 by 2.40 mW with its hold cells and repair buffers (0.84 mW of it in the
 clock tree), and each partition by 0.11 mW (run 16, section 4). Release
 1.6 draws 0.8% more, 100.79 mW, with the partition at 17.21 mW and the top's
-own logic at 12.53 mW (run 17).
+own logic at 12.53 mW (run 17), and release 1.7 1.0% more again, 101.76 mW,
+with the partition at 17.30 mW and the top's own logic at 13.13 mW (run
+18).
 
 4 Floorplan
 ===========
@@ -1307,7 +1310,7 @@ routed top with all four partitions and SDF delays at SS and FF, where the
 limit is judged at the mux output; the pulses at ``clk_core_out``, at
 ``aclk_out`` and at the core registers' clock pins are reported beside it.
 The monitor and the testbench also hold ``clk_core_out`` to 0.444 ns, which
-that run meets at both corners (run 17), and the pulses that the neighbours
+that run meets at both corners (run 18), and the pulses that the neighbours
 must accept stand in the integration notes, sections 2.4 and 2.5.
 
 6.2 Coverage and mutants
