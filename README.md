@@ -19,118 +19,116 @@ hardened once and placed four times, and the top `langur_aln` with six SRAMs.
 
 ## Status
 
-Release 1.6 mends five faults of the function that simulation from the
-ports found in release 1.5, on one new layout of both levels (run 17 in
-[runs/runs.rst](runs/runs.rst)). A power-up reset now takes the clock mux
-to clk_fast through its own synchronized changeover instead of clearing
-its flops at once, so it cuts no pulse at any phase, also out of a switch
-to a stopped clk_slow. A band's coarse acquisition waits for a pilot
-restart after a core reset or a rate switch, the filter takes a window as a
-measurement only when its pilot sum reaches 8 T (and a coarse peak too),
-STATUS 11:8 shows the adc side's reset itself, and a sticky STATUS flag is
-set on every rise of its condition. Each fault has a bench test that fails
-on release 1.5 and passes now, and the plan's revision was reviewed (design
-review, section 6). `clk_core_out`'s leaf now switches on one input, which
-the chain choice and the clock path report follow as the simulator does,
-and the rate switch run with delays passes at SS and FF. The partition's IR
-drop is signed off with its feed points where the top's M7 straps cross its
-M6 pins.
+Release 1.7 mends one fault of the coarse acquisition that simulation from
+the ports found in release 1.6, on one new layout of both levels (run 18 in
+[runs/runs.rst](runs/runs.rst)). A pilot restart or an adc reset shortly
+after a coarse window made another coarse window due while the first
+window's whole-word step was still on its way from the filter, and the
+filter then applied the step twice. Each accumulator now drives the band's
+new `coef_pending` input until the step has reached the band, and a due
+coarse window waits for it (specification, section 1.2). The bench runs
+coarse_restart and coarse_adc_reset, and the partition bench's
+coarse_pending, fail on release 1.6's RTL and pass now. The documents also
+say that clk_slow must stay stopped at power-on until clk_fast has given six
+falling edges, which the clock mux's unreset flip-flops need (integration
+notes, section 5). On the new layout the routed ECO stage resizes the
+drivers of pins over their slew limit, and clk_core_out's chain was chosen
+again for the new clock tree.
 
-Release 1.6 is signed off: in the work tree of commit 34fcb35, on the
-layouts of commit 1dd2b10, built with `make THREADS=5 views-band` and
-`make THREADS=6 route views` (the layouts repeat exactly only at these
-thread counts; a clean checkout's rebuild was not compared with them for
-this release), `make
-signoff-band` and `make signoff-top` with `SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS for `aln_band` and `langur_aln` in all three modes at SS, TT
-and FF (runs 90 and 91). The run with the release bars from a clean
-checkout was not made for this release. On the same build `make
+Release 1.7 is signed off: on the layouts of commit 690f93d, built with
+`make THREADS=5 views-band` and `make THREADS=6 route views` (the layouts
+repeat exactly only at these thread counts), `make signoff-band` and `make
+signoff-top` with `SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `aln_band`
+and `langur_aln` in all three modes at SS, TT and FF (runs 96 and 98), in
+work trees that held that commit's RTL, bench and documents. A clean clone
+rebuilt the same DEF, netlists and SPEF byte for byte, and GDS that compare
+equal. The run with the release bars from a clean checkout is not yet
+made. On the same build `make
 rate-switch-sdf` passed at SS and FF, `make handoff` passed, and the
-project's own checks passed but the floorplan targets (the top's 49.0%).
+project's own checks passed but the floorplan targets (the top's 47.9%).
 The figures below come from that build.
 
-| Target | Specification | Release 1.6 | Release 1.5 | Source |
+| Target | Specification | Release 1.7 | Release 1.6 | Source |
 |---|---|---|---|---|
-| Core clock, SS | 0.8889 ns | partition setup +35.3 ps, hold +8.9 ps; top setup +10.2 ps, hold +0.9 ps | partition +35.4 / +9.1 ps; top +79.6 / +6.7 ps | sign-off |
-| Flat timing, all modes | no negative slack | setup +2.6 ps (SS), hold +3.1 ps (FF) | -2.2 ps, a miss; +6.9 ps | own flat timing check |
-| Scan capture, flat | no negative hold | +1,795.0 ps setup (SS), +3.1 ps hold (FF) | +1,867.7 ps, +7.9 ps | own scan capture check |
-| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +113.2 ps (filter gates, SS), worst hold +19.2 ps (AXI register gates, FF) | +124.9 ps, +21.3 ps | own path class check |
+| Core clock, SS | 0.8889 ns | partition setup +33.9 ps, hold +6.2 ps; top setup +35.8 ps, hold +1.9 ps | partition +35.3 / +8.9 ps; top +10.2 / +0.9 ps | sign-off |
+| Flat timing, all modes | no negative slack | setup +12.3 ps (SS), hold +3.5 ps (FF) | +2.6 ps, +3.1 ps | own flat timing check |
+| Scan capture, flat | no negative hold | +1,802.4 ps setup (SS), +3.5 ps hold (FF) | +1,795.0 ps, +3.1 ps | own scan capture check |
+| Clock gate timing | no negative slack | every gate class in both functional modes at SS and FF; worst setup +99.7 ps (filter gates, SS), worst hold +21.8 ps (AXI register gates, FF) | +113.2 ps, +19.2 ps | own path class check |
 | Clock polarity | true clock at every sink | every register, gate, SRAM, partition pin and forwarded clock of both levels | the same | own clock polarity check |
-| Power, workload at TT | at most 122.1 mW for the whole block | 100.79 mW (partition 17.21 mW, top's own logic 12.53 mW) | 99.99 mW (17.06, 12.33) | sign-off's power_mw of both levels |
-| Power, SRAMs at their fixed figures alone | | 97.36 mW | 96.56 mW | same, less the SRAM views' power |
-| Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.1%, top 51.0% | 22.2%, 51.4% | own gated share check |
+| Power, workload at TT | at most 122.1 mW for the whole block | 101.76 mW (partition 17.30 mW, top's own logic 13.13 mW) | 100.79 mW (17.21, 12.53) | sign-off's power_mw of both levels |
+| Power, SRAMs at their fixed figures alone | | 98.33 mW | 97.36 mW | same, less the SRAM views' power |
+| Flip-flops behind a clock gate | banks of 8 or more that hold under one enable | partition 22.1%, top 51.0% | 22.1%, 51.0% | own gated share check |
 | Throughput | 4 samples per cycle | 4.000 | 4.000 | bench workload run |
 | Filter update | at most 2,048 cycles | 506 in the workload, 737 worst case by count | the same | bench; filter specification |
 | Rate switch, routed netlist with SDF | no mux output pulse under 0.444 ns, resume within 64 cycles, no overflow | mux output at least 0.444 ns at SS and FF; 48 cycles; no overflow | the same | own rate switch run, 1 fs precision |
-| `clk_core_out` pulses | at least 0.444 ns (the run's monitor) | 0.444/0.444 ns at SS and FF | 0.444/0.444 ns (SS), 0.443/0.445 ns (FF), a miss | own rate switch run |
-| Shortest pulse at a flip-flop clock pin, static | reported | 436.9 ps (SS), 440.8 ps (FF) | 437.5 ps, 440.5 ps | clock path report |
-| Partition utilization | 58%, judged 57.5 to 58.5% | 57.8% | 57.7% | own floorplan check |
-| Top utilization | 52%, judged 51.5 to 52.5% | 49.0%, SRAMs upright, a miss under the band | 47.9%, a miss | own floorplan check |
-| Growth from the scan netlist | 6% partition, 25% top (outline) | 5.1%, 12.2% | 4.7%, 11.7% | `make growth-table` |
-| Hold cells | reported | partition 545, top 1,436 | 463 and 1,174 | `make growth-table` |
-| Die | outline goals 7,782 and 46,291 um2 | partition 169.074 x 45.900 um (7,760.5 um2), die 173.664 x 260.550 um (45,248 um2) | 168.750 x 45.900 um, 173.880 x 260.820 um | sign-off goals |
-| Channels | at most 12 um | 4.04 to 5.43 um between partitions and to the north edge | 4.02 to 5.41 um | own floorplan check |
-| SLVT share | at most 32% | 8.3% partition, 8.4% top | 6.5%, 10.0% | own floorplan check |
-| Core insertion and skew | 600 ps, 100 ps | 378.1 ps, 73.0 ps at SS | 356.6, 73.3 ps | own clock-tree check, flat |
-| adc_clk insertion and skew | 550 ps, 80 ps | 174.7 ps, 29.1 ps at SS | 166.2, 28.3 ps | same |
-| Static IR drop | 1% partition, 2% top | 0.39% partition, fed where the top's straps cross its pins; 1.25% top | 0.45% fed over its whole pins; 1.24% | sign-off |
+| `clk_core_out` pulses | at least 0.444 ns (the run's monitor) | 0.444/0.444 ns at SS and FF (444.582/444.418 ps at SS, 444.481/444.519 ps at FF by the clock path report) | 0.444/0.444 ns | own rate switch run |
+| Shortest pulse at a flip-flop clock pin, static | reported | 439.4 ps (SS), 440.3 ps (FF) | 436.9 ps, 440.8 ps | clock path report |
+| Partition utilization | 58%, judged 57.5 to 58.5% | 57.9% | 57.8% | own floorplan check |
+| Top utilization | 52%, judged 51.5 to 52.5% | 47.9%, SRAMs upright, a miss under the band | 49.0%, a miss | own floorplan check |
+| Growth from the scan netlist | 6% partition, 25% top (outline) | 5.1%, 13.0% | 5.1%, 12.2% | `make growth-table` |
+| Hold cells | reported | partition 563, top 1,232 | 545 and 1,436 | `make growth-table` |
+| Die | outline goals 7,782 and 46,291 um2 | partition 168.966 x 45.900 um (7,755.5 um2), die 174.096 x 261.360 um (45,502 um2) | 169.074 x 45.900 um, 173.664 x 260.550 um | sign-off goals |
+| Channels | at most 12 um | 4.07 to 5.36 um between partitions and to the north edge | 4.04 to 5.43 um | own floorplan check |
+| SLVT share | at most 32% | 6.9% partition, 10.0% top | 8.3%, 8.4% | own floorplan check |
+| Core insertion and skew | 600 ps, 100 ps | 375.8 ps, 83.8 ps at SS | 378.1 ps, 73.0 ps | own clock-tree check, flat |
+| adc_clk insertion and skew | 550 ps, 80 ps | 196.0 ps, 29.5 ps at SS | 174.7 ps, 29.1 ps | same |
+| Static IR drop | 1% partition, 2% top | 0.46% partition, fed where the top's straps cross its pins; 1.26% top | 0.39%; 1.25% | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% | sign-off |
-| Mutants | 85% and 70% | partition 29 of 30 and 20 of 20 (27 of 30 by the design's own bench, which binds at a release); top 29 of 30 and 18 of 20, the three survivors those of release 1.5, proved unobservable | partition 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | sign-off; `make prove-mutants` |
-| Placed cells, whole block | about 119,000 and six SRAMs | 143,503 logic cells (the top's 31,195 and 4 x 28,077) and six SRAMs, fill, decap and tap cells apart | 142,267 | `make instance-count` |
+| Mutants | 85% and 70% | partition 29 of 30 and 20 of 20 (27 of 30 by the design's own bench, which binds at a release); top 30 of 30 and 19 of 20, the survivor proved unobservable | partition 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | sign-off; `make prove-mutants` |
+| Placed cells, whole block | about 119,000 and six SRAMs | 144,278 logic cells (the top's 31,606 and 4 x 28,168) and six SRAMs, fill, decap and tap cells apart | 143,503 | `make instance-count` |
 
-Closed: the five faults of release 1.5 (power-up reset at the clock mux,
-coarse acquisition before the pilot restart, pilot-free windows taken as
-measurements, STATUS 11:8 after an adc reset, the sticky flags), each with
-its test; the RTL, reference model and the twelve-run bench and partition
-bench; the clock tree plan, its review and the inverter trees at both
-levels; constraints for three modes and a capture view; both levels routed
-to GDS with no router or DRC violation and signed off; the power goal; the
-rate switch's pulse limit at the mux output and at `clk_core_out` on the
-routed netlist with SDF delays at SS and FF; the reviews of the revised
-plans (design review, sections 5 and 6); the partition's utilization and
-its IR drop fed at the top's crossings; the project's own checks that pass
-(scan shift through all 18 chains in the layout's order, four-state reset,
-flat timing, scan capture, clock trees, clock polarity, path classes, the
-top's hand-off LEF and Liberty against its layout and flat timing, the
-gated share, the mutant proofs and the partition's IR feed points), each
-seen to fail on its bad input; CI (`make ci`).
+Closed: the coarse step applied twice after a restart that follows a coarse
+window, with its tests; the five faults of release 1.5, each with its test;
+the RTL, reference model and the twelve-run bench and partition bench; the
+clock tree plan, its review and the inverter trees at both levels;
+constraints for three modes and a capture view; both levels routed to GDS
+with no router or DRC violation and signed off; the power goal; the rate
+switch's pulse limit at the mux output and at `clk_core_out` on the routed
+netlist with SDF delays at SS and FF; the reviews of the revised plans
+(design review, sections 5 and 6); the partition's utilization and its IR
+drop fed at the top's crossings; the project's own checks that pass (scan
+shift through all 18 chains in the layout's order, four-state reset, flat
+timing, scan capture, clock trees, clock polarity, path classes, the top's
+hand-off LEF and Liberty against its layout and flat timing, the gated
+share, the mutant proofs and the partition's IR feed points), each seen to
+fail on its bad input; CI (`make ci`).
 
-Open: the top's utilization is 49.0%, 2.5 points under its band, on
+Open: the top's utilization is 47.9%, 3.6 points under its band, on
 release 1.4.1's outline, since the outlines derived from the smaller growth
 did not route (runs 16 and 17); it is the one row of signoff/pending. The
-run with the release bars on a clean checkout was not made for release
-1.6, so the figures above are from the work tree's build. The top's
-sign-off margins are thin: setup +10.2 ps at SS on an accumulator's SRAM
-write path whose adder carries hold cells from the tree stage, and hold
-+0.9 ps at FF on the SRAM paths; the global route gate was widened from 5%
-to 7% of the period for that path (run 17, section 3). Three review
-findings stay open: a coarse peak at a half-word offset needs a pilot of 16
-output steps against the fine test's 8, so a coarse window in the gain
-loop's undershoot can leave a band not acquired until the next
-`pilot_start` (F3); a coarse window summed before the previous coarse step
-took effect can leave a band up to two words off while it reads acquired
-(F4); and the pilot source's latency is referred to the generators' chip,
-whose cycle moves by one against the `pilot_start` pin (F10). The bench's
-band checker keeps at most 512 hypotheses and searches 160 words after a
-filter load, so a load that stays invisible longer, as with drifts of 1 to
-4 steps, can fail it falsely; and the rate switch monitor counts one cycle
-fewer than the documents when it runs without delays. The aclk branch's
-spread (design review, A3) sets the hold cells left on aclk paths. Three of
-the top's drawn mutants survive the bench and are proved unobservable by
-`make prove-mutants`, whose harnesses now tie the adc side's reset status
-to the restart flag, an assumption the RTL does not hold (the reset ends
-before the flag clears). The partition's mutant 13, the generators' seed
-load at a core reset stuck off, survives too: since the repair a band uses
+top's hold margin is thin: +1.9 ps at FF in sign-off, and +3.5 ps in flat
+timing. The global route gate stays at 7% of the period (run 17, section
+3). Two review findings stay open: a coarse peak at a half-word offset
+needs a pilot of 16 output steps against the fine test's 8, so a coarse
+window in the gain loop's undershoot can leave a band not acquired until
+the next `pilot_start` (F3); and the pilot source's latency is referred to
+the generators' chip, whose cycle moves by one against the `pilot_start`
+pin (F10). A re-acquisition that waits for a step on its way takes about
+one update longer. The new bench runs place each pilot 3.5 samples early
+or 4.5 samples late, not anywhere from 3.0 to 3.9, their seeds vary only
+the adc reset lengths, and no run restarts a band while its coarse window
+waits in the fill bank behind a busy filter or in manual coefficient mode.
+The bench's band checker keeps at most 512 hypotheses and searches 160
+words after a filter load, so a load that stays invisible longer, as with
+drifts of 1 to 4 steps, can fail it falsely, and its lock survives a
+power-up until the first valid words; the rate switch monitor counts one
+cycle fewer than the documents when it runs without delays. The aclk
+branch's spread (design review, A3) sets the hold cells left on aclk paths.
+One of the top's drawn mutants survives the bench and is proved
+unobservable by `make prove-mutants`, whose harnesses tie the adc side's
+reset status to the restart flag, an assumption the RTL does not hold (the
+reset ends before the flag clears). The partition's mutant 13, the
+generators' seed load at a core reset stuck off, survives too: a band uses
 its generators only after a pilot restart reloads them, so no port shows
-it, and it is not proved. The SRAMs have only a
-typical timing view, derated 10% each way, and their power is the
-specification's figure, so paths through them and the drop at them are
-estimates. The layout's timer misjudges the slew of the library's delay
-cells and of long resistive nets against sign-off's timer; the flow keeps
-delay cells off nets over 20 um, splits the top's scan_en leaves, and
-leaves slew to sign-off in the routed repair for that reason (runs 11, 13
-and 14). The SPEF of the hand-off holds the one extraction that ASAP7's
-rules give, under each corner's name.
+it, and it is not proved. The SRAMs have only a typical timing view,
+derated 10% each way, and their power is the specification's figure, so
+paths through them and the drop at them are estimates. The layout's timer
+misjudges the slew of the library's delay cells and of long resistive nets
+against sign-off's timer; the flow keeps delay cells off nets over 20 um,
+splits the top's scan_en leaves, and in the routed repair only resizes the
+drivers of pins that the extracted layout reads over their limit (runs 11,
+13, 14 and 18). The SPEF of the hand-off holds the one extraction that
+ASAP7's rules give, under each corner's name.
 
 ## Using the repository
 
