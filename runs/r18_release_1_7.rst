@@ -138,7 +138,19 @@ brought to commit 690f93d, with the top's detailed route stage and those after
 it built again, holds the same partition and top DEF, netlists and SPEF byte for
 byte as the work tree's build, and GDS that compare equal layer for layer.
 
-5 Not run or open
+5 Release run
+=============
+
+On a clean checkout of commit 87f84d0 beside the locked limits, with the
+clean clone's build of section 4, ``make signoff-band`` and ``make
+signoff-top`` with ``SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for both
+levels (runs 99 and 100): 28 checks for ``aln_band`` and 30 for
+``langur_aln``, the lock and the record check among them (17 of 17 figures
+within their tolerance of runs 96 and 98). At the release the partition's
+mutants count by the design's own bench alone, 27 of 30 (survivors 2, 13 and
+22), against at least 85%.
+
+6 Not run or open
 =================
 
 - The top's utilization is 47.9%, under its band of 51.5 to 52.5%, on

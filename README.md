@@ -42,8 +42,9 @@ signoff-top` with `SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `aln_band`
 and `langur_aln` in all three modes at SS, TT and FF (runs 96 and 98), in
 work trees that held that commit's RTL, bench and documents. A clean clone
 rebuilt the same DEF, netlists and SPEF byte for byte, and GDS that compare
-equal. The run with the release bars from a clean checkout is not yet
-made. On the same build `make
+equal. A clean checkout of commit 87f84d0 beside the locked limits, on
+the clean clone's build, gave SIGNOFF PASS for both levels with
+`SIGNOFF_FLAGS=--release` (runs 99 and 100). On the work tree's build `make
 rate-switch-sdf` passed at SS and FF, `make handoff` passed, and the
 project's own checks passed but the floorplan targets (the top's 47.9%).
 The figures below come from that build.
